@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed on the requirements and the plan alone, by readers who
+had no part in it, each working concrete cases through it. A second reading
+of the plan added cases S1 to S6. Every finding below shows a case that
+fails on the plan as first written, the fix now in the specification, and the
+test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - The engine's error register reloads every 8 cycles, so the loop
+       products of the last context of a frame see the next frame's error.
+     - high
+     - The frame's error is registered with the context at R+4 and travels
+       with it.
+     - bench runs workload and partial (all eight contexts, error changing
+       every frame, bit-exact against the model)
+   * - O2
+     - A bank clocked by the stage's valid misses the first word after a gap,
+       whose row is read at the edge that captures it.
+     - medium
+     - Bank clocks and chip enables follow RUN and waiting accesses only;
+       only the pairs' registers are gated by valid.
+     - bench run gaps (random gaps and single-word bursts, word by word)
+   * - O3
+     - A 16-cycle error latency holds only from the last sample of a frame.
+     - medium
+     - The specification counts the latency from the sample that completes
+       a decimated output and names frame fill and slot wait as inherent.
+     - bench run latency (step at the frame's last sample, measured at the
+       ports)
+   * - O4
+     - A phase saturated to plus or minus 512 LSB maps +512 to index 64,
+       which wraps to the -1/2 UI row.
+     - medium
+     - The phase saturates to [-512, +511] and the index is its top six bits.
+     - bench run saturation (both ramp limits reached)
+   * - E1
+     - A toggle handshake misreads a reset of one domain alone after an odd
+       or even number of control writes.
+     - high
+     - Four-phase level handshakes; the core serves only after seeing the
+       request low once since its reset; the fabric resends the
+       configuration when the core leaves reset.
+     - bench runs core_reset and fabric_reset (after odd and even counts)
+   * - E2
+     - A one-sided reset completes an access that never ran, or runs one
+       that nobody asked for.
+     - high
+     - Level handshakes; requests only while the synchronized acknowledge is
+       low; a waiting access ends with ERROR when the core-reset flag rises.
+     - bench runs core_reset and fabric_reset
+   * - E3
+     - RUN and tone enables checked on the fabric's copy let a bank or tone
+       write through after a fabric reset alone.
+     - high
+     - The core checks its own RUN and enables and returns an error bit.
+     - bench run fabric_reset
+   * - E4
+     - The summer keeps a disabled tone's last output once the engine's
+       clock stops.
+     - medium
+     - Outputs are masked by the core's enables and cleared by the disabled
+       slots that the engine's drain delivers.
+     - bench run tones
+   * - E5
+     - The three kept samples have no reset, so the first word after
+       power-up, a core reset or RUN rising uses stale samples.
+     - medium
+     - Kept samples are cleared on a core reset and at the edge after RUN
+       rises.
+     - bench runs run_edge and core_reset
+   * - B1
+     - A full 7 x 7 product in one stage comes to about 800 ps at SS.
+     - high
+     - All four taps' partial products and the rounding constant go into one
+       carry-save tree over two cycles, with a single carry-propagate add.
+     - placed timing at SS (runs table)
+   * - B2
+     - The engine-count rule can leave fewer engines than planned.
+     - medium
+     - None to the rule, which the requirements set. The counts for every
+       engine count are recorded.
+     - first synthesis counts (runs table), partial-load power
+   * - S1
+     - Closed clock gates block synchronous resets, so gated registers keep
+       random valid and write-enable bits after power-up, and kept samples
+       are not cleared when RUN rises during a valid gap.
+     - high
+     - Every functional gate is open while its unit's local reset is
+       asserted, and the window and pair gates open for the clearing edge.
+     - bench run run_edge; gate-level runs from random starts
+   * - S2
+     - Re-enabling a tone adds its old output, held by the summer, for up to
+       14 cycles.
+     - medium
+     - The summer's copy is cleared by the tone's disabled slots, which the
+       engine's 16-cycle drain guarantees, so it is zero until the first new
+       output.
+     - bench run tones
+   * - S3
+     - A one-cycle core reset can pass unseen by the fabric and hang a
+       waiting access.
+     - high
+     - The core-reset flag is held for 16 core cycles after reset.
+     - bench run core_reset (one-cycle pulse)
+   * - S4
+     - A fabric reset during an access lets the core capture changing
+       address and data, and a late acknowledge can complete a new access.
+     - high
+     - Request address and data registers have no reset and load only when a
+       request is raised; the fabric waits 32 cycles after its reset before a
+       new request.
+     - bench run fabric_reset
+   * - S5
+     - Reset assertion reaches the local reset registers unsynchronized.
+     - medium
+     - The reset synchronizer's output passes a two-flip-flop ``pjc_sync``
+       before it fans out, in both domains.
+     - crossing check of the sign-off command
+   * - S6
+     - When RUN rises in live traffic, the first word is captured before any
+       bank read and leaves with stale coefficients.
+     - medium
+     - The ADC register's valid bit is qualified by the RUN value that
+       enabled the bank read at the same edge.
+     - bench run run_edge
+   * - G1
+     - The reference's Table I figures are not legible in the project's copy,
+       so the optimum rotation for N = 3 cannot be read off.
+     - low
+     - Rotations derived from the reference's rule (Section II) and written
+       in signed powers of two; open until the table is checked.
+     - model self-test of the filter against its direct form

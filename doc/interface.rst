@@ -1,0 +1,270 @@
+Ventspils-PJC interface
+=======================
+
+This is what the ports and registers of ``pjc`` do, in enough detail to
+verify the block from its pins. Arithmetic and pipeline timing are given in
+the specification, and each rule is stated once, either
+there or here.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 678 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - ``adc_data`` holds a word
+   * - ``adc_data``
+     - in
+     - 126
+     - clk
+     - west
+     - 18 samples of 7 bits, sample 0 in bits 6:0
+   * - ``eq_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - ``eq_data`` holds a word
+   * - ``eq_data``
+     - out
+     - 144
+     - clk
+     - east
+     - 18 samples of 8 bits, sample 0 in bits 7:0
+   * - ``cdr_pd_error``
+     - in
+     - 14
+     - clk
+     - north
+     - phase-detector error, valid every cycle
+   * - ``cdr_pred_phase``
+     - out
+     - 12
+     - clk
+     - north
+     - predicted phase
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - 52
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - 34
+     - hclk
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 2
+     -
+     - south
+     - shift enable, test mode
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - south
+     - chain inputs, chain 15 on ``hclk``
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - south
+     - chain outputs, tied low in the RTL
+
+Every input is registered at its pins and every output comes from a register
+at its pins. ``scan_en`` and ``scan_mode`` are 0 in functional use.
+
+Sample path
+-----------
+
+A word presented with ``adc_valid`` high at edge T, while RUN is 1 in the
+core, leaves on ``eq_data`` with ``eq_valid`` high after edge T + 5. Words
+keep their order, gaps in ``adc_valid`` pass through as gaps in
+``eq_valid``, and there is no stall. A word presented while RUN is 0, or
+before the core's first functional edge, is dropped. Output samples 0 to 2 of
+the first valid word after a core reset, or after RUN rises, use zeros as the
+previous word's samples. ``eq_data`` keeps its last value while ``eq_valid``
+is low. The arithmetic and the phase that each word uses are given in the
+specification.
+
+Error and prediction path
+-------------------------
+
+``cdr_pd_error`` is taken on every edge. ``cdr_pred_phase`` is the sum of
+the enabled tones' latest outputs, saturated to 12 bits, and changes in every
+cycle. It is zero while no tone is enabled (after the pipeline drains), and
+zero during a core reset.
+
+Register map
+------------
+
+``haddr`` decodes a 4 KB window of 32-bit words. Only 32-bit transfers
+(``hsize`` = 2) at word-aligned addresses are accepted. Any other transfer
+gets an ERROR response and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN; bits 11:8 KA; bits 15:12 KG; other bits read 0
+   * - 0x004
+     - TONE_EN
+     - RW
+     - 0
+     - bit k enables tone k; bits from ``TONES`` up read 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 CORE_READY; bit 1 CONFIG_BUSY; bits 19:16 ENGINES
+   * - 0x00C to 0x0FC
+     - reserved
+     - RO
+     - 0
+     - read 0, writes ignored, OKAY
+   * - 0x100 + 8k
+     - TONE_FREQ[k]
+     - RW
+     -
+     - bits 17:0 a of tone k, read sign-extended to 32 bits
+   * - 0x104 + 8k
+     - TONE_GAIN[k]
+     - RW
+     -
+     - bits 17:0 g of tone k, read sign-extended to 32 bits
+   * - 0x400 + 0x100 b + 4 r
+     - BANK[b][r]
+     - RW
+     -
+     - bits 27:0 row r of coefficient bank b (b = 0 to 8, r = 0 to 63);
+       bits 31:28 read 0
+   * - 0x200 to 0x3FC, 0xD00 to 0xFFC
+     - unmapped
+     -
+     -
+     - ERROR
+
+CTRL, TONE_EN and STATUS are held in the fabric. Reads of them, and writes to
+TONE_EN, complete with no wait state. A write to CTRL updates the register
+and then sends CTRL and TONE_EN together to the core as the configuration.
+The transfer is held with ``hreadyout`` low until the core has taken the
+configuration, at its next frame boundary. Tone and bank accesses are carried
+out by the core and are held the same way until the core answers.
+
+CORE_READY is 1 when the fabric sees the core out of reset and has sent it
+the configuration after that reset. CONFIG_BUSY is 1 while a configuration is
+being sent. ENGINES is the number of engines built.
+
+TONE_FREQ and TONE_GAIN of a tone k at or above ``TONES`` get an ERROR
+response. The tone's regfile contents have no reset and survive both resets.
+A read returns the value that the tone's next slot reads. A write is refused
+with ERROR while the tone is enabled in the core.
+
+BANK rows have no reset and survive both resets. An access while RUN is 1 in
+the core gets an ERROR response and has no effect.
+
+Responses
+~~~~~~~~~
+
+An accepted transfer with no wait completes in its data phase with
+``hreadyout`` high and ``hresp`` low. A transfer that waits holds
+``hreadyout`` low with ``hresp`` low. An ERROR response takes two cycles:
+``hresp`` high with ``hreadyout`` low, then ``hresp`` high with
+``hreadyout`` high. IDLE and BUSY transfers get a zero-wait OKAY response.
+Read data is valid only in the last cycle of an OKAY response, and is zero
+otherwise.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - bank access against the interpolator's reads
+     - with RUN at 1 the access gets ERROR and the bank is unchanged; with
+       RUN at 0 the interpolator does not read
+   * - tone write against the tone's own write-back
+     - refused with ERROR while the tone is enabled; while it is disabled
+       there is no write-back and the write lands in the tone's next slot
+   * - tone read while the tone runs
+     - returns a and g as read in the tone's next slot, before that slot's
+       update
+   * - CTRL write while a tone or bank access waits
+     - cannot happen: the bus holds one transfer at a time and every core
+       access completes before the next starts
+   * - access while the core is in reset, or waiting when it enters reset
+     - ERROR, including an access already waiting when the fabric sees the
+       core's reset flag; a bank or tone write that the core has not yet
+       carried out when it enters reset is not carried out
+   * - access in the first cycle after the core's reset ends
+     - waits until the fabric has sent the configuration again, then
+       proceeds as usual
+   * - transfer while the fabric is in reset
+     - not accepted: ``hreadyout`` is low
+   * - access in the first cycle after the fabric's reset ends
+     - accepted; an access that needs the core waits until the fabric's
+       32-cycle guard has passed, then proceeds; fabric registers read their
+       reset values
+   * - fabric reset while a core access is in flight
+     - the fabric abandons the transfer; the core carries the access out or
+       drops it on the address and data it has taken, and never on changed
+       ones
+   * - configuration after a fabric reset alone
+     - none is sent; the core keeps its last configuration until CTRL is
+       written
+   * - tone enable in mid-run
+     - takes effect at a frame boundary; the tone starts from zero state with
+       the a and g written while it was disabled, and its output is zero
+       until its first slot
+   * - tone disable in mid-run
+     - takes effect at a frame boundary; the tone's output leaves the sum at
+       once and its state, a and g are held

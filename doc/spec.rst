@@ -1,0 +1,578 @@
+Ventspils-PJC specification
+===========================
+
+Ventspils-PJC cancels the periodic jitter of one 53.125 Gb/s PAM4 receive
+lane. It sits between the lane's ADC and its equalizer, resamples every ADC
+word at a phase predicted from the CDR's phase error, and returns the
+predicted phase to the CDR. The design is one flat ASAP7 macro with the level
+name ``pjc``, closed at 1.476 GHz (678 ps) at the SS corner, 0.63 V and
+100 C. The port-level behaviour is given in the interface description, and this document gives the structure, the
+arithmetic, the timing and the floorplan behind it.
+
+The limits of the level are kept in ``signoff/pjc.limits.toml``. The level,
+clock, mode and port names used here are the ones that file uses.
+
+Sizing
+------
+
+``ENGINES`` in ``pjc_pkg`` sets the number of resonator engines, each with
+eight tone contexts. It accepts 1 to 4 and was set after the first synthesis
+to the value whose cell count lies nearest 85,000. The counts for every value
+are recorded in the runs table. ``TONES`` is
+``8 * ENGINES``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func and capture
+     - Period in shift
+     - Domain
+   * - ``clk``
+     - 678 ps
+     - 10 ns
+     - core: all datapaths and all SRAMs
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - fabric: AHB-Lite register block
+
+The clocks are asynchronous to each other. There is no divided or generated
+clock. Setup uncertainty is 20 ps and hold uncertainty 8 ps in every mode,
+and on-chip variation is taken as 5% early and late.
+
+Each domain has an active-low reset port, ``rst_n`` for the core and
+``hresetn`` for the fabric. A reset is asserted asynchronously into a
+``pjc_reset_sync`` (two flip-flops with asynchronous clear) and then passes a
+``pjc_sync`` of two plain flip-flops, so that both the assertion and the
+release reach the logic synchronously. Each unit takes the result through a
+local reset register of its own, and every other register of the unit uses a
+synchronous reset from that local register. ASAP7 has no scan flip-flop with
+an asynchronous reset, and the local registers keep any reset net from
+spanning the die in one cycle. Datapath registers whose contents are
+qualified by a valid bit have no reset. In ``scan_mode`` both chains are
+bypassed and the port drives the local reset registers directly.
+
+Counting the rising edges of a clock after its reset port rises (edge 1 is
+the first), the local reset registers release at edge 5, so edge 6 is the
+first edge at which the domain's registers leave their reset values. This
+document calls it the first functional edge. When a reset port falls, the
+domain's registers take their reset values from the third edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+   * - ``capture``
+     - 0
+     - 1
+     - functional periods (at-speed capture)
+
+Behaviour of one reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone stops the core outputs (``eq_valid`` low and
+``cdr_pred_phase`` zero) from the third edge after ``rst_n`` falls, and the
+core ignores ``adc_valid``, ``adc_data`` and ``cdr_pd_error`` until its first
+functional edge. The core's configuration returns to its reset value (``RUN``
+0, no tone enabled). The coefficient banks and the tone regfiles keep their
+contents. The core raises a reset flag towards the fabric while it is in
+reset and holds it for 16 cycles after its first functional edge, so that the
+fabric sees even a one-cycle reset. While the fabric sees the flag, every AHB
+access that needs the core, including one already waiting, ends with an ERROR
+response. When the flag falls, the fabric sends its configuration registers
+to the core again, and accesses that need the core wait until that transfer
+has completed.
+
+A fabric reset alone returns the fabric registers to their reset values and
+sends no configuration, so the core keeps running with the last one it took.
+An access in flight towards the core is abandoned by the fabric, and the core
+completes or drops it on its own copy of the address and data, which have no
+reset. The fabric raises no request towards the core for 32 ``hclk`` cycles
+after its first functional edge, which is longer than the longest core access
+(24 ``clk`` cycles, about 16 ns). An access that arrives in that time is
+accepted and waits. ``hreadyout`` is low while the fabric is in reset, so no
+transfer is accepted then.
+
+Data formats
+------------
+
+All values are two's complement. Arithmetic shifts to the right round towards
+minus infinity (truncation by arithmetic shift), and ``sat_n(v)`` clips
+``v`` to the range of an n-bit signed value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Weight of one LSB
+   * - ADC sample, interpolator coefficient
+     - 7
+     - sample: one ADC step; coefficient: 1/64
+   * - equalizer sample
+     - 8
+     - half an ADC step
+   * - phase-detector error ``cdr_pd_error``, decimated error
+     - 14
+     - 1/1024 UI
+   * - resonator state s1, s2
+     - 22
+     - 1/1024 UI
+   * - frequency coefficient a
+     - 18
+     - 2^-16 (a = 2 cos w)
+   * - gain g
+     - 18
+     - 2^-17
+   * - tone output
+     - 16
+     - 1/1024 UI
+   * - predicted phase ``cdr_pred_phase``
+     - 12
+     - 1/1024 UI
+   * - interpolator phase
+     - 10
+     - 1/1024 UI, saturated to [-1/2, +1/2) UI
+   * - phase index
+     - 6
+     - 1/64 UI
+
+Sample 0 of a word is the earliest in time and sits in the lowest bits:
+sample i of ``adc_data`` is bits ``7*i+6 : 7*i`` and sample i of ``eq_data``
+is bits ``8*i+7 : 8*i``.
+
+Timing-error front end (``pjc_gcf``)
+------------------------------------
+
+The error is registered at the north pins on every edge and carried one
+cycle to the front end. Let x[n] be the value of ``cdr_pd_error`` taken at
+functional edge n (edge 6 + n after ``rst_n`` rises). The front end is a
+third-order generalized comb filter that decimates by 8 in three stages of
+2, in the nonrecursive form of Laddomada, *Generalized Comb Decimation
+Filters for Sigma-Delta A/D Converters: Analysis and Design*, IEEE TCAS-I,
+2007 (Section V, Fig. 8 and Fig. 11). Each stage is one zero at z = -1
+followed by a pair of rotated zeros, and its multiplier is a sum of signed
+powers of two (Section VII):
+
+.. math::
+
+   H_i(z) = (1 + z^{-1})(1 + c_i z^{-1} + z^{-2})
+
+Stage i takes its input sequence v_i (v_0 = x), forms
+u[n] = v_i[n] + v_i[n-1], and produces one output for every two inputs:
+
+.. math::
+
+   v_{i+1}[m] = (u[2m+1] + C_i(u[2m]) + u[2m-1]) >>> 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rate (of clk)
+     - c_i
+     - C_i(s)
+   * - 0
+     - 1
+     - 2 - 2^-8
+     - (s << 1) - (s >>> 8)
+   * - 1
+     - 1/2
+     - 2 - 2^-6 - 2^-8
+     - (s << 1) - (s >>> 6) - (s >>> 8)
+   * - 2
+     - 1/4
+     - 2 - 2^-4 - 2^-6
+     - (s << 1) - (s >>> 4) - (s >>> 6)
+
+The coefficient c_i = 2 cos(theta_i) places the stage's rotated zeros at
+z = -exp(+-j theta_i). The rotation follows the reference's optimum
+zero-rotation rule for N = 3 (Section II, Table I) with the tones' band taken
+as 1/64 of the input rate. The copy of the reference held by the project has
+lost the figures of Table I, so the rotations above are derived from the rule
+and are listed as an open point in the design review table. The three stage
+gains are 0.999, 0.996 and 0.980 after the shift by 3, and every stage output
+fits 14 bits with no saturation (the extreme is -8184 for a full-scale
+negative input).
+
+The decimated error D[j] = v_3[j] completes with x[8j+7]. Samples before
+x[0] are zero. Each stage is one register stage, so D[j] is registered four
+edges after x[8j+7] is registered at the pins. The stage history registers
+are cleared by reset.
+
+The front end also holds the slot counter, which runs on the ungated clock
+and sets the frame for the whole core. A frame is the 8 cycles between
+decimated errors.
+
+The front end's clock gate covers the pin register, the transport register
+and the three stages, but not the slot counter. It is open while any tone is
+enabled in the core's configuration, and during its local reset. While it is
+closed every register behind it holds its value, so a decimated error that
+follows a reopening can include samples from before the gate closed.
+
+Resonator engines (``pjc_engine``)
+----------------------------------
+
+Each engine serves eight tone contexts, context c in slot c of every frame.
+Tone k lives in engine k / 8 as context k mod 8. Each context keeps its state
+in two ``pjc_rf_32x46`` regfiles (``fakeregfile_32x46``) at address c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Regfile
+     - Bits 21:0
+     - Bits 43:22
+     - Bits 45:44
+   * - state
+     - s1 (latest state)
+     - s2 (state before it)
+     - zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Regfile
+     - Bits 17:0
+     - Bits 35:18
+     - Bits 45:36
+   * - coefficient
+     - a (frequency coefficient)
+     - g (gain)
+     - zero
+
+The update of tone k in frame j uses e = D[j]:
+
+.. math::
+
+   p &= (a \cdot s1) >>> 16 \\
+   s &= sat_{22}(p - s2 + e) \\
+   y &= sat_{16}((g \cdot s) >>> 17) \\
+   a' &= sat_{18}(a + ((e \cdot s1) >>> (20 + KA))) \\
+   g' &= sat_{18}(g + ((e \cdot s) >>> (20 + KG)))
+
+The write-back stores (s, s1) as the new (s1, s2) and (a', g') as the new
+(a, g). y is the tone output. KA and KG are the loop gains of the
+configuration, as shift counts from 0 to 15.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Let E be the edge at which x[8j+7] is registered at the pins. The read of
+context c in frame j is captured by both regfiles at edge R = E + 2 + c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - R
+     - read address captured by both regfiles
+   * - R+1
+     - regfile outputs registered
+   * - R+2, R+3
+     - a x s1, two pipeline stages
+   * - R+4
+     - new state s, with e = D[j] registered together with the context
+   * - R+5, R+6
+     - tone output g x s, loop products and coefficient updates
+   * - R+7
+     - write-back captured by both regfiles, tone output taken by the summer
+   * - R+8
+     - next read of the same context
+
+D[j] is registered by the front end at E + 4 and carried one cycle into the
+engines (E + 5), so the captures at R + 4 = E + 6 + c, for c = 0 to 7, all
+see D[j]. Registering the error with the context at R + 4 keeps the loop
+products of the last context of a frame on that frame's error. A context is
+never read and written in the same cycle, and its write-back lands one cycle
+before its next read. The testbench asserts both.
+
+Enables and seeding
+~~~~~~~~~~~~~~~~~~~
+
+A slot samples its tone's enable from the configuration in the cycle before
+R and carries it through the pipeline. A disabled slot reads nothing, writes
+nothing and delivers a zero output to the summer. The first enabled slot of a
+tone after a disabled one takes s1 = s2 = 0 in place of the regfile's state,
+so the state is cleared in the tone's first slot after it is enabled; a and g
+are taken from the regfile as written.
+
+The engine's clock gate is open while any of its tones is enabled, for 16
+cycles after the last one is disabled (so every context passes one disabled
+slot and the summer's copy of its output is cleared), while a tone access
+waits, and during its local reset. Disabled engines also hold their regfiles'
+chip enables low and their multiplier operands still.
+
+Tone access
+~~~~~~~~~~~
+
+The AHB reaches a tone's a and g through the engine. A read is served in the
+tone's next slot: the coefficient regfile is read at R (enabled or not) and
+the value registered at R + 1 is returned. A write is allowed only while the
+tone is disabled, and is made through the coefficient regfile's write port
+at R + 7 of the tone's next slot, with the write mask covering only the
+written field. The core refuses a write to an enabled tone with an error, on
+its own copy of the enables.
+
+Prediction summer (``pjc_summer``)
+----------------------------------
+
+The summer keeps one 16-bit register for each tone. At R + 7 of each slot
+that its engine delivers, the register takes the tone output of an enabled
+slot and zero for a disabled one. The registers are cleared by reset. Every
+cycle the summer adds all registers, each masked by the core's copy of its
+tone's enable, in a two-stage tree, and saturates the sum to 12 bits.
+
+Let P(t) be that saturated sum held after edge t. ``cdr_pred_phase`` is
+registered at the north pins and shows P(t) after edge t + 1. A tone's new
+output reaches ``cdr_pred_phase`` at R + 10.
+
+For the interpolator the summer ramps the phase linearly from P(t-1) to P(t)
+across the nine slice pairs. The phase of pair k (k = 0 to 8) after edge t+2
+is
+
+.. math::
+
+   \phi_k = sat_{10}(P(t-1) + (((P(t) - P(t-1)) \cdot W_k) >>> 4))
+
+with W = 2, 4, 5, 7, 9, 11, 12, 14, 16 (the nearest sixteenths of
+(k + 1) / 9). The phase index of the pair is the top six bits of
+phi_k, that is (phi_k >>> 4) taken modulo 64. Row 0 holds phase 0, row 31
+holds +31/64 UI and row 32 holds -1/2 UI. Because phi_k saturates to
+[-512, +511], a large phase never wraps to the opposite row.
+
+The summer's clock gate is open while any tone is enabled, for 24 cycles after
+the last one is disabled, and during its local reset.
+
+Polyphase interpolator (``pjc_interp``, ``pjc_interp_pair``)
+------------------------------------------------------------
+
+Output sample n of a word is the sum of four taps over input samples n-3 to
+n. Samples -3 to -1 are the last three samples of the previous valid word
+(the kept samples), so an output word needs only its own input word and
+never waits for the next one. Slice pair k serves samples 2k and 2k+1 and
+has its own ``pjc_sram_64x28`` bank (``fakeram7_64x28``) of 64 rows. Row r of
+bank k holds four coefficients, c0 in bits 6:0, c1 in 13:7, c2 in 20:14 and
+c3 in 27:21, and output sample n of pair k is
+
+.. math::
+
+   y_n = sat_8((\sum_{i=0}^{3} c_i \cdot x_{n-i} + 16) >>> 5)
+
+which rounds half up.
+
+The ADC register at the west pins captures ``adc_data`` and the valid bit
+``adc_valid & RUN`` at edge T, where RUN is the configuration's value that
+also enables the banks' reads at edge T. At the same edge each bank captures
+its pair's phase index from the transport register beside it, so the
+coefficients are registered together with the window. A word captured at
+edge T therefore uses the phase index computed from P(T-4) and P(T-5), the
+``cdr_pred_phase`` values shown after edges T-3 and T-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Sample path (ADC register to equalizer register)
+   * - T
+     - ADC input register at the west pins, bank read
+   * - T+1
+     - window register at each pair, coefficient register from the bank
+   * - T+2
+     - partial products of all four taps and the rounding constant, in one
+       carry-save tree
+   * - T+3
+     - carry-save tree, continued
+   * - T+4
+     - one carry-propagate add, round and saturate
+   * - T+5
+     - equalizer output register at the east pins
+
+``eq_valid`` follows the registered valid bit five edges later, and
+``eq_data`` changes only with a valid word. Throughput is one 18-sample word
+per cycle with no stall. The banks' clocks and chip enables follow RUN (and a
+waiting bank access), because a word's valid bit is not known before the edge
+at which the bank reads. Only the pairs' registers are gated by valid. The
+kept samples are cleared on a core reset and at the edge after RUN rises, and
+the window and pair clock gates are opened for those edges.
+
+A 7 x 7 product is never resolved on its own, since a full product in one
+stage misses 678 ps at SS by about 120 ps.
+
+With RUN at 0 the interpolator stops, ``eq_valid`` stays low, and the banks
+can be written and read from the AHB. With RUN at 1 a bank access gets an
+ERROR response, because the single-port banks are read every cycle.
+
+Latency budgets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error path, from the error register to the bank address
+     - Cycles
+   * - transport and three decimation stages
+     - 4
+   * - decimated error into the engines
+     - 1
+   * - new state (context 0)
+     - 1
+   * - tone output
+     - 2
+   * - tone register and two-stage sum
+     - 3
+   * - ramp and phase index
+     - 2
+   * - transport to the bank address
+     - 1
+   * - total
+     - 14
+
+The latency counts from the error sample that completes a decimated output.
+The frame fill (0 to 7 cycles) and the wait for a tone's slot (0 to 7
+cycles) come from decimation by 8 and are not counted. The limit is 16
+cycles. The sample path is 5 cycles against a limit of 6, which leaves one
+stage for transport if the layout needs it.
+
+Register block and crossings (``pjc_regs``, ``pjc_cdc``)
+---------------------------------------------------------
+
+The register block is an AHB-Lite slave on ``hclk``. Its map and responses
+are in the interface description. Writing the control register sends the
+configuration (RUN, the tone enables and the loop gains) to the core, where
+it takes effect at the next frame boundary (the edge before context 0's read)
+so that every context of a frame sees one configuration. In terms of
+functional edges, a configuration is applied at an edge whose index is a
+multiple of 8, which is also the edge that takes the first sample x[8j] of a
+frame. The write completes
+only after the core has taken it, so later accesses see it.
+
+Configuration, tone and bank accesses cross as one four-phase request and
+acknowledge handshake on levels, never toggles. The fabric holds the
+request's address and data, in registers with no reset that load only when a
+request is raised, while the request is high and ``hreadyout`` low. The
+fabric raises a request only while the synchronized acknowledge is low, and
+the core serves a request only after it has seen the request low once since
+its own reset. The core checks its own RUN and tone enables when it serves an
+access and returns an error bit with the acknowledge, which the fabric turns
+into an ERROR response. The acknowledge, the error bit and the read data come
+back the same way. Every synchronizer is a ``pjc_sync`` of two flip-flops.
+
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` at 678 ps
+with ``set_false_path -hold``, never by clock groups.
+
+Clock gating, power and scan
+----------------------------
+
+Every gate is a ``pjc_clock_gate`` (``ICGx*``) whose test enable is
+``scan_en``. There is one at the root of each engine, one for the summer, one
+for the front end, one for the window, one for each slice pair (opened by RUN
+and the valid bit of its stage) and one for each bank (opened by RUN or a
+waiting access). Every functional gate is open while its unit's local reset
+is asserted. Synthesis infers further gates for register enables below them.
+
+The power targets are standard-cell power at idle (lane up, ``adc_valid``
+low, no tone enabled) at most 15% of full load, and at partial load (one
+engine of three enabled, live traffic) at most 75%. They are measured from
+testbench activity on the routed netlist. SRAM power is taken as 1.2 mW a
+bank and 1.6 mW a regfile for the IR analysis, and figures that rest on it
+are estimates.
+
+Scan is full, with 16 chains. ``scan_in[15]`` to ``scan_out[15]`` carries the
+``hclk`` registers and the other 15 chains carry the ``clk`` registers,
+balanced within 10%. Chains never mix clocks and never end on a
+synchronizer's first stage. Flip-flops are swapped for ``SDFHx*`` after the
+floorplan and stitched by location after global placement. ``SDFHx*`` has
+only QN, so a chain inverts at each stage, and the scan-shift simulation
+knows each chain's parity. Until the chains are stitched ``scan_out`` is
+tied low.
+
+Vt: LVT for flip-flops, clock cells and logic, SLVT only where repair needs
+it (at most 25% of cells), and RVT where slack allows.
+
+Floorplan
+---------
+
+The outline is a rectangle with a 2:1 aspect ratio, long side east-west,
+sized for 63% utilization of the core by the scan-replaced cells, the macros
+and the taps. The figures follow from the first full synthesis and are
+recorded in the runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - north, about half the height
+     - front end under the CDR pins at the centre; the engines side by side
+       from west to east, each with its two regfiles against the north edge,
+       clear of the CDR pins, pins facing the engine's logic
+   * - centre line
+     - prediction summer at the middle of the die, where tone outputs meet
+       and phases fan out
+   * - south, about 40%
+     - the nine banks along the top of the band in two staggered rows, pair
+       k under bank k, pairs 0 to 8 from west to east; ADC pins on the west
+       edge and equalizer pins on the east edge within this band
+   * - south strip
+     - register block and crossings under the AHB, clock, reset and scan pins
+
+Macros are placed by script from queries on their masters, in R0 or MY (pins
+on their west or east edge, facing their logic), on the manufacturing grid,
+with halos. No row segment between two macros, or between a macro and the
+core edge, is shorter than 14 um unless it is blocked for placement, because
+such rows get no taps. West and east pins are on M4, north and south pins on
+M5.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and a full M8 and M9
+mesh that carries the block's power pins. SRAM supply pins are joined by a
+macro grid. Signals use M1 to M7, and M8 and M9 carry power only. Static IR
+drop is at most 2.5% on each rail.
+
+The ``clk`` tree is rooted at its south pin. Clock gates sit at the centre of
+their loads, and the banks' and regfiles' clock pins hang on the register
+tree. Clock wires are on M5 and above with a double-width, double-spacing
+rule on the trunk, and skew is bounded. The SRAMs need 50 ps of hold at their
+inputs, so room is left beside their pins for hold buffers.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside delay
+     - Left inside after 20 ps uncertainty
+   * - ADC inputs
+     - 271 ps
+     - 387 ps from the pin to the first register
+   * - equalizer outputs
+     - 305 ps
+     - 353 ps from the last register to the pin
+   * - CDR inputs and outputs
+     - 441 ps each
+     - 217 ps on each side, so every CDR bit has its own register at its pin
+   * - AHB inputs and outputs
+     - 50% of 2.5 ns
+     - 1.23 ns
+
+Minimum outside delays are 0 ps, so every port path meets hold with no outside
+margin. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 2 fF in
+every mode.
