@@ -1,0 +1,46 @@
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+LAYOUT_VERSION = $(shell laypnr --version)
+
+# synthesis into folder $(1) with package $(2)
+define synthesize
+PJC_BUILD=$(1) PJC_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/synth.run.json \
+	tools/synth.tcl $(2) $(filter-out $(PACKAGE),$(RTL)) > $(1)/synth.log 2>&1
+grep -h 'FLOW-04[0-6]' $(1)/synth.log
+endef
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call synthesize,$(@D),$(PACKAGE))
+
+build/synth_%/synth.v: build/synth_%/synth.stamp
+	$(call synthesize,$(@D),$(@D)/pjc_pkg.sv)
+
+$(BUILD)/counts.txt: $(foreach count,$(ENGINE_COUNTS),build/synth_$(count)/synth.v)
+	mkdir -p $(@D)
+	{
+	  printf '%-8s %8s %10s %7s %7s %10s %12s\n' ENGINES cells flip-flops gates macros area_um2 estimate_ps
+	  for count in $(ENGINE_COUNTS); do
+	    folder=build/synth_$$count
+	    awk -v engines=$$count '
+	      FILENAME ~ /results/ && /^cells / { cells = $$2 }
+	      FILENAME ~ /results/ && /^area / { area = $$2 }
+	      FILENAME ~ /cells/ && $$3 ~ /^DFF/ { flops += $$1 }
+	      FILENAME ~ /cells/ && $$3 ~ /^ICG/ { gates += $$1 }
+	      FILENAME ~ /cells/ && $$3 ~ /^fake/ { macros += $$1 }
+	      FILENAME ~ /log/ && /FLOW-040/ && match($$0, /met with [0-9.]+ ps/) { slack = "+" substr($$0, RSTART + 9, RLENGTH - 12) }
+	      FILENAME ~ /log/ && /FLOW-040/ && match($$0, /missed by [0-9.]+ ps/) { slack = "-" substr($$0, RSTART + 10, RLENGTH - 13) }
+	      END {
+	        if (cells == "" || area == "" || slack == "") { print "no result for ENGINES = " engines > "/dev/stderr"; exit 1 }
+	        printf "%-8s %8d %10d %7d %7d %10.1f %12s\n", engines, cells, flops, gates, macros, area, slack
+	      }' $$folder/synth_results.txt $$folder/synth_cells.txt $$folder/synth.log
+	  done
+	} > $@
+	cat $@
+
+$(BUILD)/%.odb $(BUILD)/%.def: $(BUILD)/%.stamp
+	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$*.log \
+		--run-record $(BUILD)/$*.run.json flow/$*.tcl
+
+$(BUILD)/views/pjc_%.lib: $(BUILD)/views.stamp
+	mkdir -p $(@D)
+	PJC_CORNER=$* PJC_PORT_DRIVERS=0 laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(BUILD)/views_$*.log --run-record $(BUILD)/views_$*.run.json flow/views.tcl
