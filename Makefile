@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.ONESHELL:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD := build/pjc
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+export PJC_BUILD := $(BUILD)
+export PJC_THREADS := $(THREADS)
+
+PACKAGE := rtl/pjc_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+SYNTH_CONSTRAINTS := constraints/pjc_func.sdc constraints/pjc_common.tcl /opt/signoff/sdc.tcl
+ENGINE_COUNTS := 1 2 3 4
+
+LAYOUT_STAGES := floorplan place cts route final
+STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
+SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*)))
+VIEW_CORNERS := SS TT FF
+
+.PHONY: synth counts $(LAYOUT_STAGES) views pictures early signoff clean FORCE
+
+synth: $(BUILD)/synth.v
+counts: $(BUILD)/counts.txt
+$(LAYOUT_STAGES): %: $(BUILD)/%.odb
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
+pictures: $(foreach stage,floorplan place,$(BUILD)/reports/$(stage).png)
+
+# content stamps
+# a stamp is rewritten only when the sum of its inputs changes, so a touched but unchanged file rebuilds nothing
+define content_stamp
+mkdir -p $(@D)
+{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	@$(call content_stamp,$(RTL) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+
+build/synth_%/synth.stamp: build/synth_%/pjc_pkg.sv FORCE
+	@$(call content_stamp,$< $(filter-out $(PACKAGE),$(RTL)) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb
+$(BUILD)/cts.stamp: $(BUILD)/place.odb
+$(BUILD)/route.stamp: $(BUILD)/cts.odb
+$(BUILD)/final.stamp: $(BUILD)/route.odb
+$(BUILD)/views.stamp: $(BUILD)/final.odb
+
+$(foreach stage,$(LAYOUT_STAGES) views,$(BUILD)/$(stage).stamp): $(BUILD)/%.stamp: FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) flow/$*.tcl $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+# engine counts
+# each count builds from its own copy of the package, and the copy must show the new value
+build/synth_%/pjc_pkg.sv: $(PACKAGE)
+	mkdir -p $(@D)
+	sed -E 's/(localparam int ENGINES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q 'localparam int ENGINES = $*;' $@
+
+# pictures
+$(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PJC_STAGE=$* openroad -no_init -no_splash -exit flow/picture.tcl
+
+# sign-off
+early: $(BUILD)/place.def
+	signoff run signoff/pjc.toml --early $<
+
+signoff: $(BUILD)/final.odb
+	signoff run signoff/pjc.toml
+
+clean:
+	rm -rf $(BUILD) build/synth_*
+
+include tools/flow.mk
