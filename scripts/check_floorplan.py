@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+TARGET_UTILIZATION = 63.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.01
+SHORTEST_ROW_UM = 14.0
+MACRO_COUNT = 15
+MACRO_ORIENTATIONS = {"N", "FN"}
+SOUTH_BAND = (0.10, 0.50)
+CDR_SPREAD = 0.10
+EDGE_DISTANCE_UM = 1.0
+
+# ports by name: edge and layer
+PORT_RULES = [
+    (re.compile(r"adc_"), "west", "M4"),
+    (re.compile(r"eq_"), "east", "M4"),
+    (re.compile(r"cdr_"), "north", "M5"),
+    (re.compile(r"(clk|rst_n|h\w+|scan_\w+)(\[\d+\])?$"), "south", "M5"),
+]
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as source:
+            text = source.read()
+        self.path = path
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not units or not die:
+            raise ValueError(f"{path}: no UNITS or DIEAREA")
+        self.dbu = int(units.group(1))
+        self.die = tuple(int(value) for value in die.groups())
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
+            site = match.group(1)
+            x, y, count, step = (int(value) for value in match.groups()[1:])
+            self.rows.append((x, y, x + count * step, site))
+        self.components = {}
+        for statement in self.section(text, "COMPONENTS"):
+            head = statement.split()
+            place = re.search(r"\+ (PLACED|FIXED|COVER|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+            halo = re.search(r"\+ HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+            self.components[head[1]] = {
+                "master": head[2],
+                "status": place.group(1) if place else None,
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
+                "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+            }
+        self.soft = [tuple(int(value) for value in match.groups()) for match in re.finditer(
+            r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+        self.pins = {}
+        for statement in self.section(text, "PINS"):
+            name = statement.split()[1]
+            place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            use = re.search(r"\+ USE (\S+)", statement)
+            self.pins[name] = {
+                "layers": set(re.findall(r"\+ LAYER (\S+)", statement)),
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.nets = {}
+        for statement in self.section(text, "NETS"):
+            name = statement.split()[1]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        if not self.components or not self.pins or not self.nets:
+            raise ValueError(f"{path}: no components, pins or nets read")
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not match:
+            return []
+        return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+    def um(self, value):
+        return value / self.dbu
+
+
+class Library:
+    def __init__(self, platform):
+        self.sizes = {}
+        self.blocks = set()
+        self.sites = {}
+        self.grid = None
+        files = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+        if not files:
+            raise ValueError(f"no LEF files under {platform}/lef")
+        for path in files:
+            with open(path) as source:
+                text = source.read()
+            for match in re.finditer(r"^(MACRO|SITE) (\S+)(.*?)^END \2", text, re.S | re.M):
+                kind, name, body = match.groups()
+                size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+                if not size:
+                    continue
+                if kind == "SITE":
+                    self.sites[name] = (float(size.group(1)), float(size.group(2)))
+                    continue
+                self.sizes[name] = (float(size.group(1)), float(size.group(2)))
+                if re.search(r"^\s*CLASS BLOCK", body, re.M):
+                    self.blocks.add(name)
+            grid = re.search(r"MANUFACTURINGGRID ([\d.]+)", text)
+            if grid:
+                self.grid = float(grid.group(1))
+        if self.grid is None:
+            raise ValueError(f"no MANUFACTURINGGRID in the LEF files under {platform}/lef")
+
+    def area(self, master):
+        width, height = self.sizes[master]
+        return width * height
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, name, faults, detail):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}")
+            for fault in faults[:20]:
+                print(f"     {fault}")
+            if len(faults) > 20:
+                print(f"     and {len(faults) - 20} more")
+        else:
+            self.passed += 1
+            print(f"PASS {name}: {detail}")
+
+
+def row_top(layout, library, row):
+    return row[1] + round(library.sites[row[3]][1] * layout.dbu)
+
+
+def core_box(layout, library):
+    if not layout.rows:
+        raise ValueError(f"{layout.path}: no rows")
+    return (min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+            max(row[2] for row in layout.rows), max(row_top(layout, library, row) for row in layout.rows))
+
+
+def check_outline(checker, layout):
+    x0, y0, x1, y1 = layout.die
+    width, height = layout.um(x1 - x0), layout.um(y1 - y0)
+    ratio = width / height
+    faults = []
+    if abs(ratio - ASPECT) > ASPECT * ASPECT_TOLERANCE:
+        faults.append(f"aspect {ratio:.3f}, not {ASPECT:.0f}:1")
+    if width <= height:
+        faults.append("long side is not east-west")
+    checker.result("outline", faults, f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1")
+
+
+def check_utilization(checker, layout, library):
+    x0, y0, x1, y1 = core_box(layout, library)
+    core = layout.um(x1 - x0) * layout.um(y1 - y0)
+    missing = sorted({part["master"] for part in layout.components.values()} - set(library.sizes))
+    if missing:
+        checker.result("utilization", missing, "masters without a LEF size")
+        return
+    used = sum(library.area(part["master"]) for part in layout.components.values())
+    share = 100.0 * used / core
+    faults = []
+    if abs(share - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"{share:.1f}% is not within {UTILIZATION_TOLERANCE}% of {TARGET_UTILIZATION}%")
+    checker.result("utilization", faults, f"{share:.1f}% of a {core:.1f} um2 core (cells, taps and macros)")
+
+
+def check_rows(checker, layout, stage):
+    faults = [f"row at ({layout.um(x0):.3f}, {layout.um(y):.3f}) is {layout.um(x1 - x0):.3f} um"
+              for x0, y, x1, _ in layout.rows if layout.um(x1 - x0) < SHORTEST_ROW_UM]
+    if not layout.rows:
+        faults.append("no rows")
+    checker.result(f"rows ({stage})", faults, f"{len(layout.rows)} row pieces, none under {SHORTEST_ROW_UM:.0f} um")
+
+
+def check_macros(checker, layout, library):
+    macros = {name: part for name, part in layout.components.items() if part["master"] in library.blocks}
+    grid = round(library.grid * layout.dbu)
+    faults = []
+    if len(macros) != MACRO_COUNT:
+        faults.append(f"{len(macros)} macros, not {MACRO_COUNT}")
+    for name, part in sorted(macros.items()):
+        if part["status"] != "FIXED":
+            faults.append(f"{name} is {part['status']}, not fixed")
+            continue
+        if part["orient"] not in MACRO_ORIENTATIONS:
+            faults.append(f"{name} in {part['orient']}, not R0 or MY")
+        if part["x"] % grid or part["y"] % grid:
+            faults.append(f"{name} at ({part['x']}, {part['y']}) is off the {library.grid} um grid")
+    checker.result("macros", faults, f"{len(macros)} macros in R0 or MY on the {library.grid} um grid")
+
+    # keep-outs: a halo on every macro, no row inside it, and room for hold buffers beyond it on the pin side
+    faults = []
+    for name, part in sorted(macros.items()):
+        if not part["halo"] or min(part["halo"]) <= 0:
+            faults.append(f"{name} has no halo")
+            continue
+        width, height = library.sizes[part["master"]]
+        left, bottom, right, top = part["halo"]
+        box = (part["x"] - left, part["y"] - bottom,
+               part["x"] + round(width * layout.dbu) + right, part["y"] + round(height * layout.dbu) + top)
+        for row in layout.rows:
+            x0, y, x1, _ = row
+            if x0 < box[2] and x1 > box[0] and y < box[3] and row_top(layout, library, row) > box[1]:
+                faults.append(f"row at ({layout.um(x0):.3f}, {layout.um(y):.3f}) enters the halo of {name}")
+        pin_side = box[0] if part["orient"] == "N" else box[2]
+        if not any(x0 == pin_side or x1 == pin_side for x0, _, x1, _ in layout.soft):
+            faults.append(f"{name} has no soft blockage beside its pins")
+    checker.result("keep-outs", faults, "every macro has a halo free of rows and hold room beside its pins")
+
+
+def pin_edge(layout, pin):
+    x0, y0, x1, y1 = layout.die
+    distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+    edge = min(distances, key=distances.get)
+    return edge if layout.um(distances[edge]) <= EDGE_DISTANCE_UM else "inside"
+
+
+def check_pins(checker, layout):
+    x0, y0, x1, y1 = layout.die
+    height = y1 - y0
+    band = (y0 + SOUTH_BAND[0] * height, y0 + SOUTH_BAND[1] * height)
+    centre = (x0 + x1) / 2
+    faults = []
+    count = 0
+    for name, pin in sorted(layout.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        if pin["x"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        rule = next((rule for rule in PORT_RULES if rule[0].match(name)), None)
+        if not rule:
+            faults.append(f"{name} has no edge rule")
+            continue
+        _, edge, layer = rule
+        found = pin_edge(layout, pin)
+        if found != edge:
+            faults.append(f"{name} on the {found} edge, not the {edge}")
+        if pin["layers"] != {layer}:
+            faults.append(f"{name} on {','.join(sorted(pin['layers']))}, not {layer}")
+        if edge in ("west", "east") and not band[0] <= pin["y"] <= band[1]:
+            faults.append(f"{name} at y = {layout.um(pin['y']):.3f} um is outside the south band")
+        if name.startswith("cdr_") and abs(pin["x"] - centre) > CDR_SPREAD * (x1 - x0):
+            faults.append(f"{name} at x = {layout.um(pin['x']):.3f} um is away from the centre")
+    checker.result("ports", faults, f"{count} signal ports on their edges and layers")
+
+    faults = []
+    for net in ("VDD", "VSS"):
+        pin = layout.pins.get(net)
+        if not pin:
+            faults.append(f"no {net} pin")
+        elif not pin["layers"] or not pin["layers"] <= {"M8", "M9"}:
+            faults.append(f"{net} pins on {','.join(sorted(pin['layers']))}, not on M8 and M9 alone")
+    checker.result("supply pins", faults, "VDD and VSS pins on the M8 and M9 mesh")
+
+
+def check_layers(checker, flow):
+    calls = []
+    for path in sorted(glob.glob(os.path.join(flow, "*.tcl"))):
+        with open(path) as source:
+            for line in source:
+                if line.strip().startswith("set_routing_layers"):
+                    calls.append((os.path.basename(path), line.split()))
+    faults = []
+    if len(calls) != 1:
+        faults.append(f"{len(calls)} set_routing_layers calls, not one")
+    for path, words in calls:
+        options = dict(zip(words[1::2], words[2::2]))
+        if options.get("-signal") != "M1-M7":
+            faults.append(f"{path}: signal layers {options.get('-signal')}, not M1-M7")
+        clock = re.fullmatch(r"M(\d)-M(\d)", options.get("-clock", ""))
+        if not clock or int(clock.group(1)) < 5 or int(clock.group(2)) > 7:
+            faults.append(f"{path}: clock layers {options.get('-clock')}, not within M5-M7")
+    checker.result("routing layers", faults, "signals on M1 to M7, clocks on M5 and above")
+
+
+def check_scan(checker, layout, netlist):
+    masters = {name: part["master"] for name, part in layout.components.items()}
+    plain = sorted(f"{name} ({master})" for name, master in masters.items()
+                   if master.startswith("DFF") and not master.startswith("DFFASR"))
+    unscannable = sorted(f"{name} ({master})" for name, master in masters.items() if master.startswith("DFFASR"))
+    scan = [name for name, master in masters.items() if master.startswith("SDFH")]
+    with open(netlist) as source:
+        synthesized = len(re.findall(r"^\s*DFFHQNx\d+_ASAP7_75t_\w+\s", source.read(), re.M))
+
+    # scan enable through buffers from the port
+    pins = {}
+    for net, links in layout.nets.items():
+        for component, pin in links:
+            pins[(component, pin)] = net
+    enable_nets = set()
+    pending = [net for net, links in layout.nets.items() if ("PIN", "scan_en") in links]
+    while pending:
+        net = pending.pop()
+        if net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for component, pin in layout.nets[net]:
+            if pin == "A" and masters.get(component, "").startswith("BUF"):
+                pending.append(pins.get((component, "Y")))
+        pending = [net for net in pending if net]
+
+    faults = list(plain)
+    if len(scan) != synthesized:
+        faults.append(f"{len(scan)} scan flip-flops for {synthesized} DFFHQN in the netlist")
+    for name in sorted(scan):
+        if pins.get((name, "SE")) not in enable_nets:
+            faults.append(f"{name} has SE off scan_en")
+        if (name, "SI") not in pins:
+            faults.append(f"{name} has SI unconnected")
+    checker.result("scan flip-flops", faults,
+                   f"{len(scan)} SDFH for {synthesized} DFFHQN, SE on scan_en, no plain flip-flop left")
+    print(f"     {len(unscannable)} reset synchronizer flip-flops stay DFFASRHQN, which has no scan twin")
+    for entry in unscannable:
+        print(f"     {entry}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan rules of the placed pjc layout")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "pjc"))
+    parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/floorplan.def)")
+    parser.add_argument("--placed", help="placed DEF (default BUILD/place.def)")
+    parser.add_argument("--netlist", help="synthesized netlist (default BUILD/synth.v)")
+    parser.add_argument("--flow", default=os.path.join(ROOT, "flow"))
+    arguments = parser.parse_args()
+
+    checker = Checker()
+    try:
+        library = Library(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
+        floorplan = Def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))
+        placed = Def(arguments.placed or os.path.join(arguments.build, "place.def"))
+        check_outline(checker, placed)
+        check_utilization(checker, floorplan, library)
+        check_rows(checker, floorplan, "floorplan")
+        check_rows(checker, placed, "placed")
+        check_macros(checker, placed, library)
+        check_pins(checker, placed)
+        check_layers(checker, arguments.flow)
+        check_scan(checker, placed, arguments.netlist or os.path.join(arguments.build, "synth.v"))
+    except (OSError, KeyError, ValueError) as error:
+        checker.result("inputs", [str(error)], "the check could not run")
+    print(f"{checker.passed} passed, {checker.failed} failed")
+    return 1 if checker.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
