@@ -162,7 +162,7 @@ gets an ERROR response and has no effect.
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - ENGINES in 19:16
      - bit 0 CORE_READY; bit 1 CONFIG_BUSY; bits 19:16 ENGINES
    * - 0x00C to 0x0FC
      - reserved
@@ -199,8 +199,16 @@ configuration, at its next frame boundary. Tone and bank accesses are carried
 out by the core and are held the same way until the core answers.
 
 CORE_READY is 1 when the fabric sees the core out of reset and has sent it
-the configuration after that reset. CONFIG_BUSY is 1 while a configuration is
-being sent. ENGINES is the number of engines built.
+the configuration after that reset, or after its own reset, by a write to
+CTRL. After a fabric reset alone it reads 0 until CTRL is written, because
+the fabric no longer knows what the core holds. CONFIG_BUSY is 1 while the
+fabric resends the configuration after a core reset. ENGINES is the number of
+engines built. A CTRL write that ends with ERROR leaves CTRL unchanged.
+
+The fabric sees a core reset through the core's reset flag, which rises with
+the reset and falls 16 core cycles after the core's first functional edge,
+plus the two ``hclk`` edges of its synchronizer. The core's reset ends, for
+the AHB, when the fabric sees the flag fall.
 
 TONE_FREQ and TONE_GAIN of a tone k at or above ``TONES`` get an ERROR
 response. The tone's regfile contents have no reset and survive both resets.
@@ -245,9 +253,11 @@ Requests that meet on one resource
      - ERROR, including an access already waiting when the fabric sees the
        core's reset flag; a bank or tone write that the core has not yet
        carried out when it enters reset is not carried out
-   * - access in the first cycle after the core's reset ends
+   * - access in the first cycle after the core's reset ends (the flag falls
+       in the fabric)
      - waits until the fabric has sent the configuration again, then
-       proceeds as usual
+       proceeds as usual; an access between the rise of ``rst_n`` and the
+       fall of the flag gets ERROR
    * - transfer while the fabric is in reset
      - not accepted: ``hreadyout`` is low
    * - access in the first cycle after the fabric's reset ends

@@ -60,7 +60,8 @@ Counting the rising edges of a clock after its reset port rises (edge 1 is
 the first), the local reset registers release at edge 5, so edge 6 is the
 first edge at which the domain's registers leave their reset values. This
 document calls it the first functional edge. When a reset port falls, the
-domain's registers take their reset values from the third edge after it.
+domain's registers take their reset values from the fourth edge after it (two edges through the
+synchronizer and one through the local reset register).
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +87,8 @@ Behaviour of one reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone stops the core outputs (``eq_valid`` low and
-``cdr_pred_phase`` zero) from the third edge after ``rst_n`` falls, and the
+``cdr_pred_phase`` zero) from the fourth edge after ``rst_n`` falls at the
+latest, and the
 core ignores ``adc_valid``, ``adc_data`` and ``cdr_pd_error`` until its first
 functional edge. The core's configuration returns to its reset value (``RUN``
 0, no tone enabled). The coefficient banks and the tone regfiles keep their
