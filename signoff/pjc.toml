@@ -27,6 +27,11 @@ name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
