@@ -36,9 +36,11 @@ $(BUILD)/counts.txt: $(foreach count,$(ENGINE_COUNTS),build/synth_$(count)/synth
 	} > $@
 	cat $@
 
+# A stage's hook names the checks by which laypnr ends its run, and is sourced ahead of the stage script.
 $(BUILD)/%.odb $(BUILD)/%.def: $(BUILD)/%.stamp
+	printf 'source %s\n' $(wildcard tools/hooks/$*.tcl) flow/$*.tcl > $(BUILD)/$*.start.tcl
 	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$*.log \
-		--run-record $(BUILD)/$*.run.json flow/$*.tcl
+		--run-record $(BUILD)/$*.run.json $(BUILD)/$*.start.tcl
 
 $(BUILD)/views/pjc_%.lib: $(BUILD)/views.stamp
 	mkdir -p $(@D)

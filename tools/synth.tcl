@@ -43,7 +43,8 @@ if {![llength $instantiated_gates]} {
     error "synth.tcl: no pjc_clock_gate cell found"
 }
 set_dont_touch $instantiated_gates
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# an inferred gate takes 16 bits at least, since smaller sets cost more in gates and tree depth than they save
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 
 read_sdc -read_dir /opt/signoff $root/constraints/pjc_func.sdc
 
