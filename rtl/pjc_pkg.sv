@@ -1,7 +1,7 @@
 package pjc_pkg;
 
   // sizing
-  localparam int ENGINES = 3;
+  localparam int ENGINES = 4;
   localparam int CONTEXTS = 8;
   localparam int TONES = CONTEXTS * ENGINES;
 
