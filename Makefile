@@ -17,18 +17,19 @@ CONSTRAINTS := $(sort $(wildcard constraints/*))
 SYNTH_CONSTRAINTS := constraints/pjc_func.sdc constraints/pjc_common.tcl /opt/signoff/sdc.tcl
 ENGINE_COUNTS := 1 2 3 4
 
-LAYOUT_STAGES := floorplan place cts route final
+LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
 SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*)))
-VIEW_CORNERS := SS TT FF
+VIEW_CORNERS := SS FF
 
-.PHONY: synth counts $(LAYOUT_STAGES) views pictures early signoff clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pictures early signoff ci clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
-pictures: $(foreach stage,floorplan place,$(BUILD)/reports/$(stage).png)
+gds: $(BUILD)/final.gds
+pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).png)
 
 # content stamps
 # a stamp is rewritten only when the sum of its inputs changes, so a touched but unchanged file rebuilds nothing
@@ -48,11 +49,12 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb
 $(BUILD)/cts.stamp: $(BUILD)/place.odb
 $(BUILD)/route.stamp: $(BUILD)/cts.odb
-$(BUILD)/final.stamp: $(BUILD)/route.odb
-$(BUILD)/views.stamp: $(BUILD)/final.odb
+$(BUILD)/eco.stamp: $(BUILD)/route.odb
+$(BUILD)/final.stamp: $(BUILD)/eco.odb
+$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(foreach stage,$(LAYOUT_STAGES) views,$(BUILD)/$(stage).stamp): $(BUILD)/%.stamp: FORCE
-	@$(call content_stamp,$(filter-out FORCE,$^) flow/$*.tcl $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+	@$(call content_stamp,$(filter-out FORCE,$^) flow/$*.tcl $(wildcard tools/hooks/$*.tcl) $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
 
 # engine counts
 # each count builds from its own copy of the package, and the copy must show the new value
@@ -60,6 +62,11 @@ build/synth_%/pjc_pkg.sv: $(PACKAGE)
 	mkdir -p $(@D)
 	sed -E 's/(localparam int ENGINES = )[0-9]+;/\1$*;/' $< > $@
 	grep -q 'localparam int ENGINES = $*;' $@
+
+# layout stream
+# cells are kept as instances of the kit's own layouts, and the SRAMs stay abstract
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=pjc
 
 # pictures
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -69,8 +76,20 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/pjc.toml --early $<
 
-signoff: $(BUILD)/final.odb
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/pjc.toml
+
+# continuous integration
+# the function checks, then the layout at full size through the routed repair, held to the plan and to the
+# early constraint checks
+CI := build/ci
+ci:
+	python3 model/test_model.py
+	python3 model/make_cases.py --out tests/cases --check
+	signoff run signoff/pjc.toml --only lock,design,bench --out $(CI)/function
+	$(MAKE) eco
+	python3 scripts/check_floorplan.py --build $(BUILD)
+	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
 
 clean:
 	rm -rf $(BUILD) build/synth_*

@@ -13,13 +13,20 @@ set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 # share of the cells
 set_dont_use {*_ASAP7_75t_SL}
 
-# placement
-# Each scan input gets a tie cell of its own until the chains are stitched, because one tie for all of them
-# misses the slew limit.
-repair_tie_fanout TIELOx1_ASAP7_75t_L/L
-global_placement -timing_driven -routability_driven -density 0.7
+# first placement, which orders the scan chains
+global_placement -density 0.7
+source $root/flow/scan_stitch.tcl
+
+# port buffers
+# scan_mode is held by case analysis, which buffer_ports skips, so its buffer is put in by name
+buffer_ports
+insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# timing-driven placement from the first one
+global_placement -incremental -timing_driven -routability_driven -density 0.7
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -50,34 +57,9 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -violators >> $timing
 
 # figures
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set cells 0
-set ties 0
-set slvt 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-        incr cells
-        if {[string match TIE* [$master getName]]} {
-            incr ties
-        }
-        if {[string match *_SL [$master getName]]} {
-            incr slvt
-        }
-    }
-}
-set figures [open $build/reports/place.rpt w]
-puts $figures [format "worst setup slack %.1f ps, total %.1f ps" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max]]
-puts $figures [format "worst hold slack %.1f ps" [sta::worst_slack -min]]
-puts $figures [format "worst setup slack on global routes %.1f ps, total %.1f ps" $route_slack $route_total]
-puts $figures [format "cells %d (no taps or macros), of which tie cells %d, SLVT %d (%.1f%%)" \
-    $cells $ties $slvt [expr {100.0 * $slvt / $cells}]]
-puts $figures [format "utilization %.1f%% (cells, taps and macros over the core)" \
-    [expr {100.0 * $cell_area * $dbu * $dbu / [$core area]}]]
+source $root/flow/figures.tcl
+write_figures $build/reports/place.rpt
+set figures [open $build/reports/place.rpt a]
+puts $figures [format "on global routes: worst setup %.1f ps, total %.1f ps" $route_slack $route_total]
 close $figures
 report_design_area

@@ -34,9 +34,44 @@ foreach inst [$block getInsts] {
     [$scan findITerm SI] connect $scan_low
     incr swapped
 }
+
+# test enables of the clock gates
+# synthesis ties the test enable of the gates that it infers low, which would stop their registers in shift
+set gates 0
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] ne $scan_enable} {
+        $enable disconnect
+        $enable connect $scan_enable
+        incr rewired
+    }
+}
+
+# tie cells left without loads
+set idle_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]] || $inst eq $tie_low} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr idle_ties
+            break
+        }
+    }
+}
 global_connect
 
 note "scan swap: $swapped flip-flops replaced by SDFH, [llength $unswapped] left"
+note "clock gates: $gates, of which $rewired had their test enable moved to scan_en; $idle_ties idle tie cells removed"
 foreach entry $unswapped {
     note [format "  not swapped: %s (%s)" {*}$entry]
 }

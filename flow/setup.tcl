@@ -5,14 +5,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build/reports
 set_thread_count $threads
 
-# timing views, SS at 0.63 V and 100 C
+# timing views
+# SS at 0.63 V and 100 C times setup and FF times hold. The SRAM views exist at one corner and serve both, and
+# are read after the cells, since the first library sets the units.
 set cells $platform/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-    read_liberty $cells/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-    read_liberty $cells/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-        read_liberty $cells/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+foreach corner {SS FF} {
+    set views($corner) {}
+    foreach flavour {LVT RVT SLVT} {
+        lappend views($corner) $cells/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+        lappend views($corner) $cells/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend views($corner) $cells/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+        }
     }
 }
-read_liberty $cells/fakeram7_64x28.lib
-read_liberty $cells/fakeregfile_32x46.lib
+set macro_views [list $cells/fakeram7_64x28.lib $cells/fakeregfile_32x46.lib]
+set corner [expr {[info exists ::env(PJC_CORNER)] ? $::env(PJC_CORNER) : "SS"}]
+foreach view [concat $views($corner) $macro_views] {
+    read_liberty $view
+}

@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# design
+read_db $build/eco.odb
+set ::clock_tree_built 1
+source $root/flow/modes.tcl
+source $root/flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# fillers
+# Decap cells go in first, and plain fillers take the gaps that are left.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+
+# final checks
+check_placement -verbose
+check_antennas -report_file $build/reports/final_antennas.rpt
+drt::check_drc -output_file $build/reports/final_drc.rpt
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# timing from extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+source $root/flow/figures.tcl
+write_figures $build/reports/final.rpt
+write_timing $build/reports/final_timing.rpt
+
+# Unconstrained ends other than input ports that no logic reads stop the stage.
+set unread {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || ![llength [$net getITerms]])} {
+        lappend unread [$bterm getName]
+    }
+}
+set unconstrained {}
+foreach mode $modes {
+    set_mode $mode
+    with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match *Warning* $line] && $name ni $unread && $name ni $unconstrained} {
+            lappend unconstrained $name
+        }
+    }
+}
+set_mode func
+set figures [open $build/reports/final.rpt a]
+puts $figures "input ports that no logic reads: [lsort $unread]"
+close $figures
+if {[llength $unconstrained]} {
+    error "unconstrained ends: [lsort $unconstrained]"
+}

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# design
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source $root/flow/modes.tcl
+source $root/flow/parasitics.tcl
+
+# cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# global route
+set_global_routing_layer_adjustment M1-M7 0.25
+global_route -verbose -congestion_report_file $build/reports/route_congestion.rpt
+
+# repair on global routes
+estimate_parasitics -global_routing
+set timing $build/reports/route_timing.rpt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max >> $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+
+# detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+write_db $build/route.odb
+write_def $build/route.def
