@@ -9,8 +9,14 @@ set block [ord::get_db_block]
 
 # fillers
 # Decap cells go in first, and plain fillers take the gaps that are left.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$flavour
+    }
+}
+# each flavour's gaps take that flavour's fillers, since the implant layers must match at the abutments
+filler_placement $fillers
 global_connect
 
 # final checks

@@ -4,6 +4,13 @@ import sys
 
 import pya
 
+
+# klayout ends with status 0 on SystemExit, so a failure leaves by os._exit
+def fail(text):
+    print(f"stream_gds: {text}", file=sys.stderr, flush=True)
+    os._exit(1)
+
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_folder = os.path.join(platform, "lef")
 gds_folder = os.path.join(platform, "gds")
@@ -23,7 +30,7 @@ cell_layouts = [os.path.join(gds_folder, name) for name in (
 )]
 for path in lefs + cell_layouts + [def_file]:
     if not os.path.isfile(path):
-        sys.exit(f"stream_gds: missing {path}")
+        fail(f"missing {path}")
 
 # the technology's layer map, with absolute LEF paths, since the kit's own are relative to the flow's folder
 technology = pya.Technology()
@@ -38,7 +45,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream_gds: no cell {top} in {def_file}")
+    fail(f"no cell {top} in {def_file}")
 
 # cell layouts merged by name into the placeholder cells
 for path in cell_layouts:
@@ -52,11 +59,16 @@ for cell in layout.each_cell():
     if cell.is_empty() and not cell.name.startswith("fake"):
         empty.append(cell.name)
 if empty:
-    sys.exit(f"stream_gds: {len(empty)} cells without a layout, such as {sorted(empty)[:5]}")
+    fail(f"{len(empty)} cells without a layout, such as {sorted(empty)[:5]}")
+
+# the libraries' cells that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.name != top:
+        layout.prune_cell(cell.cell_index(), -1)
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [top]:
-    sys.exit(f"stream_gds: top cells {tops}, expected only {top}")
+    fail(f"top cells {tops}, expected only {top}")
 
 layout.write(out)
 print(f"stream_gds: {out}, {layout.cells()} cells")
