@@ -81,7 +81,7 @@ signoff: $(BUILD)/final.gds views
 
 # continuous integration
 # the function checks, then the layout at full size through the routed repair, held to the plan and to the
-# early constraint checks
+# early constraint checks, and the last netlist proved equal to the RTL
 CI := build/ci
 ci:
 	python3 model/test_model.py
@@ -90,8 +90,12 @@ ci:
 	$(MAKE) eco
 	python3 scripts/check_floorplan.py --build $(BUILD)
 	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD) build/synth_*
 
 include tools/flow.mk
+include tools/equiv.mk
+include checks.mk
+include tools/poppy.mk
