@@ -5,6 +5,7 @@
     "rtl/pjc_clock_gate.sv",
     "rtl/pjc_sync.sv",
     "rtl/pjc_reset_sync.sv",
+    "rtl/pjc_reset_select.sv",
     "rtl/pjc_rf_32x46.sv",
     "rtl/pjc_sram_64x28.sv",
     "rtl/pjc_gcf.sv",

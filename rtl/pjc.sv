@@ -106,7 +106,15 @@ module pjc
     .q(core_rst_n_sync)
   );
 
-  assign core_rst = scan_mode ? !rst_n : !core_rst_n_sync;
+  // The selection stays a module of its own in synthesis. Merged with the synchronizer, it was rebuilt from
+  // the rule that the synchronizer output is low while rst_n is low, which left a timing path from rst_n to
+  // every local reset register in mission mode.
+  pjc_reset_select u_core_reset_select (
+    .scan_mode(scan_mode),
+    .port_rst_n(rst_n),
+    .sync_rst_n(core_rst_n_sync),
+    .rst(core_rst)
+  );
 
   // fabric reset chain
   pjc_reset_sync u_fabric_reset_sync (
@@ -123,7 +131,12 @@ module pjc
     .q(fabric_rst_n_sync)
   );
 
-  assign fabric_rst = scan_mode ? !hresetn : !fabric_rst_n_sync;
+  pjc_reset_select u_fabric_reset_select (
+    .scan_mode(scan_mode),
+    .port_rst_n(hresetn),
+    .sync_rst_n(fabric_rst_n_sync),
+    .rst(fabric_rst)
+  );
 
   // error path
   pjc_gcf u_gcf (

@@ -296,10 +296,8 @@ module pjc_engine
     if (slot_read) begin
       access_rdata <= slot_gain[0] ? coef_read_data[2*LOOP_W-1:LOOP_W] : coef_read_data[LOOP_W-1:0];
     end
-  end
 
-  // operands move only in enabled slots
-  always_ff @(posedge gated_clk) begin
+    // operands move only in enabled slots
     for (int n = 2; n < 6; n++) begin
       if (slot_enable[n-1]) begin
         s1[n] <= s1[n-1];
