@@ -36,6 +36,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# reset selection
+# kept whole, so that it is not rebuilt from the synchronizer's reset behaviour into a path from the reset port
+set_keep_hierarchy -ports pjc_reset_select
+
 # clock gates
 # the pjc_clock_gate cells are held, since one whose enable turned out constant would otherwise be removed
 set instantiated_gates [get_cells -hierarchical *.u_cell]
