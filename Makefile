@@ -76,8 +76,12 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/pjc.toml --early $<
 
+# the whole sign-off run and the project's own checks, both run even when one fails
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/pjc.toml
+	status=0
+	signoff run signoff/pjc.toml $(SIGNOFF_ARGS) || status=1
+	$(MAKE) checks || status=1
+	exit $$status
 
 # continuous integration
 # the function checks, then the layout at full size through the routed repair, held to the plan and to the

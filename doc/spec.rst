@@ -303,7 +303,8 @@ engines (E + 5), so the captures at R + 4 = E + 6 + c, for c = 0 to 7, all
 see D[j]. Registering the error with the context at R + 4 keeps the loop
 products of the last context of a frame on that frame's error. A context is
 never read and written in the same cycle, and its write-back lands one cycle
-before its next read. The testbench asserts both.
+before its next read. Assertions in the engine check both on the regfiles'
+pins in every testbench run, and are left out of synthesis.
 
 Enables and seeding
 ~~~~~~~~~~~~~~~~~~~
@@ -544,7 +545,8 @@ M5.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and a full M8 and M9
 mesh that carries the block's power pins. SRAM supply pins are joined by a
-macro grid. Signals use M1 to M7, and M8 and M9 carry power only. Static IR
+macro grid. Signals are routed on M2 to M7 and reach the cells' M1 pins
+through vias, and M8 and M9 carry power only. Static IR
 drop is at most 2.5% on each rail.
 
 The ``clk`` tree is rooted at its south pin. Clock gates sit at the centre of

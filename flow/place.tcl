@@ -40,7 +40,7 @@ analyze_power_grid -net VDD
 analyze_power_grid -net VSS
 
 # routability estimate
-set_global_routing_layer_adjustment M1-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
 estimate_parasitics -global_routing
 set route_slack [sta::worst_slack -max]

@@ -11,7 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # global route
-set_global_routing_layer_adjustment M1-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose -congestion_report_file $build/reports/route_congestion.rpt
 
 # repair on global routes
@@ -32,6 +32,9 @@ report_tns -max >> $timing
 report_worst_slack -min >> $timing
 
 # detailed route
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc_first.rpt -verbose 1
+# the last few markers of the router's passes get a pass of their own
+mend_route
+drt::check_drc -output_file $build/reports/route_drc.rpt
 write_db $build/route.odb
 write_def $build/route.def

@@ -280,12 +280,12 @@ def check_layers(checker, flow):
         faults.append(f"{len(calls)} set_routing_layers calls, not one")
     for path, words in calls:
         options = dict(zip(words[1::2], words[2::2]))
-        if options.get("-signal") != "M1-M7":
-            faults.append(f"{path}: signal layers {options.get('-signal')}, not M1-M7")
+        if options.get("-signal") != "M2-M7":
+            faults.append(f"{path}: signal layers {options.get('-signal')}, not M2-M7")
         clock = re.fullmatch(r"M(\d)-M(\d)", options.get("-clock", ""))
         if not clock or int(clock.group(1)) < 5 or int(clock.group(2)) > 7:
             faults.append(f"{path}: clock layers {options.get('-clock')}, not within M5-M7")
-    checker.result("routing layers", faults, "signals on M1 to M7, clocks on M5 and above")
+    checker.result("routing layers", faults, "signals on M2 to M7, clocks on M5 and above")
 
 
 def check_scan(checker, layout, netlist):

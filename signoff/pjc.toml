@@ -1,10 +1,13 @@
 include = "signoff/pjc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pjc"
+
 [files]
-synth = "build/pjc/synth.v"
-def = "build/pjc/final.def"
-gds = "build/pjc/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +47,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite transfer type bit 0 only tells BUSY from IDLE and SEQ from NONSEQ, and both pairs get the same response"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_cdc.acknowledge", "u_cdc.reset_flag"]
+reason = "four-phase handshake levels and the core-reset flag, each into a two-flip-flop pjc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_data", "u_regs.request_write", "u_regs.request_bank", "u_regs.request_config"]
+reason = "held by the fabric while the request is high; the core copies them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_data", "u_cdc.response_error"]
+reason = "held by the core while the acknowledge is high; the fabric takes them only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_stage.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion into the reset synchronizer, whose output passes a second two-flip-flop pjc_sync, so that assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage", "u_fabric_reset_stage.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion into the reset synchronizer, whose output passes a second two-flip-flop pjc_sync, so that assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["capture", "shift"]
+reason = "in test modes scan_mode bypasses both synchronizers and the tester drives the reset ports as timed inputs of the local reset registers"
