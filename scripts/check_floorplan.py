@@ -12,7 +12,7 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
 SHORTEST_ROW_UM = 14.0
-MACRO_COUNT = 15
+BANKS = 9
 MACRO_ORIENTATIONS = {"N", "FN"}
 SOUTH_BAND = (0.10, 0.50)
 CDR_SPREAD = 0.10
@@ -185,12 +185,21 @@ def check_rows(checker, layout, stage):
     checker.result(f"rows ({stage})", faults, f"{len(layout.rows)} row pieces, none under {SHORTEST_ROW_UM:.0f} um")
 
 
+def engine_count():
+    with open(os.path.join(ROOT, "rtl", "pjc_pkg.sv")) as source:
+        match = re.search(r"localparam int ENGINES = (\d+);", source.read())
+    if not match:
+        raise ValueError("rtl/pjc_pkg.sv: no ENGINES value")
+    return int(match.group(1))
+
+
 def check_macros(checker, layout, library):
     macros = {name: part for name, part in layout.components.items() if part["master"] in library.blocks}
     grid = round(library.grid * layout.dbu)
     faults = []
-    if len(macros) != MACRO_COUNT:
-        faults.append(f"{len(macros)} macros, not {MACRO_COUNT}")
+    expected = BANKS + 2 * engine_count()
+    if len(macros) != expected:
+        faults.append(f"{len(macros)} macros, not {expected} (nine banks and two regfiles an engine)")
     for name, part in sorted(macros.items()):
         if part["status"] != "FIXED":
             faults.append(f"{name} is {part['status']}, not fixed")
