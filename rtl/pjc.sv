@@ -106,9 +106,7 @@ module pjc
     .q(core_rst_n_sync)
   );
 
-  // The selection stays a module of its own in synthesis. Merged with the synchronizer, it was rebuilt from
-  // the rule that the synchronizer output is low while rst_n is low, which left a timing path from rst_n to
-  // every local reset register in mission mode.
+  // test-mode selection of the reset port, in kit cells that keep rst_n off the mission-mode path
   pjc_reset_select u_core_reset_select (
     .scan_mode(scan_mode),
     .port_rst_n(rst_n),
