@@ -37,8 +37,13 @@ set_register_policy keep
 set_keep_registers
 
 # reset selection
-# kept whole, so that it is not rebuilt from the synchronizer's reset behaviour into a path from the reset port
-set_keep_hierarchy -ports pjc_reset_select
+# its kit cells are held, since a rebuilt selection gets a consensus term that keeps the reset port on the
+# mission-mode path
+set reset_select_cells [get_cells -hierarchical {*.u_reset_invert *.u_reset_select}]
+if {[llength $reset_select_cells] != 4} {
+    error "synth.tcl: expected four reset selection cells, found [llength $reset_select_cells]"
+}
+set_dont_touch $reset_select_cells
 
 # clock gates
 # the pjc_clock_gate cells are held, since one whose enable turned out constant would otherwise be removed
