@@ -492,14 +492,20 @@ is asserted. Synthesis infers further gates for register enables below them.
 
 The power targets are standard-cell power at idle (lane up, ``adc_valid``
 low, no tone enabled) at most 15% of full load, and at partial load (one
-engine of three enabled, live traffic) at most 75%. They are measured from
+engine enabled, live traffic) at most 75%. The requirements state the
+partial load as one engine of three. With four engines the partial run
+enables one engine of four (``TONE_EN`` 0x000000ff), a lighter load than a
+third of the engines, so its figure is not a bound on that case. They are
+measured from
 testbench activity on the routed netlist. SRAM power is taken as 1.2 mW a
 bank and 1.6 mW a regfile for the IR analysis, and figures that rest on it
 are estimates.
 
 Scan is full, with 16 chains. ``scan_in[15]`` to ``scan_out[15]`` carries the
 ``hclk`` registers and the other 15 chains carry the ``clk`` registers,
-balanced within 10%. Chains never mix clocks and never end on a
+balanced within 10% of each other. The ``hclk`` chain holds every fabric
+register (153), which is fewer than a ``clk`` chain (571 or 572), since
+clocks are not mixed. Chains never mix clocks and never end on a
 synchronizer's first stage. Flip-flops are swapped for ``SDFHx*`` after the
 floorplan and stitched by location after global placement. ``SDFHx*`` has
 only QN, so a chain inverts at each stage, and the scan-shift simulation
