@@ -399,4 +399,55 @@ module pjc_engine
     end
   end
 
+`ifndef SYNTHESIS
+  // regfile schedule, on the regfiles' own pins
+  // The properties count edges of the free clock, and an edge reaches the regfiles only while the gate's enable
+  // is high. Checked only after the first local reset, because a random start can hold any write enable before it.
+  logic reset_seen = 1'b0;
+  wire edge_passes = u_clock_gate.enable;
+  wire slot_taken = edge_passes && u_state.read_enable;
+  wire state_write = edge_passes && u_state.write_enable;
+  wire coef_read = edge_passes && u_coef.read_enable;
+  wire coef_write = edge_passes && u_coef.write_enable;
+  wire access_write_taken = edge_passes && take && access_write;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the synchronous reset reaches the gated registers
+  a_reset_opens_gate: assert property (@(posedge clk) local_rst |-> u_clock_gate.enable)
+    else $error("engine %0d: clock gate closed during the local reset", INDEX);
+
+  a_state_one_port: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+    !(slot_taken && state_write && u_state.read_addr == u_state.write_addr))
+    else $error("engine %0d: state word %0d read and written at one edge", INDEX, u_state.read_addr);
+
+  a_coef_one_port: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+    !(coef_read && coef_write && u_coef.read_addr == u_coef.write_addr))
+    else $error("engine %0d: coefficient word %0d read and written at one edge", INDEX, u_coef.read_addr);
+
+  a_state_write_back: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+    state_write |-> $past(slot_taken, 7) && u_state.write_addr == $past(u_state.read_addr, 7))
+    else $error("engine %0d: state write of word %0d is not at R+7 of its read", INDEX, u_state.write_addr);
+
+  a_coef_write_back: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+    coef_write |-> ($past(slot_taken, 7) || $past(access_write_taken, 7))
+                   && u_coef.write_addr == $past(u_coef.read_addr, 7))
+    else $error("engine %0d: coefficient write of word %0d is not at R+7 of its slot", INDEX, u_coef.write_addr);
+
+  // a word is read again only after the write-back of its last slot
+  for (genvar n = 1; n < 8; n++) begin : g_next_read
+    a_state_next_read: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+      !(slot_taken && $past(slot_taken, n) && u_state.read_addr == $past(u_state.read_addr, n)))
+      else $error("engine %0d: state word %0d read again %0d edges after its slot", INDEX, u_state.read_addr, n);
+
+    a_coef_next_read: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+      !(coef_read && $past(slot_taken, n) && u_coef.read_addr == $past(u_coef.read_addr, n)))
+      else $error("engine %0d: coefficient word %0d read again %0d edges after its slot", INDEX, u_coef.read_addr, n);
+  end
+`endif
+
 endmodule

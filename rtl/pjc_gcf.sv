@@ -105,4 +105,9 @@ module pjc_gcf
 
   assign dec_error = stage_out[STAGES-1];
 
+`ifndef SYNTHESIS
+  a_reset_opens_gate: assert property (@(posedge clk) local_rst |-> u_clock_gate.enable)
+    else $error("front end: clock gate closed during the local reset");
+`endif
+
 endmodule

@@ -165,4 +165,10 @@ module pjc_interp
     end
   end
 
+`ifndef SYNTHESIS
+  // the kept samples are cleared on a core reset and at the edge after RUN rises
+  a_clear_opens_gate: assert property (@(posedge clk) local_rst || run_rise |-> u_window_gate.enable)
+    else $error("interpolator: window gate closed at a clearing edge");
+`endif
+
 endmodule

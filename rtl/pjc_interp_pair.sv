@@ -291,4 +291,9 @@ module pjc_interp_pair
     end
   end
 
+`ifndef SYNTHESIS
+  a_reset_opens_gates: assert property (@(posedge clk) local_rst |-> u_bank_gate.enable && u_pair_gate.enable)
+    else $error("slice pair: clock gate closed during the local reset");
+`endif
+
 endmodule

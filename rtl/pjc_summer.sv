@@ -139,4 +139,24 @@ module pjc_summer
     end
   end
 
+`ifndef SYNTHESIS
+  a_reset_opens_gate: assert property (@(posedge clk) local_rst |-> u_clock_gate.enable)
+    else $error("summer: clock gate closed during the local reset");
+
+  // a tone that is enabled again starts from zero in the sum
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < TONES; k++) begin : g_restart
+    a_restart_from_zero: assert property (@(posedge clk) disable iff (local_rst || !reset_seen)
+      $rose(tone_enable[k]) |-> tone_output[k] == '0)
+      else $error("summer: tone %0d enabled while its register holds %0d", k, tone_output[k]);
+  end
+`endif
+
 endmodule

@@ -12,7 +12,10 @@ module pjc_tb;
   localparam int ADC_W = SAMPLES * SAMPLE_W;
   localparam int EQ_W = SAMPLES * OUT_W;
   localparam int FUNCTIONAL_EDGE = 6;
+  localparam int SCAN_FUNCTIONAL_EDGE = 2;
+  localparam int FLAG_HOLD = 16;
   localparam int FABRIC_GUARD = 32;
+  localparam real HCLK_PERIOD_NS = 2.5;
   localparam int ERROR_PATH_LIMIT = 16;
   localparam int SAMPLE_PATH = 5;
   localparam int BUS_SIZE = 1024;
@@ -102,11 +105,15 @@ module pjc_tb;
 
   always @(negedge rst_n) core_fell = 1'b1;
 
+  // the core samples its reset flag high at the FLAG_HOLD edges from its first functional edge on
+  realtime flag_fall_time = 0;
+
   always @(posedge clk) begin
     core_fall_edge = core_fell ? 1 : core_fall_edge + 1;
     core_fell = 1'b0;
     core_edge = rst_n ? core_edge + 1 : 0;
     core_edge_time = $realtime;
+    if (core_edge == FUNCTIONAL_EDGE + FLAG_HOLD - 1) flag_fall_time = $realtime;
   end
 
   always @(negedge hresetn) begin
@@ -235,6 +242,7 @@ module pjc_tb;
   typedef enum logic [2:0] {DRIVE_IDLE, DRIVE_RANDOM, DRIVE_RANDOM_UNTIL_RESET, DRIVE_WORDS, DRIVE_CASE} drive_t;
   drive_t drive_mode = DRIVE_IDLE;
   bit expect_quiet = 1'b0;
+  string quiet_reason = "";
   bit case_armed = 1'b0;
   bit case_done = 1'b0;
   int case_start = 0;
@@ -303,21 +311,25 @@ module pjc_tb;
     if (index >= case_start + lines + 8) case_done = 1'b1;
   endfunction
 
+  // outputs are counted only once the core has come out of a reset
   always @(negedge clk) begin
-    if (eq_valid) eq_seen++;
-    if (cdr_pred_phase != '0) phase_seen++;
+    if (core_live && eq_valid) eq_seen++;
+    if (core_live && cdr_pred_phase != '0) phase_seen++;
 
     if (core_fall_edge >= 4 && core_edge <= FUNCTIONAL_EDGE && (eq_valid || cdr_pred_phase != '0))
       fail($sformatf("core reset: eq_valid %b, cdr_pred_phase 0x%03h at edge %0d after rst_n fell, expected 0 and 0",
                      eq_valid, cdr_pred_phase, core_fall_edge));
-    if (core_live && !eq_valid && eq_data != eq_last)
+    if (core_live && ($isunknown(eq_valid) || $isunknown(cdr_pred_phase) || (eq_valid && $isunknown(eq_data))))
+      fail($sformatf("unknown core output at edge %0d after rst_n rose: eq_valid %b, cdr_pred_phase %h", core_edge,
+                     eq_valid, cdr_pred_phase));
+    if (core_live && !eq_valid && eq_data !== eq_last)
       fail($sformatf("eq_data changed while eq_valid was low, at edge %0d after rst_n rose (%0d after it fell)",
                      core_edge, core_fall_edge));
     eq_last = eq_data;
     if (core_edge >= FUNCTIONAL_EDGE) core_live = 1'b1;
 
     if (expect_quiet && core_edge > FUNCTIONAL_EDGE && (eq_valid || cdr_pred_phase != '0))
-      fail($sformatf("idle core after reset: eq_valid %b, cdr_pred_phase 0x%03h at functional edge %0d, expected 0 and 0",
+      fail($sformatf("%s: eq_valid %b, cdr_pred_phase 0x%03h at functional edge %0d, expected 0 and 0", quiet_reason,
                      eq_valid, cdr_pred_phase, core_index()));
 
     if (case_armed && !case_done) record_case(core_index());
@@ -416,10 +428,10 @@ module pjc_tb;
 
   function automatic void bus_settle(input int i);
     if (bus_check[i] == CHECK_NONE) return;
-    if (bus_error[i] != bus_expect_error[i])
+    if (bus_error[i] !== bus_expect_error[i])
       fail($sformatf("%s: %s response, expected %s", describe(i), response_name(bus_error[i]),
                      response_name(bus_expect_error[i])));
-    if (bus_check[i] == CHECK_DATA && !bus_error[i] && bus_rdata[i] != bus_expected[i])
+    if (bus_check[i] == CHECK_DATA && !bus_error[i] && bus_rdata[i] !== bus_expected[i])
       fail($sformatf("%s: expected 0x%08h, observed 0x%08h", describe(i), bus_expected[i], bus_rdata[i]));
     if (bus_no_wait[i] && bus_waits[i] != 0)
       fail($sformatf("%s: %0d wait states, expected none", describe(i), bus_waits[i]));
@@ -458,6 +470,8 @@ module pjc_tb;
     while (issue < bus_count || active >= 0) begin
       @(negedge hclk);
       if (fabric_falls != falls) begin
+        // the write data of a data phase that had begun is still driven
+        if (active >= 0 && bus_write[active]) hwdata = bus_wdata[active];
         for (int i = 0; i < bus_count; i++) bus_abandoned[i] = !bus_done[i];
         break;
       end
@@ -541,9 +555,11 @@ module pjc_tb;
   end
 
   always @(negedge hclk) begin
-    if (fabric_fall_edge >= 4 && fabric_edge < FUNCTIONAL_EDGE && hreadyout)
+    if (fabric_fall_edge >= 4 && fabric_edge < (scan_mode ? SCAN_FUNCTIONAL_EDGE : FUNCTIONAL_EDGE) && hreadyout)
       fail($sformatf("hreadyout high during fabric reset, %0d edges after hresetn fell", fabric_fall_edge));
     if (fabric_edge >= FUNCTIONAL_EDGE) begin
+      if ($isunknown({hreadyout, hresp, hrdata}))
+        fail($sformatf("unknown AHB output: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
       if (error_first && !(hresp && hreadyout))
         fail($sformatf("ERROR response: hresp %b hreadyout %b in its second cycle, expected 1 1", hresp, hreadyout));
       if (!error_first && hresp && hreadyout)
@@ -641,6 +657,7 @@ module pjc_tb;
     line_driven = -1;
     case_done = 1'b0;
     case_armed = 1'b1;
+    expect_quiet = 1'b0;
     drive_mode = DRIVE_CASE;
   endtask
 
@@ -654,7 +671,7 @@ module pjc_tb;
   endtask
 
   function automatic int first_sample_difference(input logic [EQ_W-1:0] a, input logic [EQ_W-1:0] b);
-    for (int i = 0; i < SAMPLES; i++) if (a[OUT_W*i +: OUT_W] != b[OUT_W*i +: OUT_W]) return i;
+    for (int i = 0; i < SAMPLES; i++) if (a[OUT_W*i +: OUT_W] !== b[OUT_W*i +: OUT_W]) return i;
     return -1;
   endfunction
 
@@ -666,13 +683,13 @@ module pjc_tb;
     words = expected_words[region];
     result = "";
     for (int n = 0; n < lines; n++)
-      if (observed_phase[n] != expected_phase[base + n][PHASE_W-1:0]) begin
+      if (observed_phase[n] !== expected_phase[base + n][PHASE_W-1:0]) begin
         result = $sformatf("cdr_pred_phase after line %0d: expected 0x%03h, observed 0x%03h", n,
                            expected_phase[base + n][PHASE_W-1:0], observed_phase[n]);
         break;
       end
     for (int w = 0; w < words && w < observed_words; w++)
-      if (observed_eq[w] != expected_eq[base + w][EQ_W-1:0]) begin
+      if (observed_eq[w] !== expected_eq[base + w][EQ_W-1:0]) begin
         result = {result, result == "" ? "" : "; ",
                   $sformatf("eq word %0d (input line %0d, first differing sample %0d): expected %036h, observed %036h",
                             w, observed_eq_edge[w] - SAMPLE_PATH - case_start,
@@ -719,35 +736,76 @@ module pjc_tb;
   // fabric resets during a case
   // The core refuses a bank write and a write to an enabled tone on its own RUN and enables,
   // which the fabric reset leaves set while CTRL and TONE_EN read 0.
-  task automatic fabric_reset_in_flight(input bit ctrl_in_flight, input int spare, input int busy);
+  typedef enum logic [1:0] {FLIGHT_TONE_READ, FLIGHT_TONE_WRITE, FLIGHT_CTRL_WRITE, FLIGHT_BANK_WRITE} flight_t;
+
+  // A row that check_bank_sample leaves out, so that the write in flight does not disturb that check.
+  localparam int FLIGHT_BANK = 5;
+  localparam int FLIGHT_ROW = 40;
+
+  // The first access after the reset reads another tone, so that a late acknowledge of the abandoned access
+  // would complete it with the wrong data. The target of a write in flight must hold its old or its new value.
+  task automatic fabric_reset_in_flight(input flight_t kind, input int spare, input int other, input int busy);
     int accepts;
     string in_flight;
+    string outcome;
+    logic [11:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
     accepts = bus_accepts;
-    in_flight = ctrl_in_flight ? "CTRL write" : "tone read";
+    case (kind)
+      FLIGHT_TONE_READ: begin
+        in_flight = "tone read";
+        target = tone_addr(spare, 0);
+        old_value = tone_seed(spare, 0);
+      end
+      FLIGHT_TONE_WRITE: begin
+        in_flight = "tone write";
+        target = tone_addr(spare, 1);
+        old_value = tone_seed(spare, 1);
+        new_value = {{14{~old_value[17]}}, ~old_value[17:0]};
+      end
+      FLIGHT_CTRL_WRITE: begin
+        in_flight = "CTRL write";
+        target = CTRL_ADDR;
+      end
+      default: begin
+        in_flight = "bank write";
+        target = bank_addr(FLIGHT_BANK, FLIGHT_ROW);
+        old_value = bank_row(FLIGHT_BANK, FLIGHT_ROW);
+        new_value = ~old_value & 32'h0fffffff;
+      end
+    endcase
+
     bus_clear();
-    if (ctrl_in_flight) bus_write_word(CTRL_ADDR, case_ctrl);
-    else bus_read_word(tone_addr(spare, 0), tone_seed(spare, 0));
+    case (kind)
+      FLIGHT_TONE_READ: bus_read_word(target, old_value);
+      FLIGHT_CTRL_WRITE: bus_write_word(target, case_ctrl);
+      default: bus_write_word(target, new_value);
+    endcase
+    // hresetn falls in the access's address phase, so that the fabric raises its request and then enters reset
+    // at once, while the core may still be waiting for the tone's slot
     fork
       bus_run();
       begin
         wait (bus_accepts > accepts);
-        @(negedge hclk);
         hresetn = 1'b0;
       end
     join
-    if (!bus_abandoned[0]) fail("the access completed before the fabric reset, so none was in flight");
+    if (!bus_abandoned[0])
+      fail($sformatf("the %s completed before the fabric reset, so none was in flight", in_flight));
 
     // presented during the reset, to be taken at the first edge after it
     fork
       begin
         repeat (3) @(negedge hclk);
         bus_clear();
-        bus_read_word(tone_addr(spare, 0), tone_seed(spare, 0));
+        bus_read_word(tone_addr(other, 0), tone_seed(other, 0));
         bus_read_word(CTRL_ADDR, '0);
         bus_read_word(TONE_EN_ADDR, '0);
         bus_read_word(STATUS_ADDR, STATUS_ENGINES);
-        bus_refused(1'b1, bank_addr(0, 0));
+        if (kind != FLIGHT_BANK_WRITE) bus_refused(1'b1, bank_addr(0, 0));
         bus_refused(1'b1, tone_addr(busy, 0));
+        if (kind == FLIGHT_TONE_WRITE || kind == FLIGHT_BANK_WRITE) bus_add(1'b0, target, '0, CHECK_NONE, 1'b0, '0);
         bus_run();
       end
       begin
@@ -761,21 +819,41 @@ module pjc_tb;
       fail($sformatf("tone access completed at edge %0d, inside the %0d-cycle guard", bus_completed[0], FABRIC_GUARD));
     $display("fabric reset at line %0d with a %s in flight: tone read taken at edge %0d, done at edge %0d", line_driven,
              in_flight, bus_accepted[0], bus_completed[0]);
+
+    if (kind == FLIGHT_TONE_WRITE || kind == FLIGHT_BANK_WRITE) begin
+      if (bus_error[bus_count - 1]
+          || (bus_rdata[bus_count - 1] !== old_value && bus_rdata[bus_count - 1] !== new_value))
+        fail($sformatf("%s abandoned by the fabric reset: 0x%03h reads 0x%08h (%s), expected 0x%08h or 0x%08h",
+                       in_flight, target, bus_rdata[bus_count - 1], response_name(bus_error[bus_count - 1]), old_value,
+                       new_value));
+      outcome = bus_rdata[bus_count - 1] == new_value ? "carried out" : "dropped";
+      $display("the %s in flight was %s", in_flight, outcome);
+      if (kind == FLIGHT_TONE_WRITE) write_word(target, old_value);
+    end
   endtask
 
+  int flight_spare;
+  int flight_other;
+  int flight_busy;
+
   task automatic fabric_resets();
-    int spare;
-    int busy;
-    spare = spare_tone();
-    busy = 0;
-    while (busy < TONES - 1 && !case_tone_enable[busy]) busy++;
-    if (case_tone_enable[spare] || !case_tone_enable[busy])
-      fail($sformatf("case %s needs an enabled and a disabled tone", case_name));
+    flight_spare = spare_tone();
+    flight_other = flight_spare - 1;
+    while (flight_other > 0
+           && (case_tone_enable[flight_other] || tone_seed(flight_other, 0) == tone_seed(flight_spare, 0)))
+      flight_other--;
+    flight_busy = 0;
+    while (flight_busy < TONES - 1 && !case_tone_enable[flight_busy]) flight_busy++;
+    if (case_tone_enable[flight_spare] || case_tone_enable[flight_other] || flight_other == flight_spare
+        || !case_tone_enable[flight_busy])
+      fail($sformatf("case %s needs an enabled and two disabled tones", case_name));
     wait (line_driven >= 64);
-    for (int round = 0; round < 3; round++) begin
-      fabric_reset_in_flight(round == 2, spare, busy);
-      apply_case_config();
-    end
+    fabric_reset_in_flight(FLIGHT_TONE_READ, flight_spare, flight_other, flight_busy);
+    apply_case_config();
+    fabric_reset_in_flight(FLIGHT_TONE_WRITE, flight_spare, flight_other, flight_busy);
+    apply_case_config();
+    fabric_reset_in_flight(FLIGHT_CTRL_WRITE, flight_spare, flight_other, flight_busy);
+    apply_case_config();
     if (line_driven >= lines - 8) fail($sformatf("fabric resets ended at line %0d, after the stimulus", line_driven));
   endtask
 
@@ -801,11 +879,26 @@ module pjc_tb;
                      phase_seen - phases, 12 * CONTEXTS));
   endtask
 
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // the fabric may see the core's reset end two hclk edges after the flag falls, not earlier
+  function automatic void check_flag_seen(input realtime seen, input string what);
+    if (seen < flag_fall_time + 2.0 * HCLK_PERIOD_NS)
+      fail($sformatf("%s %0.2f ns after the core's flag was last sampled high, before it can pass the synchronizer",
+                     what, seen - flag_fall_time));
+  endfunction
+
   task automatic core_resets();
     int spare;
     int accepts;
     int refused;
     int words;
+    int phases;
     logic [31:0] run_ctrl;
 
     load_banks();
@@ -832,6 +925,12 @@ module pjc_tb;
       bus_run();
     join
 
+    // A second, one-cycle reset while the first one's flag is still held must start the hold again.
+    if (core_edge > FUNCTIONAL_EDGE + FLAG_HOLD / 2)
+      fail($sformatf("the first core reset ended %0d edges ago, too late for a second one inside its flag", core_edge));
+    while (core_edge < FUNCTIONAL_EDGE + FLAG_HOLD / 2) @(negedge clk);
+    core_reset_pulse();
+
     // STATUS is read on every cycle and the tone read follows in the cycle after
     // CONFIG_BUSY is first seen, the first in which the fabric sees the reset over.
     bus_clear();
@@ -841,8 +940,9 @@ module pjc_tb;
     bus_read_word(STATUS_ADDR, STATUS_ENGINES | CORE_READY);
     bus_run();
     if (bus_accepted[1] != bus_completed[0]) fail("tone read not taken in the cycle after CONFIG_BUSY was seen");
-    $display("core reset after one control write: CONFIG_BUSY seen after %0d STATUS reads, tone read waited %0d cycles",
-             bus_polls[0] + 1, bus_waits[1]);
+    check_flag_seen(bus_completed_time[0], "CONFIG_BUSY");
+    $display("two core resets: CONFIG_BUSY after %0d reads, %0.2f ns past the flag, tone read waited %0d cycles",
+             bus_polls[0] + 1, bus_completed_time[0] - flag_fall_time, bus_waits[1]);
     expect_traffic("traffic after the first core reset");
 
     // one-cycle pulse while a tone write waits, after two control writes
@@ -855,12 +955,10 @@ module pjc_tb;
       bus_run();
       begin
         wait (bus_accepts > accepts);
-        @(negedge clk);
-        rst_n = 1'b0;
-        @(negedge clk);
-        rst_n = 1'b1;
+        core_reset_pulse();
         @(negedge clk);
         drive_mode = DRIVE_RANDOM_UNTIL_RESET;
+        quiet_reason = "idle core after reset";
         expect_quiet = 1'b1;
       end
     join
@@ -874,24 +972,41 @@ module pjc_tb;
       if (bus_error[0]) refused++;
       if (refused > POLL_LIMIT) fail($sformatf("tone read refused %0d times after the core reset", refused));
     end while (bus_error[0]);
-    if (bus_rdata[0] != tone_seed(spare, 0))
+    if (bus_rdata[0] !== tone_seed(spare, 0))
       fail($sformatf("tone %0d after the refused write: expected 0x%08h, observed 0x%08h", spare, tone_seed(spare, 0),
                      bus_rdata[0]));
+    check_flag_seen(bus_completed_time[0], "the first tone read served");
     expect_read(STATUS_ADDR, STATUS_ENGINES | CORE_READY);
     $display("core reset after two control writes: %0d tone reads refused, then the seed read back", refused);
     repeat (8 * CONTEXTS) @(negedge clk);
     expect_quiet = 1'b0;
 
-    // Words taken here fill the kept samples, which the RUN rise below must clear before line 0.
+    // Words taken here fill the kept samples, which the RUN rise below must clear before line 0. The
+    // random error sets the tones ringing, and the zero error that follows clears the front end's history.
     words = eq_seen;
+    drive_mode = DRIVE_RANDOM;
+    repeat (8 * CONTEXTS) @(negedge clk);
+    phases = phase_seen;
     drive_mode = DRIVE_WORDS;
-    repeat (2 * CONTEXTS) @(negedge clk);
+    repeat (4 * CONTEXTS) @(negedge clk);
     drive_mode = DRIVE_IDLE;
     if (eq_seen == words) fail("no eq word after the second core reset, so RUN was not sent again");
+    if (phase_seen - phases < 4 * CONTEXTS - 8)
+      fail($sformatf("cdr_pred_phase non-zero after only %0d of %0d edges before the tones are disabled",
+                     phase_seen - phases, 4 * CONTEXTS));
     write_word(TONE_EN_ADDR, 32'h0);
     write_word(CTRL_ADDR, 32'h0);
+
+    // With every tone disabled the front end's clock stops on a zero history, so the live error that follows
+    // must not reach it. The error stops before the tones are enabled again, and they start from zero state
+    // and a zero decimated error. An output left in the summer, or an error taken while the front end should
+    // have held, would show before line 0 or in the case.
+    quiet_reason = "tones disabled and enabled again";
+    expect_quiet = 1'b1;
+    drive_mode = DRIVE_RANDOM;
     check_bank_sample();
     seed_tones();
+    drive_mode = DRIVE_IDLE;
     apply_case_config();
   endtask
 
@@ -914,6 +1029,7 @@ module pjc_tb;
       "latency": check_latency();
       "fabric_reset": begin
         write_word(CTRL_ADDR, case_ctrl & ~32'h1);
+        fabric_reset_in_flight(FLIGHT_BANK_WRITE, flight_spare, flight_other, flight_busy);
         check_bank_sample();
         check_seeds(case_tone_enable);
       end
@@ -1094,28 +1210,46 @@ module pjc_tb;
     bus_run();
   endtask
 
-  task automatic test_regmap();
-    logic [11:0] unmapped [0:7];
-    logic [11:0] targets [0:2];
-
-    // a read presented during the fabric reset is taken at the first edge after it
-    #0.1;
-    rst_n = 1'b0;
+  // A read presented during a fabric reset is taken at the first edge after it. In scan mode hreadyout must
+  // already be low when the read is presented.
+  task automatic read_through_fabric_reset(input int present, input int low, input int first_edge,
+                                           input string mode);
     hresetn = 1'b0;
     fork
       begin
-        repeat (3) @(negedge hclk);
+        repeat (present) @(negedge hclk);
+        if (scan_mode && hreadyout) fail($sformatf("%shreadyout high %0d edges after hresetn fell", mode, present));
         bus_clear();
         bus_read_word(CTRL_ADDR, '0);
         bus_run();
       end
       begin
-        repeat (8) @(negedge hclk);
+        repeat (low) @(negedge hclk);
         hresetn = 1'b1;
       end
     join
-    if (bus_accepted[0] != FUNCTIONAL_EDGE + 1)
-      fail($sformatf("read taken at edge %0d after hresetn rose, expected %0d", bus_accepted[0], FUNCTIONAL_EDGE + 1));
+    if (bus_accepted[0] != first_edge + 1)
+      fail($sformatf("%sread taken at edge %0d after hresetn rose, expected %0d", mode, bus_accepted[0],
+                     first_edge + 1));
+  endtask
+
+  // CONFIG_BUSY once the fabric sees the core's reset over, then CORE_READY
+  task automatic wait_config_resent();
+    bus_clear();
+    bus_read_word(STATUS_ADDR, STATUS_ENGINES | CONFIG_BUSY);
+    bus_poll_last(CONFIG_BUSY, CONFIG_BUSY);
+    bus_read_word(STATUS_ADDR, STATUS_ENGINES | CORE_READY);
+    bus_poll_last(CORE_READY, CORE_READY);
+    bus_run();
+  endtask
+
+  task automatic test_regmap();
+    logic [11:0] unmapped [0:7];
+    logic [11:0] targets [0:2];
+
+    #0.1;
+    rst_n = 1'b0;
+    read_through_fabric_reset(3, 8, FUNCTIONAL_EDGE, "");
 
     // reset values, and core accesses refused while the core is in reset
     expect_reset_values(STATUS_ENGINES);
@@ -1127,12 +1261,7 @@ module pjc_tb;
     bus_run();
 
     release_core();
-    bus_clear();
-    bus_read_word(STATUS_ADDR, STATUS_ENGINES | CONFIG_BUSY);
-    bus_poll_last(CONFIG_BUSY, CONFIG_BUSY);
-    bus_read_word(STATUS_ADDR, STATUS_ENGINES | CORE_READY);
-    bus_poll_last(CORE_READY, CORE_READY);
-    bus_run();
+    wait_config_resent();
 
     // reserved words
     bus_clear();
@@ -1253,6 +1382,18 @@ module pjc_tb;
     hresetn = 1'b1;
     repeat (FUNCTIONAL_EDGE) @(negedge hclk);
     expect_reset_values(STATUS_ENGINES);
+
+    // In scan mode the reset ports reach the local reset registers directly, so a domain is in reset from the
+    // second edge after its port falls and leaves it at the second edge after the port rises.
+    write_word(CTRL_ADDR, 32'h00003401);
+    scan_mode = 1'b1;
+    core_reset_pulse();
+    wait_config_resent();
+
+    @(negedge hclk);
+    read_through_fabric_reset(2, 4, SCAN_FUNCTIONAL_EDGE, "scan mode: ");
+    expect_reset_values(STATUS_ENGINES);
+    scan_mode = 1'b0;
   endtask
 
   // main
