@@ -97,8 +97,13 @@ test or run that covers it. No requirement was eased.
        are not cleared when RUN rises during a valid gap.
      - high
      - Every functional gate is open while its unit's local reset is
-       asserted, and the window and pair gates open for the clearing edge.
-     - bench run run_edge; gate-level runs from random starts
+       asserted, and the window gate opens for the clearing edge after RUN
+       rises. After a core reset RUN is 0, so the first word after it
+       always follows a RUN rise.
+     - bench run core_reset (RUN falls after live traffic and rises again
+       in a valid gap, and line 0 of workload is compared bit-exactly);
+       assertions in every gated unit that its gate is open during the local
+       reset and, for the window, at the edge after RUN rises
    * - S2
      - Re-enabling a tone adds its old output, held by the summer, for up to
        14 cycles.
@@ -106,34 +111,50 @@ test or run that covers it. No requirement was eased.
      - The summer's copy is cleared by the tone's disabled slots, which the
        engine's 16-cycle drain guarantees, so it is zero until the first new
        output.
-     - bench run tones
+     - bench run core_reset (all tones ringing, then disabled and enabled
+       again, with ``cdr_pred_phase`` required to stay zero up to line 0);
+       assertion in the summer that a tone's register is zero when its
+       enable rises
    * - S3
      - A one-cycle core reset can pass unseen by the fabric and hang a
        waiting access.
      - high
      - The core-reset flag is held for 16 core cycles after reset.
-     - bench run core_reset (one-cycle pulse)
+     - bench run core_reset (one-cycle pulse while a tone write waits, and a
+       second reset inside the first one's flag, after which the fabric must
+       not see the reset end before the flag's last edge plus two ``hclk``
+       edges)
    * - S4
      - A fabric reset during an access lets the core capture changing
        address and data, and a late acknowledge can complete a new access.
      - high
      - Request address and data registers have no reset and load only when a
-       request is raised; the fabric waits 32 cycles after its reset before a
-       new request.
-     - bench run fabric_reset
+       request is raised; the core works on its own copy; the fabric waits 32
+       cycles after its reset before a new request.
+     - bench run fabric_reset (a tone read, a tone write, a CTRL write and a
+       bank write each in flight when ``hresetn`` falls in the address
+       phase; the written word must hold its old or new value, the first
+       access after the reset reads another tone, and no tone access may
+       complete inside the guard)
    * - S5
      - Reset assertion reaches the local reset registers unsynchronized.
      - medium
      - The reset synchronizer's output passes a two-flip-flop ``pjc_sync``
-       before it fans out, in both domains.
-     - crossing check of the sign-off command
+       before it fans out, in both domains. Synthesis had also built the
+       test-mode reset selection with a term that kept ``rst_n`` on a
+       mission-mode path to the local reset registers. The selection is now
+       made of kit cells that synthesis keeps.
+     - crossing check of the sign-off command, which failed on that path in
+       the first whole run and passes on the layout built from the kit-cell
+       selection
    * - S6
      - When RUN rises in live traffic, the first word is captured before any
        bank read and leaves with stale coefficients.
      - medium
      - The ADC register's valid bit is qualified by the RUN value that
        enabled the bank read at the same edge.
-     - bench run run_edge
+     - bench run run_edge (a word every cycle while RUN is 0, and the first
+       word after RUN rises compared bit-exactly)
    * - G1
      - The reference's Table I figures are not legible in the project's copy,
        so the optimum rotation for N = 3 cannot be read off.

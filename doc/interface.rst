@@ -267,7 +267,8 @@ Requests that meet on one resource
    * - fabric reset while a core access is in flight
      - the fabric abandons the transfer; the core carries the access out or
        drops it on the address and data it has taken, and never on changed
-       ones
+       ones. The fabric takes the write data from ``hwdata`` when it raises
+       its request, in the transfer's data phase
    * - configuration after a fabric reset alone
      - none is sent; the core keeps its last configuration until CTRL is
        written

@@ -413,7 +413,8 @@ per cycle with no stall. The banks' clocks and chip enables follow RUN (and a
 waiting bank access), because a word's valid bit is not known before the edge
 at which the bank reads. Only the pairs' registers are gated by valid. The
 kept samples are cleared on a core reset and at the edge after RUN rises, and
-the window and pair clock gates are opened for those edges.
+the window clock gate is opened for those edges. Nothing in a pair needs
+clearing then, so the pair gates follow their valid bits alone.
 
 A 7 x 7 product is never resolved on its own, since a full product in one
 stage misses 678 ps at SS by about 120 ps.
