@@ -84,13 +84,13 @@ signoff: $(BUILD)/final.gds views
 	exit $$status
 
 # continuous integration
-# the function checks, then the layout at full size through the routed repair, held to the plan and to the
-# early constraint checks, and the last netlist proved equal to the RTL
+# the function checks with mutants and coverage, then the layout at full size through the routed repair,
+# held to the plan and to the early constraint checks, and the last netlist proved equal to the RTL
 CI := build/ci
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	signoff run signoff/pjc.toml --only lock,design,bench --out $(CI)/function
+	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 	$(MAKE) eco
 	python3 scripts/check_floorplan.py --build $(BUILD)
 	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
