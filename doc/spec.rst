@@ -521,8 +521,39 @@ Floorplan
 
 The outline is a rectangle with a 2:1 aspect ratio, long side east-west,
 sized for 63% utilization of the core by the scan-replaced cells, the macros
-and the taps. The figures follow from the first full synthesis and are
-recorded in the runs table.
+and the taps. The floorplan derives it from the synthesized netlist, and the
+outline was fixed at RTL freeze with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - logic cells
+     - 46,514
+     - 5,472.4
+   * - flip-flops, after the scan swap (SDFH)
+     - 8,730
+     - 3,188.4
+   * - macros (nine banks, eight regfiles)
+     - 17
+     - 1,607.2
+   * - taps (estimate)
+     - 1,880
+     - 54.8
+   * - total, over 0.63
+     -
+     - 16,385.4
+   * - core, 334 rows of 3,380 sites (182.520 x 90.180 um)
+     -
+     - 16,459.7
+   * - die, with a 1.08 um margin (184.680 x 92.340 um)
+     -
+     - 17,053.4
+
+The core is the smallest whole number of rows and sites at 2:1 that holds
+the total, and gives 62.8% utilization at the floorplan.
 
 .. list-table::
    :header-rows: 1

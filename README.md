@@ -51,6 +51,15 @@ failed on structure, crossings, DRC (rule V0.M1.AUX.3), rtl, mutants and
 record; the fixes are in and the next whole run is pending. The items that
 stay open are listed in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit d60b47d. The outline that 63% starting
+utilization gives from its synthesis is a die of 184.680 x 92.340 um
+(17,053.4 um2, 2:1, long side east-west) around a core of 182.520 x
+90.180 um (16,459.7 um2, 334 rows of 3,380 sites), with 62.8% utilization at the
+floorplan. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+
 ## Building
 
 The project needs the `signoff` command installed on the machine, which is
