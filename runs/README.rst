@@ -71,7 +71,28 @@ macros over the core. All runs used eight threads.
      - 0
      - 9,429, 68.3%
      - second_pass.rst
+   * - R6
+     - 56d3858
+     - whole sign-off from a clean checkout, SIGNOFF FAIL (gatesim)
+     - +14.3 (sign-off +19.1)
+     - 0
+     - +8.8 (sign-off +8.2)
+     - 0
+     - 0
+     - 9,459, 67.7%
+     - release_signoff.rst
+   * - R7
+     - 7ed4900
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +14.3 (sign-off +19.1)
+     - 0
+     - +8.8 (sign-off +8.2)
+     - 0
+     - 0
+     - 9,459, 67.7%
+     - release_signoff.rst
 
 The engine count was set from the first synthesis of each count
-(engine_counts.rst). The layout picture of each committed stage is
-``pjc_place.png`` (R1) and ``pjc_final.png`` (R3).
+(engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the
+placed and the final layout of R7, which equals that of R6. The pictures
+are drawn by ``flow/picture.tcl`` from the DEF.

@@ -10,7 +10,7 @@ one flat ASAP7 macro, level `pjc`, with a 1.476 GHz core clock (678 ps)
 and a 400 MHz AHB-Lite register port, 15 SRAMs (nine 64x28 coefficient
 banks and eight 32x46 regfiles) and full scan.
 
-![Routed layout of pjc](runs/pjc_final.png)
+![Routed layout of pjc, run R7](runs/pjc_final.png)
 
 The design is described in `doc/spec.rst` (the plan, with floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
@@ -19,37 +19,48 @@ in `runs/`.
 
 ## Targets and results
 
-Layout figures are from run R5 of the runs table, at commit 4d81700.
-Sign-off figures marked R4 are from the first whole sign-off run, on the
-layout of run R3 (commit 506a7ef).
+The design is signed off: `make signoff` in a clean checkout of commit
+7ed4900 (run R7) rebuilt the design to GDS and its views, and the whole
+sign-off run ended in SIGNOFF PASS in every mode at every corner, with all
+the project's own checks passing.
+All figures below come from R7 (flow and sign-off), whose layout equals
+that of R6.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 678 ps | setup +10.4 ps (flow, extracted) | R5 |
-| Hold at SS and FF | met | +9.1 ps at FF (flow, extracted) | R5 |
-| Setup and hold, every mode and corner | met | +15.5 ps, +8.2 ps, 69 of 69 items | R4, sign-off |
-| Throughput | 1 word a cycle | 1.0 (`bench_words_per_cycle`) | R4, sign-off |
-| Outline | 2:1, 63% at the floorplan | 183.600 x 91.800 um, 63.2% | R5 |
-| SLVT share | at most 25% | 10.4% | R5 |
-| Cells | about 85,000 | 63,231 after routing (four engines, the most accepted) | R5 |
-| Router DRC | none | 0 | R5 |
-| Static IR drop | 2.5% a rail | passed | R4, sign-off |
-| Idle power | at most 15% of full | 3.5% | own check on R3 |
-| Partial power | at most 75% of full | 50.7% (one engine of four) | own check on R3 |
-| Full-load standard-cell power | | 64.2 mW at TT | own check on R3 |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +19.1 ps (sign-off), +14.3 ps (flow) |
+| Hold at SS and FF | met | +8.2 ps (sign-off), +8.8 ps at FF (flow) |
+| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items |
+| Throughput | 1 word a cycle | 1.0 (`bench_words_per_cycle`) |
+| Outline | 2:1, 63% at the floorplan | 184.680 x 92.340 um, 62.8% |
+| SLVT share | at most 25% | 12.1% (7,658 of 63,510 cells) |
+| Cells | about 85,000 | 63,510 after routing (four engines, the most accepted) |
+| Router DRC, deck DRC, LVS | clean | 0, passed, passed |
+| Static IR drop | 2.5% a rail | passed |
+| Idle power | at most 15% of full | 3.2% (own check) |
+| Partial power | at most 75% of full | 51.3%, one engine of four (own check) |
+| Full-load standard-cell power | | 62.6 mW at TT (own check); 86.2 mW with the SRAM figures, an estimate |
+
+The power figures are the project's own check on the routed netlist over
+the bench's case window. Sign-off's own power figure (53.0 mW) comes from
+the whole workload run, SRAMs included as estimates.
 
 ## Status
 
-Closed: the RTL at full size passes its twelve bench runs; the flow reaches
-GDS with no router DRC violation and positive setup and hold at SS and FF;
-equivalence of the last netlist with the RTL is proved; the own checks
-(SLVT share, utilization, power at three loads, scan shift through 16
-chains, four-state reset) pass on the routed netlist.
+Closed: RTL at full size with its bench, mutants and coverage (100% of
+lines, 99.5% of branches); the layout from synthesis to GDS and the
+hand-off views; the whole sign-off run (R7, SIGNOFF PASS); the own checks
+for SLVT share, utilization, power at three loads, scan shift through all
+16 chains and four-state reset, all passing on R7's layout; equivalence of
+the flow's last netlist with the RTL in CI.
 
-Open: the design is not signed off. The first whole sign-off run (R4)
-failed on structure, crossings, DRC (rule V0.M1.AUX.3), rtl, mutants and
-record; the fixes are in and the next whole run is pending. The items that
-stay open are listed in `signoff/pending`.
+Open, and not signed-off items: none of the sign-off command. Weaknesses
+that stay are listed in the run records: two control mutants survive with
+no effect at the ports (`runs/release_signoff.rst`), the partial-load
+figure is for one engine of four rather than the requirements' one of
+three, the design holds 63,510 cells against the planned 85,000 (four
+engines is the largest count the requirements accept), and the SRAM power
+figures are estimates.
 
 ## RTL freeze
 
