@@ -14,8 +14,9 @@ banks and eight 32x46 regfiles) and full scan.
 
 The design is described in `doc/spec.rst` (the plan, with floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
-`doc/design_review.rst` (the review's findings). Runs and their records are
-in `runs/`.
+`doc/design_review.rst` (the review's findings), and the notes for the
+level that integrates the macro are in `doc/integration.rst`. Runs and
+their records are in `runs/`.
 
 ## Targets and results
 
