@@ -7,8 +7,8 @@ tones in four engines predict the periodic part of the phase, and a
 four-tap polyphase interpolator resamples every 18-sample ADC word at the
 predicted phase. The predicted phase also goes back to the CDR. The block is
 one flat ASAP7 macro, level `pjc`, with a 1.476 GHz core clock (678 ps)
-and a 400 MHz AHB-Lite register port, 15 SRAMs (nine 64x28 coefficient
-banks and eight 32x46 regfiles) and full scan.
+and a 400 MHz AHB-Lite register port, 17 SRAMs (nine 64x28 coefficient
+banks and two 32x46 regfiles for each of the four engines) and full scan.
 
 ![Routed layout of pjc, run R7](runs/pjc_final.png)
 
@@ -55,8 +55,8 @@ for SLVT share, utilization, power at three loads, scan shift through all
 16 chains and four-state reset, all passing on R7's layout; equivalence of
 the flow's last netlist with the RTL in CI.
 
-Open, and not signed-off items: none of the sign-off command. Weaknesses
-that stay are listed in the run records: two control mutants survive with
+Open: no item of the sign-off command, so there is no pending list.
+Weaknesses that stay are listed in the run records: two control mutants survive with
 no effect at the ports (`runs/release_signoff.rst`), the partial-load
 figure is for one engine of four rather than the requirements' one of
 three, the design holds 63,510 cells against the planned 85,000 (four
