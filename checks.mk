@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_PARASITICS ?= $(BUILD)/final.spef
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_RTL ?= $(RTL)
-CHECK_LOADS := workload partial idle
+CHECK_LOADS := workload partial half idle
 CELL_MODELS := $(CHECKS)/cells/cells.f
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 

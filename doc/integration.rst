@@ -81,8 +81,9 @@ of the synchronizers.
 Power
 -----
 
-Standard-cell power at TT is 62.6 mW at full load, 32.1 mW with one engine
-enabled and 2.0 mW at idle, from bench activity on the routed netlist. The
+Standard-cell power at TT is 62.6 mW at full load, 43.1 mW with two engines
+enabled, 32.1 mW with one and 2.0 mW at idle, from bench activity on the
+routed netlist. The
 SRAMs add an estimated 23.6 mW (1.2 mW a bank, 1.6 mW a regfile), since the
 kit's SRAM views carry no power data. Static IR drop passed the 2.5% limit
 with the supplies taken as ideal at the M9 pins; the top level's own drop

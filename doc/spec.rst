@@ -496,8 +496,9 @@ low, no tone enabled) at most 15% of full load, and at partial load (one
 engine enabled, live traffic) at most 75%. The requirements state the
 partial load as one engine of three. With four engines the partial run
 enables one engine of four (``TONE_EN`` 0x000000ff), a lighter load than a
-third of the engines, so its figure is not a bound on that case. They are
-measured from
+third of the engines, and the half run enables two of four (``TONE_EN``
+0x0000ffff), a heavier one. Both are held to the 75% limit, so the half run
+bounds the requirements' case. They are measured from
 testbench activity on the routed netlist. SRAM power is taken as 1.2 mW a
 bank and 1.6 mW a regfile for the IR analysis, and figures that rest on it
 are estimates.

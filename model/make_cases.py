@@ -110,6 +110,10 @@ def partial(engines):
     return live_traffic("partial", 102, engines, 0xFF)
 
 
+def half(engines):
+    return live_traffic("half", 104, engines, all_tones(max(1, engines // 2)))
+
+
 def idle(engines):
     rng = random.Random(103)
     count = 1000
@@ -272,7 +276,7 @@ def latency(engines):
     return case
 
 
-CASES = (workload, partial, idle, gaps, saturation, tones, run_edge, latency)
+CASES = (workload, partial, half, idle, gaps, saturation, tones, run_edge, latency)
 
 
 # files

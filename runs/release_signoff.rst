@@ -89,7 +89,20 @@ about 45 minutes, of which the sign-off run took 22::
       excepted_endpoints=584 max_delays_ns=0.678
     SIGNOFF PASS pjc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds the figures of this run. Two control mutants
+``runs/signoff.csv`` holds the figures of this run. The own checks gave
+the same figures as in R6.
+
+The power check was later given a fourth load, ``half`` (engines 0 and 1
+of four), since the requirements' partial load of one engine of three lies
+between one and two engines of four. On R7's layout, with the same
+netlist simulation and extraction::
+
+    load        window ns  annotated   cells mW  of full  limit  SRAM mW (estimate)  total mW (estimate)
+    workload       2055.7    100.00%     62.626   100.0%                       23.6                 86.2
+    partial        2055.7    100.00%     32.125    51.3%    75%                23.6                 55.7
+    half           2055.7    100.00%     43.058    68.8%    75%                23.6                 66.7
+    idle            696.3    100.00%      2.027     3.2%    15%                23.6                 25.6
+    PASS power Two control mutants
 survive and are noted by the mutant check, which passes: mutant 96 inverts
 the condition under which the core copies the fabric's request, which
 changes nothing at the ports because the fabric's request registers hold

@@ -7,8 +7,10 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-LOADS = ("workload", "partial", "idle")
-LIMITS_PCT = {"partial": 75.0, "idle": 15.0}
+LOADS = ("workload", "partial", "half", "idle")
+# The requirements' partial load is one engine of three. With four engines, one engine (partial) is lighter
+# and two (half) heavier than that, so the limit is held on both and half bounds the requirements' case.
+LIMITS_PCT = {"partial": 75.0, "half": 75.0, "idle": 15.0}
 # the share of pins that the activity must reach, as sign-off asks of its own power run
 ANNOTATED_PCT = 95.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")

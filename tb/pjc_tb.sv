@@ -1414,7 +1414,7 @@ module pjc_tb;
     case (test)
       "banks": test_banks();
       "regmap": test_regmap();
-      "workload", "partial", "idle", "gaps", "saturation", "tones", "latency", "run_edge", "core_reset",
+      "workload", "partial", "half", "idle", "gaps", "saturation", "tones", "latency", "run_edge", "core_reset",
         "fabric_reset": test_case();
       default: fail($sformatf("unknown test %s", test));
     endcase

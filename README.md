@@ -39,7 +39,7 @@ that of R6.
 | Router DRC, deck DRC, LVS | clean | 0, passed, passed |
 | Static IR drop | 2.5% a rail | passed |
 | Idle power | at most 15% of full | 3.2% (own check) |
-| Partial power | at most 75% of full | 51.3%, one engine of four (own check) |
+| Partial power | at most 75% of full | 51.3% with one engine of four, 68.8% with two of four (own check) |
 | Full-load standard-cell power | | 62.6 mW at TT (own check); 86.2 mW with the SRAM figures, an estimate |
 
 The power figures are the project's own check on the routed netlist over
@@ -57,9 +57,9 @@ the flow's last netlist with the RTL in CI.
 
 Open: no item of the sign-off command, so there is no pending list.
 Weaknesses that stay are listed in the run records: two control mutants survive with
-no effect at the ports (`runs/release_signoff.rst`), the partial-load
-figure is for one engine of four rather than the requirements' one of
-three, the design holds 63,510 cells against the planned 85,000 (four
+no effect at the ports (`runs/release_signoff.rst`), the requirements'
+partial load of one engine of three is bounded by runs with one and two
+engines of four rather than measured, the design holds 63,510 cells against the planned 85,000 (four
 engines is the largest count the requirements accept), and the SRAM power
 figures are estimates.
 
