@@ -109,3 +109,13 @@ changes nothing at the ports because the fabric's request registers hold
 still while the core serves an access, and mutant 103 keeps the engine's
 drain counter from reaching zero, which keeps the engine clock running
 and costs only power. Neither has a test that sees it at the ports.
+
+Release bars on R7
+------------------
+
+``signoff run signoff/pjc.toml --release`` on R7's build, with R7's
+``runs/signoff.csv``, passed as well, and the record check found every
+figure within its bound::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pjc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -23,7 +23,8 @@ their records are in `runs/`.
 The design is signed off: `make signoff` in a clean checkout of commit
 7ed4900 (run R7) rebuilt the design to GDS and its views, and the whole
 sign-off run ended in SIGNOFF PASS in every mode at every corner, with all
-the project's own checks passing.
+the project's own checks passing. The release bars (`--release`) passed on
+the same build, the record check included.
 All figures below come from R7 (flow and sign-off), whose layout equals
 that of R6.
 
