@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.5
@@ -66,3 +66,7 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 17053.4
