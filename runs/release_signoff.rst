@@ -102,8 +102,9 @@ netlist simulation and extraction::
     partial        2055.7    100.00%     32.125    51.3%    75%                23.6                 55.7
     half           2055.7    100.00%     43.058    68.8%    75%                23.6                 66.7
     idle            696.3    100.00%      2.027     3.2%    15%                23.6                 25.6
-    PASS power Two control mutants
-survive and are noted by the mutant check, which passes: mutant 96 inverts
+    PASS power
+
+Two control mutants survive and are noted by the mutant check, which passes: mutant 96 inverts
 the condition under which the core copies the fabric's request, which
 changes nothing at the ports because the fabric's request registers hold
 still while the core serves an access, and mutant 103 keeps the engine's
