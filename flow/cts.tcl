@@ -8,9 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cells
-# SLVT is free from here on, for the repairs; flip-flops, clock gates and the tree stay LVT
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
-set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+source $root/flow/cells.tcl
 
 # The clock is routed on M5 and above, whose wire has about a third of the resistance of the platform's estimate.
 set_wire_rc -clock -layer M5
@@ -157,8 +155,15 @@ puts "clock trunk nets with the double rule: $trunks"
 set ::clock_tree_built 1
 source $root/flow/modes.tcl
 estimate_parasitics -placement
+
+# SRAM clock pins to the arrival that their hold and setup slack ask for, and scan chains by clock arrival
+source $root/flow/sram_clocks.tcl
+source $root/flow/scan_order.tcl
 report_clock_skew > $build/reports/cts_skew.rpt
 report_cts -out_file $build/reports/cts_tree.rpt
+
+# the tree before repair, for the hold and clock-tree records
+write_db $build/cts_tree.odb
 
 # hold before repair
 report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end > $build/reports/cts_hold_before.rpt

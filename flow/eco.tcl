@@ -8,8 +8,7 @@ source $root/flow/parasitics.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
-set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+source $root/flow/cells.tcl
 
 # timing before
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -7,8 +7,7 @@ source $root/flow/modes.tcl
 source $root/flow/parasitics.tcl
 
 # cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
-set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+source $root/flow/cells.tcl
 
 # global route
 set_global_routing_layer_adjustment M2-M7 0.25
