@@ -21,13 +21,19 @@ LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
 SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*)))
 VIEW_CORNERS := SS FF
+VIEW_FILES := pjc.gds pjc.lef pjc.v pjc.spef $(foreach corner,$(VIEW_CORNERS),pjc_$(corner).lib) \
+	$(foreach mode,func shift capture,pjc_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pictures early signoff ci clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pictures early signoff records ci clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
+	for view in $(VIEW_FILES); do
+	  test -s $(BUILD)/views/$$view || { echo "view $$view is missing or empty"; exit 1; }
+	done
+	ls -l $(addprefix $(BUILD)/views/,$(VIEW_FILES))
 gds: $(BUILD)/final.gds
 pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).png)
 
@@ -76,12 +82,25 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/pjc.toml --early $<
 
-# the whole sign-off run and the project's own checks, both run even when one fails
+# the whole sign-off run, the project's own checks and its hold and clock-tree records, all run even when one fails
 signoff: $(BUILD)/final.gds views
 	status=0
 	signoff run signoff/pjc.toml $(SIGNOFF_ARGS) || status=1
 	$(MAKE) checks || status=1
+	$(MAKE) records || status=1
 	exit $$status
+
+# records
+# hold endpoints by class before repair (the tree's database) and hold buffers by class in the final layout;
+# levels, insertion delay and skew of the clock trees at SS and FF
+records: $(BUILD)/reports/hold_classes.rpt $(BUILD)/reports/clock_tree.rpt
+
+$(BUILD)/reports/hold_classes.rpt: $(BUILD)/reports/hold_before/summary.txt $(BUILD)/reports/hold_final/summary.txt \
+		scripts/hold_classes.py
+	python3 scripts/hold_classes.py --paths $(BUILD)/reports/hold_before --buffers $(BUILD)/reports/hold_final --out $@
+
+$(BUILD)/reports/clock_tree.rpt: $(BUILD)/reports/clock_pins_SS.tsv $(BUILD)/reports/clock_pins_FF.tsv scripts/clock_tree.py
+	python3 scripts/clock_tree.py --ss $(BUILD)/reports/clock_pins_SS.tsv --ff $(BUILD)/reports/clock_pins_FF.tsv --out $@
 
 # continuous integration
 # the function checks with mutants and coverage, then the layout at full size through the routed repair,

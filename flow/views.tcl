@@ -14,7 +14,14 @@ write_timing_model -library_name pjc_$corner $build/views/pjc_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/pjc.lef
     write_verilog $build/views/pjc.v
-    write_sdc -no_timestamp $build/views/pjc.sdc
+    write_sdc -no_timestamp $build/views/pjc_func.sdc
     file copy -force $build/final.spef $build/views/pjc.spef
     file copy -force $build/final.gds $build/views/pjc.gds
+    # the test modes, since the integrating level times scan too; each as the timer reads it, clocks propagated
+    foreach mode {shift capture} {
+        read_sdc -mode $mode $root/constraints/pjc_$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        write_sdc -no_timestamp $build/views/pjc_$mode.sdc
+    }
 }
