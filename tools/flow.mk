@@ -46,3 +46,17 @@ $(BUILD)/views/pjc_%.lib: $(BUILD)/views.stamp
 	mkdir -p $(@D)
 	PJC_CORNER=$* PJC_PORT_DRIVERS=0 laypnr -exit -no_init -no_splash -threads $(THREADS) \
 		-log $(BUILD)/views_$*.log --run-record $(BUILD)/views_$*.run.json flow/views.tcl
+
+# the project's own timing records, on the layout's databases
+LAYOUT_SESSION = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+$(BUILD)/reports/hold_before/summary.txt: $(BUILD)/cts.odb scripts/hold_paths.tcl
+	PJC_HOLD_DB=$(BUILD)/cts_tree.odb PJC_HOLD_OUT=$(@D) $(LAYOUT_SESSION) scripts/hold_paths.tcl > $(@D).log 2>&1
+
+$(BUILD)/reports/hold_final/summary.txt: $(BUILD)/final.odb scripts/hold_paths.tcl
+	PJC_HOLD_DB=$(BUILD)/final.odb PJC_HOLD_SPEF=$(BUILD)/final.spef PJC_HOLD_OUT=$(@D) \
+		$(LAYOUT_SESSION) scripts/hold_paths.tcl > $(@D).log 2>&1
+
+$(BUILD)/reports/clock_pins_%.tsv: $(BUILD)/final.odb scripts/clock_pins.tcl
+	PJC_CORNER=$* PJC_CLOCK_DB=$(BUILD)/final.odb PJC_CLOCK_SPEF=$(BUILD)/final.spef PJC_CLOCK_OUT=$@ \
+		$(LAYOUT_SESSION) scripts/clock_pins.tcl > $(@:.tsv=.log) 2>&1
