@@ -4,6 +4,12 @@ set modes {func capture shift}
 foreach mode $modes {
     read_sdc -mode $mode $root/constraints/pjc_$mode.sdc
 }
+# The flow leaves scan_en free in shift mode, where the sign-off constraints hold it at 1. The timer shows no
+# slew on a net that is constant in every mode, so the repairs could not see the scan enable tree, which
+# toggles between shift and capture (sign-off found 9 of its pins at 375 ps against 320 in R8). Free, it is
+# timed as a data input at the shift period, and its tree gets slew and capacitance repair.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
 if {![info exists scenes]} {
     foreach view $views(FF) {
         read_liberty $view

@@ -176,7 +176,8 @@ foreach inst [$block getInsts] {
         set current_gap [expr {abs($before - $target)}]
         if {$shift > 0 && $best ne ""} {
             set tap [odb::dbInst_create $block $sram_tap_master "sram_clock_tap_[llength $moves]"]
-            set tap_net [odb::dbNet_create $block "sram_clock_tap_[llength $moves]"]
+            # the net's name differs from the buffer's, since a parasitics file reads NAME:N as a pin of an instance
+            set tap_net [odb::dbNet_create $block "sram_clock_tap_net_[llength $moves]"]
             $tap_net setSigType CLOCK
             [$tap findITerm A] connect $best
             [$tap findITerm Y] connect $tap_net
