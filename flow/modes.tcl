@@ -8,8 +8,10 @@ foreach mode $modes {
 # slew on a net that is constant in every mode, so the repairs could not see the scan enable tree, which
 # toggles between shift and capture (sign-off found 9 of its pins at 375 ps against 320 in R8). Free, it is
 # timed as a data input at the shift period, and its tree gets slew and capacitance repair.
+# Its input delay counts from clk, and in this mode it is no crossing into hclk, whose registers it reaches too.
 set_mode shift
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 if {![info exists scenes]} {
     foreach view $views(FF) {
         read_liberty $view
