@@ -1,90 +1,300 @@
 Ventspils-PJC integration notes
 ===============================
 
-``pjc`` is delivered as a hard macro for the retimer's top level. The
-figures below are those of the signed-off layout (run R7 of the runs table).
+``pjc`` is delivered as a hard macro for the retimer's top level. These
+notes hold what the integrating level needs. Every figure comes from the
+release run R10 (a clean checkout of commit cbe9591: ``make signoff``, then
+the release bars, see the runs table), unless another run is named.
 
 Views
 -----
 
-``make final gds views`` builds every view into ``build/pjc/views``.
+``make views`` builds every view into ``build/pjc/views`` from the final
+database and fails when one is missing or empty. ``make signoff`` builds
+them too.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
+     - What it holds
+     - What it leaves out
    * - ``pjc.gds``
-     - the layout, with the kit's cells kept as instances; the SRAMs are
-       abstracts, as the kit ships them
+     - the layout: routing, vias, pins and labels, with the kit's standard
+       cells merged from the kit's own cell layouts
+     - the SRAMs: the 17 instances point to empty cells named
+       ``fakeram7_64x28`` and ``fakeregfile_32x46``, abstracts standing in
+       for macros whose kit ships no layout; the top level merges their
+       layouts by those names
    * - ``pjc.lef``
-     - the abstract: outline, signal pins, obstructions, and the supply pins
-       on M9
+     - the abstract: outline, signal pins with their layers, the supply
+       pins on M9, and obstructions over the whole outline on M1 to M9
+       (and the implant layers)
+     - the inside, so the top level routes no wire over the macro and
+       meets its supply pins on M9 from above
    * - ``pjc.v``
-     - the routed netlist, flat
+     - the routed netlist, flat, with the kit's cells and the SRAM macros
+     - taps, fillers and decaps have no signal pins and are in it without
+       connections
    * - ``pjc_SS.lib``, ``pjc_FF.lib``
      - timing models at SS (0.63 V, 100 C) and FF, each written in a
-       session of its own with only that corner loaded
-   * - ``pjc.spef``, ``pjc.sdc``
-     - the parasitics and the mission-mode constraints of the block
+       session of its own with only that corner's cells loaded, from the
+       mission-mode constraints without driving cells, so the top level's
+       own drivers are counted once
+     - path exceptions with ``-through`` or ``-to``: the crossings between
+       ``clk`` and ``hclk`` (a 678 ps bound with ``-ignore_clock_latency``
+       and no hold check, both ways); they bound paths inside the block
+       only, which the model does not carry, so no port arc depends on
+       them. The test modes are not modelled; the SRAM arcs inside rest on
+       typical-only SRAM views
+   * - ``pjc.spef``
+     - the extracted parasitics of every net, from the kit's single set of
+       RC rules (``rcx_patterns.rules``), which serves SS and FF alike
+     - the SRAMs' insides
+   * - ``pjc_func.sdc``, ``pjc_shift.sdc``, ``pjc_capture.sdc``
+     - the constraints of each mode as the block's timer read them, with
+       propagated clocks, port budgets, case analysis and exceptions
+     - driving cells, which the top level sets itself
 
-The Liberty models are written from constraints without driving cells, so
-the top level's own drivers are counted once. The models leave out path
-exceptions with ``-through`` or ``-to``, so they may be slightly too tight on
-the two crossings between ``clk`` and ``hclk``.
+The reset ports carry ``set_max_delay 678 -ignore_clock_latency`` and
+``set_false_path -hold`` from the ports in mission mode, since the resets
+are asynchronous. The top level should constrain the wires to ``rst_n``
+and ``hresetn`` the same way, and time them as data in ``capture`` and
+``shift``, where ``scan_mode`` hands them to the local reset registers.
 
-Outline and pins
-----------------
+Outline, pins and layers
+------------------------
 
-The die is 184.680 x 92.340 um, long side east-west. ADC pins are on the
-west edge and equalizer pins on the east edge, both on M4. CDR pins are on
-the north edge, and the clocks, resets, AHB and scan pins on the south edge,
-all on M5.
-``VDD`` and ``VSS`` are 1.6 um stripes on M9 over the whole height, joined
-to an M8 mesh, and the top level connects them from above. Signals use M2
-to M7, so M8 and M9 over the macro are free only for the power grid.
+The die is 184.680 x 92.340 um (17,053.4 um2), long side east-west, around
+a core of 182.520 x 90.180 um. Signals use M2 to M7 inside the block.
 
-Clocks and resets
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``adc_valid``, ``adc_data``, within the south band
+     - M4
+   * - east
+     - ``eq_valid``, ``eq_data``, within the south band
+     - M4
+   * - north
+     - ``cdr_*``, at the centre
+     - M5
+   * - south
+     - ``clk`` at the centre, ``rst_n``, ``hclk``, ``hresetn``, the AHB
+       ports, ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - M5
+
+Supplies and grid
 -----------------
+
+``VDD`` and ``VSS`` are the block's supply pins: 17 stripes each on M9,
+1.6 um wide, over the whole height at a pitch of 10.8 um (offset 2.7 um,
+VDD and VSS 1.6 um apart), over an M8 mesh of the same width and pitch. The
+top level joins them from above on M9 (or with its own M9 straps on the same
+pitch). Below, the grid has M7 straps (0.544 um, 10.8 um pitch), M6 and M5
+straps (5.4 um pitch) and M1 and M2 rails; the SRAM supply pins (M4) are
+joined by M5 straps over each macro.
+
+Static IR drop in R10's sign-off, with ideal supplies at the 17 M9 pin
+shapes of each rail: VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV), against a limit of
+2.5% (17.5 mV of 0.7 V). The SRAM currents in it rest on the
+specification's estimates (1.2 mW a bank, 1.6 mW a regfile). The top level's
+own drop to the pins comes on top.
+
+Clocks and balancing
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period
-     - Insertion delay at SS, with 5% OCV
+     - Period (func, capture; shift)
+     - Insertion delay to the registers, SS (min / mean / max)
+     - FF
+     - Skew at the registers, SS, FF
    * - ``clk``
-     - 678 ps
-     - 200 ps at the earliest register, up to 331 ps at an SRAM clock pin
+     - 678 ps; 10 ns
+     - 225.6 / 241.4 / 259.8 ps
+     - 123.9 / 139.3 / 150.0 ps
+     - 34.2 ps, 26.1 ps
    * - ``hclk``
-     - 2.5 ns
-     - 63 to 84 ps
+     - 2.5 ns; 10 ns
+     - 81.0 / 82.6 / 84.0 ps
+     - 46.0 / 47.9 / 49.8 ps
+     - 3.0 ps, 3.8 ps
 
-The port budgets of the specification count from the mean clock arrival at
-the registers, so the top level should balance its ``clk`` tree to the
-block's insertion delay as the Liberty model gives it. ``rst_n`` and
-``hresetn`` are asynchronous and may fall and rise at any time in mission
-mode. In the test modes ``scan_mode`` hands them straight to the local
-reset registers, and the tester drives them as timed inputs.
+The port budgets count from the mean clock arrival at the registers. The
+port registers of ``clk`` lie within 9.8 ps of the mean at SS (10.6 ps at
+FF), those of ``hclk`` within 1.9 ps, so the top level should balance its
+``clk`` tree to 241.4 ps at SS (139.3 ps at FF) at the ``clk`` pin and its
+``hclk`` tree to 82.6 ps (47.9 ps), as the Liberty models also give it.
+Sign-off's own mean counts the registers of one level and reads lower
+(220.8 ps for ``clk`` at SS). The SRAM clock pins are skewed on purpose
+(161 to 298 ps at SS) and have no port path. Details: the clock-tree run
+record.
+
+Port budgets
+------------
+
+As the specification states them, outside delays from the mean clock
+arrival, with 20 ps of setup uncertainty; minimum outside delays are 0 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside delay
+     - Left inside
+   * - ``adc_*`` inputs
+     - 271 ps
+     - 387 ps to the first register
+   * - ``eq_*`` outputs
+     - 305 ps
+     - 353 ps from the last register
+   * - ``cdr_*`` inputs and outputs
+     - 441 ps each
+     - 217 ps on each side
+   * - AHB inputs and outputs
+     - 50% of 2.5 ns
+     - 1.23 ns
+   * - ``scan_*``
+     - 50% of the period in each mode
+     - half a period
+
+Ports are timed with a ``BUFx2_ASAP7_75t_L`` driver and a 2 fF load in
+every mode.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and asynchronous:
+each may fall and rise at any time in mission mode, alone or together. Each
+passes a reset synchronizer and a second two-flip-flop synchronizer, so the
+domain's registers leave reset at the sixth rising edge of its clock after
+the port rises, and take their reset values from the fourth edge after it
+falls.
+
+* A core reset alone stops ``eq_valid`` and zeroes ``cdr_pred_phase`` from
+  the fourth ``clk`` edge after ``rst_n`` falls, ignores the ADC and CDR
+  inputs until its first functional edge, and returns the core's
+  configuration to ``RUN`` 0 with no tone enabled; banks and regfiles keep
+  their contents. The core shows the fabric a reset flag until 16 cycles
+  after its first functional edge, and AHB accesses that need the core end
+  with ERROR meanwhile; then the fabric sends its configuration again.
+* A fabric reset alone returns the AHB registers to their reset values
+  (``hreadyout`` low while in reset) and leaves the core running with its
+  last configuration; an access in flight is completed or dropped by the
+  core, and the fabric sends no request for 32 ``hclk`` cycles after its
+  first functional edge.
+
+In ``scan_mode`` both synchronizers are bypassed and the ports drive the
+local reset registers directly.
 
 Test
 ----
 
-Scan has 16 chains: ``scan_in[15]`` to ``scan_out[15]`` carries the 153
-``hclk`` registers and the other 15 chains carry 571 or 572 ``clk``
-registers each. A chain inverts at each stage, so a chain of odd length
-returns the complement of its input; ``build/pjc/scan_chains.txt`` gives
-each chain's length and parity. ``scan_en`` opens every clock gate and
-selects the scan inputs, and ``scan_mode`` selects the reset ports in place
-of the synchronizers.
+Scan is full, with 16 chains, all rising-edge. ``scan_en`` selects the scan
+inputs and opens every clock gate; ``scan_mode`` selects the reset ports in
+place of the synchronizers. The modes: ``func`` (both 0), ``shift`` (both
+1, clocks at 10 ns), ``capture`` (``scan_en`` 0, ``scan_mode`` 1, clocks
+at speed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 0, 5, 10
+     - ``clk``
+     - 571
+     - odd: the chain returns the complement of its input
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 572
+     - even
+   * - 15
+     - ``hclk``
+     - 153
+     - odd
+
+Each stage inverts (``SDFHx*`` has only QN). ``build/pjc/scan_chains.txt``
+gives each chain's length, parity and end registers. The 15 ``clk`` chains
+shift and capture on ``clk``, the ``hclk`` chain on ``hclk``; the chains
+never mix clocks, so no lockup latch is needed.
 
 Power
 -----
 
-Standard-cell power at TT is 62.6 mW at full load, 43.1 mW with two engines
-enabled, 32.1 mW with one and 2.0 mW at idle, from bench activity on the
-routed netlist. The
-SRAMs add an estimated 23.6 mW (1.2 mW a bank, 1.6 mW a regfile), since the
-kit's SRAM views carry no power data. Static IR drop passed the 2.5% limit
-with the supplies taken as ideal at the M9 pins; the top level's own drop
-comes on top.
+Standard-cell power at TT from testbench activity on R10's routed netlist,
+over each run's case window (own check ``make power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Window
+     - Standard cells
+     - Of full load (limit)
+     - With the SRAM figures (estimate)
+   * - full load (``workload``)
+     - 2,055.7 ns
+     - 60.5 mW
+     - 100%
+     - 84.1 mW
+   * - one engine of four (``partial``)
+     - 2,055.7 ns
+     - 31.4 mW
+     - 51.9% (75%)
+     - 55.0 mW
+   * - two engines of four (``half``)
+     - 2,055.7 ns
+     - 41.8 mW
+     - 69.1% (75%)
+     - 65.4 mW
+   * - idle (``idle``)
+     - 696.3 ns
+     - 2.04 mW
+     - 3.4% (15%)
+     - 25.6 mW
+
+The requirements' partial load is one engine of three; with four engines
+it lies between the one-of-four and two-of-four runs, and both meet the
+limit, so it is bounded, not measured. The SRAMs add 23.6 mW (1.2 mW a bank,
+1.6 mW a regfile, the specification's figures), an estimate, since the
+kit's SRAM views carry no power data and are typical-only. Sign-off's own
+power figure (52.7 mW over the whole workload run, with the SRAM
+figures) is an estimate for the same reason.
+
+What was run and what was not
+-----------------------------
+
+Run on R10's layout: the whole sign-off command in every mode at SS and FF
+(and TT for slew and power), SIGNOFF PASS, then its release bars; the
+project's own checks: SLVT share, utilization, power at four loads, the
+shift of all 16 chains through the routed netlist, and a four-state reset
+simulation of the RTL and the routed netlist; and the hold and clock-tree
+records.
+
+Not run, or run only in part:
+
+* Timing with the SRAMs' real corners: their views are typical only, and
+  sign-off derates them by 10%.
+* The deck DRC ran on 38 of the die's 190 windows (sign-off's sample); the
+  27,545 markers in 14 rules that stock blocks break too are not judged.
+* LVS: the kit has no LVS deck. Sign-off traced the GDS's metal and vias to
+  the cells' pins (no shorts, no opens, every port labelled); no device was
+  extracted, and the SRAMs are black boxes.
+* Netlist simulations run at zero delay; no SDF-annotated simulation.
+* No ATPG or fault coverage: the scan check shifts patterns through the
+  chains and compares them, it does not test the logic.
+* Equivalence of the routed netlist to the RTL is proved with ``scan_en``
+  at 0, so the scan multiplexers and chain order are checked by the shift
+  simulation alone.
+* Electromigration: ASAP7 gives no current limits.

@@ -509,7 +509,14 @@ balanced within 10% of each other. The ``hclk`` chain holds every fabric
 register (153), which is fewer than a ``clk`` chain (571 or 572), since
 clocks are not mixed. Chains never mix clocks and never end on a
 synchronizer's first stage. Flip-flops are swapped for ``SDFHx*`` after the
-floorplan and stitched by location after global placement. ``SDFHx*`` has
+floorplan and stitched by location after global placement. After the clock
+tree, each chain keeps its registers and ends and is reordered a leaf of the
+tree at a time, leaves from the latest mean clock arrival in 10 ps bins, so
+that a shift path stays on one leaf or leads into an earlier or equal leaf.
+``scan_en`` reaches the scan flip-flops and clock gates through its own
+buffer tree. The constraints of every mode hold it constant, so the layout
+flow leaves it free in ``shift`` mode, where it is timed as a data input at
+the shift period and its tree gets slew and capacitance repair. ``SDFHx*`` has
 only QN, so a chain inverts at each stage, and the scan-shift simulation
 knows each chain's parity. Until the chains are stitched ``scan_out`` is
 tied low.
@@ -589,10 +596,79 @@ through vias, and M8 and M9 carry power only. Static IR
 drop is at most 2.5% on each rail.
 
 The ``clk`` tree is rooted at its south pin. Clock gates sit at the centre of
-their loads, and the banks' and regfiles' clock pins hang on the register
-tree. Clock wires are on M5 and above with a double-width, double-spacing
-rule on the trunk, and skew is bounded. The SRAMs need 50 ps of hold at their
-inputs, so room is left beside their pins for hold buffers.
+their loads. Clock wires are on M5 and above with a double-width,
+double-spacing rule on the trunk, and skew is bounded.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder builds the register tree with the SRAM clock pins taken
+off. Each SRAM clock pin then hangs, through a buffer of its own beside the
+pin, on the register tree, and is moved by a tap buffer of its own to the net
+of its gating branch whose arrival gives its inputs 15 ps of hold slack at
+FF, as far as the setup slack of those inputs at SS allows with 80 ps kept
+for routing and repair. A bank's own gate, which drives only the bank, is
+moved the same way within the branch above it. The SRAMs need 50 ps of hold
+at their inputs, and this deliberate skew gives it from the clock instead of
+delay cells; the read data gain what the inputs lose. The scan chains are
+ordered after the tree a leaf at a time (see Clock gating, power and scan).
+
+The trees of the signed-off layout (run R10), late arrivals from the clock
+port in mission mode, and the spread within each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Levels (buffers + gates)
+     - SS min / mean / max (ps)
+     - Skew at SS
+     - FF min / mean / max (ps)
+     - Skew at FF
+   * - ``clk`` registers (8,281)
+     - 3 to 7 buffers, 0 to 2 gates
+     - 225.6 / 241.4 / 259.8
+     - 34.2
+     - 123.9 / 139.3 / 150.0
+     - 26.1
+   * - ``clk`` clock gates (526)
+     - 1 to 6 buffers, 0 or 1 gate
+     - 76.2 / 200.7 / 221.9
+     - (levels differ)
+     - 47.7 / 116.6 / 131.2
+     - (levels differ)
+   * - ``clk`` SRAM clock pins (25)
+     - 3 to 6 buffers, 1 gate
+     - 161.4 / 225.2 / 298.1
+     - 136.8 (deliberate)
+     - 85.4 / 127.3 / 174.0
+     - 88.6 (deliberate)
+   * - ``clk`` port registers (298)
+     - 5 to 7 buffers, 0 or 1 gate
+     - 231.5 / 237.5 / 244.4
+     - 12.9
+     - 128.6 / 136.2 / 141.5
+     - 12.9
+   * - ``hclk`` registers (155, 123 of them port registers)
+     - 1 or 2 buffers, 0 or 1 gate
+     - 81.0 / 82.6 / 84.0
+     - 3.0
+     - 46.0 / 47.9 / 49.8
+     - 3.8
+   * - ``hclk`` clock gates (5)
+     - 1 buffer
+     - 53.0 / 54.6 / 55.8
+     - 2.8
+     - 31.2 / 33.0 / 34.2
+     - 3.0
+
+The port registers lie within 9.8 ps of the mean arrival of all ``clk``
+registers at SS (10.6 ps at FF), and the ``hclk`` ones within 1.9 ps. Bank
+and regfile write clocks come 5 to 80 ps before the mean register arrival
+at SS, and regfile read clocks, whose read addresses have the least setup
+slack, 2 to 57 ps after it. The figures come from ``make records``
+(``scripts/clock_pins.tcl`` and ``scripts/clock_tree.py``); the run record
+on the clock trees gives each SRAM pin with the slack that placed it.
 
 Port budgets
 ------------

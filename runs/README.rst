@@ -91,8 +91,42 @@ macros over the core. All runs used eight threads.
      - 0
      - 9,459, 67.7%
      - release_signoff.rst
+   * - R8
+     - c995533
+     - whole sign-off from a clean checkout, SIGNOFF FAIL (parasitics,
+       electrical; seven checks could not read the netlist)
+     - +17.0 (sign-off +22.3)
+     - 0
+     - +9.0 (sign-off +8.3)
+     - 0
+     - 0
+     - 9,132, 65.7%
+     - release_1_0.rst
+   * - R9
+     - 43e5528
+     - clock tree, stopped by the stage's setup check
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_0.rst
+   * - R10
+     - cbe9591
+     - release run: whole sign-off from a clean checkout, SIGNOFF PASS,
+       then the release bars
+     - +13.1 (sign-off +18.3)
+     - 0
+     - +9.5 (sign-off +9.5)
+     - 0
+     - 0
+     - 9,048, 65.2%
+     - release_1_0.rst, hold_repair.rst, clock_tree.rst
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the
-placed and the final layout of R7, which equals that of R6. The pictures
+placed and the final layout of R10; R10's placement equals R7's, since the
+changes after R7 start at the clock tree. The scratch runs H1 to H7, from
+R7's placement with the hold fixes, are recorded in hold_repair.rst. The pictures
 are drawn by ``flow/picture.tcl`` from the DEF.

@@ -43,6 +43,24 @@ committed.
        copy that leaves ``hreadyout`` out of its reset
      - ``95 unknown or wrong control outputs after reset``, ``RESET FAIL``;
        ``hreadyout high while the fabric is in reset``, ``RESET FAIL``
+   * - hold classes (``scripts/hold_classes.py``)
+     - a scene's path report removed, and then a path report cut short at
+       100 kB
+     - ``hold_classes: missing scene report .../shift_FF.json`` and
+       ``hold_classes: unparsed .../func_FF.json: Unterminated string``,
+       exit 1 each
+   * - clock trees (``scripts/clock_tree.py``)
+     - the FF table cut to 200 lines; an arrival replaced by ``x``; both
+       tables without their SRAM pins
+     - ``the corners differ in their pins: 9092 pins in one only``,
+       ``clock_pins_SS.tsv:5: unparsed number``, ``clk lacks ['sram']``,
+       exit 1 each
+   * - views (``make views``)
+     - R10's views with ``pjc_shift.sdc`` removed
+     - ``view pjc_shift.sdc is missing or empty``, exit 2 from make
+
+The records' scripts were run on H1's layout (a scratch run of the hold
+record) for these bad inputs.
 
 Known weaknesses:
 

@@ -10,7 +10,7 @@ one flat ASAP7 macro, level `pjc`, with a 1.476 GHz core clock (678 ps)
 and a 400 MHz AHB-Lite register port, 17 SRAMs (nine 64x28 coefficient
 banks and two 32x46 regfiles for each of the four engines) and full scan.
 
-![Routed layout of pjc, run R7](runs/pjc_final.png)
+![Routed layout of pjc, run R10](runs/pjc_final.png)
 
 The design is described in `doc/spec.rst` (the plan, with floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
@@ -18,51 +18,79 @@ clocking), `doc/interface.rst` (ports and registers) and
 level that integrates the macro are in `doc/integration.rst`. Runs and
 their records are in `runs/`.
 
-## Targets and results
+## Release 1.0
 
-The design is signed off: `make signoff` in a clean checkout of commit
-7ed4900 (run R7) rebuilt the design to GDS and its views, and the whole
-sign-off run ended in SIGNOFF PASS in every mode at every corner, with all
-the project's own checks passing. The release bars (`--release`) passed on
-the same build, the record check included.
-All figures below come from R7 (flow and sign-off), whose layout equals
-that of R6.
+Release 1.0 is the signed-off `pjc` macro with its hand-off views: GDS,
+LEF, the routed netlist, Liberty at SS and FF, SPEF and the SDC of every
+mode, described for the integrating level in `doc/integration.rst`. The
+release run, R10, ran `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+of commit cbe9591 with an empty build folder: synthesis to GDS, the views,
+the whole sign-off run with the lock compared, the project's own checks and
+the hold and clock-tree records. It ended in SIGNOFF PASS, and
+`signoff run signoff/pjc.toml --release` on the same build passed too, with
+the record check. The tag `v1.0` stands on the commit that carries this
+section; its RTL, constraints, flow, scripts, tool part, Makefile and
+sign-off configuration equal those of commit cbe9591 (only `README.md`,
+`doc/` and `runs/` differ). The records are `runs/release_1_0.rst` (the
+report's lines), `runs/hold_repair.rst` and `runs/clock_tree.rst`, and
+`runs/signoff.csv` holds R10's figures.
 
-| Target | Limit | Result |
+All figures below come from R10 at commit cbe9591.
+
+| Target | Limit | Result (R10) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +19.1 ps (sign-off), +14.3 ps (flow) |
-| Hold at SS and FF | met | +8.2 ps (sign-off), +8.8 ps at FF (flow) |
-| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +18.3 ps (sign-off) |
+| Hold at SS and FF | met | +26.3 ps at SS, +9.5 ps at FF (sign-off) |
+| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items passed |
 | Throughput | 1 word a cycle | 1.0 (`bench_words_per_cycle`) |
-| Outline | 2:1, 63% at the floorplan | 184.680 x 92.340 um, 62.8% |
-| SLVT share | at most 25% | 12.1% (7,658 of 63,510 cells) |
-| Cells | about 85,000 | 63,510 after routing (four engines, the most accepted) |
-| Router DRC, deck DRC, LVS | clean | 0, passed, passed |
-| Static IR drop | 2.5% a rail | passed |
-| Idle power | at most 15% of full | 3.2% (own check) |
-| Partial power | at most 75% of full | 51.3% with one engine of four, 68.8% with two of four (own check) |
-| Full-load standard-cell power | | 62.6 mW at TT (own check); 86.2 mW with the SRAM figures, an estimate |
+| Outline | 2:1, 63% at the floorplan; die at most 17,053.4 um2 (goal) | 184.680 x 92.340 um, 17,053.35 um2, 62.8% at the floorplan |
+| SLVT share | at most 25% | 10.9%, 6,481 of 59,264 cells (own check) |
+| Cells | about 85,000 planned; lock 110,000 | 55,244 synthesized, 59,264 after routing (four engines, the most accepted) |
+| Router DRC | clean | 0 markers |
+| Deck DRC | clean | 0 violations of 258 rules, on 38 of the die's 190 windows (sign-off's sample); 28,105 markers in 14 rules that stock blocks break too are not judged |
+| LVS | clean | passed: 0 shorts, 0 of 67,573 nets open, 0 of 424 ports unlabelled (metal traced to the cells' pins; the kit has no LVS deck, so no device was extracted) |
+| Static IR drop | 2.5% a rail | VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV) |
+| Idle power | at most 15% of full | 3.4% (own check) |
+| Partial power | at most 75% of full | 51.9% with one engine of four, 69.1% with two of four (own check) |
+| Full-load standard-cell power | | 60.5 mW at TT (own check); 84.1 mW with the SRAM figures, an estimate |
 
-The power figures are the project's own check on the routed netlist over
-the bench's case window. Sign-off's own power figure (53.0 mW) comes from
-the whole workload run, SRAMs included as estimates.
+The power figures are the project's own check on the routed netlist, at
+TT, over each bench run's case window (2,055.7 ns at full, partial and half
+load, 696.3 ns at idle). Sign-off's own power figure (52.7 mW) comes
+from the whole workload run, with the SRAMs at the specification's figures,
+and is an estimate.
 
-## Status
+Closed:
 
-Closed: RTL at full size with its bench, mutants and coverage (100% of
-lines, 99.5% of branches); the layout from synthesis to GDS and the
-hand-off views; the whole sign-off run (R7, SIGNOFF PASS); the own checks
-for SLVT share, utilization, power at three loads, scan shift through all
-16 chains and four-state reset, all passing on R7's layout; equivalence of
-the flow's last netlist with the RTL in CI.
+- RTL at full size with its bench (12 runs), mutants and coverage (100% of
+  lines, 99.5% of branches), frozen at d60b47d.
+- The layout from synthesis to GDS under the frozen outline, with the
+  outline goal met, and every hand-off view built and listed.
+- The whole sign-off run (R10, SIGNOFF PASS) and the release bars.
+- The own checks on R10's layout: SLVT share, utilization, power at four
+  loads, scan shift through all 16 chains, four-state reset.
+- Hold repair by class, taken to its causes: 1,207 hold buffers against
+  R7's 5,422 (`runs/hold_repair.rst`); the clock trees' levels, insertion
+  delay and skew (`runs/clock_tree.rst`).
+- Equivalence of the flow's last netlist with the RTL, in CI.
 
-Open: no item of the sign-off command, so there is no pending list.
-Weaknesses that stay are listed in the run records: two control mutants survive with
-no effect at the ports (`runs/release_signoff.rst`), the requirements'
-partial load of one engine of three is bounded by runs with one and two
-engines of four rather than measured, the design holds 63,510 cells against the planned 85,000 (four
-engines is the largest count the requirements accept), and the SRAM power
-figures are estimates.
+Open, with reasons:
+
+- Two control mutants survive, with no effect at the ports: 96 (the core's
+  copy of the fabric's request under an inverted condition, while the
+  fabric's request registers hold still) and 103 (an engine's drain counter
+  that never reaches zero, which costs only power). No port-level test can
+  see them.
+- The requirements' partial load of one engine of three is bounded by the
+  one-of-four and two-of-four runs, not measured, since the design has four
+  engines.
+- The cell count: the requirements' 85,000 is an estimate. Four engines,
+  the most that the requirements accept, give about 55,000 synthesized
+  cells; the design is neither padded nor cut, and the lock's 110,000 is
+  twice the synthesized count.
+- The SRAM power (1.2 mW a bank, 1.6 mW a regfile) and every figure that
+  rests on the SRAMs' typical-only views are estimates.
+- `signoff/pending`: none; no sign-off item is open.
 
 ## RTL freeze
 
@@ -70,7 +98,8 @@ The RTL is frozen at commit d60b47d. The outline that 63% starting
 utilization gives from its synthesis is a die of 184.680 x 92.340 um
 (17,053.4 um2, 2:1, long side east-west) around a core of 182.520 x
 90.180 um (16,459.7 um2, 334 rows of 3,380 sites), with 62.8% utilization at the
-floorplan. From the freeze on, an RTL change needs a reason from a report, a
+floorplan (the floorplan of R10 at commit cbe9591, the same as at the
+freeze). From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and coverage runs in CI.
 
 ## Building
@@ -83,9 +112,10 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the bench through sign-off, the layout through the routed ECO, the floorplan rules, the early constraint checks and equivalence |
-| `make final gds views` | the layout to GDS and the hand-off views (GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC) in `build/pjc/views` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make final gds views` | the layout to GDS and the hand-off views (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`; fails if a view is missing or empty |
+| `make signoff` | the whole sign-off run, the project's own checks and the records |
 | `make checks` | the own checks alone, on `build/pjc` |
+| `make records` | the hold record by class and the clock-tree record, in `build/pjc/reports` |
 | `make counts` | the first synthesis for one to four engines |
 
 `build/` may be a link to a larger disk. The tool-specific parts of the flow
