@@ -21,6 +21,12 @@ to the value whose cell count lies nearest 85,000. The counts for every value
 are recorded in the runs table. ``TONES`` is
 ``8 * ENGINES``.
 
+The requirements' 85,000 cells is an estimate. Four engines, the most that
+the requirements accept, give about 55,000 synthesized cells (55,244 in the
+release run R10, 59,264 after layout), and the design is neither padded nor
+cut to reach the estimate. The locked limits plan 110,000 cells, twice the
+synthesized count, and hold the die to the outline fixed at RTL freeze.
+
 Clocks, resets and modes
 ------------------------
 
