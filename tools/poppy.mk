@@ -37,3 +37,29 @@ $(CHECKS)/reset_netlist.pass: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODE
 	$(NETLIST_SIMULATION) tb/netlist/pjc_reset_tb.sv --top pjc_reset_tb > $(@:.pass=.log) 2>&1
 	grep -qx 'RESET PASS' $(@:.pass=.log)
 	touch $@
+
+# internal-signal checks
+# Poppy keeps two threads busy in a run even with --threads 1, so two runs at a time stay within four threads.
+INTERNAL_JOBS := 2
+INTERNAL_CHECKER_ERROR := ^ERROR: $(INTERNAL_CHECKERS):[0-9]+:
+
+# A run passes with exit 0, the bench's pass line and no error from the bench, the design or the checkers. It writes
+# its record (test, verdict, exit, seconds, pass lines, errors, checker errors, first checker message) and never
+# stops make, so that every run of a set finishes before the set is judged.
+$(INTERNAL)/%.run: $(CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	log=$(@:.run=.log)
+	start=$$(date +%s.%N)
+	status=0
+	timeout -k 10 $(INTERNAL_SECONDS) $(SIMULATE) --timescale 1ns/1ps -f $(CELL_MODELS) $(call internal_rtl,$(*D)) \
+		$(SRAM_MODELS) tb/pjc_tb.sv $(INTERNAL_CHECKERS) --top pjc_tb +test=$(*F) > $$log 2>&1 || status=$$?
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')
+	bench=$$(grep -cx 'BENCH PASS' $$log || true)
+	errors=$$(grep -cE '^(ERROR|FATAL):|^BENCH FAIL$$' $$log || true)
+	checker=$$(grep -cE '$(INTERNAL_CHECKER_ERROR)' $$log || true)
+	message=$$(grep -m 1 -E '$(INTERNAL_CHECKER_ERROR)' $$log | sed -E 's|$(INTERNAL_CHECKER_ERROR) *||' || true)
+	verdict=fail
+	if [ $$status = 0 ] && [ $$bench = 1 ] && [ $$errors = 0 ]; then verdict=pass; fi
+	echo "$(*F) $$verdict $$status $$seconds $$bench $$errors $$checker $$message" > $@
+	echo "$(*D) $(*F): $$verdict, exit $$status, $$errors errors, $$checker from the checkers, $$seconds s"
