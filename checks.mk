@@ -53,3 +53,89 @@ scan_shift: $(CHECKS)/scan_shift.pass
 
 reset_sim: $(CHECKS)/reset_rtl.pass $(CHECKS)/reset_netlist.pass
 	grep -h '^checked' $(CHECKS)/reset_rtl.log $(CHECKS)/reset_netlist.log
+
+# internal-signal checks
+# The bench runs again with checkers bound into the engines and the crossing, first on the RTL, then on patched
+# copies that carry the two mutants which the bench cannot see at the ports.
+INTERNAL := build/internal
+INTERNAL_CHECKERS := tb/internal/pjc_internal_checks.sv
+INTERNAL_TESTS = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	assert runs and all(run.startswith("+test=") for run in runs); print(*(run[6:] for run in runs))')
+INTERNAL_MUTANTS := 96 103
+INTERNAL_SECONDS := 120
+
+internal_rtl = $(if $(filter clean,$(1)),$(RTL),$(patsubst rtl/%,$(INTERNAL)/$(1)/rtl/%,$(RTL)))
+internal_runs = $(foreach test,$(INTERNAL_TESTS),$(INTERNAL)/$(1)/$(test).run)
+
+.PHONY: internal_checks internal_mutants
+
+$(INTERNAL)/mutant_%/rtl.stamp: tb/internal/mutant_%.patch $(RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -p1 --batch --silent --no-backup-if-mismatch -d $(@D) < $<
+	if diff -rq rtl $(@D)/rtl > /dev/null; then echo "mutant $*: the patch changed nothing"; exit 1; fi
+	touch $@
+
+# table of the runs of set $(1), in which a run without a record shows as missing
+define internal_table
+printf '%-14s %-8s %-6s %6s %6s %8s %8s\n' run verdict exit bench errors checker seconds
+for test in $(INTERNAL_TESTS); do
+  record=$(INTERNAL)/$(1)/$$test.run
+  if [ -s $$record ]; then
+    read -r name verdict status seconds bench errors checker message < $$record
+    printf '%-14s %-8s %-6s %6s %6s %8s %8s\n' $$test $$verdict $$status $$bench $$errors $$checker $$seconds
+  else
+    printf '%-14s missing\n' $$test
+  fi
+done
+endef
+
+internal_checks: $(CELL_MODELS)
+	test -n "$(INTERNAL_TESTS)" || { echo "internal checks: no bench run read from design.json"; exit 1; }
+	start=$$(date +%s.%N)
+	rm -rf $(INTERNAL)/clean
+	$(MAKE) --no-print-directory -j $(INTERNAL_JOBS) $(call internal_runs,clean)
+	elapsed=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')
+	{
+	$(call internal_table,clean)
+	} > $(INTERNAL)/clean/summary.txt
+	passed=$$(grep -c '^[a-z_]* *pass ' $(INTERNAL)/clean/summary.txt || true)
+	echo "internal checks: $$passed of $(words $(INTERNAL_TESTS)) runs passed in $$elapsed s" \
+		>> $(INTERNAL)/clean/summary.txt
+	cat $(INTERNAL)/clean/summary.txt
+	test $$passed -eq $(words $(INTERNAL_TESTS))
+
+# A mutant is caught when a checker fails in at least one of its runs. The clean runs must pass before.
+internal_mutants: internal_checks $(foreach mutant,$(INTERNAL_MUTANTS),$(INTERNAL)/mutant_$(mutant)/rtl.stamp)
+	start=$$(date +%s.%N)
+	rm -f $(foreach mutant,$(INTERNAL_MUTANTS),$(INTERNAL)/mutant_$(mutant)/*.run $(INTERNAL)/mutant_$(mutant)/*.log)
+	$(MAKE) --no-print-directory -j $(INTERNAL_JOBS) \
+		$(foreach mutant,$(INTERNAL_MUTANTS),$(call internal_runs,mutant_$(mutant)))
+	elapsed=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')
+	caught=0
+	for mutant in $(INTERNAL_MUTANTS); do
+	  folder=$(INTERNAL)/mutant_$$mutant
+	  {
+	    echo "mutant $$mutant"
+	    $(call internal_table,mutant_$$mutant)
+	    killers=""
+	    for test in $(INTERNAL_TESTS); do
+	      test -s $$folder/$$test.run || continue
+	      read -r name verdict status seconds bench errors checker message < $$folder/$$test.run
+	      if [ "$$checker" -gt 0 ]; then
+	        killers="$$killers $$test"
+	        echo "$$test: $$message"
+	      fi
+	    done
+	    if [ -n "$$killers" ]; then
+	      echo "mutant $$mutant caught by:$$killers"
+	    else
+	      echo "mutant $$mutant not caught"
+	    fi
+	  } > $$folder/summary.txt
+	  cat $$folder/summary.txt
+	  if grep -q "^mutant $$mutant caught" $$folder/summary.txt; then caught=$$((caught + 1)); fi
+	done
+	echo "internal mutants: $$caught of $(words $(INTERNAL_MUTANTS)) caught, their runs in $$elapsed s"
+	test $$caught -eq $(words $(INTERNAL_MUTANTS))
