@@ -2,6 +2,7 @@ EQUIV_BUILD := build/equiv
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 3600
 EQUIV_HINTS ?= $(BUILD)/synth_stages
+EQUIV_RTL ?= $(RTL)
 EQUIV_NETLIST ?= $(firstword $(wildcard $(addprefix $(BUILD)/,final.v eco.odb route.odb cts.odb place.odb)) $(BUILD)/synth.v)
 
 EQUIV_CELLS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -12,7 +13,7 @@ EQUIV_LIBRARIES := $(foreach flavour,LVT RVT SLVT,\
 	$(EQUIV_CELLS)/fakeram7_64x28.lib $(EQUIV_CELLS)/fakeregfile_32x46.lib
 EQUIV_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 
-.PHONY: equiv equiv-synth
+.PHONY: equiv equiv-synth equiv-freeze
 
 # equivalence of netlist $(2) with the RTL, in folder $(1), with scan held off if $(3) is set
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real build folder and
@@ -32,7 +33,7 @@ fi
 
 # reference
 gatesyn ref --top pjc $$(printf -- '--lib %s ' $$libraries) $(if $(3),--remove-port scan_out) \
-	--threads $(EQUIV_THREADS) --findings $$folder/in/ref_findings.txt -o $$folder/in/ref.v $(RTL) \
+	--threads $(EQUIV_THREADS) --findings $$folder/in/ref_findings.txt -o $$folder/in/ref.v $(EQUIV_RTL) \
 	> $$folder/ref.log 2>&1
 
 # netlist
@@ -73,3 +74,9 @@ equiv:
 
 equiv-synth:
 	@$(call prove,synth,$(BUILD)/synth.v,)
+
+# release 1.1: the ECO's routed netlist against the patched RTL, guided by the stages of its own synthesis
+equiv-freeze: EQUIV_RTL = $(FREEZE_RTL)
+equiv-freeze: EQUIV_HINTS = $(FREEZE)/synth_stages
+equiv-freeze:
+	@$(call prove,freeze_scan_off,$(or $(firstword $(wildcard $(FREEZE)/final.v $(FREEZE)/eco.odb)),$(FREEZE)/eco.odb),scan)

@@ -1,18 +1,18 @@
 SYNTHESIS_VERSION = $(shell gatesyn --version)
 LAYOUT_VERSION = $(shell laypnr --version)
 
-# synthesis into folder $(1) with package $(2)
+# synthesis into folder $(1) of the RTL files $(2), package first
 define synthesize
 PJC_BUILD=$(1) PJC_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/synth.run.json \
-	tools/synth.tcl $(2) $(filter-out $(PACKAGE),$(RTL)) > $(1)/synth.log 2>&1
+	tools/synth.tcl $(2) > $(1)/synth.log 2>&1
 grep -h 'FLOW-04[0-6]' $(1)/synth.log
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(call synthesize,$(@D),$(PACKAGE))
+	$(call synthesize,$(@D),$(RTL))
 
 build/synth_%/synth.v: build/synth_%/synth.stamp
-	$(call synthesize,$(@D),$(@D)/pjc_pkg.sv)
+	$(call synthesize,$(@D),$(@D)/pjc_pkg.sv $(filter-out $(PACKAGE),$(RTL)))
 
 $(BUILD)/counts.txt: $(foreach count,$(ENGINE_COUNTS),build/synth_$(count)/synth.v)
 	mkdir -p $(@D)
@@ -60,3 +60,32 @@ $(BUILD)/reports/hold_final/summary.txt: $(BUILD)/final.odb scripts/hold_paths.t
 $(BUILD)/reports/clock_pins_%.tsv: $(BUILD)/final.odb scripts/clock_pins.tcl
 	PJC_CORNER=$* PJC_CLOCK_DB=$(BUILD)/final.odb PJC_CLOCK_SPEF=$(BUILD)/final.spef PJC_CLOCK_OUT=$@ \
 		$(LAYOUT_SESSION) scripts/clock_pins.tcl > $(@:.tsv=.log) 2>&1
+
+# release 1.1: synthesis of the patched copy, the ECO stage on release 1.0's final database, its final stage and views
+$(FREEZE)/synth.v: $(FREEZE)/synth.stamp
+	$(call synthesize,$(@D),$(FREEZE_RTL))
+
+$(FREEZE)/eco.odb: $(FREEZE)/eco.stamp
+	printf 'source %s\n' tools/hooks/freeze_eco.tcl flow/freeze_eco.tcl > $(FREEZE)/eco.start.tcl
+	PJC_BUILD=$(FREEZE) PJC_ECO_START=$(BUILD)/final.odb laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(FREEZE)/eco.log --run-record $(FREEZE)/eco.run.json $(FREEZE)/eco.start.tcl
+
+$(FREEZE)/final.odb $(FREEZE)/final.def &: $(FREEZE)/final.stamp
+	printf 'source %s\n' tools/hooks/final.tcl flow/final.tcl > $(FREEZE)/final.start.tcl
+	PJC_BUILD=$(FREEZE) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(FREEZE)/final.log \
+		--run-record $(FREEZE)/final.run.json $(FREEZE)/final.start.tcl
+
+$(FREEZE)/views/pjc_%.lib: $(FREEZE)/views.stamp
+	mkdir -p $(@D)
+	PJC_BUILD=$(FREEZE) PJC_CORNER=$* PJC_PORT_DRIVERS=0 laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(FREEZE)/views_$*.log --run-record $(FREEZE)/views_$*.run.json flow/views.tcl
+
+$(FREEZE)/reports/freeze_paths_%.rpt: $(FREEZE)/final.odb flow/freeze_registers.txt scripts/freeze_paths.tcl
+	PJC_CORNER=$* PJC_PATHS_DB=$(FREEZE)/final.odb PJC_PATHS_SPEF=$(FREEZE)/final.spef \
+		PJC_PATHS_REGISTERS=flow/freeze_registers.txt PJC_PATHS_OUT=$@ \
+		$(LAYOUT_SESSION) scripts/freeze_paths.tcl > $(@:.rpt=.log) 2>&1
+
+$(FREEZE)/reports/start_paths_%.rpt: $(BUILD)/final.odb $(FREEZE)/start_registers.txt scripts/freeze_paths.tcl
+	PJC_CORNER=$* PJC_PATHS_DB=$(BUILD)/final.odb PJC_PATHS_SPEF=$(BUILD)/final.spef \
+		PJC_PATHS_REGISTERS=$(FREEZE)/start_registers.txt PJC_PATHS_OUT=$@ \
+		$(LAYOUT_SESSION) scripts/freeze_paths.tcl > $(@:.rpt=.log) 2>&1
