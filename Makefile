@@ -19,21 +19,29 @@ ENGINE_COUNTS := 1 2 3 4
 
 LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
-SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*)))
+SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/freeze_%,$(sort $(wildcard flow/*)))
 VIEW_CORNERS := SS FF
 VIEW_FILES := pjc.gds pjc.lef pjc.v pjc.spef $(foreach corner,$(VIEW_CORNERS),pjc_$(corner).lib) \
 	$(foreach mode,func shift capture,pjc_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pictures early signoff records ci clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views freeze freeze-eco freeze-views freeze-checks freeze-records pictures early \
+	signoff records ci clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
-	for view in $(VIEW_FILES); do
-	  test -s $(BUILD)/views/$$view || { echo "view $$view is missing or empty"; exit 1; }
-	done
-	ls -l $(addprefix $(BUILD)/views/,$(VIEW_FILES))
+views: pjc-views freeze-views
+
+# a view that is missing or empty stops the target
+define check_views
+for view in $(VIEW_FILES); do
+  test -s $(1)/views/$$view || { echo "view $(1)/views/$$view is missing or empty"; exit 1; }
+done
+ls -l $(addprefix $(1)/views/,$(VIEW_FILES))
+endef
+
+pjc-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
+	$(call check_views,$(BUILD))
 gds: $(BUILD)/final.gds
 pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).png)
 
@@ -82,12 +90,17 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/pjc.toml --early $<
 
-# the whole sign-off run, the project's own checks and its hold and clock-tree records, all run even when one fails
-signoff: $(BUILD)/final.gds views
+# Release 1.0's whole sign-off run, its own checks and its hold and clock-tree records, then the freeze ECO on its
+# final layout, with its sign-off run and own checks. All run even when one fails.
+signoff: $(BUILD)/final.gds pjc-views
 	status=0
 	signoff run signoff/pjc.toml $(SIGNOFF_ARGS) || status=1
 	$(MAKE) checks || status=1
 	$(MAKE) records || status=1
+	$(MAKE) freeze-views || status=1
+	signoff run signoff/pjc_freeze.toml $(SIGNOFF_ARGS) || status=1
+	$(MAKE) freeze-checks || status=1
+	$(MAKE) freeze-records || status=1
 	exit $$status
 
 # records
@@ -102,6 +115,77 @@ $(BUILD)/reports/hold_classes.rpt: $(BUILD)/reports/hold_before/summary.txt $(BU
 $(BUILD)/reports/clock_tree.rpt: $(BUILD)/reports/clock_pins_SS.tsv $(BUILD)/reports/clock_pins_FF.tsv scripts/clock_tree.py
 	python3 scripts/clock_tree.py --ss $(BUILD)/reports/clock_pins_SS.tsv --ff $(BUILD)/reports/clock_pins_FF.tsv --out $@
 
+# release 1.1
+# The adaptation freeze is an ECO on release 1.0's final layout. Its patch is applied to a copy of the sources,
+# whose design description is pointed at the copy and whose model generates the copy's cases. The copy is
+# synthesized, and the cones of the registers that the change alters or adds are carried into the layout.
+FREEZE := build/freeze
+FREEZE_SOURCE := $(FREEZE)/src
+FREEZE_PATCH := eco/freeze.patch
+FREEZE_COPIED := rtl tb model tests design.json
+FREEZE_RTL := $(addprefix $(FREEZE_SOURCE)/,$(RTL))
+FREEZE_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach flavour,L R SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	fakeram7_64x28.lef fakeregfile_32x46.lef)
+
+freeze: $(FREEZE)/final.gds
+freeze-eco: $(FREEZE)/eco.odb
+
+$(FREEZE)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) scripts/eco_source.py $(shell find $(FREEZE_COPIED) -type f | sort),)
+
+$(FREEZE_SOURCE)/design.json: $(FREEZE)/source.stamp
+	rm -rf $(FREEZE_SOURCE)
+	mkdir -p $(FREEZE_SOURCE)
+	cp -r $(FREEZE_COPIED) $(FREEZE_SOURCE)/
+	patch -d $(FREEZE_SOURCE) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
+	python3 $(FREEZE_SOURCE)/model/test_model.py
+	python3 $(FREEZE_SOURCE)/model/make_cases.py --out $(FREEZE_SOURCE)/tests/cases
+	python3 scripts/eco_source.py $(FREEZE_SOURCE)
+
+$(FREEZE)/synth.stamp: $(FREEZE_SOURCE)/design.json FORCE
+	@$(call content_stamp,$(FREEZE_RTL) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+
+# the patch of the layout, its record, the removed gates and the chain table with the new scan flip-flops
+$(FREEZE)/freeze_patch.tcl: $(FREEZE)/synth.v $(BUILD)/final.odb $(BUILD)/synth.v flow/freeze_registers.txt \
+		scripts/eco_cones.py
+	mkdir -p $(FREEZE)/reports
+	python3 scripts/eco_cones.py --layout $(BUILD)/final.v --layout-def $(BUILD)/final.def \
+		--built-from $(BUILD)/synth.v --new $(FREEZE)/synth.v --chains $(BUILD)/scan_chains.txt \
+		--registers flow/freeze_registers.txt --lef $(FREEZE_LEF) --tcl $@ \
+		--record $(FREEZE)/reports/freeze_patch.rpt --chains-out $(FREEZE)/scan_chains.txt \
+		--removed $(FREEZE)/freeze_removed.txt
+
+$(FREEZE)/eco.stamp: $(FREEZE)/freeze_patch.tcl $(BUILD)/final.odb FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) flow/freeze_eco.tcl tools/hooks/freeze_eco.tcl $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(FREEZE)/final.stamp: $(FREEZE)/eco.odb FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) flow/final.tcl tools/hooks/final.tcl $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(FREEZE)/views.stamp: $(FREEZE)/final.odb $(FREEZE)/final.gds FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) flow/views.tcl $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(FREEZE)/final.gds: $(FREEZE)/final.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=pjc
+
+freeze-views: $(foreach corner,$(VIEW_CORNERS),$(FREEZE)/views/pjc_$(corner).lib)
+	$(call check_views,$(FREEZE))
+
+# the own checks on the ECO's layout, with the scan chains that it stitched and the patched RTL
+freeze-checks: $(FREEZE)/final.gds
+	$(MAKE) checks CHECKS=build/checks_freeze CHECK_DEF=$(FREEZE)/final.def CHECK_NETLIST=$(FREEZE)/final.v \
+		CHECK_PARASITICS=$(FREEZE)/final.spef CHECK_CHAINS=$(FREEZE)/scan_chains.txt CHECK_RTL="$(FREEZE_RTL)"
+
+# the ECO's record: timing of the changed and new registers at SS and FF, on the ECO's layout and on the start
+freeze-records: $(foreach corner,$(VIEW_CORNERS),$(FREEZE)/reports/freeze_paths_$(corner).rpt \
+		$(FREEZE)/reports/start_paths_$(corner).rpt)
+	cat $^
+
+$(FREEZE)/start_registers.txt: flow/freeze_registers.txt $(FREEZE)/reports/freeze_patch.rpt
+	awk '/^added / { sub(/^added /, ""); sub(/: [0-9]+$$/, ""); added[$$0] = 1 }
+	     END { while ((getline line < "flow/freeze_registers.txt") > 0) { name = line; sub(/ *#.*/, "", name)
+	           if (name != "" && !(name in added)) print name } }' $(FREEZE)/reports/freeze_patch.rpt > $@
+	test -s $@
+
 # continuous integration
 # the function checks with mutants and coverage, then the layout at full size through the routed repair,
 # held to the plan and to the early constraint checks, and the last netlist proved equal to the RTL
@@ -114,9 +198,12 @@ ci:
 	python3 scripts/check_floorplan.py --build $(BUILD)
 	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
 	$(MAKE) equiv
+	signoff run signoff/pjc_freeze.toml --only lock,design,bench,mutants,coverage --out $(CI)/freeze_function
+	$(MAKE) freeze-eco
+	$(MAKE) equiv-freeze
 
 clean:
-	rm -rf $(BUILD) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk
