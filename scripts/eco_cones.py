@@ -380,6 +380,18 @@ def main():
     seen = set()
     boundary = {}
 
+    # an input port's logic in the layout hangs behind the port's own buffer, so new loads go there too
+    def port_boundary(port):
+        loads = layout_graph.loads.get(port, [])
+        if len(loads) == 1 and loads[0][0] != "port":
+            instance, _ = loads[0]
+            master = layout.cells[instance]
+            if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                outputs = [name for name in layout.pins[instance]
+                           if Graph.direction(directions, master, name) == "OUTPUT"]
+                return ("pin", instance, outputs[0])
+        return ("port", port)
+
     def collect(net):
         if net is None or net in seen:
             return
@@ -390,7 +402,7 @@ def main():
         if driver is None:
             raise SystemExit(f"eco_cones: net {net} of the new netlist has no driver")
         if driver[0] == "port":
-            boundary[net] = ("port", driver[1])
+            boundary[net] = port_boundary(driver[1])
             return
         instance, pin = driver
         master = new.cells[instance]
