@@ -153,7 +153,8 @@ gets an ERROR response and has no effect.
      - CTRL
      - RW
      - 0
-     - bit 0 RUN; bits 11:8 KA; bits 15:12 KG; other bits read 0
+     - bit 0 RUN; bit 1 FREEZE; bits 11:8 KA; bits 15:12 KG; other bits
+       read 0
    * - 0x004
      - TONE_EN
      - RW
@@ -191,6 +192,10 @@ gets an ERROR response and has no effect.
      -
      - ERROR
 
+RUN starts the sample path, and FREEZE holds the frequency coefficient and
+gain of every tone while the tones keep running. FREEZE exists from release
+1.1; in release 1.0 bit 1 of CTRL reads 0 and writes to it are ignored.
+
 CTRL, TONE_EN and STATUS are held in the fabric. Reads of them, and writes to
 TONE_EN, complete with no wait state. A write to CTRL updates the register
 and then sends CTRL and TONE_EN together to the core as the configuration.
@@ -213,7 +218,10 @@ the AHB, when the fabric sees the flag fall.
 TONE_FREQ and TONE_GAIN of a tone k at or above ``TONES`` get an ERROR
 response. The tone's regfile contents have no reset and survive both resets.
 A read returns the value that the tone's next slot reads. A write is refused
-with ERROR while the tone is enabled in the core.
+with ERROR while the tone is enabled in the core and the core is not frozen.
+A write to an enabled tone of a frozen core takes effect in the tone's next
+slot, and the tone keeps the written value while FREEZE stays set. In
+release 1.0 every write to an enabled tone is refused.
 
 BANK rows have no reset and survive both resets. An access while RUN is 1 in
 the core gets an ERROR response and has no effect.
@@ -241,8 +249,11 @@ Requests that meet on one resource
      - with RUN at 1 the access gets ERROR and the bank is unchanged; with
        RUN at 0 the interpolator does not read
    * - tone write against the tone's own write-back
-     - refused with ERROR while the tone is enabled; while it is disabled
-       there is no write-back and the write lands in the tone's next slot
+     - refused with ERROR while the tone is enabled and the core is not
+       frozen; while it is disabled there is no write-back and the write
+       lands in the tone's next slot; while the tone is enabled and the core
+       is frozen the tone's next slot computes with the written value and
+       writes it back with the other field unchanged
    * - tone read while the tone runs
      - returns a and g as read in the tone's next slot, before that slot's
        update
@@ -275,7 +286,23 @@ Requests that meet on one resource
    * - tone enable in mid-run
      - takes effect at a frame boundary; the tone starts from zero state with
        the a and g written while it was disabled, and its output is zero
-       until its first slot
+       until its first slot; a tone enabled by the same CTRL write that sets
+       FREEZE starts the same way and keeps its a and g
+   * - FREEZE set or cleared in mid-run
+     - takes effect at a frame boundary, for all slots of the frame; a frozen
+       tone's a and g stay as its last unfrozen slot wrote them, or as last
+       written over the AHB
+   * - core reset while frozen
+     - the core's FREEZE and enables clear; the fabric sends CTRL, with
+       FREEZE, and TONE_EN again when the core's reset flag falls, and the
+       tones restart from zero state with their a and g unchanged
+   * - fabric reset while frozen
+     - CTRL and TONE_EN read 0 and nothing is sent; the core stays frozen
+       with its last configuration, or with that of a CTRL write that the
+       reset abandoned, until CTRL is written. The fabric cannot show the
+       core's configuration, so firmware keeps its own copy of CTRL and
+       TONE_EN and writes TONE_EN and then CTRL with the same enables, which
+       restarts no tone
    * - tone disable in mid-run
      - takes effect at a frame boundary; the tone's output leaves the sum at
        once and its state, a and g are held

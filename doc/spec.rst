@@ -12,6 +12,11 @@ arithmetic, the timing and the floorplan behind it.
 The limits of the level are kept in ``signoff/pjc.limits.toml``. The level,
 clock, mode and port names used here are the ones that file uses.
 
+This document describes release 1.1, which adds the adaptation freeze (the
+FREEZE bit of CTRL) to release 1.0 as a functional ECO on 1.0's routed
+layout. Where 1.0 behaves differently, the text says so. The ECO itself is
+described in Adaptation freeze (release 1.1) below.
+
 Sizing
 ------
 
@@ -106,8 +111,18 @@ response. When the flag falls, the fabric sends its configuration registers
 to the core again, and accesses that need the core wait until that transfer
 has completed.
 
+A core reset alone clears the core's copy of FREEZE with the rest of its
+configuration. The fabric keeps FREEZE in CTRL and sends it again with the
+configuration when the flag falls, so the core is frozen again from the
+frame boundary that takes the resent configuration. No tone is enabled in
+between, so no a or g moves, and the tones restart from cleared state with
+the a and g that they held when the reset came.
+
 A fabric reset alone returns the fabric registers to their reset values and
 sends no configuration, so the core keeps running with the last one it took.
+A frozen core therefore stays frozen while CTRL reads FREEZE as 0, until CTRL
+is written. The interface description gives the order of writes that keeps
+the tones running.
 An access in flight towards the core is abandoned by the fabric, and the core
 completes or drops it on its own copy of the address and data, which have no
 reset. The fabric raises no request towards the core for 32 ``hclk`` cycles
@@ -278,6 +293,11 @@ The write-back stores (s, s1) as the new (s1, s2) and (a', g') as the new
 (a, g). y is the tone output. KA and KG are the loop gains of the
 configuration, as shift counts from 0 to 15.
 
+A frozen slot (FREEZE set in the configuration that the slot samples) takes
+e = 0 in the two loop products alone, so a' = a and g' = g exactly, while
+s, y and the state write-back use the frame's error as usual. Release 1.0
+has no frozen slot.
+
 Slot schedule
 ~~~~~~~~~~~~~
 
@@ -296,7 +316,8 @@ context c in frame j is captured by both regfiles at edge R = E + 2 + c.
    * - R+2, R+3
      - a x s1, two pipeline stages
    * - R+4
-     - new state s, with e = D[j] registered together with the context
+     - new state s, with e = D[j] registered together with the context; the
+       loop products' error operands, zero in a frozen slot
    * - R+5, R+6
      - tone output g x s, loop products and coefficient updates
    * - R+7
@@ -315,12 +336,14 @@ pins in every testbench run, and are left out of synthesis.
 Enables and seeding
 ~~~~~~~~~~~~~~~~~~~
 
-A slot samples its tone's enable from the configuration in the cycle before
-R and carries it through the pipeline. A disabled slot reads nothing, writes
+A slot samples its tone's enable and FREEZE from the configuration in the
+cycle before R and carries both through the pipeline, so all eight slots of a
+frame see one value of each. A disabled slot reads nothing, writes
 nothing and delivers a zero output to the summer. The first enabled slot of a
 tone after a disabled one takes s1 = s2 = 0 in place of the regfile's state,
 so the state is cleared in the tone's first slot after it is enabled; a and g
-are taken from the regfile as written.
+are taken from the regfile as written. A tone enabled while frozen starts the
+same way and then keeps its a and g.
 
 The engine's clock gate is open while any of its tones is enabled, for 16
 cycles after the last one is disabled (so every context passes one disabled
@@ -333,11 +356,17 @@ Tone access
 
 The AHB reaches a tone's a and g through the engine. A read is served in the
 tone's next slot: the coefficient regfile is read at R (enabled or not) and
-the value registered at R + 1 is returned. A write is allowed only while the
-tone is disabled, and is made through the coefficient regfile's write port
-at R + 7 of the tone's next slot, with the write mask covering only the
-written field. The core refuses a write to an enabled tone with an error, on
-its own copy of the enables.
+the value registered at R + 1 is returned. A write to a disabled tone is
+made through the coefficient regfile's write port at R + 7 of the tone's
+next slot, with the write mask covering only the written field. A write to
+an enabled tone is allowed only while the core is frozen. It is served in
+the tone's next slot, whose operand register takes the written field in
+place of the regfile's at R + 1, so that the slot computes with the written
+value and its write-back at R + 7 stores it with the other field as read.
+The core refuses a write to an enabled tone while it is not frozen, with an
+error, on its own copy of the enables and of FREEZE. Release 1.0 refuses
+every write to an enabled tone. A write is acknowledged after its
+write-back at R + 7, so a later access to the tone sees it.
 
 Prediction summer (``pjc_summer``)
 ----------------------------------
@@ -465,7 +494,7 @@ Register block and crossings (``pjc_regs``, ``pjc_cdc``)
 
 The register block is an AHB-Lite slave on ``hclk``. Its map and responses
 are in the interface description. Writing the control register sends the
-configuration (RUN, the tone enables and the loop gains) to the core, where
+configuration (RUN, FREEZE, the tone enables and the loop gains) to the core, where
 it takes effect at the next frame boundary (the edge before context 0's read)
 so that every context of a frame sees one configuration. In terms of
 functional edges, a configuration is applied at an edge whose index is a
@@ -479,8 +508,15 @@ request's address and data, in registers with no reset that load only when a
 request is raised, while the request is high and ``hreadyout`` low. The
 fabric raises a request only while the synchronized acknowledge is low, and
 the core serves a request only after it has seen the request low once since
-its own reset. The core checks its own RUN and tone enables when it serves an
-access and returns an error bit with the acknowledge, which the fabric turns
+its own reset. A request carries a configuration bit of its own, and the core takes a
+request as a configuration on that bit alone, never from the address. The
+configuration travels in the request's address and data registers, with RUN
+in address bit 0, KA in bits 4:1, KG in bits 8:5, FREEZE in bit 9 (0 in
+release 1.0) and the tone enables in the data. Since each transfer completes
+only after the handshake's round trip, two configurations are applied at
+least two frame boundaries apart. The core checks its own RUN, FREEZE and
+tone enables when it serves an access and returns an error bit with the
+acknowledge, which the fabric turns
 into an ERROR response. The acknowledge, the error bit and the read data come
 back the same way. Every synchronizer is a ``pjc_sync`` of two flip-flops.
 
@@ -701,3 +737,67 @@ Port budgets
 Minimum outside delays are 0 ps, so every port path meets hold with no outside
 margin. Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 2 fF in
 every mode.
+
+Adaptation freeze (release 1.1)
+-------------------------------
+
+FREEZE lets the lane's firmware hold every tone's frequency coefficient and
+gain while the CDR relocks or the link retrains, without disabling the
+tones, whose state a disable clears. A frozen tone keeps ringing and its
+output keeps reaching the summer, ``cdr_pred_phase`` and the interpolator,
+so the cancellation goes on with the coefficients that it had. When FREEZE
+is cleared, the loops adapt again from those coefficients.
+
+FREEZE follows the rest of the configuration. It is written in CTRL, sent
+with the configuration transfer and taken by the core at the next frame
+boundary, and a slot samples it with its tone's enable. It adds no port and
+no clock-domain crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Reset
+     - Function
+   * - ``ctrl_freeze``
+     - ``pjc_regs``
+     - ``hclk``
+     - 0
+     - CTRL bit 1, sent in the request's address bit 9
+   * - ``cfg_freeze``
+     - ``pjc_cdc``
+     - ``clk``
+     - 0
+     - the core's copy, taken at the frame boundary
+   * - ``slot_freeze[3:0]``
+     - ``pjc_engine``
+     - engine's gated clock
+     - none (qualified by the slot's enable)
+     - FREEZE of the slots from R to R + 3
+
+Two selects carry the change into each engine, and neither lies on the
+coefficient write-back path (the loop products' sums, their saturation and
+the coefficient write data at R + 6), which is among the engine's longest.
+The error operands of the loop products are forced to zero at R + 4, after
+the error's shift by 15 - K, and the written field replaces the regfile's
+read data at R + 1. With a zero error operand the carry-save product is the
+addend alone, so the sum, shift and saturation return a and g unchanged.
+The core's check of a tone write gains FREEZE as one more term.
+
+Each new flip-flop is a scan flip-flop. It takes the clock leaf of a
+neighbouring register of release 1.0 under the same gate and is stitched
+into the shift path just ahead of a chained register, never at a chain's
+end, so every chain keeps its ends and gains one inverting stage for each
+new flip-flop. The chain lengths and parities of release 1.1 are given in
+the integration notes.
+
+The change is made as an ECO on release 1.0's routed layout, which stays
+buildable as it is. The patch of the RTL, the model and the testbench is
+applied to a copy of the sources, the copy is synthesized, and the fan-in
+cones of the registers that the change adds or alters are carried into 1.0's
+final database. The new flip-flops are scan flip-flops stitched into the
+chains of their clocks, the logic that the change leaves without loads is
+removed, and every cell of 1.0 keeps its place. The ECO's figures and its
+sign-off are recorded in the runs table.
