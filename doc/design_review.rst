@@ -162,3 +162,97 @@ test or run that covers it. No requirement was eased.
      - Rotations derived from the reference's rule (Section II) and written
        in signed powers of two; open until the table is checked.
      - model self-test of the filter against its direct form
+
+Release 1.1: adaptation freeze
+------------------------------
+
+The change for release 1.1 was reviewed on the requirements, the request
+and the affected sections of the specification and the interface
+description, before the RTL was settled, by a reader who had no part in
+it. The reading worked through FREEZE toggled in mid-frame and on
+consecutive frames, a tone access waiting when FREEZE changes, FREEZE with
+RUN at 0, a tone enabled by the CTRL write that sets FREEZE, each reset
+alone while frozen, scan capture of the new registers and the timing of the
+coefficient write-back path. It found those cases defined and correct,
+with the findings below, each now answered in the specification or the
+interface description. No RTL, testbench or model was read, and no run was
+made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The select of a frozen tone's written field sits on the coefficient
+       regfile's read-data path into the R+1 operand register, and the
+       zero of the loop products' error on the error's shift into the R+4
+       register. Neither path's slack is stated, and every cell of release
+       1.0 keeps its place, so the regfile clock taps cannot move to give
+       time back.
+     - medium
+     - Both selects stay off the coefficient write-back path, which is
+       among the engine's longest. The slack of the new paths at SS and FF
+       is taken from the ECO's layout and recorded with it.
+     - the ECO record (worst paths through the new logic at SS and FF) and
+       the sign-off timing of the ECO in every mode
+   * - F2
+     - If the core decoded a configuration from the request's address, a
+       CTRL write with FREEZE 1 and RUN 0 would travel as address 0x200
+       and be served as a write of TONE_EN into BANK[4] row 0.
+     - medium
+     - The request carries a configuration bit of its own, and the
+       specification now says that the core takes a configuration on that
+       bit alone.
+     - bench run freeze (bank rows checked unchanged after CTRL writes with
+       FREEZE set and RUN at 0)
+   * - F3
+     - The documents gave no rule for stitching the new flip-flops. With
+       SDFH inverting at each stage, a chain that gains a stage changes its
+       parity, and a tester program built from 1.0's chain table reads
+       every pattern of that chain complemented.
+     - medium
+     - Each new flip-flop takes the clock leaf of a neighbouring register
+       under the same gate and is stitched just ahead of a chained
+       register, never at a chain's end. The ECO writes a new chain table,
+       and the integration notes give its lengths and parities.
+     - scan-shift simulation through every chain of the ECO's netlist;
+       sign-off's shift-mode hold at FF
+   * - F4
+     - After a fabric reset CTRL and TONE_EN read 0, and firmware that has
+       no copy of them writes CTRL with TONE_EN at 0, which disables every
+       tone and loses the state that FREEZE was meant to keep. A CTRL write
+       that the reset abandons may or may not have been taken by the core.
+     - low
+     - The interface description tells firmware to keep its own copy and
+       to write TONE_EN and then CTRL with the same enables, and includes
+       an abandoned CTRL write in the fabric-reset case.
+     - bench run freeze (a fabric reset while frozen, then TONE_EN and
+       CTRL written again with the same values and the tones' a and g read
+       back unchanged)
+   * - F5
+     - The interface row for a tone write against the tone's write-back
+       read as if a disabled tone of a frozen core also computed with the
+       written value.
+     - low
+     - The row now names an enabled tone of a frozen core.
+     - document reading
+   * - F6
+     - The documents said neither when a write to a frozen tone is
+       acknowledged nor that configurations are applied at least 16 cycles
+       apart, on which KA and KG of contexts 4 to 7 rely.
+     - low
+     - The specification states both.
+     - assertion in ``pjc_cdc`` of release 1.1 (configurations at least 16
+       cycles apart), in every bench run
+   * - F7
+     - Several rules stood in both documents, and the two fabric-reset
+       texts already differed.
+     - low
+     - The port-level outcome is kept in the interface description and the
+       mechanism in the specification.
+     - document reading
