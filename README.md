@@ -28,10 +28,11 @@ of commit cbe9591 with an empty build folder: synthesis to GDS, the views,
 the whole sign-off run with the lock compared, the project's own checks and
 the hold and clock-tree records. It ended in SIGNOFF PASS, and
 `signoff run signoff/pjc.toml --release` on the same build passed too, with
-the record check. The tag `v1.0` stands on the commit that carries this
-section; its RTL, constraints, flow, scripts, tool part, Makefile and
-sign-off configuration equal those of commit cbe9591 (only `README.md`,
-`doc/` and `runs/` differ). The records are `runs/release_1_0.rst` (the
+the record check. Release 1.0 is commit 1ca7470, the first to carry this
+section, and its release run's commit is cbe9591; the two hold the same RTL,
+constraints, flow, scripts, tool part, Makefile and sign-off configuration
+(only `README.md`, `doc/` and `runs/` differ). The repository carries no
+tag for it. The records are `runs/release_1_0.rst` (the
 report's lines), `runs/hold_repair.rst` and `runs/clock_tree.rst`, and
 `runs/signoff.csv` holds R10's figures.
 
