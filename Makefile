@@ -187,18 +187,21 @@ $(FREEZE)/start_registers.txt: flow/freeze_registers.txt $(FREEZE)/reports/freez
 	test -s $@
 
 # continuous integration
-# the function checks with mutants and coverage, then the layout at full size through the routed repair,
-# held to the plan and to the early constraint checks, and the last netlist proved equal to the RTL
+# the function checks with mutants and coverage, the internal-signal checks, the same function checks on the patched
+# copy, then the layout at full size through the routed repair, held to the plan and to the early constraint
+# checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved equal to the patched RTL
 CI := build/ci
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
+	$(MAKE) internal_mutants
+	$(MAKE) $(FREEZE_SOURCE)/design.json
+	signoff run signoff/pjc_freeze.toml --only lock,design,bench,mutants,coverage --out $(CI)/freeze_function
 	$(MAKE) eco
 	python3 scripts/check_floorplan.py --build $(BUILD)
 	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
 	$(MAKE) equiv
-	signoff run signoff/pjc_freeze.toml --only lock,design,bench,mutants,coverage --out $(CI)/freeze_function
 	$(MAKE) freeze-eco
 	$(MAKE) equiv-freeze
 
