@@ -42,6 +42,8 @@ $(CHECKS)/reset_netlist.pass: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODE
 # Poppy keeps two threads busy in a run even with --threads 1, so two runs at a time stay within four threads.
 INTERNAL_JOBS := 2
 INTERNAL_CHECKER_ERROR := ^ERROR: $(INTERNAL_CHECKERS):[0-9]+:
+# a copy's bench reads its own cases
+INTERNAL_DEFINES := $(if $(filter-out .,$(INTERNAL_SOURCE)),-D 'PJC_CASES="$(INTERNAL_SOURCE)/tests/cases/"')
 
 # A run passes with exit 0, the bench's pass line and no error from the bench, the design or the checkers. It writes
 # its record (test, verdict, exit, seconds, pass lines, errors, checker errors, first checker message) and never
@@ -53,7 +55,8 @@ $(INTERNAL)/%.run: $(CELL_MODELS) FORCE
 	start=$$(date +%s.%N)
 	status=0
 	timeout -k 10 $(INTERNAL_SECONDS) $(SIMULATE) --timescale 1ns/1ps -f $(CELL_MODELS) $(call internal_rtl,$(*D)) \
-		$(SRAM_MODELS) tb/pjc_tb.sv $(INTERNAL_CHECKERS) --top pjc_tb +test=$(*F) > $$log 2>&1 || status=$$?
+		$(SRAM_MODELS) $(INTERNAL_DEFINES) $(INTERNAL_SOURCE)/tb/pjc_tb.sv $(INTERNAL_CHECKERS) --top pjc_tb \
+		+test=$(*F) > $$log 2>&1 || status=$$?
 	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')
 	bench=$$(grep -cx 'BENCH PASS' $$log || true)
 	errors=$$(grep -cE '^(ERROR|FATAL):|^BENCH FAIL$$' $$log || true)
