@@ -24,7 +24,7 @@ VIEW_CORNERS := SS FF
 VIEW_FILES := pjc.gds pjc.lef pjc.v pjc.spef $(foreach corner,$(VIEW_CORNERS),pjc_$(corner).lib) \
 	$(foreach mode,func shift capture,pjc_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views freeze freeze-eco freeze-views freeze-checks freeze-records pictures early \
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
 	signoff records ci clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -175,6 +175,10 @@ freeze-checks: $(FREEZE)/final.gds
 	$(MAKE) checks CHECKS=build/checks_freeze CHECK_DEF=$(FREEZE)/final.def CHECK_NETLIST=$(FREEZE)/final.v \
 		CHECK_PARASITICS=$(FREEZE)/final.spef CHECK_CHAINS=$(FREEZE)/scan_chains.txt CHECK_RTL="$(FREEZE_RTL)"
 
+# the internal-signal checks on the patched copy, with its bench and runs
+freeze-internal: $(FREEZE_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=build/internal_freeze INTERNAL_SOURCE=$(FREEZE_SOURCE)
+
 # the ECO's record: timing of the changed and new registers at SS and FF, on the ECO's layout and on the start
 freeze-records: $(foreach corner,$(VIEW_CORNERS),$(FREEZE)/reports/freeze_paths_$(corner).rpt \
 		$(FREEZE)/reports/start_paths_$(corner).rpt)
@@ -196,7 +200,7 @@ ci:
 	python3 model/make_cases.py --out tests/cases --check
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 	$(MAKE) internal_mutants
-	$(MAKE) $(FREEZE_SOURCE)/design.json
+	$(MAKE) freeze-internal
 	signoff run signoff/pjc_freeze.toml --only lock,design,bench,mutants,coverage --out $(CI)/freeze_function
 	$(MAKE) eco
 	python3 scripts/check_floorplan.py --build $(BUILD)

@@ -56,25 +56,27 @@ reset_sim: $(CHECKS)/reset_rtl.pass $(CHECKS)/reset_netlist.pass
 
 # internal-signal checks
 # The bench runs again with checkers bound into the engines and the crossing, first on the RTL, then on patched
-# copies that carry the two mutants which the bench cannot see at the ports.
+# copies that carry the two mutants which the bench cannot see at the ports. INTERNAL_SOURCE names another copy
+# of the sources, such as release 1.1's, whose RTL, bench and runs are then taken.
 INTERNAL := build/internal
+INTERNAL_SOURCE := .
 INTERNAL_CHECKERS := tb/internal/pjc_internal_checks.sv
-INTERNAL_TESTS = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+INTERNAL_TESTS = $(shell python3 -c 'import json; runs = json.load(open("$(INTERNAL_SOURCE)/design.json"))["bench"]["plusargs"]; \
 	assert runs and all(run.startswith("+test=") for run in runs); print(*(run[6:] for run in runs))')
 INTERNAL_MUTANTS := 96 103
 INTERNAL_SECONDS := 120
 
-internal_rtl = $(if $(filter clean,$(1)),$(RTL),$(patsubst rtl/%,$(INTERNAL)/$(1)/rtl/%,$(RTL)))
+internal_rtl = $(if $(filter clean,$(1)),$(addprefix $(INTERNAL_SOURCE)/,$(RTL)),$(patsubst rtl/%,$(INTERNAL)/$(1)/rtl/%,$(RTL)))
 internal_runs = $(foreach test,$(INTERNAL_TESTS),$(INTERNAL)/$(1)/$(test).run)
 
 .PHONY: internal_checks internal_mutants
 
-$(INTERNAL)/mutant_%/rtl.stamp: tb/internal/mutant_%.patch $(RTL)
+$(INTERNAL)/mutant_%/rtl.stamp: tb/internal/mutant_%.patch $(addprefix $(INTERNAL_SOURCE)/,$(RTL))
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/rtl
+	cp -r $(INTERNAL_SOURCE)/rtl $(@D)/rtl
 	patch -p1 --batch --silent --no-backup-if-mismatch -d $(@D) < $<
-	if diff -rq rtl $(@D)/rtl > /dev/null; then echo "mutant $*: the patch changed nothing"; exit 1; fi
+	if diff -rq $(INTERNAL_SOURCE)/rtl $(@D)/rtl > /dev/null; then echo "mutant $*: the patch changed nothing"; exit 1; fi
 	touch $@
 
 # table of the runs of set $(1), in which a run without a record shows as missing
