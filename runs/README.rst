@@ -123,6 +123,55 @@ macros over the core. All runs used eight threads.
      - 0
      - 9,048, 65.2%
      - release_1_0.rst, hold_repair.rst, clock_tree.rst
+   * - E1
+     - working tree before 70ba3f6
+     - first freeze ECO on R10's final layout, repair margin 3 ps, start
+       cells free in repair; not signed off (frozen placement failed)
+     - +4.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,093, 65.4%
+     - release_1_1.rst
+   * - E2
+     - 5839334
+     - freeze ECO with start cells held, whole sign-off, SIGNOFF FAIL
+       (port buffers)
+     - +12.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,093, 65.4%
+     - release_1_1.rst
+   * - E3
+     - e6d0ceb
+     - freeze ECO, port inputs behind their buffers, whole sign-off:
+       every check passed but the record, not yet written
+     - +10.6 (sign-off +17.7)
+     - 0
+     - +10.1 (sign-off +9.6)
+     - 0
+     - 0
+     - 9,093, 65.4%
+     - release_1_1.rst
+   * - R11
+     - fde82f9
+     - release run of 1.0 and the freeze ECO from a clean checkout,
+       SIGNOFF PASS for both, then the release bars of both
+     - +10.6 (sign-off +17.7)
+     - 0
+     - +10.1 (sign-off +9.6)
+     - 0
+     - 0
+     - 9,093, 65.4%
+     - release_1_1.rst, release_1_0.rst
+
+The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
+equal cell for cell to R11's own rebuild of release 1.0), and their figures
+are those of the ECO's layout. ``pjc_freeze_final.png`` shows R11's ECO
+layout.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

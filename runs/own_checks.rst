@@ -58,9 +58,52 @@ committed.
    * - views (``make views``)
      - R10's views with ``pjc_shift.sdc`` removed
      - ``view pjc_shift.sdc is missing or empty``, exit 2 from make
+   * - internal-signal checks (``make internal_checks``,
+       ``make internal_mutants``)
+     - copies of the RTL with control mutants 96 and 103 of the sign-off's
+       mutants check, as patches in ``tb/internal``; and every run given
+       a one-second time-out
+     - mutant 96 fails ``a_copy_held`` in all twelve runs (``copy of the
+       request changed ... at an edge that did not take it``), mutant 103
+       fails ``a_gate_enable`` in banks, core_reset and tones (``clock gate
+       enable 1, expected 0``), eight cycles in each; with the time-out
+       all twelve runs fail
+   * - freeze ECO patch (``scripts/eco_cones.py``)
+     - a register pattern that names nothing, and the pattern list without
+       the slot FREEZE pipeline
+     - ``patterns that match no register: ['u_cdc.no_such_register']`` and
+       ``new registers that no pattern names: [...slot_freeze[0]...]``,
+       exit 1 each; a shift path through inverters, before the script
+       followed them, stopped it with ``the shift path after ... leads to
+       no scan input``
+   * - patched copy (``scripts/eco_source.py``)
+     - the patched design description in a folder without the sources
+     - ``rtl/pjc_pkg.sv of the design description is not in ...``, exit 1
+   * - frozen list (``scripts/frozen_except.py``)
+     - the patch's record given in place of its list of removed gates
+     - ``unexpected name 'registers changed: 388'``, exit 1
+   * - freeze cases (the patched ``model/make_cases.py``)
+     - the TONE_FREQ write's window moved into live error, on a scratch
+       copy
+     - ``freeze: D is not 0 around lines 1296 to 1359``; with that check
+       off, ``outputs with landings at edges ... differ``
 
 The records' scripts were run on H1's layout (a scratch run of the hold
-record) for these bad inputs.
+record) for these bad inputs, and the freeze ECO's scripts on release 1.0's
+R10 layout with the patched synthesis of this release.
+
+The internal-signal checks bind checkers into every ``pjc_engine`` and into
+``pjc_cdc`` and run all twelve bench runs of release 1.0 in the simulator.
+From each unit's first local reset on, the engine's clock-gate enable must
+equal what the specification states under Enables and seeding (any tone
+enabled, a tone enabled within the last 16 cycles, a tone access waiting,
+or the local reset), with the 16-cycle window kept by the checker from the
+tone enables, and the core's copy of the fabric's request may change only
+at the edge after the server, idle, sees its synchronized request, and must
+then equal the fabric's request registers. The sign-off's bench may not
+reach inside the design, and its mutants run a flattened copy, so these
+checks are the project's own: the sign-off's mutants check still lists 96
+and 103 as survivors.
 
 Known weaknesses:
 
@@ -78,3 +121,14 @@ Known weaknesses:
 - The floorplan check counts the macros from ``ENGINES``. Until R5 it
   expected the 15 macros of three engines, which the four-engine layout
   would have failed.
+- Mutant 103 shows only in runs that disable every tone of engine 1 and
+  leave it without a tone access for 24 cycles: banks, core_reset and
+  tones. The request-copy check takes its take condition from the RTL's own
+  state and synchronized request, so a fault that moves the take edge is
+  followed rather than caught, and a load that writes an unchanged value is
+  not seen.
+- Under a random two-state start the engine's own write-back assertions of
+  release 1.0 fire before the first reset (seeds 1 and 5 of 1 to 5 in the
+  simulator); the new checkers start at their unit's first local reset and
+  stayed silent in all 40 such runs.
+
