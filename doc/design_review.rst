@@ -208,8 +208,8 @@ made for the review itself.
      - The request carries a configuration bit of its own, and the
        specification now says that the core takes a configuration on that
        bit alone.
-     - bench run freeze (bank rows checked unchanged after CTRL writes with
-       FREEZE set and RUN at 0)
+     - bench run regmap of release 1.1 (rows 0 of banks 4 and 8 read back
+       unchanged after a CTRL write with FREEZE set and RUN at 0)
    * - F3
      - The documents gave no rule for stitching the new flip-flops. With
        SDFH inverting at each stage, a chain that gains a stage changes its
@@ -231,9 +231,9 @@ made for the review itself.
      - The interface description tells firmware to keep its own copy and
        to write TONE_EN and then CTRL with the same enables, and includes
        an abandoned CTRL write in the fabric-reset case.
-     - bench run freeze (a fabric reset while frozen, then TONE_EN and
-       CTRL written again with the same values and the tones' a and g read
-       back unchanged)
+     - bench run fabric_reset of release 1.1 (a fabric reset while frozen,
+       then TONE_EN and CTRL written again with the same values and the
+       watched tones' a and g read back unchanged)
    * - F5
      - The interface row for a tone write against the tone's write-back
        read as if a disabled tone of a frozen core also computed with the
@@ -247,8 +247,8 @@ made for the review itself.
        apart, on which KA and KG of contexts 4 to 7 rely.
      - low
      - The specification states both.
-     - assertion in ``pjc_cdc`` of release 1.1 (configurations at least 16
-       cycles apart), in every bench run
+     - assertion ``a_apply_spacing`` in ``pjc_cdc`` of release 1.1
+       (configurations at least 16 cycles apart), in every bench run
    * - F7
      - Several rules stood in both documents, and the two fabric-reset
        texts already differed.

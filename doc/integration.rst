@@ -2,9 +2,11 @@ Ventspils-PJC integration notes
 ===============================
 
 ``pjc`` is delivered as a hard macro for the retimer's top level. These
-notes hold what the integrating level needs. Every figure comes from the
-release run R10 (a clean checkout of commit cbe9591: ``make signoff``, then
-the release bars, see the runs table), unless another run is named.
+notes hold what the integrating level needs. Every figure of release 1.0
+comes from its release run R10 (a clean checkout of commit cbe9591:
+``make signoff``, then the release bars, see the runs table), unless another
+run is named. Release 1.1, which adds the adaptation freeze as an ECO on
+1.0's layout, changes only what its own section at the end lists.
 
 Views
 -----
@@ -298,3 +300,104 @@ Not run, or run only in part:
   at 0, so the scan multiplexers and chain order are checked by the shift
   simulation alone.
 * Electromigration: ASAP7 gives no current limits.
+
+Release 1.1
+-----------
+
+Release 1.1 adds FREEZE (CTRL bit 1) by an ECO on release 1.0's final
+layout. Its figures come from the release run R11 (a clean checkout of
+commit fde82f9: ``make signoff``, which rebuilds release 1.0 and then the
+ECO, then the release bars of both). ``make views`` writes the ECO's views
+into ``build/freeze/views`` beside those of release 1.0, with the same
+files and the same contents as listed under Views.
+
+For the integrating level:
+
+* The outline, the ports, their pin shapes, layers and order, the supply
+  pins and the grid are those of release 1.0. Sign-off's frozen check
+  compared them with 1.0's layout and found no change, and every cell of
+  release 1.0 that the change does not remove keeps its place.
+* The clock trees are 1.0's, with 18 new flip-flops on existing leaves.
+  The port registers' arrivals are unchanged, so 1.0's balancing holds.
+* The timing views change where the new logic lies on a port path: the
+  AHB inputs whose cones into the fabric's read data (``hrdata[1]`` now
+  reads FREEZE) and request address were rebuilt. Take the 1.1 Liberty and
+  SDC views, not 1.0's.
+* Firmware must keep its own copy of CTRL and TONE_EN across a fabric
+  reset, as the interface description says, since the fabric cannot show
+  the core's configuration.
+
+Scan keeps its 16 chains and their ends. Each new flip-flop adds one
+inverting stage ahead of a register of 1.0 on the same clock leaf, so five
+``clk`` chains and the ``hclk`` chain change length and some change parity.
+``build/freeze/scan_chains.txt`` holds the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 0
+     - ``clk``
+     - 571
+     - odd
+   * - 1, 2, 4, 7, 9 to 14
+     - ``clk``
+     - 572
+     - even
+   * - 3
+     - ``clk``
+     - 575
+     - odd
+   * - 5
+     - ``clk``
+     - 574
+     - even
+   * - 6, 8
+     - ``clk``
+     - 577
+     - odd
+   * - 15
+     - ``hclk``
+     - 154
+     - even
+
+Power of the ECO's routed netlist at TT, by the same own check and case
+windows as release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Of full load (limit)
+     - With the SRAM figures (estimate)
+   * - full load (``workload``)
+     - 60.8 mW
+     - 100%
+     - 84.4 mW
+   * - one engine of four (``partial``)
+     - 31.5 mW
+     - 51.8% (75%)
+     - 55.1 mW
+   * - two engines of four (``half``)
+     - 41.9 mW
+     - 69.0% (75%)
+     - 65.5 mW
+   * - idle (``idle``)
+     - 2.05 mW
+     - 3.4% (15%)
+     - 25.6 mW
+
+The power runs play release 1.0's cases with FREEZE at 0. Frozen traffic
+was not measured; it saves the two loop products' toggling in each engine.
+Static IR drop in the ECO's sign-off is 1.41% (9.86 mV) on VDD and 1.41%
+(9.89 mV) on VSS.
+
+The same checks ran on the ECO as on release 1.0 (the whole sign-off
+command with its frozen check and the ECO's targets, the own checks, and
+equivalence of the routed netlist with the patched RTL), with the same
+gaps as listed under What was run and what was not.
+
