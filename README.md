@@ -10,13 +10,110 @@ one flat ASAP7 macro, level `pjc`, with a 1.476 GHz core clock (678 ps)
 and a 400 MHz AHB-Lite register port, 17 SRAMs (nine 64x28 coefficient
 banks and two 32x46 regfiles for each of the four engines) and full scan.
 
-![Routed layout of pjc, run R10](runs/pjc_final.png)
+![Routed layout of pjc with the freeze ECO, run R11](runs/pjc_freeze_final.png)
 
 The design is described in `doc/spec.rst` (the plan, with floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
 `doc/design_review.rst` (the review's findings), and the notes for the
 level that integrates the macro are in `doc/integration.rst`. Runs and
-their records are in `runs/`.
+their records are in `runs/`. Release 1.1 adds the adaptation freeze as an
+ECO on release 1.0's layout; its patch is `eco/freeze.patch`.
+
+## Release 1.1
+
+Release 1.1 lets the lane's firmware hold every tone's frequency
+coefficient and gain while the CDR relocks or the link retrains, without
+disabling the tones. CTRL bit 1 is FREEZE (read-write, reset 0). It reaches
+the core with the rest of the configuration at a frame boundary, each slot
+samples it with its tone's enable, and a frozen slot writes a and g back as
+it read them, while the tones' state, outputs, the summer and the
+interpolator go on. Writes to TONE_FREQ and TONE_GAIN of an enabled tone are
+taken while frozen, and the tone then keeps the written value. The
+specification's Adaptation freeze section and the interface description give
+the behaviour, and `doc/design_review.rst` the review of the change.
+
+The change arrived after release 1.0, so it is a functional ECO on 1.0's
+final database, and make still rebuilds release 1.0 as it was. `make
+freeze` applies `eco/freeze.patch` to a copy of the RTL, the model, the
+cases and the testbench in `build/freeze/src`, synthesizes it, carries the
+cones of the 388 changed and 18 new registers into 1.0's `final.odb`,
+removes the 782 gates that lose their last load, stitches the new scan
+flip-flops into their chains, routes and repairs with every start cell
+held, and writes the ECO's final database, GDS and views in
+`build/freeze`. Its sign-off configuration is `signoff/pjc_freeze.toml`
+(level name `pjc-freeze`), with the locked limits, a frozen table (ports,
+pins, pin order, outline, placement and clock tree, with the new sinks and
+the removed gates named) and its own targets.
+
+The release run, R11, ran `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone of commit fde82f9 with an empty build folder: release 1.0 from
+synthesis to its sign-off, own checks and records, then the ECO to its
+sign-off, own checks and record. Release 1.0 came out equal to R10, its
+final DEF line for line, and both sign-off runs ended in SIGNOFF PASS.
+`signoff run --release` then passed on both configurations on the same
+build, each with its figures within the record (16 of 16). Release 1.1 is the commit that first carries this section. Its RTL,
+patch, constraints, flow scripts, tool part for the layout and sign-off
+configurations are those of fde82f9; the commits between add the
+internal-signal checks on the patched copy to the make files and CI
+(30acb33) and the records and documents. The repository carries no tag for
+it. The ECO's record is
+`runs/release_1_1.rst`, and `runs/signoff.csv` holds the figures of both
+configurations from R11.
+
+All figures below come from R11 at commit fde82f9.
+
+| Target | Limit | Result (R11, ECO) |
+|---|---|---|
+| cells_added | at most 1,500 (from the patch's estimate) | 1,277 |
+| cells_removed | at most 782 | 782 |
+| cells_moved | 0 | 0 |
+| nets_rerouted | at most 4,000 | 2,929 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the named exceptions | passed; 782 removed gates and 18 new sinks excepted |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +17.7 ps (sign-off) |
+| Hold at SS and FF | met | +26.3 ps at SS, +9.6 ps at FF (sign-off) |
+| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items passed |
+| Equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl passed; eqcheck proves the ECO's routed netlist equal to the patched RTL with `scan_en` at 0 in CI (`make equiv-freeze`) |
+| Outline | die at most 17,053.4 um2 (goal) | 184.680 x 92.340 um, unchanged |
+| SLVT share | at most 25% | 10.8%, 6,475 of 59,759 cells (own check) |
+| Static IR drop | 2.5% a rail | VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV) |
+| Idle power | at most 15% of full | 3.4% (own check) |
+| Partial power | at most 75% of full | 51.8% with one engine of four, 69.0% with two of four (own check) |
+| Full-load standard-cell power | | 60.8 mW at TT (own check); 84.4 mW with the SRAM figures, an estimate |
+| Scan | every chain shifts | 16 of 16 chains matched with their new lengths and parities (own check) |
+
+Closed in release 1.1:
+
+- The change in the specification and the interface description, reviewed
+  before the RTL (findings F1 to F7, each with its covering test or run).
+- The model and the bench first: the patched model and two freeze cases,
+  bit-exact; the bench's freeze run (freeze and release under full load,
+  a and g read back while frozen and moving again after, TONE_FREQ and
+  TONE_GAIN writes while frozen, a tone enabled by the CTRL write that
+  sets FREEZE), each reset alone while frozen in the reset runs, and an
+  access in the first cycle after each reset ends. Mutants (30 of 30, 18
+  of 20 in control) and coverage (100% of lines, 99.5% of branches) on the
+  patched copy.
+- The ECO stage from 1.0's final database, within its targets, signed off
+  with SIGNOFF PASS, and the own checks on its layout.
+- Control mutants 96 and 103: the project's internal-signal checks assert
+  the engines' clock-gate window and the core's copy of the request in
+  every bench run, and kill both, on release 1.0's RTL (`make
+  internal_mutants`) and on the patched copy (`make freeze-internal`).
+
+Open, with reasons:
+
+- The sign-off's mutants check still lists 96 and 103 as survivors, on both
+  configurations. Its bench may not reach inside the design (a
+  hierarchical reference or a `bind` fails its design check) and its
+  mutants run a flattened copy, so the internal-signal checks that kill
+  them are the project's own and run outside it.
+- The freeze case hides which slot takes a write to a frozen tone and which
+  frame takes the FREEZE clear, so that the comparison stays bit-exact
+  without knowing the crossing's exact delay; the setting of FREEZE is
+  pinned to its frame by a second case.
+- The ECO's power was measured with FREEZE at 0; frozen traffic was not
+  measured.
+- Everything that stays open for release 1.0 below stays open for 1.1.
 
 ## Release 1.0
 
@@ -77,11 +174,12 @@ Closed:
 
 Open, with reasons:
 
-- Two control mutants survive, with no effect at the ports: 96 (the core's
-  copy of the fabric's request under an inverted condition, while the
-  fabric's request registers hold still) and 103 (an engine's drain counter
-  that never reaches zero, which costs only power). No port-level test can
-  see them.
+- Two control mutants survive the sign-off's mutants check, with no effect
+  at the ports: 96 (the core's copy of the fabric's request under an
+  inverted condition, while the fabric's request registers hold still) and
+  103 (an engine's drain counter loaded with 24 in place of 16, which costs
+  only power). No port-level test can see them; the project's
+  internal-signal checks, added for release 1.1, kill both.
 - The requirements' partial load of one engine of three is bounded by the
   one-of-four and two-of-four runs, not measured, since the design has four
   engines.
@@ -112,9 +210,11 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off, the layout through the routed ECO, the floorplan rules, the early constraint checks and equivalence |
-| `make final gds views` | the layout to GDS and the hand-off views (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`; fails if a view is missing or empty |
-| `make signoff` | the whole sign-off run, the project's own checks and the records |
+| `make ci` | the test command: model tests, the bench through sign-off, the internal-signal checks, the same on the patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence |
+| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of both releases (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views` and `build/freeze/views`; fails if a view is missing or empty |
+| `make freeze` | release 1.1: the patched copy, its synthesis, the ECO on 1.0's final database, its final stage and GDS in `build/freeze` |
+| `make signoff` | release 1.0's whole sign-off run, own checks and records, then the ECO's sign-off run, own checks (`freeze-checks`) and record (`freeze-records`) |
+| `make internal_checks`, `make internal_mutants`, `make freeze-internal` | the bench with internal-signal checks on the RTL and on the two mutants that they kill; the same on release 1.1's patched copy |
 | `make checks` | the own checks alone, on `build/pjc` |
 | `make records` | the hold record by class and the clock-tree record, in `build/pjc/reports` |
 | `make counts` | the first synthesis for one to four engines |
