@@ -1,40 +1,42 @@
 SIMULATE := poppy sim --threads 1 --build-threads 1 --seed 1
 # No delays of the layout are annotated, so the netlist runs with zero delay and without timing checks.
 NETLIST_SIMULATION = $(SIMULATE) -nospecify -f $(CELL_MODELS) $(PACKAGE) $(CHECK_NETLIST) $(SRAM_MODELS)
-POWER_BENCH := tb/pjc_tb.sv tb/netlist/pjc_power_tb.sv
+POWER_BENCH := $(SOURCE_PREFIX)tb/pjc_tb.sv $(SOURCE_PREFIX)tb/netlist/pjc_power_tb.sv
+# a copy's bench reads its own cases
+CHECK_DEFINES := $(if $(SOURCE),-D 'PJC_CASES="$(SOURCE)/tests/cases/"')
 
 # The first run passes the bench and finds the window; the second records the activity over it alone.
-$(CHECKS)/power/%.window: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODELS) $(POWER_BENCH) $(wildcard tests/cases/*/*)
+$(CHECKS)/power/%.window: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODELS) $(POWER_BENCH) $(wildcard $(SOURCE_PREFIX)tests/cases/*/*)
 	mkdir -p $(@D)
-	$(NETLIST_SIMULATION) $(POWER_BENCH) --top pjc_power_tb +test=$* > $(@D)/$*.window.log 2>&1
+	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* > $(@D)/$*.window.log 2>&1
 	grep -qx 'BENCH PASS' $(@D)/$*.window.log
 	awk '$$1 == "WINDOW" { print $$3 }' $(@D)/$*.window.log > $@
 	test "$$(wc -l < $@)" -eq 2
 
 $(CHECKS)/power/%.saif: $(CHECKS)/power/%.window
 	{ read from; read to; } < $<
-	$(NETLIST_SIMULATION) $(POWER_BENCH) --top pjc_power_tb +test=$* +window_from_ps=$$from +window_to_ps=$$to \
+	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* +window_from_ps=$$from +window_to_ps=$$to \
 		--activity $@ --activity-scope pjc_power_tb.tb.dut --activity-from $$from > $(@D)/$*.activity.log 2>&1
 	grep -qx 'WINDOW PASS' $(@D)/$*.activity.log
 	grep -q "^(TIMESCALE 1 ps)" $@
 	grep -q "^(DURATION $$((to - from)))" $@
 
-$(CHECKS)/scan_shift.pass: $(CHECKS)/netlist.stamp $(CHECKS)/chains.stamp $(CELL_MODELS) $(SRAM_MODELS) tb/netlist/pjc_scan_tb.sv
+$(CHECKS)/scan_shift.pass: $(CHECKS)/netlist.stamp $(CHECKS)/chains.stamp $(CELL_MODELS) $(SRAM_MODELS) $(SOURCE_PREFIX)tb/netlist/pjc_scan_tb.sv
 	rm -f $@
-	$(NETLIST_SIMULATION) tb/netlist/pjc_scan_tb.sv --top pjc_scan_tb +chains=$(CHECK_CHAINS) > $(@:.pass=.log) 2>&1
+	$(NETLIST_SIMULATION) $(SOURCE_PREFIX)tb/netlist/pjc_scan_tb.sv --top pjc_scan_tb +chains=$(CHECK_CHAINS) > $(@:.pass=.log) 2>&1
 	grep -qx 'SCAN SHIFT PASS' $(@:.pass=.log)
 	touch $@
 
-$(CHECKS)/reset_rtl.pass: $(CHECK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tb/netlist/pjc_reset_tb.sv
+$(CHECKS)/reset_rtl.pass: $(CHECK_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(SOURCE_PREFIX)tb/netlist/pjc_reset_tb.sv
 	rm -f $@
-	$(SIMULATE) -f $(CELL_MODELS) $(CHECK_RTL) $(SRAM_MODELS) tb/netlist/pjc_reset_tb.sv --top pjc_reset_tb \
+	$(SIMULATE) -f $(CELL_MODELS) $(CHECK_RTL) $(SRAM_MODELS) $(SOURCE_PREFIX)tb/netlist/pjc_reset_tb.sv --top pjc_reset_tb \
 		+scan_out_known > $(@:.pass=.log) 2>&1
 	grep -qx 'RESET PASS' $(@:.pass=.log)
 	touch $@
 
-$(CHECKS)/reset_netlist.pass: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODELS) tb/netlist/pjc_reset_tb.sv
+$(CHECKS)/reset_netlist.pass: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODELS) $(SOURCE_PREFIX)tb/netlist/pjc_reset_tb.sv
 	rm -f $@
-	$(NETLIST_SIMULATION) tb/netlist/pjc_reset_tb.sv --top pjc_reset_tb > $(@:.pass=.log) 2>&1
+	$(NETLIST_SIMULATION) $(SOURCE_PREFIX)tb/netlist/pjc_reset_tb.sv --top pjc_reset_tb > $(@:.pass=.log) 2>&1
 	grep -qx 'RESET PASS' $(@:.pass=.log)
 	touch $@
 

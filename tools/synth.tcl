@@ -1,5 +1,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set build [expr {[info exists env(PJC_BUILD)] ? $env(PJC_BUILD) : "build/pjc"}]
+# the level names the top module
+set level [expr {[info exists env(PJC_LEVEL)] ? $env(PJC_LEVEL) : "pjc"}]
 set threads [expr {[info exists env(PJC_THREADS)] ? $env(PJC_THREADS) : 4}]
 if {![llength $argv]} {
     error "synth.tcl: name the RTL files, package first"
@@ -28,7 +30,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # design
-read_rtl -top pjc {*}$argv
+read_rtl -top $level {*}$argv
 set_thread_count $threads
 
 # registers as written, for the register-by-register checks
