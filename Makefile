@@ -5,14 +5,20 @@ SHELL := /bin/bash
 .SECONDARY:
 .SUFFIXES:
 
+# A build makes one level from one copy of the sources: release 1.0's level pjc from the project's own files
+# by default. The derivative pjc3 runs this same Makefile with LEVEL, BUILD and SOURCE set (see below).
+LEVEL := pjc
+SOURCE :=
+SOURCE_PREFIX := $(if $(SOURCE),$(SOURCE)/)
 BUILD := build/pjc
 THREADS ?= 8
 SYNTH_THREADS ?= 4
 export PJC_BUILD := $(BUILD)
 export PJC_THREADS := $(THREADS)
+export PJC_LEVEL := $(LEVEL)
 
-PACKAGE := rtl/pjc_pkg.sv
-RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+PACKAGE := $(SOURCE_PREFIX)rtl/pjc_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 SYNTH_CONSTRAINTS := constraints/pjc_func.sdc constraints/pjc_common.tcl /opt/signoff/sdc.tcl
 ENGINE_COUNTS := 1 2 3 4
@@ -21,16 +27,16 @@ LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
 SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/freeze_%,$(sort $(wildcard flow/*)))
 VIEW_CORNERS := SS FF
-VIEW_FILES := pjc.gds pjc.lef pjc.v pjc.spef $(foreach corner,$(VIEW_CORNERS),pjc_$(corner).lib) \
-	$(foreach mode,func shift capture,pjc_$(mode).sdc)
+VIEW_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef $(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib) \
+	$(foreach mode,func shift capture,$(LEVEL)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
 	signoff records ci clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views
+views: pjc-views freeze-views pjc3-views
 
 # a view that is missing or empty stops the target
 define check_views
@@ -40,7 +46,8 @@ done
 ls -l $(addprefix $(1)/views/,$(VIEW_FILES))
 endef
 
-pjc-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/pjc_$(corner).lib)
+pjc-views: level-views
+level-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
 	$(call check_views,$(BUILD))
 gds: $(BUILD)/final.gds
 pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).png)
@@ -80,7 +87,7 @@ build/synth_%/pjc_pkg.sv: $(PACKAGE)
 # layout stream
 # cells are kept as instances of the kit's own layouts, and the SRAMs stay abstract
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=pjc
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=$(LEVEL)
 
 # pictures
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -88,7 +95,7 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 
 # sign-off
 early: $(BUILD)/place.def
-	signoff run signoff/pjc.toml --early $<
+	signoff run signoff/$(LEVEL).toml --early $<
 
 # Release 1.0's whole sign-off run, its own checks and its hold and clock-tree records, then the freeze ECO on its
 # final layout, with its sign-off run and own checks. All run even when one fails.
@@ -189,6 +196,42 @@ $(FREEZE)/start_registers.txt: flow/freeze_registers.txt $(FREEZE)/reports/freez
 	     END { while ((getline line < "flow/freeze_registers.txt") > 0) { name = line; sub(/ *#.*/, "", name)
 	           if (name != "" && !(name in added)) print name } }' $(FREEZE)/reports/freeze_patch.rpt > $@
 	test -s $@
+
+# release 1.2: the derivative pjc3
+# Release 1.1's function at three engines, as a macro of its own laid out from synthesis. Its sources are a copy
+# of the project's with the freeze patch applied and then derived (ENGINES, the top module's name, the benches'
+# instance and the extra bench run); the copy's model writes its cases. Every stage, check and view of the level
+# is this Makefile's own, run again with the level's name, build folder and sources.
+PJC3 := build/pjc3
+PJC3_SOURCE := $(PJC3)/src
+PJC3_ENGINES := 3
+# the partial run plays one engine of three and then two of three, since the bench takes at most twelve runs
+PJC3_BENCH_RUNS := +test=partial=+test=partial_half
+PJC3_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3 BUILD=$(PJC3) SOURCE=$(PJC3_SOURCE) CHECKS=$(PJC3)/checks \
+	INTERNAL=$(PJC3)/internal INTERNAL_SOURCE=$(PJC3_SOURCE) EQUIV_BUILD=$(PJC3)/equiv CI=$(CI)/pjc3
+
+$(PJC3)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) scripts/derive_source.py scripts/eco_source.py \
+		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_SOURCE)/design.json: $(PJC3)/source.stamp
+	rm -rf $(PJC3_SOURCE)
+	mkdir -p $(PJC3_SOURCE)
+	cp -r $(FREEZE_COPIED) $(PJC3_SOURCE)/
+	patch -d $(PJC3_SOURCE) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
+	python3 scripts/derive_source.py $(PJC3_SOURCE) --level pjc3 --engines $(PJC3_ENGINES) \
+		$(foreach run,$(PJC3_BENCH_RUNS),--bench-run=$(run))
+	python3 $(PJC3_SOURCE)/model/test_model.py
+	python3 $(PJC3_SOURCE)/model/make_cases.py --out $(PJC3_SOURCE)/tests/cases
+	python3 scripts/eco_source.py $(PJC3_SOURCE)
+
+pjc3-source: $(PJC3_SOURCE)/design.json
+
+# any target of the level, such as pjc3-place, pjc3-checks or pjc3-level-views
+pjc3-%: $(PJC3_SOURCE)/design.json FORCE
+	$(PJC3_MAKE) $*
+
+pjc3-views: pjc3-level-views
 
 # continuous integration
 # the function checks with mutants and coverage, the internal-signal checks, the same function checks on the patched

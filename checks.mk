@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_PARASITICS ?= $(BUILD)/final.spef
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
 CHECK_RTL ?= $(RTL)
-CHECK_LOADS := workload partial half idle
+CHECK_LOADS ?= workload partial half idle
 CELL_MODELS := $(CHECKS)/cells/cells.f
 SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
 
@@ -38,14 +38,15 @@ $(CELL_MODELS): scripts/cell_models.py
 # power
 # CHECK_PARASITICS=placement estimates the wires from the placement, for a layout that is not routed yet.
 $(CHECKS)/power/%.pins.saif: $(CHECKS)/power/%.saif $(CHECKS)/layout.stamp scripts/saif_pins.py scripts/check_floorplan.py
-	python3 scripts/saif_pins.py $< $(CHECK_DEF) pjc_power_tb/tb/dut $@
+	python3 scripts/saif_pins.py $< $(CHECK_DEF) pjc_power_tb/tb/dut $@ --top $(LEVEL)
 
 $(CHECKS)/power/%.rpt: $(CHECKS)/power/%.pins.saif $(CHECKS)/layout.stamp scripts/power.tcl $(CONSTRAINTS)
 	PJC_POWER_DEF=$(CHECK_DEF) PJC_POWER_PARASITICS=$(CHECK_PARASITICS) PJC_POWER_ACTIVITY=$< \
 		PJC_POWER_REPORT=$@ PJC_THREADS=1 openroad -no_init -no_splash -exit scripts/power.tcl > $(@:.rpt=.log) 2>&1
 
 power: $(foreach load,$(CHECK_LOADS),$(CHECKS)/power/$(load).rpt)
-	python3 scripts/check_power.py $(foreach load,$(CHECK_LOADS),$(load)=$(CHECKS)/power/$(load).rpt)
+	python3 scripts/check_power.py --limits signoff/$(LEVEL).limits.toml \
+		$(foreach load,$(CHECK_LOADS),$(load)=$(CHECKS)/power/$(load).rpt)
 
 # simulations
 scan_shift: $(CHECKS)/scan_shift.pass

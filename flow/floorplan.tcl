@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # design
 source $root/flow/lef.tcl
 read_verilog $build/synth.v
-link_design pjc
+link_design $level
 read_sdc $root/constraints/pjc_func.sdc
 source $root/flow/parasitics.tcl
 
@@ -22,7 +22,7 @@ proc area_of {master} {
 }
 
 # core area from the scan netlist
-set target_utilization 0.63
+set target_utilization [level_setting utilization]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_distance 25.0
 set row_height 0.27
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 
 # The die is 2:1 with a margin round the core, so the core is 2 H + 2 m wide for a height H.
 # Taps stand two tap distances apart in a row, staggered between rows, with an end cap at each end.
-set margin 1.08
+set margin [level_setting margin]
 set placed_area [expr {$logic_area + $scan_flop_area + $macro_area}]
 set tap_area 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -91,7 +91,7 @@ set strip_top [expr {$core_y0 + 0.1 * $core_height}]
 set centre_line [expr {$core_y0 + 0.5 * $core_height}]
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 # the CDR ports take 13 um in the middle of the north edge
-set cdr_half 6.5
+set cdr_half [level_setting cdr_half]
 note [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.2f, %.2f)" \
     [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}] $core_width $core_height $core_x0 $core_y0]
 note [format "bands: south strip %.2f to %.2f, south %.2f to %.2f, north %.2f to %.2f um" \

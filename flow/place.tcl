@@ -14,7 +14,7 @@ set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 set_dont_use {*_ASAP7_75t_SL}
 
 # first placement, which orders the scan chains
-global_placement -density 0.7
+global_placement -density [level_setting placement_density]
 source $root/flow/scan_stitch.tcl
 
 # port buffers
@@ -23,7 +23,7 @@ buffer_ports
 insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # timing-driven placement from the first one
-global_placement -incremental -timing_driven -routability_driven -density 0.7
+global_placement -incremental -timing_driven -routability_driven -density [level_setting placement_density]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

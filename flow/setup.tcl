@@ -1,5 +1,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set build [expr {[info exists ::env(PJC_BUILD)] ? $::env(PJC_BUILD) : "build/pjc"}]
+# the level that the build makes, which names its top module and its views
+set level [expr {[info exists ::env(PJC_LEVEL)] ? $::env(PJC_LEVEL) : "pjc"}]
+source [file join $root flow levels.tcl]
 set threads [expr {[info exists ::env(PJC_THREADS)] ? $::env(PJC_THREADS) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build/reports

@@ -8,20 +8,20 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
 file mkdir $build/views
-write_timing_model -library_name pjc_$corner $build/views/pjc_$corner.lib
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 
 # corner-free views, written once with the slow corner
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/pjc.lef
-    write_verilog $build/views/pjc.v
-    write_sdc -no_timestamp $build/views/pjc_func.sdc
-    file copy -force $build/final.spef $build/views/pjc.spef
-    file copy -force $build/final.gds $build/views/pjc.gds
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    write_verilog $build/views/$level.v
+    write_sdc -no_timestamp $build/views/${level}_func.sdc
+    file copy -force $build/final.spef $build/views/$level.spef
+    file copy -force $build/final.gds $build/views/$level.gds
     # the test modes, since the integrating level times scan too; each as the timer reads it, clocks propagated
     foreach mode {shift capture} {
         read_sdc -mode $mode $root/constraints/pjc_$mode.sdc
         set_mode $mode
         set_propagated_clock [all_clocks]
-        write_sdc -no_timestamp $build/views/pjc_$mode.sdc
+        write_sdc -no_timestamp $build/views/${level}_$mode.sdc
     }
 }

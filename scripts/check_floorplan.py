@@ -185,19 +185,19 @@ def check_rows(checker, layout, stage):
     checker.result(f"rows ({stage})", faults, f"{len(layout.rows)} row pieces, none under {SHORTEST_ROW_UM:.0f} um")
 
 
-def engine_count():
-    with open(os.path.join(ROOT, "rtl", "pjc_pkg.sv")) as source:
+def engine_count(package):
+    with open(package) as source:
         match = re.search(r"localparam int ENGINES = (\d+);", source.read())
     if not match:
-        raise ValueError("rtl/pjc_pkg.sv: no ENGINES value")
+        raise ValueError(f"{package}: no ENGINES value")
     return int(match.group(1))
 
 
-def check_macros(checker, layout, library):
+def check_macros(checker, layout, library, engines):
     macros = {name: part for name, part in layout.components.items() if part["master"] in library.blocks}
     grid = round(library.grid * layout.dbu)
     faults = []
-    expected = BANKS + 2 * engine_count()
+    expected = BANKS + 2 * engines
     if len(macros) != expected:
         faults.append(f"{len(macros)} macros, not {expected} (nine banks and two regfiles an engine)")
     for name, part in sorted(macros.items()):
@@ -339,8 +339,10 @@ def check_scan(checker, layout, netlist):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan rules of the placed pjc layout")
+    parser = argparse.ArgumentParser(description="floorplan and scan rules of a placed layout of pjc or pjc3")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pjc"))
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "pjc_pkg.sv"),
+                        help="the level's package, which gives its engine count")
     parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/floorplan.def)")
     parser.add_argument("--placed", help="placed DEF (default BUILD/place.def)")
     parser.add_argument("--netlist", help="synthesized netlist (default BUILD/synth.v)")
@@ -356,7 +358,7 @@ def main():
         check_utilization(checker, floorplan, library)
         check_rows(checker, floorplan, "floorplan")
         check_rows(checker, placed, "placed")
-        check_macros(checker, placed, library)
+        check_macros(checker, placed, library, engine_count(arguments.package))
         check_pins(checker, placed)
         check_layers(checker, arguments.flow)
         check_scan(checker, placed, arguments.netlist or os.path.join(arguments.build, "synth.v"))

@@ -8,8 +8,11 @@ import tomllib
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 LOADS = ("workload", "partial", "half", "idle")
-# The requirements' partial load is one engine of three. With four engines, one engine (partial) is lighter
-# and two (half) heavier than that, so the limit is held on both and half bounds the requirements' case.
+# full load with FREEZE set, which only release 1.1's function has, is measured where given and has no limit
+EXTRA_LOADS = ("frozen",)
+# The requirements' partial load is one engine of three. At three engines that is the partial run itself. With
+# four, one engine (partial) is lighter and two (half) heavier than that, so the limit is held on both and half
+# bounds the requirements' case.
 LIMITS_PCT = {"partial": 75.0, "half": 75.0, "idle": 15.0}
 # the share of pins that the activity must reach, as sign-off asks of its own power run
 ANNOTATED_PCT = 95.0
@@ -39,15 +42,17 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power at full, partial and idle load")
-    parser.add_argument("reports", nargs="+", metavar="LOAD=REPORT", help=f"one power report for each of {LOADS}")
+    parser.add_argument("reports", nargs="+", metavar="LOAD=REPORT", help=f"one power report for each of {LOADS}, and optionally {EXTRA_LOADS}")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "pjc.limits.toml"))
     arguments = parser.parse_args()
 
     try:
         paths = dict(entry.split("=", 1) for entry in arguments.reports)
-        if sorted(paths) != sorted(LOADS):
-            raise ValueError(f"give exactly one report for each of {', '.join(LOADS)}")
-        loads = {load: read_report(paths[load]) for load in LOADS}
+        given = [load for load in LOADS + EXTRA_LOADS if load in paths]
+        if len(paths) != len(arguments.reports) or set(paths) != set(given) or not set(LOADS) <= set(paths):
+            raise ValueError(f"give exactly one report for each of {', '.join(LOADS)}, "
+                             f"and at most one for {', '.join(EXTRA_LOADS)}")
+        loads = {load: read_report(paths[load]) for load in given}
         with open(arguments.limits, "rb") as source:
             macro_mw = tomllib.load(source)["power"]["macro_mw"]
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
@@ -58,7 +63,7 @@ def main():
     full = None
     print(f"{'load':10s} {'window ns':>10s} {'annotated':>10s} {'cells mW':>10s} {'of full':>8s} {'limit':>6s} "
           f"{'SRAM mW (estimate)':>19s} {'total mW (estimate)':>20s}")
-    for load in LOADS:
+    for load in loads:
         figures = loads[load]
         # standard cells are every group but the macros and pads
         cells = figures["Total"] - figures["Macro"] - figures["Pad"]

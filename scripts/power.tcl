@@ -37,7 +37,7 @@ if {$::env(PJC_POWER_PARASITICS) eq "placement"} {
     read_spef $::env(PJC_POWER_PARASITICS)
 }
 
-read_saif -scope pjc $::env(PJC_POWER_ACTIVITY)
+read_saif -scope [expr {[info exists ::env(PJC_LEVEL)] ? $::env(PJC_LEVEL) : "pjc"}] $::env(PJC_POWER_ACTIVITY)
 set report $::env(PJC_POWER_REPORT)
 report_activity_annotation -report_unannotated > $report
 report_power -digits 6 >> $report

@@ -1,0 +1,94 @@
+# The three-engine derivative: release 1.1's function at ENGINES = 3, laid out from synthesis in its own outline.
+# Its sources are derived in build/pjc3/src (see the Makefile); its limits are pjc's with its own cell and die-area
+# ceilings.
+include = "signoff/pjc3.limits.toml"
+name = "pjc3"
+design = "$source/design.json"
+
+[vars]
+layout = "build/pjc3"
+source = "build/pjc3/src"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pjc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pjc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pjc_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["$source/tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["$source/tb/models/fakeregfile_32x46.sv"]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite transfer type bit 0 only tells BUSY from IDLE and SEQ from NONSEQ, and both pairs get the same response"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_cdc.acknowledge", "u_cdc.reset_flag"]
+reason = "four-phase handshake levels and the core-reset flag, each into a two-flip-flop pjc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_data", "u_regs.request_write", "u_regs.request_bank", "u_regs.request_config"]
+reason = "held by the fabric while the request is high; the core copies them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_data", "u_cdc.response_error"]
+reason = "held by the core while the acknowledge is high; the fabric takes them only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_stage.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion into the reset synchronizer, whose output passes a second two-flip-flop pjc_sync, so that assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage", "u_fabric_reset_stage.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion into the reset synchronizer, whose output passes a second two-flip-flop pjc_sync, so that assertion and release are both synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["capture", "shift"]
+reason = "in test modes scan_mode bypasses both synchronizers and the tester drives the reset ports as timed inputs of the local reset registers"
