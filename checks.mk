@@ -45,7 +45,7 @@ $(CHECKS)/power/%.rpt: $(CHECKS)/power/%.pins.saif $(CHECKS)/layout.stamp script
 		PJC_POWER_REPORT=$@ PJC_THREADS=1 openroad -no_init -no_splash -exit scripts/power.tcl > $(@:.rpt=.log) 2>&1
 
 power: $(foreach load,$(CHECK_LOADS),$(CHECKS)/power/$(load).rpt)
-	python3 scripts/check_power.py --limits signoff/$(LEVEL).limits.toml \
+	python3 scripts/check_power.py --limits signoff/$(LEVEL).limits.toml --package $(PACKAGE) \
 		$(foreach load,$(CHECK_LOADS),$(load)=$(CHECKS)/power/$(load).rpt)
 
 # simulations

@@ -256,3 +256,75 @@ made for the review itself.
      - The port-level outcome is kept in the interface description and the
        mechanism in the specification.
      - document reading
+
+Release 1.2: the three-engine macro ``pjc3``
+--------------------------------------------
+
+The derivative was reviewed on the requirements, the plan's derivative
+section and the changed sections of the specification and the interface
+description, before its floorplan was drawn, by a reader who had no part
+in it. The reading worked through tone accesses 24 to 31, FREEZE and the
+partial load at one engine of three, the front end and the middle engine
+under the CDR pins, the 127 ADC and 145 equalizer pins on the shorter west
+and east edges, and the cell and area figures against the limits, and found
+them to hold: no regfile enters the CDR stretch (the middle engine's
+halos end 10.6 um short of it on each side), the sample pins have 26.15 um
+of M4 where they need about 14 um at two tracks a pin, and the outline
+rule gives 14,559.0 um2 for the 15,000 um2 goal. The reader used the derived
+sources and their first synthesis for widths and counts, and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The run with two engines of three inherited ``pjc``'s 75% limit,
+       which the requirements do not set; by 1.0's figures it would be
+       about 80% and fail while the required case passes at about 61%.
+     - medium
+     - The limit applies to one engine of three on ``pjc3``; two of three
+       are measured without a limit. The power check takes its limits from
+       the level's engine count.
+     - own power check on ``pjc3``'s routed layout
+   * - D2
+     - The outline was re-derived from every netlist, so a later synthesis
+       could move every macro and pin of ``pjc3`` with no check failing,
+       while the requirements fix the outline at RTL freeze.
+     - low
+     - Each level's settings hold its outline in rows and sites (308 by
+       3,120 for ``pjc3``), and the floorplan stops on a netlist that
+       derives another one.
+     - floorplan stage of every layout run
+   * - D3
+     - The chain lengths of ``pjc3`` were not given, and by the inheriting
+       clause release 1.1's ECO stitching rule would apply to a layout made
+       from synthesis.
+     - low
+     - The specification gives ``pjc3``'s chain table and states that its
+       chains are stitched as ``pjc``'s, after global placement.
+     - scan-shift simulation on ``pjc3``'s routed netlist
+   * - D4
+     - The space between the middle engine's regfiles was given corner to
+       corner (50 um); the clear space is 43.9 um, 39.6 um between halos.
+     - low
+     - Corrected.
+     - document reading
+   * - D5
+     - Both macros' sources define ``pjc_pkg`` and the same submodules, so
+       one RTL simulation cannot hold both.
+     - low
+     - What one chip holds is the hard views, whose names are all distinct.
+       The integration notes say that a chip-level simulation takes the
+       macros' netlists, each one flat module.
+     - document reading
+   * - D6
+     - Full load with FREEZE set was planned but not among ``pjc3``'s power
+       loads.
+     - low
+     - Added to the loads of ``pjc3`` and of release 1.1's layout.
+     - own power check on both layouts

@@ -306,3 +306,42 @@ Requests that meet on one resource
    * - tone disable in mid-run
      - takes effect at a frame boundary; the tone's output leaves the sum at
        once and its state, a and g are held
+
+The three-engine macro ``pjc3``
+-------------------------------
+
+``pjc3`` has the ports, port timing, register map and responses of
+``pjc`` in release 1.1, FREEZE included, with 24 tones in place of 32.
+Only the items in this table differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+   * - STATUS bits 19:16 (ENGINES)
+     - 3
+   * - TONE_EN
+     - bits 23:0 enable tones 0 to 23; bits 31:24 read 0 and are ignored on
+       write, so a write of 0xffffffff reads back 0x00ffffff and enables
+       tones 0 to 23 alone
+   * - TONE_FREQ[k] and TONE_GAIN[k], k = 24 to 31 (0x1C0 to 0x1FC)
+     - every read and write gets ERROR and has no effect, whatever TONE_EN
+       and FREEZE hold
+   * - partial load (power)
+     - one engine of three enabled: TONE_EN 0x000000ff (tones 0 to 7)
+
+Tone k is served by engine k / 8 in context k mod 8, as in ``pjc``. The
+configuration transfer carries TONE_EN bits 23:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case on ``pjc3``
+     - Outcome
+   * - write of TONE_EN with bits 31:24 set, then CTRL
+     - tones 0 to 23 follow bits 23:0; TONE_EN reads back with bits 31:24 at
+       0
+   * - tone access to k = 24 to 31 while frozen, or while TONE_EN bit k was
+       written 1
+     - ERROR and no effect

@@ -801,3 +801,139 @@ final database. The new flip-flops are scan flip-flops stitched into the
 chains of their clocks, the logic that the change leaves without loads is
 removed, and every cell of 1.0 keeps its place. The ECO's figures and its
 sign-off are recorded in the runs table.
+
+Derivative ``pjc3`` (release 1.2)
+---------------------------------
+
+``pjc3`` is a second macro built from the same design: release 1.1's
+function, FREEZE included, at ``ENGINES`` = 3, which is the size the
+requirements plan (24 tones and 15 SRAMs: the nine coefficient banks and
+six regfiles). Its level name, top module, LEF macro, GDS top cell and
+Liberty cell are all ``pjc3``, so one chip can hold both macros. Clocks,
+modes, ports, port prefixes, edges, port budgets, layers and the power and
+Vt rules are those of ``pjc``, and every section above holds for ``pjc3``
+with 24 tones in place of 32, except where this section says otherwise.
+The ECO rules of release 1.1 do not apply: ``pjc3`` is laid out from its own
+synthesis, and its chains are stitched as ``pjc``'s, after global
+placement. Its limits are kept in ``signoff/pjc3.limits.toml``: those of ``pjc`` with
+a cell ceiling of 95,000 and a die of at most 15,000 um2.
+
+No RTL file is copied or edited for the derivative. Its sources are made in
+the build folder from the project's own: the release 1.1 change is applied,
+``ENGINES`` is set to 3 in the package, the top module is renamed ``pjc3``,
+and the model of that copy writes its cases. Synthesis, layout, views and
+checks are the same scripts as for ``pjc``, driven by the level's settings.
+
+What differs from ``pjc``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc``
+     - ``pjc3``
+   * - engines, tones
+     - 4, 32
+     - 3, 24
+   * - SRAMs
+     - 17 (9 banks, 8 regfiles)
+     - 15 (9 banks, 6 regfiles)
+   * - STATUS bits 19:16
+     - 4
+     - 3
+   * - TONE_EN bits 31:24
+     - enable tones 24 to 31
+     - read 0, writes ignored
+   * - TONE_FREQ and TONE_GAIN of tones 24 to 31
+     - as every tone
+     - ERROR, no effect
+   * - partial load of the power targets
+     - one engine of four (bounded)
+     - one engine of three (measured)
+   * - outline
+     - 184.680 x 92.340 um
+     - 170.640 x 85.320 um
+   * - ``hclk`` scan chain
+     - 153 flip-flops
+     - fewer, since TONE_EN is 24 bits
+
+The summer's adder tree, the engines' enables and the core's refusal of a
+tone access all follow ``TONES``. A tone at or above ``TONES`` has no
+context, so the core refuses its access with an error whatever its enable
+and FREEZE, and TONE_EN has no flip-flop for it.
+
+Power targets at three engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements' partial load is one engine of three enabled with live
+traffic, which is ``TONE_EN`` 0x000000ff on ``pjc3``. It is measured
+directly and held to 75% of full load. The run with two engines of three
+(0x0000ffff) is measured too, without a limit, since the requirements set
+none for it, beside idle (15%) and full load with FREEZE set. Full load with FREEZE set is also measured on release 1.1's layout.
+SRAM figures remain estimates, as for ``pjc``.
+
+Outline
+~~~~~~~
+
+The outline follows ``pjc``'s rule from the derivative's first synthesis
+(47,407 cells, 7,414 of them flip-flops, 7,985.7 um2): 63% of the core by
+the scan-replaced cells, the macros and the taps, a 2:1 die with the long
+side east-west, whole rows and sites, and the same 1.08 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - logic cells
+     - 39,982
+     - 4,650.0
+   * - flip-flops, after the scan swap (SDFH)
+     - 7,410
+     - 2,704.2
+   * - macros (nine banks, six regfiles)
+     - 15
+     - 1,402.9
+   * - taps (estimate)
+     - 1,651
+     - 48.1
+   * - total, over 0.63
+     -
+     - 13,976.5
+   * - core, 308 rows of 3,120 sites (168.480 x 83.160 um)
+     -
+     - 14,010.8
+   * - die, with a 1.08 um margin (170.640 x 85.320 um)
+     -
+     - 14,559.0
+
+The die is within the 15,000 um2 goal, and the synthesized count is half
+of the 95,000-cell ceiling. The outline is fixed with these figures, and the
+floorplan stops on a netlist that derives another one. The four flip-flops of the reset synchronizers
+are not scan-replaced and are counted as logic.
+
+Floorplan for three engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bands, edges and layers are those of ``pjc``, and the macros and pins
+are placed by the same queries. The engines take three columns of the
+north band, a third of the core wide (56.2 um), each with its state regfile
+at the west side and its coefficient regfile at the east side against the
+north edge. The banks run west to east at a pitch of 19.231 um in two
+staggered rows at the top of the south band.
+
+Two things differ from ``pjc`` because the engine count is odd. The middle
+engine's column is centred on the die, so the CDR pins' stretch of the
+north edge (13 um at the centre) lies over that engine's logic, where in
+``pjc`` it lies over the boundary of two engines. The front end (``pjc_gcf``,
+which takes ``cdr_pd_error``) and the summer (which drives
+``cdr_pred_phase``) share that stretch with the middle engine. Its regfiles
+stand at its column's sides (56.2 and 106.2 um from the core's west edge),
+well clear of the stretch, so the rule that moves a regfile out of it has
+nothing to move, and the 43.9 um between them leaves room for both. The
+engines' outputs and the front end's error meet at the summer on the centre
+line either way. The sample pins have a shorter edge: 127 ADC pins on the
+west and 145 equalizer pins on the east edge lie between the south strip
+and the upper bank row, a stretch of about 26 um on M4.

@@ -76,6 +76,14 @@ note [format "  total                      %9.1f um2 / %.2f = %.1f um2" \
 note [format "  core               %d rows x %d sites = %.3f x %.3f um, %.1f um2" \
     $rows $sites $core_width $core_height [expr {$core_width * $core_height}]]
 
+# The outline is fixed at RTL freeze, so a netlist that derives another one stops the floorplan instead of
+# moving every macro and pin.
+lassign [level_setting outline] fixed_rows fixed_sites
+if {$rows != $fixed_rows || $sites != $fixed_sites} {
+    close $report
+    error "the netlist derives $rows rows of $sites sites, and the outline of $level is fixed at $fixed_rows rows of $fixed_sites sites"
+}
+
 # outline
 set core_x0 $margin
 set core_y0 $margin

@@ -10,10 +10,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOADS = ("workload", "partial", "half", "idle")
 # full load with FREEZE set, which only release 1.1's function has, is measured where given and has no limit
 EXTRA_LOADS = ("frozen",)
-# The requirements' partial load is one engine of three. At three engines that is the partial run itself. With
-# four, one engine (partial) is lighter and two (half) heavier than that, so the limit is held on both and half
-# bounds the requirements' case.
-LIMITS_PCT = {"partial": 75.0, "half": 75.0, "idle": 15.0}
+# The requirements' partial load is one engine of three, which at three engines is the partial run itself, and
+# two engines of three have no limit. With four engines, one (partial) is lighter and two (half) heavier than the
+# requirements' case, so the limit is held on both and half bounds it.
+PARTIAL_PCT = 75.0
+IDLE_PCT = 15.0
 # the share of pins that the activity must reach, as sign-off asks of its own power run
 ANNOTATED_PCT = 95.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -44,6 +45,8 @@ def main():
     parser = argparse.ArgumentParser(description="standard-cell power at full, partial and idle load")
     parser.add_argument("reports", nargs="+", metavar="LOAD=REPORT", help=f"one power report for each of {LOADS}, and optionally {EXTRA_LOADS}")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "pjc.limits.toml"))
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "pjc_pkg.sv"),
+                        help="the level's package, which gives its engine count")
     arguments = parser.parse_args()
 
     try:
@@ -55,6 +58,14 @@ def main():
         loads = {load: read_report(paths[load]) for load in given}
         with open(arguments.limits, "rb") as source:
             macro_mw = tomllib.load(source)["power"]["macro_mw"]
+        with open(arguments.package) as source:
+            engines = re.search(r"localparam int ENGINES = (\d+);", source.read())
+        if not engines:
+            raise ValueError(f"{arguments.package}: no ENGINES value")
+        engines = int(engines.group(1))
+        limits_pct = {"partial": PARTIAL_PCT, "idle": IDLE_PCT}
+        if engines != 3:
+            limits_pct["half"] = PARTIAL_PCT
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL power: {error}")
         return 1
@@ -73,7 +84,7 @@ def main():
         if missing:
             failures.append(f"{load}: no SRAM figure for {', '.join(missing)}")
         sram = sum(macro_mw.get(master, 0.0) * count for master, count in figures["macros"].items())
-        limit = LIMITS_PCT.get(load)
+        limit = limits_pct.get(load)
         print(f"{load:10s} {figures['window_ns']:10.1f} {figures['annotated_pct']:9.2f}% {cells:10.3f} {share:7.1f}% "
               f"{f'{limit:.0f}%' if limit else '':>6s} {sram:19.1f} {cells + sram:20.1f}")
         if figures["annotated_pct"] < ANNOTATED_PCT:
@@ -83,6 +94,7 @@ def main():
             failures.append(f"{load}: {share:.1f}% of full load is above {limit:.0f}%")
         if cells <= 0.0:
             failures.append(f"{load}: standard-cell power {cells:.3f} mW")
+    print(f"{engines} engines: the partial run enables one, the half run two")
     print("SRAM power is the specification's figure for each macro, so the totals are estimates. "
           "The limits judge standard-cell power alone.")
     for failure in failures:

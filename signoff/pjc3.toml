@@ -58,6 +58,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite transfer type bit 0 only tells BUSY from IDLE and SEQ from NONSEQ, and both pairs get the same response"
 
+[[allow]]
+what = "unread_input"
+names = ["hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "with 24 tones no register field takes write data bits 31:28: TONE_EN has bits 23:0, bank rows 27:0 and CTRL 15:0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request", "u_cdc.acknowledge", "u_cdc.reset_flag"]
