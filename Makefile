@@ -30,8 +30,8 @@ VIEW_CORNERS := SS FF
 VIEW_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef $(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib) \
 	$(foreach mode,func shift capture,$(LEVEL)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff records ci clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+	signoff records ci ci-releases ci-pjc3 clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -98,7 +98,8 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $<
 
 # Release 1.0's whole sign-off run, its own checks and its hold and clock-tree records, then the freeze ECO on its
-# final layout, with its sign-off run and own checks. All run even when one fails.
+# final layout, with its sign-off run and own checks, then the derivative pjc3 from its own synthesis, with its
+# sign-off run, own checks and records. All run even when one fails.
 signoff: $(BUILD)/final.gds pjc-views
 	status=0
 	signoff run signoff/pjc.toml $(SIGNOFF_ARGS) || status=1
@@ -108,6 +109,10 @@ signoff: $(BUILD)/final.gds pjc-views
 	signoff run signoff/pjc_freeze.toml $(SIGNOFF_ARGS) || status=1
 	$(MAKE) freeze-checks || status=1
 	$(MAKE) freeze-records || status=1
+	$(MAKE) pjc3-views || status=1
+	signoff run signoff/pjc3.toml $(SIGNOFF_ARGS) || status=1
+	$(MAKE) pjc3-checks || status=1
+	$(MAKE) pjc3-records || status=1
 	exit $$status
 
 # records
@@ -177,10 +182,12 @@ $(FREEZE)/final.gds: $(FREEZE)/final.def scripts/stream_gds.py
 freeze-views: $(foreach corner,$(VIEW_CORNERS),$(FREEZE)/views/pjc_$(corner).lib)
 	$(call check_views,$(FREEZE))
 
-# the own checks on the ECO's layout, with the scan chains that it stitched and the patched RTL
+# the own checks on the ECO's layout, with the scan chains that it stitched, the patched RTL and its bench, and
+# full load with FREEZE set among the power loads
 freeze-checks: $(FREEZE)/final.gds
 	$(MAKE) checks CHECKS=build/checks_freeze CHECK_DEF=$(FREEZE)/final.def CHECK_NETLIST=$(FREEZE)/final.v \
-		CHECK_PARASITICS=$(FREEZE)/final.spef CHECK_CHAINS=$(FREEZE)/scan_chains.txt CHECK_RTL="$(FREEZE_RTL)"
+		CHECK_PARASITICS=$(FREEZE)/final.spef CHECK_CHAINS=$(FREEZE)/scan_chains.txt CHECK_RTL="$(FREEZE_RTL)" \
+		SOURCE=$(FREEZE_SOURCE) CHECK_LOADS="$(CHECK_LOADS) frozen"
 
 # the internal-signal checks on the patched copy, with its bench and runs
 freeze-internal: $(FREEZE_SOURCE)/design.json
@@ -208,7 +215,7 @@ PJC3_ENGINES := 3
 # the partial run plays one engine of three and then two of three, since the bench takes at most twelve runs
 PJC3_BENCH_RUNS := +test=partial=+test=partial_half
 PJC3_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3 BUILD=$(PJC3) SOURCE=$(PJC3_SOURCE) CHECKS=$(PJC3)/checks \
-	INTERNAL=$(PJC3)/internal INTERNAL_SOURCE=$(PJC3_SOURCE) EQUIV_BUILD=$(PJC3)/equiv CI=$(CI)/pjc3
+	CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3)/equiv
 
 $(PJC3)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) scripts/derive_source.py scripts/eco_source.py \
@@ -233,14 +240,25 @@ pjc3-%: $(PJC3_SOURCE)/design.json FORCE
 
 pjc3-views: pjc3-level-views
 
+# the internal-signal checks on the level's copy, with its bench and runs
+pjc3-internal: $(PJC3_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3)/internal INTERNAL_SOURCE=$(PJC3_SOURCE)
+
 # continuous integration
-# the function checks with mutants and coverage, the internal-signal checks, the same function checks on the patched
-# copy, then the layout at full size through the routed repair, held to the plan and to the early constraint
-# checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved equal to the patched RTL
+# The releases of pjc and the derivative pjc3 are checked side by side, each at a fixed thread count. For pjc: the
+# function checks with mutants and coverage, the internal-signal checks, the same function checks on release 1.1's
+# patched copy, the layout at full size through the routed repair, held to the plan and to the early constraint
+# checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved equal to the patched RTL.
+# For pjc3 the same from its own sources, through its own routed repair.
 CI := build/ci
+CI_THREADS ?= 6
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
+	$(MAKE) pjc3-source
+	$(MAKE) --no-print-directory -j 2 ci-releases ci-pjc3 THREADS=$(CI_THREADS)
+
+ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 	$(MAKE) internal_mutants
 	$(MAKE) freeze-internal
@@ -252,8 +270,16 @@ ci:
 	$(MAKE) freeze-eco
 	$(MAKE) equiv-freeze
 
+ci-pjc3: $(PJC3_SOURCE)/design.json
+	signoff run signoff/pjc3.toml --only lock,design,bench,mutants,coverage --out $(CI)/pjc3_function
+	$(MAKE) pjc3-internal
+	$(PJC3_MAKE) eco
+	python3 scripts/check_floorplan.py --build $(PJC3) --package $(PJC3_SOURCE)/rtl/pjc_pkg.sv
+	signoff run signoff/pjc3.toml --early $(PJC3)/place.def --out $(CI)/pjc3_early
+	$(PJC3_MAKE) equiv
+
 clean:
-	rm -rf $(BUILD) $(FREEZE) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk
