@@ -854,14 +854,43 @@ What differs from ``pjc``
    * - outline
      - 184.680 x 92.340 um
      - 170.640 x 85.320 um
-   * - ``hclk`` scan chain
-     - 153 flip-flops
-     - fewer, since TONE_EN is 24 bits
+   * - scan chains (see below)
+     - 15 ``clk`` chains of 571 or 572, ``hclk`` chain of 153
+     - 15 ``clk`` chains of 484 or 485, ``hclk`` chain of 142
 
 The summer's adder tree, the engines' enables and the core's refusal of a
 tone access all follow ``TONES``. A tone at or above ``TONES`` has no
 context, so the core refuses its access with an error whatever its enable
 and FREEZE, and TONE_EN has no flip-flop for it.
+
+Scan chains of ``pjc3``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pjc3`` has the 16 chains of ``pjc``, stitched by the same rules. The
+``hclk`` chain is shorter than release 1.1's (154) by the eight TONE_EN
+flip-flops of tones 24 to 31 and by four bits of the request data, which is
+28 bits wide at 24 tones (the bank row). Each stage inverts, so a chain's
+parity is its length's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 484
+     - even
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 485
+     - odd
+   * - 15
+     - ``hclk``
+     - 142
+     - even
 
 Power targets at three engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
