@@ -268,7 +268,7 @@ partial load at one engine of three, the front end and the middle engine
 under the CDR pins, the 127 ADC and 145 equalizer pins on the shorter west
 and east edges, and the cell and area figures against the limits, and found
 them to hold: no regfile enters the CDR stretch (the middle engine's
-halos end 10.6 um short of it on each side), the sample pins have 26.15 um
+halos end 13.3 um short of it on each side), the sample pins have 26.15 um
 of M4 where they need about 14 um at two tracks a pin, and the outline
 rule gives 14,559.0 um2 for the 15,000 um2 goal. The reader used the derived
 sources and their first synthesis for widths and counts, and ran no tool.

@@ -391,8 +391,12 @@ windows as release 1.0:
      - 3.4% (15%)
      - 25.6 mW
 
-The power runs play release 1.0's cases with FREEZE at 0. Frozen traffic
-was not measured; it saves the two loop products' toggling in each engine.
+These runs play release 1.0's cases with FREEZE at 0. Full load with
+FREEZE set (the ``frozen`` case: the workload's traffic and seeds with
+FREEZE set from the first configuration) was measured in the release run of
+release 1.2, R12, on the same layout: 61.1 mW, 100.5% of full load. It saves
+nothing, since only the loop products' error operands stop and the
+resonators run on.
 Static IR drop in the ECO's sign-off is 1.41% (9.86 mV) on VDD and 1.41%
 (9.89 mV) on VSS.
 
@@ -401,3 +405,113 @@ command with its frozen check and the ECO's targets, the own checks, and
 equivalence of the routed netlist with the patched RTL), with the same
 gaps as listed under What was run and what was not.
 
+
+The three-engine macro ``pjc3`` (release 1.2)
+---------------------------------------------
+
+``pjc3`` is a second hard macro with release 1.1's function at three
+engines (24 tones, 15 SRAMs). Every name that one chip needs to tell the two
+apart is ``pjc3``: the LEF macro, the GDS top cell, the Liberty library
+cell and the flat netlist's one module. The two macros' RTL sources share
+their package and submodule names, so a chip-level simulation that holds
+both takes their netlists, not their RTL. ``make views`` writes its views
+into ``build/pjc3/views`` (``pjc3.gds``, ``pjc3.lef``, ``pjc3.v``,
+``pjc3_SS.lib``, ``pjc3_FF.lib``, ``pjc3.spef``, ``pjc3_func.sdc``,
+``pjc3_shift.sdc``, ``pjc3_capture.sdc``), with the contents listed under
+Views. Its figures come from the release run R12 (see the runs table).
+
+What differs from ``pjc`` for the integrating level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+   * - die
+     - 170.640 x 85.320 um (14,559.0 um2), core 168.480 x 83.160 um at
+       (1.08, 1.08)
+   * - pins
+     - the same ports on the same edges and layers; ADC and equalizer pins
+       lie between 9.4 and 35.5 um from the south edge, the CDR pins within
+       13 um of the north edge's centre (85.32 um)
+   * - supplies
+     - ``VDD`` and ``VSS`` on M9 and M8 as for ``pjc``, 16 stripes each;
+       static IR drop 1.3% (9.1 mV)
+   * - ``clk`` insertion delay, SS (min / mean / max)
+     - 230.3 / 246.3 / 264.0 ps, skew 33.7 ps; port registers within 8.0 ps
+       of the mean
+   * - ``clk`` insertion delay, FF
+     - 131.6 / 142.9 / 152.8 ps, skew 21.2 ps; port registers within 7.1 ps
+   * - ``hclk`` insertion delay, SS (FF)
+     - mean 91.6 ps (53.0 ps), port registers within 2.6 ps (1.8 ps)
+   * - SRAM clock pins
+     - skewed on purpose, 183.6 to 326.1 ps at SS, no port path
+   * - TONE_EN, tones 24 to 31, STATUS
+     - see the interface description's section on ``pjc3``
+   * - unread inputs
+     - ``htrans[0]`` and ``hwdata[31:28]``: with 24 tones no register field
+       takes write data bits 31:28
+
+The top level should balance ``clk`` to 246.3 ps at SS (142.9 ps at FF) and
+``hclk`` to 91.6 ps (53.0 ps) at the pins, as the Liberty models give it.
+Port budgets, resets and the test modes are those of ``pjc``.
+
+Scan has 16 chains, each stage inverting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 484
+     - even
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 485
+     - odd
+   * - 15
+     - ``hclk``
+     - 142
+     - even
+
+``build/pjc3/scan_chains.txt`` gives each chain's end registers.
+
+Power at TT from bench activity on the routed netlist (own check, windows
+as for ``pjc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Of full load (limit)
+     - With the SRAM figures (estimate)
+   * - full load (``workload``)
+     - 51.1 mW
+     - 100%
+     - 71.5 mW
+   * - one engine of three (``partial``)
+     - 32.2 mW
+     - 63.1% (75%)
+     - 52.6 mW
+   * - two engines of three (``half``)
+     - 40.7 mW
+     - 79.6% (none)
+     - 61.1 mW
+   * - idle (``idle``)
+     - 1.99 mW
+     - 3.9% (15%)
+     - 22.4 mW
+   * - full load with FREEZE set (``frozen``)
+     - 51.2 mW
+     - 100.2%
+     - 71.6 mW
+
+The requirements' partial load, one engine of three, is measured here
+directly. The SRAMs add 20.4 mW at the specification's figures, an
+estimate. The same checks ran on ``pjc3`` as on release 1.0, with the same
+gaps as listed under What was run and what was not.

@@ -58,6 +58,22 @@ committed.
    * - views (``make views``)
      - R10's views with ``pjc_shift.sdc`` removed
      - ``view pjc_shift.sdc is missing or empty``, exit 2 from make
+   * - derivation of a level's sources (``scripts/derive_source.py``)
+     - release 1.1's copy derived twice, and once with five engines
+     - ``'^module pjc\b' matched 0 times, not once`` and ``ENGINES must be
+       1 to 4``, exit 1 each
+   * - fixed outline (floorplan stage)
+     - ``pjc3``'s settings with 306 rows in place of 308, on its netlist
+     - ``the netlist derives 308 rows of 3120 sites, and the outline of pjc3
+       is fixed at 306 rows of 3120 sites``, exit 1
+   * - power limits by engine count (``scripts/check_power.py``)
+     - ``pjc3``'s two-engine report given as its one-engine one, and a
+       package without ``ENGINES``
+     - ``FAIL power: partial: 79.6% of full load is above 75%`` and ``no
+       ENGINES value``, exit 1 each
+   * - macro count by level (``scripts/check_floorplan.py --package``)
+     - release 1.0's placed DEF against ``pjc3``'s package
+     - ``FAIL macros ... 17 macros, not 15``, exit 1
    * - internal-signal checks (``make internal_checks``,
        ``make internal_mutants``)
      - copies of the RTL with control mutants 96 and 103 of the sign-off's
