@@ -167,11 +167,49 @@ macros over the core. All runs used eight threads.
      - 0
      - 9,093, 65.4%
      - release_1_1.rst, release_1_0.rst
+   * - P0
+     - 447046d
+     - ``pjc3``'s function checks, FAIL (13 bench runs, at most 12)
+     -
+     -
+     -
+     -
+     -
+     -
+     - pjc3.rst
+   * - P1
+     - 447046d to a2b7284
+     - ``pjc3`` from synthesis to GDS, its sign-off checks in parts (every
+       check passed, the goals judged only with the bench) and own checks
+       (first try FAIL on the idle power run, then passed)
+     - +19.0 (sign-off +24.1)
+     - 0
+     - +5.7 (sign-off +8.6)
+     - 0
+     - 0
+     - 7,756, 65.8%
+     - pjc3.rst
+   * - R12
+     - 494d015
+     - release run of 1.0, the freeze ECO and ``pjc3`` from a clean
+       checkout, SIGNOFF PASS for all three, then the release bars of all
+       three
+     - +19.0 (sign-off +24.1)
+     - 0
+     - +5.7 (sign-off +8.6)
+     - 0
+     - 0
+     - 7,756, 65.8%
+     - release_1_2.rst, pjc3.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
 are those of the ECO's layout. ``pjc_freeze_final.png`` shows R11's ECO
 layout.
+
+The runs P0 and P1 and the release run R12 lay out ``pjc3`` from its own
+synthesis in its own outline (pjc3.rst, release_1_2.rst); their figures are
+``pjc3``'s. ``pjc3_final.png`` shows R12's layout of ``pjc3``.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

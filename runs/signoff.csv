@@ -27,3 +27,17 @@ pjc-freeze,setup_slack_ns,0.017742
 pjc-freeze,synth_cells,55702
 pjc-freeze,timed_endpoints,56962
 pjc-freeze,wire_length_um,328208
+pjc3,bench_words_per_cycle,1
+pjc3,cell_area_um2,7755.98
+pjc3,core_area_um2,14010.8
+pjc3,die_area_um2,14559
+pjc3,excepted_endpoints,566
+pjc3,exceptions,10
+pjc3,hold_slack_ns,0.008584
+pjc3,max_delays_ns,0.678
+pjc3,period_ns,0.678
+pjc3,power_mw,45.7566
+pjc3,setup_slack_ns,0.024144
+pjc3,synth_cells,47392
+pjc3,timed_endpoints,48373
+pjc3,wire_length_um,264185

@@ -9,15 +9,106 @@ predicted phase. The predicted phase also goes back to the CDR. The block is
 one flat ASAP7 macro, level `pjc`, with a 1.476 GHz core clock (678 ps)
 and a 400 MHz AHB-Lite register port, 17 SRAMs (nine 64x28 coefficient
 banks and two 32x46 regfiles for each of the four engines) and full scan.
+The same design at three engines (24 tones, 15 SRAMs), the size the
+requirements plan, is a second macro, level `pjc3`, in an outline of its
+own.
 
-![Routed layout of pjc with the freeze ECO, run R11](runs/pjc_freeze_final.png)
+![Routed layout of pjc3, run R12](runs/pjc3_final.png)
 
 The design is described in `doc/spec.rst` (the plan, with floorplan and
 clocking), `doc/interface.rst` (ports and registers) and
 `doc/design_review.rst` (the review's findings), and the notes for the
 level that integrates the macro are in `doc/integration.rst`. Runs and
 their records are in `runs/`. Release 1.1 adds the adaptation freeze as an
-ECO on release 1.0's layout; its patch is `eco/freeze.patch`.
+ECO on release 1.0's layout; its patch is `eco/freeze.patch`. Release 1.2
+adds `pjc3`, built from release 1.1's sources at three engines.
+
+## Release 1.2
+
+Release 1.2 is the macro `pjc3`: release 1.1's function, FREEZE included,
+at `ENGINES` = 3, laid out from its own synthesis in its own outline and
+signed off on its own by `signoff/pjc3.toml` against the locked
+`signoff/pjc3.limits.toml` (the limits of `pjc` with at most 95,000 cells
+and a die of at most 15,000 um2). Its top module, netlist, LEF macro, GDS
+top cell and Liberty cell are all `pjc3`. No RTL file is copied or edited
+for it: `make pjc3-source` applies `eco/freeze.patch` to a copy of the
+sources in `build/pjc3/src`, sets `ENGINES` and the top module's name
+(`scripts/derive_source.py`) and has the copy's model write its cases, and
+every later target is the Makefile's own, run again for the level
+(`make pjc3-TARGET`). The flow scripts are `pjc`'s, driven by each level's
+settings in `flow/levels.tcl`. The specification's derivative section, the
+interface description's `pjc3` section and the review's findings D1 to D6
+give what differs; the integration notes have a `pjc3` section.
+
+Release 1.0 and the 1.1 ECO are unchanged: their RTL, patch (its RTL part),
+constraints and layout are as released, and the release run rebuilt both,
+1.0's and the ECO's final DEFs equal to R11's.
+
+The release run, R12, ran `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone of commit 494d015 with an empty build folder: release 1.0 and the
+1.1 ECO as before, then `pjc3` from its derived sources to its sign-off,
+own checks and records. All three sign-off runs ended in SIGNOFF PASS, and
+`signoff run --release` then passed on each configuration on the same
+build, each with its figures within the record (16 of 16). `pjc3`'s layout
+equalled that of its development run P1, DEF for DEF. Release 1.2 is the
+commit that first carries this section; its design, patch, constraints,
+flow, scripts, tool part, Makefile and sign-off configurations are those of
+494d015, and the commits between add only the records and documents. The
+repository carries no tag for it. The records are `runs/release_1_2.rst`
+and `runs/pjc3.rst`, and `runs/signoff.csv` holds `pjc3`'s figures.
+
+All figures below come from R12 at commit 494d015.
+
+| Target | Limit | Result (R12, `pjc3`) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +24.1 ps (sign-off) |
+| Hold at SS and FF | met | +27.4 ps at SS, +8.6 ps at FF (sign-off) |
+| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items passed |
+| Throughput | 1 word a cycle (goal) | 1.0 (`bench_words_per_cycle`) |
+| Outline | 2:1, 63% at the floorplan; die at most 15,000 um2 (goal) | 170.640 x 85.320 um, 14,559.0 um2, 62.9% at the floorplan |
+| Cells | at most 95,000 | 47,392 synthesized, 50,849 after routing |
+| SLVT share | at most 25% | 11.3%, 5,738 of 50,849 cells (own check) |
+| Router DRC | clean | 0 markers |
+| Deck DRC | clean | 0 violations on 36 of the die's 162 windows (sign-off's sample); 26,863 markers in 14 rules that stock blocks break too are not judged |
+| LVS | clean | passed: 0 shorts, 0 of 57,636 nets open, 0 of 424 ports unlabelled (metal traced to the cells' pins; no device extracted) |
+| Static IR drop | 2.5% a rail | VDD 1.18% (8.28 mV), VSS 1.30% (9.1 mV) |
+| Idle power | at most 15% of full | 3.9% (own check) |
+| Partial power, one engine of three | at most 75% of full | 63.1% (own check); two of three 79.6%, no limit |
+| Full-load standard-cell power | | 51.1 mW at TT (own check); 71.5 mW with the SRAM figures, an estimate; 51.2 mW with FREEZE set |
+| Scan | every chain shifts | 16 of 16 chains (484 and 485 stages, 142 on `hclk`) |
+| Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches |
+| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; eqcheck proves the routed-repair netlist equal to the derived RTL in CI |
+
+Closed in release 1.2:
+
+- The derivative's documents and their review (D1 to D6), before its
+  floorplan; the outline derived from its first synthesis by `pjc`'s rule
+  and held by the floorplan since.
+- Model, cases and bench for 24 tones: release 1.1's runs bit-exact, the
+  partial run with one engine of three and two of three (`partial_half`),
+  tones 24 to 31 refused while frozen, full load with FREEZE set as a case
+  of its own; mutants 29 of 30, control 18 of 20, coverage 100% of lines
+  and 99.5% of branches on `pjc3`'s configuration; the internal-signal
+  checks on its copy kill the two mutants that the ports cannot see.
+- The layout from synthesis through sign-off with both goals met, the own
+  checks (SLVT, utilization, scan shift through all 16 chains, four-state
+  reset, power at five loads), the hold record by class and the clock-tree
+  record (`runs/pjc3.rst`), and all nine views.
+- The requirements' partial load, one engine of three, measured directly.
+- Full load with FREEZE set, measured on `pjc3` and on the 1.1 ECO's layout.
+- CI carries `pjc3` beside `pjc`.
+
+Open, with reasons:
+
+- Mutant 30 survives on `pjc3` (an engine's saturation comparison with bit
+  4 of its input stuck at 0): an exhaustive check of all 2^19 inputs shows
+  it equivalent, and the sign-off's proof ran out of its time. 96 and 104
+  (1.0's 96 and 103) are invisible at the ports and killed by the
+  internal-signal checks, as for `pjc`.
+- The two macros' RTL sources share the package and submodule names, so a
+  chip-level RTL simulation cannot hold both; a chip takes their netlists.
+- What stays open for releases 1.0 and 1.1 below holds for `pjc3` too,
+  except the partial load, which `pjc3` measures.
 
 ## Release 1.1
 
@@ -111,8 +202,9 @@ Open, with reasons:
   frame takes the FREEZE clear, so that the comparison stays bit-exact
   without knowing the crossing's exact delay; the setting of FREEZE is
   pinned to its frame by a second case.
-- The ECO's power was measured with FREEZE at 0; frozen traffic was not
-  measured.
+- The ECO's power runs of R11 played release 1.0's cases with FREEZE at 0.
+  Full load with FREEZE set was measured later, in R12 on the same layout:
+  61.1 mW, 100.5% of full load.
 - Everything that stays open for release 1.0 below stays open for 1.1.
 
 ## Release 1.0
@@ -210,10 +302,11 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through sign-off, the internal-signal checks, the same on the patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence |
-| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of both releases (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views` and `build/freeze/views`; fails if a view is missing or empty |
+| `make ci` | the test command: model tests, then `pjc` and `pjc3` side by side at six threads each: the bench through sign-off, the internal-signal checks, the same on release 1.1's patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence; for `pjc3` the same from its own sources |
+| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of all three (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`, `build/freeze/views` and `build/pjc3/views`; fails if a view is missing or empty |
+| `make pjc3-source`, `make pjc3-gds`, `make pjc3-TARGET` | release 1.2: the derived sources of `pjc3` in `build/pjc3/src`, its layout to GDS, or any other target of the Makefile for `pjc3` (`pjc3-checks`, `pjc3-records`, `pjc3-views`, `pjc3-internal`) |
 | `make freeze` | release 1.1: the patched copy, its synthesis, the ECO on 1.0's final database, its final stage and GDS in `build/freeze` |
-| `make signoff` | release 1.0's whole sign-off run, own checks and records, then the ECO's sign-off run, own checks (`freeze-checks`) and record (`freeze-records`) |
+| `make signoff` | release 1.0's whole sign-off run, own checks and records, then the ECO's sign-off run, own checks (`freeze-checks`) and record (`freeze-records`), then `pjc3`'s sign-off run, own checks and records |
 | `make internal_checks`, `make internal_mutants`, `make freeze-internal` | the bench with internal-signal checks on the RTL and on the two mutants that they kill; the same on release 1.1's patched copy |
 | `make checks` | the own checks alone, on `build/pjc` |
 | `make records` | the hold record by class and the clock-tree record, in `build/pjc/reports` |
