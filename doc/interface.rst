@@ -4,7 +4,8 @@ Ventspils-PJC interface
 This is what the ports and registers of ``pjc`` do, in enough detail to
 verify the block from its pins. Arithmetic and pipeline timing are given in
 the specification, and each rule is stated once, either
-there or here.
+there or here. The three-engine macro ``pjc3`` behaves the same but for the
+items of its own section at the end.
 
 Ports
 -----

@@ -15,7 +15,9 @@ clock, mode and port names used here are the ones that file uses.
 This document describes release 1.1, which adds the adaptation freeze (the
 FREEZE bit of CTRL) to release 1.0 as a functional ECO on 1.0's routed
 layout. Where 1.0 behaves differently, the text says so. The ECO itself is
-described in Adaptation freeze (release 1.1) below.
+described in Adaptation freeze (release 1.1) below. Release 1.2 adds a
+second macro, ``pjc3``, with 1.1's function at three engines, described in
+the last section.
 
 Sizing
 ------
