@@ -61,6 +61,14 @@ $(BUILD)/reports/clock_pins_%.tsv: $(BUILD)/final.odb scripts/clock_pins.tcl
 	PJC_CORNER=$* PJC_CLOCK_DB=$(BUILD)/final.odb PJC_CLOCK_SPEF=$(BUILD)/final.spef PJC_CLOCK_OUT=$@ \
 		$(LAYOUT_SESSION) scripts/clock_pins.tcl > $(@:.tsv=.log) 2>&1
 
+$(BUILD)/reports/path_classes_place.rpt: $(BUILD)/place.odb scripts/path_classes.tcl $(CONSTRAINTS)
+	PJC_CORNER=SS PJC_PATHS_DB=$(BUILD)/place.odb PJC_PATHS_SPEF=placement PJC_PATHS_PROPAGATED=0 PJC_PATHS_OUT=$@ \
+		$(LAYOUT_SESSION) scripts/path_classes.tcl > $(@:.rpt=.log) 2>&1
+
+$(BUILD)/reports/path_classes_final.rpt: $(BUILD)/final.odb scripts/path_classes.tcl $(CONSTRAINTS)
+	PJC_CORNER=SS PJC_PATHS_DB=$(BUILD)/final.odb PJC_PATHS_SPEF=$(BUILD)/final.spef PJC_PATHS_PROPAGATED=1 PJC_PATHS_OUT=$@ \
+		$(LAYOUT_SESSION) scripts/path_classes.tcl > $(@:.rpt=.log) 2>&1
+
 # release 1.1: synthesis of the patched copy, the ECO stage on release 1.0's final database, its final stage and views
 $(FREEZE)/synth.v: $(FREEZE)/synth.stamp
 	$(call synthesize,$(@D),$(FREEZE_RTL))

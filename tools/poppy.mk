@@ -4,18 +4,21 @@ NETLIST_SIMULATION = $(SIMULATE) -nospecify -f $(CELL_MODELS) $(PACKAGE) $(CHECK
 POWER_BENCH := $(SOURCE_PREFIX)tb/pjc_tb.sv $(SOURCE_PREFIX)tb/netlist/pjc_power_tb.sv
 # a copy's bench reads its own cases
 CHECK_DEFINES := $(if $(SOURCE),-D 'PJC_CASES="$(SOURCE)/tests/cases/"')
+# a speed grade's runs take its core period, which the bench otherwise sets itself
+BENCH_PERIOD_NS :=
+BENCH_PERIOD := $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS))
 
 # The first run passes the bench and finds the window; the second records the activity over it alone.
 $(CHECKS)/power/%.window: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODELS) $(POWER_BENCH) $(wildcard $(SOURCE_PREFIX)tests/cases/*/*)
 	mkdir -p $(@D)
-	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* > $(@D)/$*.window.log 2>&1
+	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* $(BENCH_PERIOD) > $(@D)/$*.window.log 2>&1
 	grep -qx 'BENCH PASS' $(@D)/$*.window.log
 	awk '$$1 == "WINDOW" { print $$3 }' $(@D)/$*.window.log > $@
 	test "$$(wc -l < $@)" -eq 2
 
 $(CHECKS)/power/%.saif: $(CHECKS)/power/%.window
 	{ read from; read to; } < $<
-	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* +window_from_ps=$$from +window_to_ps=$$to \
+	$(NETLIST_SIMULATION) $(CHECK_DEFINES) $(POWER_BENCH) --top pjc_power_tb +test=$* $(BENCH_PERIOD) +window_from_ps=$$from +window_to_ps=$$to \
 		--activity $@ --activity-scope pjc_power_tb.tb.dut --activity-from $$from > $(@D)/$*.activity.log 2>&1
 	grep -qx 'WINDOW PASS' $(@D)/$*.activity.log
 	grep -q "^(TIMESCALE 1 ps)" $@
@@ -58,7 +61,7 @@ $(INTERNAL)/%.run: $(CELL_MODELS) FORCE
 	status=0
 	timeout -k 10 $(INTERNAL_SECONDS) $(SIMULATE) --timescale 1ns/1ps -f $(CELL_MODELS) $(call internal_rtl,$(*D)) \
 		$(SRAM_MODELS) $(INTERNAL_DEFINES) $(INTERNAL_SOURCE)/tb/pjc_tb.sv $(INTERNAL_CHECKERS) --top pjc_tb \
-		+test=$(*F) > $$log 2>&1 || status=$$?
+		+test=$(*F) $(BENCH_PERIOD) > $$log 2>&1 || status=$$?
 	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }')
 	bench=$$(grep -cx 'BENCH PASS' $$log || true)
 	errors=$$(grep -cE '^(ERROR|FATAL):|^BENCH FAIL$$' $$log || true)
