@@ -30,13 +30,13 @@ VIEW_CORNERS := SS FF
 VIEW_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef $(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib) \
 	$(foreach mode,func shift capture,$(LEVEL)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff records ci ci-releases ci-pjc3 clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3_56g-layout records paths pjc3_56g-dropin ci ci-releases ci-pjc3 ci-pjc3_56g clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views pjc3-views
+views: pjc-views freeze-views pjc3-views pjc3_56g-views
 
 # a view that is missing or empty stops the target
 define check_views
@@ -97,28 +97,68 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $<
 
-# Release 1.0's whole sign-off run, its own checks and its hold and clock-tree records, then the freeze ECO on its
-# final layout, with its sign-off run and own checks, then the derivative pjc3 from its own synthesis, with its
-# sign-off run, own checks and records. All run even when one fails.
-signoff: $(BUILD)/final.gds pjc-views
+# The whole release, in three lines side by side: release 1.0 with its sign-off run, own checks and records, then
+# the freeze ECO on its final layout with the same; the derivative pjc3 from its own synthesis with the same; and
+# its speed grade pjc3_56g, whose layout builds at once and whose sign-off, checks and records wait for pjc3's line,
+# since its drop-in checks compare it with pjc3's final layout and clock trees. Every step runs even when another
+# fails; each line writes its failed steps, and the target fails if any line had one.
+RELEASE_STATUS := build/release_status
+RELEASE_LINES := pjc pjc3 pjc3_56g
+
+# a step of line $(1): the command $(2), whose failure is written down and stops nothing
+define release_step
+$(2) || echo "$(2)" >> $(RELEASE_STATUS)/$(1).failed
+endef
+
+signoff:
+	rm -rf $(RELEASE_STATUS)
+	mkdir -p $(RELEASE_STATUS)
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
-	signoff run signoff/pjc.toml $(SIGNOFF_ARGS) || status=1
-	$(MAKE) checks || status=1
-	$(MAKE) records || status=1
-	$(MAKE) freeze-views || status=1
-	signoff run signoff/pjc_freeze.toml $(SIGNOFF_ARGS) || status=1
-	$(MAKE) freeze-checks || status=1
-	$(MAKE) freeze-records || status=1
-	$(MAKE) pjc3-views || status=1
-	signoff run signoff/pjc3.toml $(SIGNOFF_ARGS) || status=1
-	$(MAKE) pjc3-checks || status=1
-	$(MAKE) pjc3-records || status=1
+	for line in $(RELEASE_LINES); do
+	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
+	  if [ -s $(RELEASE_STATUS)/$$line.failed ]; then echo "release line $$line failed:"; cat $(RELEASE_STATUS)/$$line.failed; status=1; fi
+	done
 	exit $$status
+
+release-pjc:
+	$(call release_step,pjc,$(MAKE) $(BUILD)/final.gds pjc-views)
+	$(call release_step,pjc,signoff run signoff/pjc.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc,$(MAKE) checks)
+	$(call release_step,pjc,$(MAKE) records)
+	$(call release_step,pjc,$(MAKE) freeze-views)
+	$(call release_step,pjc,signoff run signoff/pjc_freeze.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc,$(MAKE) freeze-checks)
+	$(call release_step,pjc,$(MAKE) freeze-records)
+	touch $(RELEASE_STATUS)/pjc.done
+
+release-pjc3:
+	$(call release_step,pjc3,$(MAKE) pjc3-views)
+	$(call release_step,pjc3,signoff run signoff/pjc3.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc3,$(MAKE) pjc3-checks)
+	$(call release_step,pjc3,$(MAKE) pjc3-records)
+	$(call release_step,pjc3,$(MAKE) pjc3-paths)
+	touch $(RELEASE_STATUS)/pjc3.done
+
+release-pjc3_56g-layout:
+	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-views)
+
+release-pjc3_56g: release-pjc3 release-pjc3_56g-layout
+	$(call release_step,pjc3_56g,signoff run signoff/pjc3_56g.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-checks)
+	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-records)
+	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-paths)
+	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-dropin)
+	touch $(RELEASE_STATUS)/pjc3_56g.done
 
 # records
 # hold endpoints by class before repair (the tree's database) and hold buffers by class in the final layout;
 # levels, insertion delay and skew of the clock trees at SS and FF
 records: $(BUILD)/reports/hold_classes.rpt $(BUILD)/reports/clock_tree.rpt
+
+# worst setup paths by class at SS, placed and final
+paths: $(BUILD)/reports/path_classes_place.rpt $(BUILD)/reports/path_classes_final.rpt
+	cat $^
 
 $(BUILD)/reports/hold_classes.rpt: $(BUILD)/reports/hold_before/summary.txt $(BUILD)/reports/hold_final/summary.txt \
 		scripts/hold_classes.py
@@ -221,16 +261,21 @@ $(PJC3)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) scripts/derive_source.py scripts/eco_source.py \
 		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
 
+# the derived copy $(1) of level $(2), with further options $(3) for the derivation
+define derive_level
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(FREEZE_COPIED) $(1)/
+patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
+python3 scripts/derive_source.py $(1) --level $(2) --engines $(PJC3_ENGINES) \
+	$(foreach run,$(PJC3_BENCH_RUNS),--bench-run=$(run)) $(3)
+python3 $(1)/model/test_model.py
+python3 $(1)/model/make_cases.py --out $(1)/tests/cases
+python3 scripts/eco_source.py $(1)
+endef
+
 $(PJC3_SOURCE)/design.json: $(PJC3)/source.stamp
-	rm -rf $(PJC3_SOURCE)
-	mkdir -p $(PJC3_SOURCE)
-	cp -r $(FREEZE_COPIED) $(PJC3_SOURCE)/
-	patch -d $(PJC3_SOURCE) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
-	python3 scripts/derive_source.py $(PJC3_SOURCE) --level pjc3 --engines $(PJC3_ENGINES) \
-		$(foreach run,$(PJC3_BENCH_RUNS),--bench-run=$(run))
-	python3 $(PJC3_SOURCE)/model/test_model.py
-	python3 $(PJC3_SOURCE)/model/make_cases.py --out $(PJC3_SOURCE)/tests/cases
-	python3 scripts/eco_source.py $(PJC3_SOURCE)
+	$(call derive_level,$(PJC3_SOURCE),pjc3,)
 
 pjc3-source: $(PJC3_SOURCE)/design.json
 
@@ -244,19 +289,65 @@ pjc3-views: pjc3-level-views
 pjc3-internal: $(PJC3_SOURCE)/design.json
 	$(MAKE) internal_mutants INTERNAL=$(PJC3)/internal INTERNAL_SOURCE=$(PJC3_SOURCE)
 
+# release 1.3: the speed grade pjc3_56g
+# pjc3 re-closed at a 640 ps core clock as a drop-in for it: the same derived sources under the grade's name, with
+# the period in the copy's design description (which the bench and sign-off take) and in the constraints, which
+# read it from the level. The floorplan keeps pjc3's outline and pins by the level's settings.
+PJC3_56G := build/pjc3_56g
+PJC3_56G_SOURCE := $(PJC3_56G)/src
+PJC3_56G_PERIOD_NS := 0.640
+# the held outline's fill at the floorplan, which must leave the placer and router room (see the specification)
+PJC3_56G_UTILIZATION_MAX := 70
+PJC3_56G_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_56g BUILD=$(PJC3_56G) SOURCE=$(PJC3_56G_SOURCE) \
+	CHECKS=$(PJC3_56G)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_56G)/equiv \
+	BENCH_PERIOD_NS=$(PJC3_56G_PERIOD_NS) CHECK_UTILIZATION_ARGS="--held-max $(PJC3_56G_UTILIZATION_MAX)"
+
+$(PJC3_56G)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) scripts/derive_source.py scripts/eco_source.py \
+		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS) $(PJC3_56G_PERIOD_NS))
+
+$(PJC3_56G_SOURCE)/design.json: $(PJC3_56G)/source.stamp
+	$(call derive_level,$(PJC3_56G_SOURCE),pjc3_56g,--period-ns $(PJC3_56G_PERIOD_NS))
+
+pjc3_56g-source: $(PJC3_56G_SOURCE)/design.json
+
+# any target of the grade, such as pjc3_56g-place or pjc3_56g-checks
+pjc3_56g-%: $(PJC3_56G_SOURCE)/design.json FORCE
+	$(PJC3_56G_MAKE) $*
+
+pjc3_56g-views: pjc3_56g-level-views
+
+# the drop-in against pjc3's release build: clock arrival at the port registers, outline and pins, LEF abstract
+PJC3_56G_DROPIN_TOLERANCE_PS := 10
+pjc3_56g-dropin: $(PJC3_56G_SOURCE)/design.json
+	status=0
+	python3 scripts/check_arrival.py --report $(PJC3_56G)/reports/clock_tree.rpt --reference $(PJC3)/reports/clock_tree.rpt \
+		--tolerance-ps $(PJC3_56G_DROPIN_TOLERANCE_PS) || status=1
+	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
+		--drop-in $(PJC3)/final.def --utilization-max $(PJC3_56G_UTILIZATION_MAX) || status=1
+	python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(PJC3_56G)/views/pjc3_56g.lef || status=1
+	exit $$status
+
+pjc3_56g-internal: $(PJC3_56G_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_56G)/internal INTERNAL_SOURCE=$(PJC3_56G_SOURCE) \
+		BENCH_PERIOD_NS=$(PJC3_56G_PERIOD_NS)
+
 # continuous integration
-# The releases of pjc and the derivative pjc3 are checked side by side, each at a fixed thread count. For pjc: the
-# function checks with mutants and coverage, the internal-signal checks, the same function checks on release 1.1's
-# patched copy, the layout at full size through the routed repair, held to the plan and to the early constraint
-# checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved equal to the patched RTL.
-# For pjc3 the same from its own sources, through its own routed repair.
+# The releases of pjc, the derivative pjc3 and its speed grade pjc3_56g are checked side by side, each at a fixed
+# thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
+# function checks on release 1.1's patched copy, the layout at full size through the routed repair, held to the plan
+# and to the early constraint checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved
+# equal to the patched RTL. For pjc3 the same from its own sources, through its own routed repair. For the grade,
+# whose RTL is pjc3's under another top module name, the bench at 640 ps (mutants and coverage are pjc3's), its
+# layout through its routed repair with the early checks and the proof of its netlist, and last its floorplan held
+# to pjc3's outline and pins, once both are built.
 CI := build/ci
-CI_THREADS ?= 6
+CI_THREADS ?= 5
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	$(MAKE) pjc3-source
-	$(MAKE) --no-print-directory -j 2 ci-releases ci-pjc3 THREADS=$(CI_THREADS)
+	$(MAKE) pjc3-source pjc3_56g-source
+	$(MAKE) --no-print-directory -j 3 ci-releases ci-pjc3 ci-pjc3_56g ci-dropin THREADS=$(CI_THREADS)
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
@@ -278,8 +369,18 @@ ci-pjc3: $(PJC3_SOURCE)/design.json
 	signoff run signoff/pjc3.toml --early $(PJC3)/place.def --out $(CI)/pjc3_early
 	$(PJC3_MAKE) equiv
 
+ci-pjc3_56g: $(PJC3_56G_SOURCE)/design.json
+	signoff run signoff/pjc3_56g.toml --only lock,design,bench --out $(CI)/pjc3_56g_function
+	$(PJC3_56G_MAKE) eco
+	signoff run signoff/pjc3_56g.toml --early $(PJC3_56G)/place.def --out $(CI)/pjc3_56g_early
+	$(PJC3_56G_MAKE) equiv
+
+ci-dropin: ci-pjc3 ci-pjc3_56g
+	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
+		--drop-in $(PJC3)/place.def --utilization-max $(PJC3_56G_UTILIZATION_MAX)
+
 clean:
-	rm -rf $(BUILD) $(FREEZE) $(PJC3) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk

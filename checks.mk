@@ -17,8 +17,9 @@ checks: slvt utilization power scan_shift reset_sim
 slvt:
 	python3 scripts/check_layout.py slvt $(CHECK_DEF)
 
+CHECK_UTILIZATION_ARGS ?=
 utilization:
-	python3 scripts/check_layout.py utilization $(CHECK_FLOORPLAN) $(CHECK_PLACED) $(CHECK_DEF)
+	python3 scripts/check_layout.py utilization $(CHECK_FLOORPLAN) $(CHECK_PLACED) $(CHECK_DEF) $(CHECK_UTILIZATION_ARGS)
 
 # The layout's files are read here and never built. A content stamp stands in for each, so that a check runs
 # again when one changes and stops when one is missing.

@@ -1,5 +1,6 @@
-# clocks
-create_clock -name clk -period 678 [get_ports clk]
+# clocks, the core's at the level's period
+source [file join [file dirname [info script]] pjc_level.tcl]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # at-speed capture

@@ -52,11 +52,12 @@ output_budget $fabric_arrival $fabric_half [get_ports {scan_out[15]}]
 
 # crossings
 # requests, configuration and the held address and data reach the core through pjc_sync pairs or through
-# registers that the handshake keeps still, so only the wire needs a bound
-set_max_delay 678 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# registers that the handshake keeps still, so only the wire needs a bound, one core period of the level in every
+# mode (pjc_level.tcl)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hold is not checked into the core, because the synchronizer or the handshake absorbs a change at any time
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # acknowledge, error bit, reset flag and read data return to the fabric the same way
-set_max_delay 678 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # hold is not checked into the fabric for the same reason
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

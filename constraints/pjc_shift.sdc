@@ -1,3 +1,6 @@
+# the level's core period, which bounds the crossings in every mode
+source [file join [file dirname [info script]] pjc_level.tcl]
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]

@@ -21,6 +21,13 @@ write_timing $build/reports/eco_before_timing.rpt
 # Setup keeps 3 ps and hold 5 ps in hand for the sign-off extraction.
 repair_routed -setup_margin 3 -hold_margin 5
 
+# threshold voltages
+# The repair before detailed routing sizes all cells together, and near the clock it spends SLVT on paths that
+# have slack to spare. A level that sets a margin here gets those cells back to LVT, down to that margin.
+if {[level_setting vt_recovery] > 0} {
+    source $root/flow/vt_recovery.tcl
+}
+
 write_db $build/eco.odb
 write_def $build/eco.def
 

@@ -78,10 +78,19 @@ note [format "  core               %d rows x %d sites = %.3f x %.3f um, %.1f um2
 
 # The outline is fixed at RTL freeze, so a netlist that derives another one stops the floorplan instead of
 # moving every macro and pin.
+# A drop-in grade keeps another level's outline whatever its netlist derives, and starts above that utilization.
 lassign [level_setting outline] fixed_rows fixed_sites
 if {$rows != $fixed_rows || $sites != $fixed_sites} {
-    close $report
-    error "the netlist derives $rows rows of $sites sites, and the outline of $level is fixed at $fixed_rows rows of $fixed_sites sites"
+    if {![level_setting outline_held]} {
+        close $report
+        error "the netlist derives $rows rows of $sites sites, and the outline of $level is fixed at $fixed_rows rows of $fixed_sites sites"
+    }
+    note [format "  outline held at %d rows of %d sites (the netlist derives %d rows of %d sites at %.2f)" \
+        $fixed_rows $fixed_sites $rows $sites $target_utilization]
+    set rows $fixed_rows
+    set sites $fixed_sites
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$sites * $site_width}]
 }
 
 # outline

@@ -1,3 +1,33 @@
+# A drop-in level takes every signal pin of the level that it replaces, shape for shape, from that level's pin
+# table, so that a chip swaps one macro for the other without new top-level routing.
+set held_pins [level_setting pins_from]
+if {$held_pins ne ""} {
+    set table [open $root/flow/pins_$held_pins.txt]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name direction layer_name x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} {
+            error "pins: $name ($direction) of $held_pins is not a port of $level with that direction"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1
+        # DEF's FIXED is the database's FIRM
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr placed
+    }
+    close $table
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$placed != $signal_ports} {
+        error "pins: $placed pins of $held_pins placed, but $level has $signal_ports signal ports"
+    }
+    note "pins: $placed signal pins held from $held_pins"
+    return
+}
+
 # ports by edge
 # The sample ports stay below the upper bank row, whose outer banks close the M4 tracks at the west and
 # east edges.

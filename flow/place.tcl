@@ -10,8 +10,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 # flip-flops and clock gates stay LVT
 set_dont_use {SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 # SLVT is kept for the repairs after the clock tree, since at placement it bought almost no slack for a large
-# share of the cells
-set_dont_use {*_ASAP7_75t_SL}
+# share of the cells. A level whose carry-save adders miss the clock at placement takes it here too, because
+# their full adders come in one drive, which sizing cannot speed up.
+if {![level_setting placement_slvt]} {
+    set_dont_use {*_ASAP7_75t_SL}
+}
 
 # first placement, which orders the scan chains
 global_placement -density [level_setting placement_density]

@@ -202,8 +202,11 @@ foreach chain $chains {
     $buffer setLocation [lindex $last 1] [lindex $last 2]
     $buffer setPlacementStatus PLACED
 
-    place_port [$scan_in getName] [lindex $order 0 1]
-    place_port [$scan_out getName] [lindex $last 1]
+    # a drop-in keeps the scan ports of the level that it replaces
+    if {[level_setting pins_from] eq ""} {
+        place_port [$scan_in getName] [lindex $order 0 1]
+        place_port [$scan_out getName] [lindex $last 1]
+    }
 
     set length [llength $order]
     puts $record [format "%-5d %-5s %6d %6d  %-50s %s" $index $clock $length [expr {$length % 2}] \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import glob
 import os
 import re
@@ -17,6 +18,7 @@ MACRO_ORIENTATIONS = {"N", "FN"}
 SOUTH_BAND = (0.10, 0.50)
 CDR_SPREAD = 0.10
 EDGE_DISTANCE_UM = 1.0
+PIN_STATUSES = ("PLACED", "FIXED", "COVER")
 
 # ports by name: edge and layer
 PORT_RULES = [
@@ -43,6 +45,13 @@ class Def:
             site = match.group(1)
             x, y, count, step = (int(value) for value in match.groups()[1:])
             self.rows.append((x, y, x + count * step, site))
+        self.row_specs = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+)"
+                                 r"(?: DO (\d+) BY (\d+)(?: STEP (-?\d+) (-?\d+))?)? ;", text, re.M):
+            site, x, y, orient, across, up, step_x, step_y = match.groups()
+            self.row_specs.append((int(y), int(x), site, orient, int(across or 1), int(up or 1),
+                                   int(step_x or 0), int(step_y or 0)))
+        self.row_lines = len(re.findall(r"^ROW ", text, re.M))
         self.components = {}
         for statement in self.section(text, "COMPONENTS"):
             head = statement.split()
@@ -59,8 +68,10 @@ class Def:
         self.soft = [tuple(int(value) for value in match.groups()) for match in re.finditer(
             r"- PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
         self.pins = {}
+        self.pin_statements = {}
         for statement in self.section(text, "PINS"):
             name = statement.split()[1]
+            self.pin_statements[name] = statement
             place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
             use = re.search(r"\+ USE (\S+)", statement)
             self.pins[name] = {
@@ -138,6 +149,10 @@ class Checker:
             self.passed += 1
             print(f"PASS {name}: {detail}")
 
+    def verdict(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
+
 
 def row_top(layout, library, row):
     return row[1] + round(library.sites[row[3]][1] * layout.dbu)
@@ -162,7 +177,7 @@ def check_outline(checker, layout):
     checker.result("outline", faults, f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1")
 
 
-def check_utilization(checker, layout, library):
+def check_utilization(checker, layout, library, limit=None):
     x0, y0, x1, y1 = core_box(layout, library)
     core = layout.um(x1 - x0) * layout.um(y1 - y0)
     missing = sorted({part["master"] for part in layout.components.values()} - set(library.sizes))
@@ -172,6 +187,13 @@ def check_utilization(checker, layout, library):
     used = sum(library.area(part["master"]) for part in layout.components.values())
     share = 100.0 * used / core
     faults = []
+    if limit is not None:
+        if share > limit:
+            faults.append(f"{share:.1f}% is above {limit:g}%")
+        checker.result("utilization", faults,
+                       f"{share:.1f}% of a {core:.1f} um2 core (cells, taps and macros) in the held outline, "
+                       f"at most {limit:g}%")
+        return
     if abs(share - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"{share:.1f}% is not within {UTILIZATION_TOLERANCE}% of {TARGET_UTILIZATION}%")
     checker.result("utilization", faults, f"{share:.1f}% of a {core:.1f} um2 core (cells, taps and macros)")
@@ -338,8 +360,137 @@ def check_scan(checker, layout, netlist):
         print(f"     {entry}")
 
 
+def pin_ports(name, statement):
+    direction, use, ports = None, "SIGNAL", []
+    port = None
+    for item in (" ".join(part.split()) for part in statement.split("+")[1:]):
+        word = item.split()[0]
+        if word == "PORT" or (port is None and word in ("LAYER", "POLYGON", "VIA") + PIN_STATUSES):
+            port = {"shapes": [], "place": None}
+            ports.append(port)
+        if word == "PORT":
+            continue
+        if word == "DIRECTION":
+            direction = item.split()[1]
+        elif word == "USE":
+            use = item.split()[1]
+        elif word in ("NET", "SPECIAL"):
+            continue
+        elif word in ("LAYER", "POLYGON", "VIA"):
+            port["shapes"].append(item)
+        elif word in PIN_STATUSES:
+            place = re.fullmatch(r"\S+ \( (-?\d+) (-?\d+) \) (\S+)", item)
+            if not place:
+                raise ValueError(f"pin {name}: unparsed placement '{item}'")
+            port["place"] = (int(place.group(1)), int(place.group(2)), place.group(3))
+        else:
+            raise ValueError(f"pin {name}: unparsed item '{item}'")
+    return direction, use, ports
+
+
+def place_text(layout, place):
+    if place is None:
+        return "unplaced"
+    return f"({layout.um(place[0]):.3f}, {layout.um(place[1]):.3f}) {place[2]}"
+
+
+def box_text(layout, box):
+    return f"({layout.um(box[0]):.3f}, {layout.um(box[1]):.3f}) ({layout.um(box[2]):.3f}, {layout.um(box[3]):.3f}) um"
+
+
+def check_drop_in_outline(checker, layout, stage, reference, library):
+    name = os.path.basename(reference.path)
+    faults = []
+    if layout.dbu != reference.dbu:
+        faults.append(f"{layout.dbu} DEF units a micron, not {reference.dbu}")
+    if layout.die != reference.die:
+        faults.append(f"die {box_text(layout, layout.die)}, not {box_text(reference, reference.die)}")
+    checker.result(f"drop-in die ({stage})", faults, f"die {box_text(layout, layout.die)} as in {name}")
+
+    faults = []
+    for design in (layout, reference):
+        if len(design.row_specs) != design.row_lines:
+            raise ValueError(f"{design.path}: {design.row_lines - len(design.row_specs)} "
+                             "ROW lines unparsed")
+    core, expected = core_box(layout, library), core_box(reference, library)
+    if core != expected:
+        faults.append(f"core {box_text(layout, core)}, not {box_text(reference, expected)}")
+    rows, expected_rows = sorted(layout.row_specs), sorted(reference.row_specs)
+    if len(rows) != len(expected_rows):
+        faults.append(f"{len(rows)} row pieces, not {len(expected_rows)}")
+    for row, expected_row in zip(rows, expected_rows):
+        if row != expected_row:
+            y, x, site, orient, across, up, _, _ = row
+            faults.append(f"row at ({layout.um(x):.3f}, {layout.um(y):.3f}) {orient} of {across} x {up} {site}, "
+                          f"not at ({reference.um(expected_row[1]):.3f}, {reference.um(expected_row[0]):.3f}) "
+                          f"{expected_row[3]} of {expected_row[4]} x {expected_row[5]} {expected_row[2]}")
+    sites = sum(row[4] * row[5] for row in rows)
+    checker.result(f"drop-in core ({stage})", faults,
+                   f"core {box_text(layout, core)}, {len(rows)} row pieces of {sites} sites in all, as in {name}")
+
+
+def check_drop_in_pins(checker, layout, reference):
+    name = os.path.basename(reference.path)
+    faults = []
+    for pin in sorted(set(reference.pin_statements) - set(layout.pin_statements)):
+        faults.append(f"{pin} is missing")
+    for pin in sorted(set(layout.pin_statements) - set(reference.pin_statements)):
+        faults.append(f"{pin} is not in {name}")
+    for pin in sorted(set(layout.pin_statements) & set(reference.pin_statements)):
+        direction, use, ports = pin_ports(pin, layout.pin_statements[pin])
+        expected_direction, expected_use, expected_ports = pin_ports(pin, reference.pin_statements[pin])
+        if direction != expected_direction:
+            faults.append(f"{pin} has direction {direction}, not {expected_direction}")
+        if use != expected_use:
+            faults.append(f"{pin} has use {use}, not {expected_use}")
+        if len(ports) != len(expected_ports):
+            faults.append(f"{pin} has {len(ports)} ports, not {len(expected_ports)}")
+        for number, (port, expected_port) in enumerate(zip(ports, expected_ports), 1):
+            if port["place"] != expected_port["place"]:
+                faults.append(f"{pin} port {number} at {place_text(layout, port['place'])}, "
+                              f"not {place_text(reference, expected_port['place'])}")
+            shapes, expected_shapes = collections.Counter(port["shapes"]), collections.Counter(expected_port["shapes"])
+            for shape in sorted(shapes - expected_shapes):
+                faults.append(f"{pin} port {number} has {shape}, which {name} has not")
+            for shape in sorted(expected_shapes - shapes):
+                faults.append(f"{pin} port {number} lacks {shape}")
+    supplies = sum(1 for pin in layout.pins.values() if pin["use"] in ("POWER", "GROUND"))
+    checker.result("drop-in pins", faults,
+                   f"{len(layout.pin_statements)} pins ({supplies} supply) with the direction, use, shapes and "
+                   f"placement of {name}")
+
+    # order of the signal pins along each edge
+    faults = []
+    orders = []
+    for design in (layout, reference):
+        edges = {}
+        for pin, detail in design.pins.items():
+            if detail["use"] in ("POWER", "GROUND") or detail["x"] is None:
+                continue
+            edge = pin_edge(design, detail)
+            along = detail["x"] if edge in ("south", "north") else detail["y"]
+            edges.setdefault(edge, []).append((along, pin))
+        orders.append({edge: [pin for _, pin in sorted(pins)] for edge, pins in edges.items()})
+    order, expected = orders
+    for edge in sorted(set(order) | set(expected)):
+        pins, expected_pins = order.get(edge, []), expected.get(edge, [])
+        if pins == expected_pins:
+            continue
+        place = f"on the {edge} edge" if edge != "inside" else "off every edge"
+        if len(pins) != len(expected_pins):
+            faults.append(f"{len(pins)} signal pins {place}, not {len(expected_pins)}")
+        index = next((index for index, (pin, expected_pin) in enumerate(zip(pins, expected_pins))
+                      if pin != expected_pin), min(len(pins), len(expected_pins)))
+        if index < min(len(pins), len(expected_pins)):
+            faults.append(f"pin {index + 1} {place} is {pins[index]}, not {expected_pins[index]}")
+    counts = ", ".join(f"{len(order[edge])} {edge}" for edge in ("west", "east", "north", "south", "inside")
+                       if edge in order)
+    checker.result("drop-in pin order", faults, f"signal pins along each edge in the order of {name} ({counts})")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan rules of a placed layout of pjc or pjc3")
+    parser = argparse.ArgumentParser(
+        description="floorplan and scan rules of a placed layout of pjc or pjc3, or of a drop-in grade")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pjc"))
     parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "pjc_pkg.sv"),
                         help="the level's package, which gives its engine count")
@@ -347,7 +498,14 @@ def main():
     parser.add_argument("--placed", help="placed DEF (default BUILD/place.def)")
     parser.add_argument("--netlist", help="synthesized netlist (default BUILD/synth.v)")
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"))
+    parser.add_argument("--drop-in", metavar="DEF",
+                        help="DEF of the level that this one replaces, whose outline and pins it keeps (its final DEF, "
+                             "since its floorplan DEF holds the scan ports at provisional places)")
+    parser.add_argument("--utilization-max", type=float, metavar="PERCENT",
+                        help="utilization bound of a drop-in, which keeps another level's outline")
     arguments = parser.parse_args()
+    if (arguments.drop_in is None) != (arguments.utilization_max is None):
+        parser.error("--drop-in and --utilization-max go together")
 
     checker = Checker()
     try:
@@ -355,17 +513,24 @@ def main():
         floorplan = Def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))
         placed = Def(arguments.placed or os.path.join(arguments.build, "place.def"))
         check_outline(checker, placed)
-        check_utilization(checker, floorplan, library)
+        check_utilization(checker, floorplan, library, arguments.utilization_max)
         check_rows(checker, floorplan, "floorplan")
         check_rows(checker, placed, "placed")
         check_macros(checker, placed, library, engine_count(arguments.package))
         check_pins(checker, placed)
         check_layers(checker, arguments.flow)
         check_scan(checker, placed, arguments.netlist or os.path.join(arguments.build, "synth.v"))
+        if arguments.drop_in:
+            reference = Def(arguments.drop_in)
+            check_drop_in_outline(checker, floorplan, "floorplan", reference, library)
+            check_drop_in_outline(checker, placed, "placed", reference, library)
+
+            # Pins are compared after placement, because the floorplan leaves the scan ports at provisional
+            # places that the placement fixes.
+            check_drop_in_pins(checker, placed, reference)
     except (OSError, KeyError, ValueError) as error:
         checker.result("inputs", [str(error)], "the check could not run")
-    print(f"{checker.passed} passed, {checker.failed} failed")
-    return 1 if checker.failed else 0
+    return checker.verdict()
 
 
 if __name__ == "__main__":

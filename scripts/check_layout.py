@@ -81,6 +81,13 @@ def check_utilization(arguments, library, physical):
     share = utilization(arguments.floorplan, library, physical)
     for path in arguments.later:
         utilization(path, library, physical)
+    # a drop-in keeps the outline of the level that it replaces, so its own netlist starts above the target
+    if arguments.held_max is not None:
+        if share > arguments.held_max:
+            print(f"FAIL utilization: floorplan {share:.2f}% in the held outline is above {arguments.held_max:.0f}%")
+            return 1
+        print(f"PASS utilization: floorplan {share:.2f}% in the held outline, at most {arguments.held_max:.0f}%")
+        return 0
     if abs(share - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         print(f"FAIL utilization: floorplan {share:.2f}% is not within {UTILIZATION_TOLERANCE_PCT:.0f} point of "
               f"{TARGET_UTILIZATION_PCT:.0f}%")
@@ -99,6 +106,8 @@ def main():
     share = commands.add_parser("utilization", help="floorplan utilization, later stages for information")
     share.add_argument("floorplan")
     share.add_argument("later", nargs="*")
+    share.add_argument("--held-max", type=float, metavar="PCT",
+                       help="for an outline held from another level: the most that the floorplan may fill")
     arguments = parser.parse_args()
 
     try:

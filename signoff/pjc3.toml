@@ -17,14 +17,17 @@ gds = "$layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pjc_func.sdc"]
+vars = { PJC_LEVEL = "pjc3" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pjc_shift.sdc"]
+vars = { PJC_LEVEL = "pjc3" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/pjc_capture.sdc"]
+vars = { PJC_LEVEL = "pjc3" }
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -15,14 +15,17 @@ gds = "$layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pjc_func.sdc"]
+vars = { PJC_LEVEL = "pjc" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pjc_shift.sdc"]
+vars = { PJC_LEVEL = "pjc" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/pjc_capture.sdc"]
+vars = { PJC_LEVEL = "pjc" }
 
 [[macro]]
 name = "fakeram7_64x28"
