@@ -346,3 +346,54 @@ configuration transfer carries TONE_EN bits 23:0.
    * - tone access to k = 24 to 31 while frozen, or while TONE_EN bit k was
        written 1
      - ERROR and no effect
+
+The speed grade ``pjc3_56g``
+----------------------------
+
+``pjc3_56g`` is ``pjc3`` at a 640 ps core clock (1.5625 GHz, the baud
+rate of a 56.25 Gb/s PAM4 lane over 18), for a chip whose lanes run at
+that rate. At its ports it is ``pjc3``: the same names, widths, edges,
+layers and pin positions, the same register map and responses, the same
+reset behaviour and the same latency in ``clk`` cycles from ADC sample to
+equalizer output and from CDR error to predicted phase, so every table of
+``pjc3`` above holds for it unchanged. The chip drives it with a 640 ps
+``clk`` and the 400 MHz ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+     - ``pjc3_56g``
+   * - ``clk`` period
+     - 678 ps
+     - 640 ps
+   * - ADC input budget outside the macro
+     - 271 ps
+     - 271 ps (unchanged in ps)
+   * - equalizer output budget outside the macro
+     - 305 ps
+     - 305 ps (unchanged in ps)
+   * - CDR input and output budgets outside the macro
+     - 441 ps each
+     - 441 ps each (unchanged in ps)
+   * - mean ``clk`` arrival at the port registers, from the ``clk`` pin
+     - 244.5 ps at SS, 141.5 ps at FF (R12)
+     - within 10 ps of ``pjc3``'s at each corner
+   * - mean ``clk`` arrival at all registers, which the port budgets count
+       from
+     - 246.3 ps at SS, 142.9 ps at FF (R12)
+     - within 10 ps of ``pjc3``'s at each corner
+   * - AHB and scan budgets
+     - 50% of their clock
+     - 50% of their clock
+   * - level, top module and view names
+     - ``pjc3``
+     - ``pjc3_56g``
+
+The budgets outside the macro are the same in picoseconds, and the macro's
+port registers see the clock within 10 ps of ``pjc3``'s. A chip that has
+closed its top-level paths to ``pjc3`` at 640 ps with 10 ps of margin on
+each port path, setup and hold, therefore keeps them when it swaps in the
+grade. Otherwise, and for a chip closed only at 678 ps, the paths to the
+macro must be timed again with the grade's views.

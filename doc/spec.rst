@@ -968,3 +968,127 @@ engines' outputs and the front end's error meet at the summer on the centre
 line either way. The sample pins have a shorter edge: 127 ADC pins on the
 west and 145 equalizer pins on the east edge lie between the south strip
 and the upper bank row, a stretch of about 26 um on M4.
+
+Speed grade ``pjc3_56g`` (release 1.3)
+--------------------------------------
+
+``pjc3_56g`` is ``pjc3`` closed again at a faster core clock, for the
+retimer's 56.25 Gb/s grade: PAM4 at 28.125 GBd, whose baud rate over 18 is
+1.5625 GHz, a 640 ps period at SS, 0.63 V, 100 C. It is a drop-in
+replacement for ``pjc3``: a chip swaps one macro for the other without
+touching its floorplan, its top-level routing or its clock balance. Its
+level name, top module, netlist, LEF macro, GDS top cell and Liberty cell
+are all ``pjc3_56g``, so that both grades' views can stand side by side.
+Its limits are kept in ``signoff/pjc3_56g.limits.toml``: those of ``pjc3``
+with the clock and the SRAM power figures below, ``pjc3``'s planned size of
+95,000 cells kept (sign-off accepts 1.5 times the planned size; the grade's
+first synthesis gave 48,448 cells) and a die of at most 14,559.1 um2,
+``pjc3``'s.
+
+What stays ``pjc3``'s
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function, cycle for cycle at every port: release 1.1's at ``ENGINES`` = 3,
+  with the same latency from ADC to equalizer and from error to prediction,
+  the same register map, responses and reset behaviour. The bench, its
+  cases, the model and the freeze change are the ones that signed off
+  releases 1.0 to 1.2, unchanged.
+- The outline (308 rows of 3,120 sites, a die of 170.640 x 85.320 um), the
+  pins (names, edges, layers, positions and order), the supply grid on M8
+  and M9 and its pins, and the ports of the 16 scan chains.
+- The mean ``clk`` arrival at the port registers, within 10 ps of
+  ``pjc3``'s at SS and at FF, since the chip balances its clock to it. The
+  port budgets count from the mean arrival at all ``clk`` registers, which
+  is held to the same 10 ps. In ``pjc3``'s release run R12 the clock-tree
+  record (extracted wires, one corner a session) gives 244.5 ps at SS and
+  141.5 ps at FF for the 298 port registers, and 246.3 ps and 142.9 ps for
+  all 6,972 registers.
+- Fabric clock (400 MHz), scan shift (100 MHz), uncertainty (20 ps setup,
+  8 ps hold), 5% OCV, corners, the SLVT cap (25%), layers and the IR rule.
+
+Macros and cells may move inside the outline.
+
+Sources
+~~~~~~~
+
+The grade's sources are derived in its build folder as ``pjc3``'s are
+(release 1.1's with ``ENGINES`` = 3), with the level's name on the top
+module and the benches' instance, and with the core period of 0.640 ns in
+the copy's design description, which the bench and the sign-off runs take
+as the clock of their runs. No RTL file is copied or edited. A path that
+constraints, synthesis, macro placement, the clock tree, the Vt choice and
+placement cannot close would be retimed by a patch of its own applied after
+the freeze change, with the path report as its reason and every port's
+cycle behaviour unchanged.
+
+Constraints at 640 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the core period from the level (``pjc`` and ``pjc3``
+678 ps, ``pjc3_56g`` 640 ps), and every figure that is one core period
+follows it. Those of ``pjc`` and ``pjc3`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pjc3``
+     - ``pjc3_56g``
+   * - ``clk`` period (func and capture)
+     - 678 ps
+     - 640 ps
+   * - ADC inputs: outside delay / left inside after 20 ps uncertainty
+     - 271 / 387 ps
+     - 271 / 349 ps
+   * - equalizer outputs: outside / inside
+     - 305 / 353 ps
+     - 305 / 315 ps
+   * - CDR input and output: outside / inside, each side
+     - 441 / 217 ps
+     - 441 / 179 ps
+   * - core scan inputs and outputs, ``scan_en``, ``scan_mode`` (func and
+       capture): half of ``clk``
+     - 339 ps
+     - 320 ps
+   * - wire bound of the crossings, each way (every mode)
+     - 678 ps
+     - 640 ps
+   * - wire bound of ``rst_n`` and ``hresetn`` to their synchronizers (func)
+     - 678 ps
+     - 640 ps
+   * - ``rst_n`` through the bypass (capture): half of ``clk``
+     - 339 ps
+     - 320 ps
+   * - AHB ports and ``scan_in[15]``, ``scan_out[15]``, ``hresetn`` in
+       capture: half of ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+   * - every port in shift: half of the 10 ns shift clock
+     - 5,000 ps
+     - 5,000 ps
+
+The core ports keep the requirements' delays in picoseconds, because the
+neighbours' launch, logic and top-level wires do not get faster with the
+core clock. Every core port bit therefore keeps its own register at its
+pin, and the CDR port, with 179 ps inside on each side, is the tightest
+place of the grade.
+
+Utilization
+~~~~~~~~~~~
+
+``pjc3``'s outline was derived at 63% of its core from ``pjc3``'s first
+netlist. The grade's netlist is larger (faster cells and more buffering at
+640 ps), and the drop-in keeps the outline, so the grade starts above 63%:
+this is a stated departure from the starting utilization, taken because
+the outline may not grow. The floorplan reports the utilization that the
+grade's netlist gives in the fixed outline, and the global routes must
+show the outline free of overflow.
+
+Power at 640 ps
+~~~~~~~~~~~~~~~
+
+The SRAM figures for power and IR scale with the clock: 1.272 mW for each
+64x28 bank and 1.695 mW for each 32x46 regfile (estimates, as for ``pjc``).
+The requirements' ratios (idle at most 15% and one engine of three at most
+75% of full load) are measured on the grade's routed netlist with the
+bench's clock at 640 ps.
