@@ -31,7 +31,7 @@ VIEW_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef $(foreach corne
 	$(foreach mode,func shift capture,$(LEVEL)_$(mode).sdc)
 
 .PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3_56g-layout records paths pjc3_56g-dropin ci ci-releases ci-pjc3 ci-pjc3_56g clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout records paths pjc3_56g-dropin ci ci-releases ci-pjc3 ci-pjc3_56g clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -99,11 +99,13 @@ early: $(BUILD)/place.def
 
 # The whole release, in three lines side by side: release 1.0 with its sign-off run, own checks and records, then
 # the freeze ECO on its final layout with the same; the derivative pjc3 from its own synthesis with the same; and
-# its speed grade pjc3_56g, whose layout builds at once and whose sign-off, checks and records wait for pjc3's line,
-# since its drop-in checks compare it with pjc3's final layout and clock trees. Every step runs even when another
-# fails; each line writes its failed steps, and the target fails if any line had one.
+# its speed grade pjc3_56g with the same once pjc3's layout stands, whose drop-in checks come last, since they
+# compare it with pjc3's final layout, views and clock trees. Every step runs even when another fails; each line
+# writes its failed steps, and the target fails if any line had one. The sign-off runs take turns, because each
+# writes its figures into runs/signoff.csv.
 RELEASE_STATUS := build/release_status
-RELEASE_LINES := pjc pjc3 pjc3_56g
+RELEASE_LINES := pjc pjc3 pjc3_56g dropin
+RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
 define release_step
@@ -113,7 +115,7 @@ endef
 signoff:
 	rm -rf $(RELEASE_STATUS)
 	mkdir -p $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix release-,$(RELEASE_LINES)) || true
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
 	for line in $(RELEASE_LINES); do
 	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
@@ -123,18 +125,20 @@ signoff:
 
 release-pjc:
 	$(call release_step,pjc,$(MAKE) $(BUILD)/final.gds pjc-views)
-	$(call release_step,pjc,signoff run signoff/pjc.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc,$(RELEASE_SIGNOFF) signoff/pjc.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc,$(MAKE) checks)
 	$(call release_step,pjc,$(MAKE) records)
 	$(call release_step,pjc,$(MAKE) freeze-views)
-	$(call release_step,pjc,signoff run signoff/pjc_freeze.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc,$(RELEASE_SIGNOFF) signoff/pjc_freeze.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc,$(MAKE) freeze-checks)
 	$(call release_step,pjc,$(MAKE) freeze-records)
 	touch $(RELEASE_STATUS)/pjc.done
 
-release-pjc3:
+release-pjc3-layout:
 	$(call release_step,pjc3,$(MAKE) pjc3-views)
-	$(call release_step,pjc3,signoff run signoff/pjc3.toml $(SIGNOFF_ARGS))
+
+release-pjc3: release-pjc3-layout
+	$(call release_step,pjc3,$(RELEASE_SIGNOFF) signoff/pjc3.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc3,$(MAKE) pjc3-checks)
 	$(call release_step,pjc3,$(MAKE) pjc3-records)
 	$(call release_step,pjc3,$(MAKE) pjc3-paths)
@@ -143,13 +147,16 @@ release-pjc3:
 release-pjc3_56g-layout:
 	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-views)
 
-release-pjc3_56g: release-pjc3 release-pjc3_56g-layout
-	$(call release_step,pjc3_56g,signoff run signoff/pjc3_56g.toml $(SIGNOFF_ARGS))
+release-pjc3_56g: release-pjc3_56g-layout release-pjc3-layout
+	$(call release_step,pjc3_56g,$(RELEASE_SIGNOFF) signoff/pjc3_56g.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-checks)
 	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-records)
 	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-paths)
-	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-dropin)
 	touch $(RELEASE_STATUS)/pjc3_56g.done
+
+release-dropin: release-pjc3 release-pjc3_56g
+	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
+	touch $(RELEASE_STATUS)/dropin.done
 
 # records
 # hold endpoints by class before repair (the tree's database) and hold buffers by class in the final layout;

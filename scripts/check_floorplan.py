@@ -328,22 +328,27 @@ def check_scan(checker, layout, netlist):
     with open(netlist) as source:
         synthesized = len(re.findall(r"^\s*DFFHQNx\d+_ASAP7_75t_\w+\s", source.read(), re.M))
 
-    # scan enable through buffers from the port
+    # scan enable through buffers and inverter pairs from the port, which placement repair may put in
     pins = {}
     for net, links in layout.nets.items():
         for component, pin in links:
             pins[(component, pin)] = net
     enable_nets = set()
-    pending = [net for net, links in layout.nets.items() if ("PIN", "scan_en") in links]
+    reached = set()
+    pending = [(net, 0) for net, links in layout.nets.items() if ("PIN", "scan_en") in links]
     while pending:
-        net = pending.pop()
-        if net in enable_nets:
+        net, inverted = pending.pop()
+        if (net, inverted) in reached:
             continue
-        enable_nets.add(net)
+        reached.add((net, inverted))
+        if not inverted:
+            enable_nets.add(net)
         for component, pin in layout.nets[net]:
-            if pin == "A" and masters.get(component, "").startswith("BUF"):
-                pending.append(pins.get((component, "Y")))
-        pending = [net for net in pending if net]
+            master = masters.get(component, "")
+            if pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
+                output = pins.get((component, "Y"))
+                if output:
+                    pending.append((output, inverted ^ master.startswith("INV")))
 
     faults = list(plain)
     if len(scan) != synthesized:
