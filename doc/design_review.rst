@@ -328,3 +328,142 @@ sources and their first synthesis for widths and counts, and ran no tool.
      - low
      - Added to the loads of ``pjc3`` and of release 1.1's layout.
      - own power check on both layouts
+
+Release 1.3: the speed grade ``pjc3_56g``
+-----------------------------------------
+
+The plan's review of the grade gave three findings, which the limits and
+the plan took up before the work began. The grade's own review read the
+requirements, the plan's section on the grade, the locked limits, the
+changed sections of the specification and the interface description and
+the constraints, before synthesis at 640 ps, by a reader who had no part
+in them. It worked the CDR port, a tone's slot through the SRAM access and
+the 18x22 multiply, the comb's history path, the crossings against the
+400 MHz fabric clock, hold at FF and in shift and capture, utilization and
+routability in ``pjc3``'s outline, the SRAM taps and the power ratios,
+with ``pjc3``'s R12 figures less 38 ps as its estimate, and ran no tool.
+It found the crossings (+331 ps), the CDR output (+53 ps), the ADC inputs
+and equalizer outputs, and the power ratios without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The first draft scaled the core port delays with the clock (256,
+       288 and 416 ps), so a CDR error arriving 441 ps after the edge, as
+       the requirements allow, would have met a macro closed for 204 ps
+       inside.
+     - high
+     - The limits keep 271, 305 and 441 ps, leaving 349, 315 and 179 ps
+       inside after uncertainty; the constraints take them unchanged.
+     - sign-off's port budgets in func and capture at SS and FF; the port
+       classes of the grade's path record
+   * - V2
+     - A new tree could move the port registers' clock, which a chip
+       balanced to ``pjc3`` would not see, so setup at the chip and hold at
+       the input ports would lose what it moved.
+     - high
+     - The drop-in holds the mean ``clk`` arrival within 10 ps of
+       ``pjc3``'s at SS and FF, at the port registers and at all registers,
+       as an own check from the clock-tree record.
+     - ``make pjc3_56g-dropin`` (``scripts/check_arrival.py``), seen to
+       fail on a report moved by 12 ps
+   * - V3
+     - The planned-size setting was read as a ceiling.
+     - medium
+     - None to the figure; sign-off accepts 1.5 times it.
+     - the first synthesis's count (48,448) in the grade's record
+   * - S1
+     - The CDR input was expected 4.9 ps short at SS (R12's 33.1 ps less
+       38 ps), with 11.0 ps of hold at FF, so faster cells would trade
+       directly against hold; its registers already sit at the pins.
+     - high
+     - Closed by the flow without a change of its own. The registers are
+       clocked 37.5 ps before the mean at SS and 17 ps after it at FF; an
+       SLVT input buffer and gate and one hold buffer a bit gave +8.4 ps
+       setup at SS (run G3) and +10.6 ps hold at FF (run G2).
+     - sign-off's port budgets; the CDR input class of the path record
+   * - S2
+     - The reference arrival quoted as the port registers' (246.3 and
+       142.9 ps) is the mean of all registers; the port registers' is
+       244.5 and 141.5 ps, and sign-off's reference for the budgets
+       another figure again.
+     - medium
+     - The documents give both figures from the same record, and the
+       check holds both groups to 10 ps, from reports of the same script
+       on extracted wires.
+     - ``make pjc3_56g-dropin``
+   * - S3
+     - The comb's history path was expected 13.9 ps short, and no cycle
+       may be added to it.
+     - medium
+     - Closed by synthesis at 640 ps and placement: 17.6 ps at the final
+       stage; no retiming.
+     - the comb class of the path record; sign-off setup
+   * - S4
+     - The engines' carry-save product stages and the summer were
+       expected up to 12.8 ps short.
+     - medium
+     - Synthesis at 640 ps and SLVT at placement closed them; the one end
+       that failed at placement (four ``FAx1`` in a row) needed SLVT there.
+     - the engine and summer classes of the path record; run G1
+   * - S5
+     - The grade starts above 63%, and both own utilization checks held
+       63% within 1 point.
+     - medium
+     - The departure is the drop-in's, stated in the specification; for a
+       held outline the checks hold the floorplan to at most 70% instead
+       and print the figure. The global routes at placement ended with no
+       overflow.
+     - own utilization checks (63.6% at the floorplan); the placement
+       record's global route
+   * - S6
+     - The SRAM taps keep 80 ps of setup in hand in picoseconds, so at
+       640 ps they give less skew and more hold must come from buffers.
+     - medium
+     - Left as it is: the grade's SRAM address and data inputs took 51
+       and 209 hold buffers, against 61 and 211 in ``pjc3``.
+     - the hold record by class
+   * - S7
+     - The grade had no sign-off configuration or CI entry, and
+       ``pjc3``'s configuration did not name its level for the
+       constraints.
+     - medium
+     - ``signoff/pjc3_56g.toml``; every configuration names its level in
+       each mode; CI and the release run carry the grade.
+     - ``signoff validate``; CI; the constraints stop on a missing level
+   * - S8
+     - Nothing checked that the grade drops in: a moved pin or layer would
+       have passed the limits.
+     - low
+     - The pins are placed from ``pjc3``'s pin table, and the drop-in
+       checks compare die, core, rows, pins, pin order and the LEF
+       abstract with ``pjc3``'s.
+     - ``make pjc3_56g-dropin`` and the floorplan check in CI, each seen
+       to fail on a pin moved by one track
+   * - S9
+     - Every closure lever spends hold at FF.
+     - low
+     - Hold is judged at every stage; the grade ended at +6.5 ps at FF with
+       1,137 hold buffers (``pjc3`` 1,129).
+     - sign-off hold at FF in all modes; the hold record
+   * - S10
+     - The interface notes said that a chip keeps its paths on the swap,
+       which needs 10 ps of margin at the chip, and 95,000 was called twice
+       an estimate of 48,000 to 52,000.
+     - low
+     - Both corrected.
+     - document reading
+
+A second reading of the same material, started with the same cases, gave
+the same three high and medium points on the CDR input, the comb and the
+utilization checks, and two more: the pins were not held, since the pin
+placer and the scan stitching place pins from the grade's own netlist
+(answered by S8's pin table), and the SRAM tap rule reaches no failing
+path (no change).

@@ -515,3 +515,103 @@ The requirements' partial load, one engine of three, is measured here
 directly. The SRAMs add 20.4 mW at the specification's figures, an
 estimate. The same checks ran on ``pjc3`` as on release 1.0, with the same
 gaps as listed under What was run and what was not.
+
+The speed grade ``pjc3_56g`` (release 1.3)
+------------------------------------------
+
+``pjc3_56g`` is ``pjc3`` closed at a 640 ps ``clk`` for lanes at
+56.25 Gb/s. A chip swaps it for ``pjc3`` without touching its floorplan,
+its top-level routing or its clock balance. ``make views`` writes its nine
+views into ``build/pjc3_56g/views`` under the grade's name
+(``pjc3_56g.gds``, ``pjc3_56g.lef``, ``pjc3_56g.v``, ``pjc3_56g_SS.lib``,
+``pjc3_56g_FF.lib``, ``pjc3_56g.spef`` and the SDC of func, shift and
+capture), so both grades' views can stand side by side.
+
+What stays ``pjc3``'s:
+
+- The die (170.640 x 85.320 um), the core and its rows.
+- Every pin: name, direction, edge, layer, shape, position and order on its
+  edge. The floorplan places them from ``pjc3``'s pin table, and the
+  drop-in checks compare them, and the LEF abstract, with ``pjc3``'s.
+- The supply pins and grid on M8 and M9.
+- The 16 scan chains' ports, lengths (484, 485 and 142) and parities.
+- Function, latency in ``clk`` cycles, register map and reset behaviour.
+- The port budgets outside the macro in picoseconds, and the budgets of
+  the AHB and scan ports at 50% of their clock.
+- The mean ``clk`` arrival that the chip balances to, within 10 ps.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+     - ``pjc3_56g``
+   * - ``clk`` period
+     - 678 ps
+     - 640 ps
+   * - wire bound of the crossings and of the reset ports
+     - 678 ps
+     - 640 ps
+   * - mean ``clk`` arrival, all registers, SS (FF)
+     - 246.3 ps (142.9 ps)
+     - 251.3 ps (143.2 ps)
+   * - mean ``clk`` arrival, port registers, SS (FF)
+     - 244.5 ps (141.5 ps)
+     - 246.1 ps (142.5 ps)
+   * - ``clk`` skew at SS (FF)
+     - 33.7 ps (21.2 ps)
+     - 40.5 ps (20.9 ps)
+   * - timing views
+     - ``pjc3_SS.lib``, ``pjc3_FF.lib`` at 678 ps
+     - ``pjc3_56g_SS.lib``, ``pjc3_56g_FF.lib`` at 640 ps
+   * - standard-cell power at TT, full load
+     - 51.1 mW
+     - 54.5 mW (with the SRAM figures 76.1 mW, an estimate)
+   * - SLVT share
+     - 11.3%
+     - 13.2%
+
+A chip that has closed its paths to ``pjc3`` at 640 ps with 10 ps of
+margin on each port path keeps them on the swap. Otherwise the paths to
+the macro are timed again with the grade's views, as for any change of
+the clock. The clock arrivals come from the clock-tree record of the
+grade's layout (extracted wires, one corner a session); sign-off's
+reference arrival for the port budgets moved from 225.9 to 230.0 ps at SS
+and stayed at 132.3 ps at FF.
+
+Power at TT from bench activity on the routed netlist with the bench's
+clock at 640 ps (own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Of full load (limit)
+     - With the SRAM figures (estimate)
+   * - full load (``workload``)
+     - 54.5 mW
+     - 100%
+     - 76.1 mW
+   * - one engine of three (``partial``)
+     - 34.4 mW
+     - 63.1% (75%)
+     - 56.0 mW
+   * - two engines of three (``half``)
+     - 43.6 mW
+     - 80.0% (none)
+     - 65.2 mW
+   * - idle (``idle``)
+     - 2.00 mW
+     - 3.7% (15%)
+     - 23.6 mW
+   * - full load with FREEZE set (``frozen``)
+     - 54.6 mW
+     - 100.2%
+     - 76.3 mW
+
+The SRAM figures scale with the clock (1.272 mW for each bank and
+1.695 mW for each regfile). Static IR drop at sign-off's workload was
+1.35% (9.4 mV).

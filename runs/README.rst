@@ -201,6 +201,39 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,756, 65.8%
      - release_1_2.rst, pjc3.rst
+   * - G1
+     - d8c65c9 (working tree)
+     - ``pjc3_56g`` from synthesis at 640 ps to placement, SLVT barred at
+       placement; one carry-save end failed
+     - -14.8
+     - -14.8
+     - +12.7 (SS, ideal clocks)
+     - 0
+     -
+     - 7,553, 64.3%
+     - pjc3_56g.rst
+   * - G2
+     - d8c65c9 (working tree)
+     - ``pjc3_56g`` to GDS with SLVT at placement; timing met, SLVT 25.8%
+       over the cap; sign-off's timing checks passed (G2s)
+     - +8.5 (sign-off +8.2)
+     - 0
+     - +6.6 (sign-off +5.6)
+     - 0
+     - 0
+     - 7,821, 66.2%
+     - pjc3_56g.rst
+   * - G3
+     - d8c65c9
+     - ``pjc3_56g`` to GDS with the threshold-voltage recovery, SLVT
+       13.2%; sign-off 28 passed, ``frozen`` a tool item (G3s)
+     - +7.0 (sign-off +8.8)
+     - 0
+     - +6.6 (sign-off +6.5)
+     - 0
+     - 0
+     - 7,821, 66.2%
+     - pjc3_56g.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -210,6 +243,10 @@ layout.
 The runs P0 and P1 and the release run R12 lay out ``pjc3`` from its own
 synthesis in its own outline (pjc3.rst, release_1_2.rst); their figures are
 ``pjc3``'s. ``pjc3_final.png`` shows R12's layout of ``pjc3``.
+
+The runs G1 to G3 lay out the speed grade ``pjc3_56g`` at 640 ps in
+``pjc3``'s outline with ``pjc3``'s pins (pjc3_56g.rst); their figures are
+the grade's.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

@@ -103,6 +103,53 @@ committed.
        copy
      - ``freeze: D is not 0 around lines 1296 to 1359``; with that check
        off, ``outputs with landings at edges ... differ``
+   * - drop-in floorplan (``scripts/check_floorplan.py --drop-in``)
+     - pjc3's R12 build against copies of its final DEF with ``clk`` moved
+       by one M5 track, with the die 1 um wider, and against release 1.0's
+       final DEF
+     - ``FAIL drop-in pins ... clk port 1 at (85.308, 0.042) N, not
+       (85.356, 0.042) N``; ``FAIL drop-in die``; die, core, rows, pins and
+       pin order all FAIL against release 1.0; exit 1 each. Without
+       ``--drop-in`` the output for ``pjc`` and ``pjc3`` equalled the
+       earlier script's line for line
+   * - scan enable through inverter pairs (``scripts/check_floorplan.py``)
+     - the grade's placed DEF with one inverter of the pair that placement
+       repair put into the scan enable tree turned into a buffer
+     - ``FAIL scan flip-flops``, exit 1 (the flip-flops behind it see the
+       enable inverted)
+   * - clock arrival against ``pjc3`` (``scripts/check_arrival.py``)
+     - ``pjc3``'s R12 clock-tree record with the port registers' SS figures
+       moved by 12 ps; the record cut inside a line, cut before the port
+       registers' line, and without its ``clk`` section
+     - ``FAIL clk port registers at SS: 256.5 ps against 244.5 ps,
+       difference +12.0 ps (at most 10 ps)``; ``FAIL inputs ... unparsed
+       line``; exit 1 each
+   * - LEF abstracts (``scripts/compare_lef.py``)
+     - ``pjc3``'s LEF renamed to ``pjc3_56g`` with ``clk``'s rectangle
+       moved by 48 nm; the same LEF cut short; release 1.0's LEF
+     - ``FAIL pins: 2 differences ... clk port 1 has M5 RECT 85.344 0
+       85.368 0.084, which the reference has not``; ``FAIL inputs``; size
+       and 939 shapes FAIL against release 1.0; exit 1 each. The renamed
+       copy alone passed
+   * - held-outline utilization (``scripts/check_layout.py utilization
+       --held-max``)
+     - ``pjc3``'s floorplan DEF with a bound of 60%
+     - ``FAIL utilization: floorplan 62.91% in the held outline is above
+       60%``, exit 1
+   * - pin table (``scripts/pin_table.py``)
+     - ``pjc3``'s final DEF with its pin count changed in the PINS line
+     - ``pin_table: ... 424 pins read, 425 declared``, exit 1
+   * - level of the constraints (``constraints/pjc_level.tcl``)
+     - the constraints read with ``PJC_LEVEL`` unset, and with ``pjc4``
+     - ``constraints: PJC_LEVEL names no level``; ``constraints: no core
+       period for level pjc4``
+   * - worst paths by class (``scripts/path_classes.tcl``)
+     - no database named; a database that does not exist; a SPEF that
+       does not exist; on scratch copies, a class that matches nothing and
+       one with no timed end
+     - ``path_classes: PJC_PATHS_DB is not set``, ``cannot read the
+       database ...``, ``cannot read the parasitics ...``, exit 1 each,
+       no report written
 
 The records' scripts were run on H1's layout (a scratch run of the hold
 record) for these bad inputs, and the freeze ECO's scripts on release 1.0's
