@@ -526,6 +526,8 @@ views into ``build/pjc3_56g/views`` under the grade's name
 (``pjc3_56g.gds``, ``pjc3_56g.lef``, ``pjc3_56g.v``, ``pjc3_56g_SS.lib``,
 ``pjc3_56g_FF.lib``, ``pjc3_56g.spef`` and the SDC of func, shift and
 capture), so both grades' views can stand side by side.
+Its figures come from the release run R13 (see the runs table), whose
+layout of the grade equals its development run G3 in every figure.
 
 What stays ``pjc3``'s:
 
@@ -614,4 +616,10 @@ clock at 640 ps (own check):
 
 The SRAM figures scale with the clock (1.272 mW for each bank and
 1.695 mW for each regfile). Static IR drop at sign-off's workload was
-1.35% (9.4 mV).
+1.22% (8.56 mV) on VDD and 1.35% (9.42 mV) on VSS.
+
+Sign-off's frozen comparison of the grade with ``pjc3`` (ports, pins, pin
+order, outline) cannot run, since it looks for the grade's top module in
+``pjc3``'s layout; the drop-in checks (``make pjc3_56g-dropin``) compare
+the same items and the two LEF abstracts in its place, and passed in R13.
+Until that check runs, the grade's sign-off verdict is SIGNOFF OPEN.

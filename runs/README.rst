@@ -234,6 +234,19 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,821, 66.2%
      - pjc3_56g.rst
+   * - R13
+     - 1b2ec87
+     - release run of 1.0, the freeze ECO, ``pjc3`` and ``pjc3_56g`` from a
+       clean checkout on a new machine: SIGNOFF PASS for the first three,
+       SIGNOFF OPEN for the grade (``frozen`` a tool item), then the release
+       bars of all four; figures of the grade
+     - +7.0 (sign-off +8.8)
+     - 0
+     - +6.6 (sign-off +6.5)
+     - 0
+     - 0
+     - 7,821, 66.2%
+     - release_1_3.rst, pjc3_56g.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -246,7 +259,10 @@ synthesis in its own outline (pjc3.rst, release_1_2.rst); their figures are
 
 The runs G1 to G3 lay out the speed grade ``pjc3_56g`` at 640 ps in
 ``pjc3``'s outline with ``pjc3``'s pins (pjc3_56g.rst); their figures are
-the grade's.
+the grade's. The release run R13 rebuilt the three earlier levels, equal
+to a rebuild of R12's commit, and laid out the grade equal in every figure
+to G3 (release_1_3.rst). ``pjc3_56g_final.png`` shows R13's layout of the
+grade.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

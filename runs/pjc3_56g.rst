@@ -274,4 +274,6 @@ tool row, and ``make pjc3_56g-dropin`` compares in its place: the die,
 core and rows of the grade's floorplan and placed DEFs, every pin's
 direction, use, shape and place and the pin order on each edge against
 ``pjc3``'s final DEF, and the two LEF abstracts (size, pins and port
-shapes). All passed on G3.
+shapes). All passed on G3, and again in the release run R13, where the
+frozen check, tried again with signoff 1.6d, stopped with the same
+message (release_1_3.rst).

@@ -41,3 +41,17 @@ pjc3,setup_slack_ns,0.024144
 pjc3,synth_cells,47392
 pjc3,timed_endpoints,48373
 pjc3,wire_length_um,264185
+pjc3_56g,bench_words_per_cycle,1
+pjc3_56g,cell_area_um2,7820.58
+pjc3_56g,core_area_um2,14010.8
+pjc3_56g,die_area_um2,14559
+pjc3_56g,excepted_endpoints,566
+pjc3_56g,exceptions,10
+pjc3_56g,hold_slack_ns,0.006496
+pjc3_56g,max_delays_ns,0.64
+pjc3_56g,period_ns,0.64
+pjc3_56g,power_mw,47.277
+pjc3_56g,setup_slack_ns,0.008832
+pjc3_56g,synth_cells,48433
+pjc3_56g,timed_endpoints,48373
+pjc3_56g,wire_length_um,264838

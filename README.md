@@ -11,7 +11,9 @@ and a 400 MHz AHB-Lite register port, 17 SRAMs (nine 64x28 coefficient
 banks and two 32x46 regfiles for each of the four engines) and full scan.
 The same design at three engines (24 tones, 15 SRAMs), the size the
 requirements plan, is a second macro, level `pjc3`, in an outline of its
-own.
+own, and `pjc3_56g` is `pjc3` closed again at a 1.5625 GHz core clock
+(640 ps) for lanes at 56.25 Gb/s, a drop-in for it in the same outline
+with the same pins.
 
 ![Routed layout of pjc3, run R12](runs/pjc3_final.png)
 
@@ -21,7 +23,119 @@ clocking), `doc/interface.rst` (ports and registers) and
 level that integrates the macro are in `doc/integration.rst`. Runs and
 their records are in `runs/`. Release 1.1 adds the adaptation freeze as an
 ECO on release 1.0's layout; its patch is `eco/freeze.patch`. Release 1.2
-adds `pjc3`, built from release 1.1's sources at three engines.
+adds `pjc3`, built from release 1.1's sources at three engines, and release
+1.3 its speed grade `pjc3_56g`.
+
+## Release 1.3
+
+Release 1.3 is `pjc3_56g`, the speed grade of `pjc3` for lanes at
+56.25 Gb/s: release 1.1's function at `ENGINES` = 3, cycle for cycle at
+every port, closed at a 640 ps `clk` (1.5625 GHz, the baud rate of
+28.125 GBd over 18) in `pjc3`'s outline with `pjc3`'s pins, supply grid and
+scan ports, so that a chip swaps the macro without touching its floorplan,
+its top-level routing or its clock balance. It is signed off by
+`signoff/pjc3_56g.toml` against the locked `signoff/pjc3_56g.limits.toml`
+(`pjc3`'s limits with `clk` at 640 ps, the core ports at the
+requirements' delays in picoseconds, the SRAM power figures scaled with
+the clock, and a die of at most 14,559.1 um2). Its top module, netlist,
+LEF macro, GDS top cell and Liberty cell are all `pjc3_56g`. No RTL file
+is copied, edited or retimed for it: `make pjc3_56g-source` derives its
+sources as `pjc3`'s, with the grade's name and period, and the
+constraints take the core period from the level
+(`constraints/pjc_level.tcl`), so that those of `pjc` and `pjc3` are
+unchanged. The floorplan holds `pjc3`'s outline and places every pin from
+`pjc3`'s pin table (`flow/pins_pjc3.txt`); the 15 macros stand where
+`pjc3`'s do. 640 ps closed with SLVT allowed at placement and a
+threshold-voltage recovery after the routed repair (`flow/levels.tcl`,
+`flow/vt_recovery.tcl`). The specification's speed-grade section, the
+interface description's grade section and the review's findings V1 to V3
+and S1 to S10 give what differs; the integration notes have a `pjc3_56g`
+section, and `runs/pjc3_56g.rst` the development runs G0 to G3 with the
+worst paths by class against `pjc3`.
+
+![Routed layout of pjc3_56g, run R13](runs/pjc3_56g_final.png)
+
+Releases 1.0 to 1.2 are unchanged: the release run rebuilt all three, and
+their final DEFs equal those of a rebuild of R12's commit 494d015 on the
+same machine, byte for byte (R12's own build folders were lost with its
+machine), with the figures of R12's records.
+
+The release run, R13, ran `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone of commit 1b2ec87 with an empty build folder: releases 1.0, 1.1 and
+1.2 as before, and `pjc3_56g` from its derived sources to its sign-off,
+own checks, records and the drop-in checks against `pjc3`. The sign-off
+runs of `pjc`, `pjc-freeze` and `pjc3` ended in SIGNOFF PASS; that of
+`pjc3_56g` ended in SIGNOFF OPEN, with 28 checks passed and both goals
+met, because its frozen comparison with `pjc3` cannot run (see Open
+below). `signoff run --release` then passed on
+`pjc`, `pjc-freeze` and `pjc3` on the same build, each with its figures
+within the record (16 of 16), and failed on `pjc3_56g` on the frozen
+comparison alone, which the release bars do not allow open (its record 16
+of 16, every other check passed). The whole `make signoff` took 64
+minutes. Release 1.3, with the grade not signed off for that one
+item, is the commit that first carries this section; its design, patch, constraints, flow, scripts, tool part,
+Makefile and sign-off configurations are those of 1b2ec87, and the commits
+between add only the records and documents. The repository carries no tag
+for it. The records are `runs/release_1_3.rst` and `runs/pjc3_56g.rst`,
+and `runs/signoff.csv` holds the grade's figures.
+
+All figures below come from R13 at commit 1b2ec87.
+
+| Target | Limit | Result (R13, `pjc3_56g`) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 640 ps | setup +8.8 ps (sign-off), at the CDR input |
+| Hold at SS and FF | met | +27.6 ps at SS, +6.5 ps at FF (sign-off) |
+| Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items passed |
+| Throughput | 1 word a cycle (goal) | 1.0 (`bench_words_per_cycle`) |
+| Outline | `pjc3`'s; die at most 14,559.1 um2 (goal) | 170.640 x 85.320 um, 14,559.0 um2; 63.6% at the floorplan, a stated departure from 63% |
+| Pins and pin order | `pjc3`'s | 424 pins, direction, use, shapes, places and order on each edge equal to `pjc3`'s final DEF; LEF abstracts equal (drop-in checks) |
+| Mean `clk` arrival at the port registers | within 10 ps of `pjc3`'s at SS and FF | 246.1 ps against 244.5 ps at SS (+1.6), 142.5 against 141.5 ps at FF (+1.0) (drop-in check) |
+| Cells | at most 95,000 planned | 48,433 synthesized, 51,583 after routing |
+| SLVT share | at most 25% | 13.2%, 6,791 of 51,583 cells (own check) |
+| Router DRC | clean | 0 markers |
+| Deck DRC | clean | 0 violations on 36 of the die's 162 windows (sign-off's sample); 25,464 markers in 15 rules that stock blocks break too are not judged |
+| LVS | clean | passed: 0 shorts, 0 of 58,307 nets open, 0 of 424 ports unlabelled (metal traced to the cells' pins; no device extracted) |
+| Static IR drop | 2.5% a rail | VDD 1.22% (8.56 mV), VSS 1.35% (9.42 mV) |
+| Idle power | at most 15% of full | 3.7% (own check, bench clock at 640 ps) |
+| Partial power, one engine of three | at most 75% of full | 63.1% (own check); two of three 80.0%, no limit |
+| Full-load standard-cell power | | 54.5 mW at TT (own check); 76.1 mW with the SRAM figures, an estimate; 54.6 mW with FREEZE set |
+| Scan | every chain shifts | 16 of 16 chains (484 and 485 stages, 142 on `hclk`) |
+| Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches |
+| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; eqcheck proves the routed-repair netlist equal to the derived RTL in CI |
+| Frozen against `pjc3` (ports, pins, pin order, outline) | sign-off's frozen check | open: a tool row (below); the drop-in checks stand in |
+
+Closed in release 1.3:
+
+- The grade's documents and their review (V1 to V3, S1 to S10) before its
+  synthesis at 640 ps; the locked limits copied unchanged.
+- 640 ps met in `pjc3`'s outline with `pjc3`'s pins and macro places,
+  without retiming: both goals met, every sign-off check but the frozen
+  one passed.
+- The drop-in: outline, pins, pin order, LEF abstract and the port
+  registers' clock arrival held to `pjc3`'s, checked on the routed layout.
+- The internal-signal checks on the grade's copy with the bench at 640 ps
+  (`make pjc3_56g-internal`, run on R13's build after the release run):
+  12 of 12 runs passed, and both mutants that the ports cannot see killed.
+- Own checks on the routed layout, power measured at 640 ps at five loads;
+  hold record by class, clock-tree record and worst paths by class against
+  `pjc3`; the nine views beside those of the three earlier levels.
+- CI carries the grade beside `pjc` and `pjc3`.
+
+Open, with reasons:
+
+- `pjc3_56g:frozen` in `signoff/pending`, a tool row: the check writes the
+  start layout (`pjc3`'s final DEF) as a netlist and then asks it for the
+  module `pjc3_56g`, and stops ("Module `pjc3_56g' not found"); tried again
+  in R13 with signoff 1.6d, with the same result. It cannot compare two
+  levels whose top modules differ, which a drop-in under another name is.
+  `make pjc3_56g-dropin` compares the die, core, rows, pins, pin order and
+  the LEF abstracts in its place. With the row open, the grade is not
+  signed off (SIGNOFF OPEN) and its release bars fail.
+- The threshold-voltage recovery stops at its cap of 400 steps with
+  candidates untried, so the grade's SLVT share is not the least that its
+  slack allows.
+- Mutants 30, 96 and 104 survive sign-off's check as for `pjc3`.
+- What stays open for releases 1.0 to 1.2 below holds for the grade too.
 
 ## Release 1.2
 
@@ -281,7 +395,7 @@ Open, with reasons:
   twice the synthesized count.
 - The SRAM power (1.2 mW a bank, 1.6 mW a regfile) and every figure that
   rests on the SRAMs' typical-only views are estimates.
-- `signoff/pending`: none; no sign-off item is open.
+- `signoff/pending`: no row for `pjc`, `pjc-freeze` or `pjc3`; no sign-off item of theirs is open (its one row is the speed grade's, release 1.3).
 
 ## RTL freeze
 
@@ -302,14 +416,16 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then `pjc` and `pjc3` side by side at six threads each: the bench through sign-off, the internal-signal checks, the same on release 1.1's patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence; for `pjc3` the same from its own sources |
-| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of all three (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`, `build/freeze/views` and `build/pjc3/views`; fails if a view is missing or empty |
+| `make ci` | the test command: model tests, then four lines side by side at five threads each: `pjc` (the bench through sign-off, the internal-signal checks, the same on release 1.1's patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence), `pjc3` (the same from its own sources), `pjc3_56g` (its bench on the locked files, the layout through the routed repair, the early constraint checks, equivalence) and the drop-in floorplan check of `pjc3_56g` against `pjc3`'s placed layout |
+| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of all four levels (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`, `build/freeze/views`, `build/pjc3/views` and `build/pjc3_56g/views`; fails if a view is missing or empty |
 | `make pjc3-source`, `make pjc3-gds`, `make pjc3-TARGET` | release 1.2: the derived sources of `pjc3` in `build/pjc3/src`, its layout to GDS, or any other target of the Makefile for `pjc3` (`pjc3-checks`, `pjc3-records`, `pjc3-views`, `pjc3-internal`) |
+| `make pjc3_56g-source`, `make pjc3_56g-gds`, `make pjc3_56g-TARGET`, `make pjc3_56g-dropin` | release 1.3: the same for the speed grade in `build/pjc3_56g`, and its drop-in checks against `pjc3`'s built layout, views and clock-tree record (outline, pins, pin order, LEF abstract, clock arrival) |
 | `make freeze` | release 1.1: the patched copy, its synthesis, the ECO on 1.0's final database, its final stage and GDS in `build/freeze` |
-| `make signoff` | release 1.0's whole sign-off run, own checks and records, then the ECO's sign-off run, own checks (`freeze-checks`) and record (`freeze-records`), then `pjc3`'s sign-off run, own checks and records |
+| `make signoff` | the release run in four lines side by side, the sign-off runs taking turns: release 1.0's whole sign-off run, own checks and records, then the ECO's (`freeze-checks`, `freeze-records`); `pjc3`'s; `pjc3_56g`'s once `pjc3`'s layout stands; then the drop-in checks |
 | `make internal_checks`, `make internal_mutants`, `make freeze-internal` | the bench with internal-signal checks on the RTL and on the two mutants that they kill; the same on release 1.1's patched copy |
 | `make checks` | the own checks alone, on `build/pjc` |
 | `make records` | the hold record by class and the clock-tree record, in `build/pjc/reports` |
+| `make paths` | the worst setup paths by class at SS for the placed and final layouts (`make pjc3-paths`, `make pjc3_56g-paths` for the other levels) |
 | `make counts` | the first synthesis for one to four engines |
 
 `build/` may be a link to a larger disk. The tool-specific parts of the flow
