@@ -100,6 +100,16 @@ every other check of the grade passed, its record included (16 of 16).
 They ran after the release run, one configuration after another, about
 13 minutes each.
 
+CI
+--
+
+``.ci/run`` in a clean clone with an empty HOME passed on 1b2ec87 in 56
+minutes, at low priority beside the release run, and on b0cdafd (this
+release's records) in 18 minutes alone: the four lines at five threads
+each, four equivalence proofs EQUIVALENT, the internal-signal mutants
+killed on ``pjc``, the patched copy and ``pjc3``, and the grade's drop-in
+floorplan check against ``pjc3``'s placed layout.
+
 Own checks and drop-in checks
 -----------------------------
 
