@@ -32,7 +32,7 @@ if [ -n "$(EQUIV_HINTS)" ]; then
 fi
 
 # reference
-gatesyn ref --top $(LEVEL) $$(printf -- '--lib %s ' $$libraries) $(if $(3),--remove-port scan_out) \
+gatesyn ref --top $(TOP) $$(printf -- '--lib %s ' $$libraries) $(if $(3),--remove-port scan_out) \
 	--threads $(EQUIV_THREADS) --findings $$folder/in/ref_findings.txt -o $$folder/in/ref.v $(EQUIV_RTL) \
 	> $$folder/ref.log 2>&1
 
@@ -43,13 +43,13 @@ if [[ $(2) == *.odb ]]; then
   PJC_EQUIV_LAYOUT=$(2) PJC_EQUIV_NETLIST=$$source laypnr -exit -no_init -no_splash \
 	-threads $(EQUIV_THREADS) -log $$folder/netlist.log tools/equiv/netlist.tcl > /dev/null
 fi
-python3 tools/equiv/prepare_netlist.py $$source $$folder/in/net.v --top $(LEVEL) \
+python3 tools/equiv/prepare_netlist.py $$source $$folder/in/net.v --top $(TOP) \
 	$(foreach cell,$(EQUIV_PHYSICAL_CELLS),--drop-cell '$(cell)') $(if $(3),--drop-port scan_out)
 
 # job
 {
   cat tools/equiv/job.yaml
-  printf 'verilog_design1_top: %s\nverilog_design2_top: %s\n' $(LEVEL) $(LEVEL)
+  printf 'verilog_design1_top: %s\nverilog_design2_top: %s\n' $(TOP) $(TOP)
   printf 'liberty_files: [%s]\n' "$$(sed 's/ /, /g' <<< "$$libraries")"
   printf 'threads: %s\nbudget_wall_s: %s\n' $(EQUIV_THREADS) $(EQUIV_BUDGET)
   if [ -n "$$hints" ]; then printf 'hints: [%s]\n' $$hints; fi

@@ -42,7 +42,7 @@ $(BUILD)/%.odb $(BUILD)/%.def: $(BUILD)/%.stamp
 	laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$*.log \
 		--run-record $(BUILD)/$*.run.json $(BUILD)/$*.start.tcl
 
-$(BUILD)/views/$(LEVEL)_%.lib: $(BUILD)/views.stamp
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views.stamp
 	mkdir -p $(@D)
 	PJC_CORNER=$* PJC_PORT_DRIVERS=0 laypnr -exit -no_init -no_splash -threads $(THREADS) \
 		-log $(BUILD)/views_$*.log --run-record $(BUILD)/views_$*.run.json flow/views.tcl

@@ -46,7 +46,9 @@ $(CHECKS)/reset_netlist.pass: $(CHECKS)/netlist.stamp $(CELL_MODELS) $(SRAM_MODE
 # internal-signal checks
 # Poppy keeps two threads busy in a run even with --threads 1, so two runs at a time stay within four threads.
 INTERNAL_JOBS := 2
-INTERNAL_CHECKER_ERROR := ^ERROR: $(INTERNAL_CHECKERS):[0-9]+:
+# an error from any of the checker files
+INTERNAL_NOTHING :=
+INTERNAL_CHECKER_ERROR := ^ERROR: ($(subst $(INTERNAL_NOTHING) $(INTERNAL_NOTHING),|,$(strip $(INTERNAL_CHECKERS)))):[0-9]+:
 # a copy's bench reads its own cases
 INTERNAL_DEFINES := $(if $(filter-out .,$(INTERNAL_SOURCE)),-D 'PJC_CASES="$(INTERNAL_SOURCE)/tests/cases/"')
 
@@ -66,7 +68,7 @@ $(INTERNAL)/%.run: $(CELL_MODELS) FORCE
 	bench=$$(grep -cx 'BENCH PASS' $$log || true)
 	errors=$$(grep -cE '^(ERROR|FATAL):|^BENCH FAIL$$' $$log || true)
 	checker=$$(grep -cE '$(INTERNAL_CHECKER_ERROR)' $$log || true)
-	message=$$(grep -m 1 -E '$(INTERNAL_CHECKER_ERROR)' $$log | sed -E 's|$(INTERNAL_CHECKER_ERROR) *||' || true)
+	message=$$(grep -m 1 -E '$(INTERNAL_CHECKER_ERROR)' $$log | sed -E 's#$(INTERNAL_CHECKER_ERROR) *##' || true)
 	verdict=fail
 	if [ $$status = 0 ] && [ $$bench = 1 ] && [ $$errors = 0 ]; then verdict=pass; fi
 	echo "$(*F) $$verdict $$status $$seconds $$bench $$errors $$checker $$message" > $@

@@ -1,7 +1,10 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set build [expr {[info exists env(PJC_BUILD)] ? $env(PJC_BUILD) : "build/pjc"}]
-# the level names the top module
+# the level names the top module, unless a revision keeps the macro's name
 set level [expr {[info exists env(PJC_LEVEL)] ? $env(PJC_LEVEL) : "pjc"}]
+if {[info exists env(PJC_TOP)] && $env(PJC_TOP) ne ""} {
+    set level $env(PJC_TOP)
+}
 set threads [expr {[info exists env(PJC_THREADS)] ? $env(PJC_THREADS) : 4}]
 if {![llength $argv]} {
     error "synth.tcl: name the RTL files, package first"
