@@ -39,9 +39,9 @@ $(CELL_MODELS): scripts/cell_models.py
 # power
 # CHECK_PARASITICS=placement estimates the wires from the placement, for a layout that is not routed yet.
 $(CHECKS)/power/%.pins.saif: $(CHECKS)/power/%.saif $(CHECKS)/layout.stamp scripts/saif_pins.py scripts/check_floorplan.py
-	python3 scripts/saif_pins.py $< $(CHECK_DEF) pjc_power_tb/tb/dut $@ --top $(LEVEL)
+	python3 scripts/saif_pins.py $< $(CHECK_DEF) pjc_power_tb/tb/dut $@ --top $(TOP)
 
-$(CHECKS)/power/%.rpt: $(CHECKS)/power/%.pins.saif $(CHECKS)/layout.stamp scripts/power.tcl $(CONSTRAINTS)
+$(CHECKS)/power/%.rpt: $(CHECKS)/power/%.pins.saif $(CHECKS)/layout.stamp scripts/power.tcl scripts/power_design.tcl $(CONSTRAINTS)
 	PJC_POWER_DEF=$(CHECK_DEF) PJC_POWER_PARASITICS=$(CHECK_PARASITICS) PJC_POWER_ACTIVITY=$< \
 		PJC_POWER_REPORT=$@ PJC_THREADS=1 openroad -no_init -no_splash -exit scripts/power.tcl > $(@:.rpt=.log) 2>&1
 
@@ -73,13 +73,21 @@ internal_runs = $(foreach test,$(INTERNAL_TESTS),$(INTERNAL)/$(1)/$(test).run)
 
 .PHONY: internal_checks internal_mutants
 
+define internal_mutant_copy
+rm -rf $(@D)
+mkdir -p $(@D)
+cp -r $(INTERNAL_SOURCE)/rtl $(@D)/rtl
+patch -p1 --batch --silent --no-backup-if-mismatch -d $(@D) < $<
+if diff -rq $(INTERNAL_SOURCE)/rtl $(@D)/rtl > /dev/null; then echo "mutant $*: the patch changed nothing"; exit 1; fi
+touch $@
+endef
+
 $(INTERNAL)/mutant_%/rtl.stamp: tb/internal/mutant_%.patch $(addprefix $(INTERNAL_SOURCE)/,$(RTL))
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r $(INTERNAL_SOURCE)/rtl $(@D)/rtl
-	patch -p1 --batch --silent --no-backup-if-mismatch -d $(@D) < $<
-	if diff -rq $(INTERNAL_SOURCE)/rtl $(@D)/rtl > /dev/null; then echo "mutant $*: the patch changed nothing"; exit 1; fi
-	touch $@
+	$(internal_mutant_copy)
+
+# the power revision's own mutants, on the terms that isolate a held slot
+$(INTERNAL)/mutant_%/rtl.stamp: tb/power/mutant_%.patch $(addprefix $(INTERNAL_SOURCE)/,$(RTL))
+	$(internal_mutant_copy)
 
 # table of the runs of set $(1), in which a run without a record shows as missing
 define internal_table
