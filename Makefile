@@ -8,6 +8,8 @@ SHELL := /bin/bash
 # A build makes one level from one copy of the sources: release 1.0's level pjc from the project's own files
 # by default. The derivative pjc3 runs this same Makefile with LEVEL, BUILD and SOURCE set (see below).
 LEVEL := pjc
+# the top module, which names the views; a revision of a macro keeps the macro's name under a level of its own
+TOP = $(LEVEL)
 SOURCE :=
 SOURCE_PREFIX := $(if $(SOURCE),$(SOURCE)/)
 BUILD := build/pjc
@@ -16,6 +18,7 @@ SYNTH_THREADS ?= 4
 export PJC_BUILD := $(BUILD)
 export PJC_THREADS := $(THREADS)
 export PJC_LEVEL := $(LEVEL)
+export PJC_TOP = $(TOP)
 
 PACKAGE := $(SOURCE_PREFIX)rtl/pjc_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
@@ -27,16 +30,16 @@ LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
 SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/freeze_%,$(sort $(wildcard flow/*)))
 VIEW_CORNERS := SS FF
-VIEW_FILES := $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL).spef $(foreach corner,$(VIEW_CORNERS),$(LEVEL)_$(corner).lib) \
-	$(foreach mode,func shift capture,$(LEVEL)_$(mode).sdc)
+VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout records paths pjc3_56g-dropin ci ci-releases ci-pjc3 ci-pjc3_56g clean FORCE
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views pjc3-views pjc3_56g-views
+views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views
 
 # a view that is missing or empty stops the target
 define check_views
@@ -47,7 +50,7 @@ ls -l $(addprefix $(1)/views/,$(VIEW_FILES))
 endef
 
 pjc-views: level-views
-level-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib)
+level-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
 	$(call check_views,$(BUILD))
 gds: $(BUILD)/final.gds
 pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).png)
@@ -56,8 +59,8 @@ pictures: $(foreach stage,floorplan place route final,$(BUILD)/reports/$(stage).
 # a stamp is rewritten only when the sum of its inputs changes, so a touched but unchanged file rebuilds nothing
 define content_stamp
 mkdir -p $(@D)
-{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.$$$$.new
+if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(BUILD)/synth.stamp: FORCE
@@ -87,7 +90,7 @@ build/synth_%/pjc_pkg.sv: $(PACKAGE)
 # layout stream
 # cells are kept as instances of the kit's own layouts, and the SRAMs stay abstract
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/stream_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=$(LEVEL)
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd out=$@ -rd top=$(TOP) $(if $(filter-out $(TOP),$(LEVEL)),-rd library=$(LEVEL))
 
 # pictures
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -97,14 +100,14 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $<
 
-# The whole release, in three lines side by side: release 1.0 with its sign-off run, own checks and records, then
-# the freeze ECO on its final layout with the same; the derivative pjc3 from its own synthesis with the same; and
-# its speed grade pjc3_56g with the same once pjc3's layout stands, whose drop-in checks come last, since they
-# compare it with pjc3's final layout, views and clock trees. Every step runs even when another fails; each line
-# writes its failed steps, and the target fails if any line had one. The sign-off runs take turns, because each
-# writes its figures into runs/signoff.csv.
+# The whole release, in lines side by side: release 1.0 with its sign-off run, own checks and records, then the
+# freeze ECO on its final layout with the same; the derivative pjc3 from its own synthesis with the same; its speed
+# grade pjc3_56g and its power revision pjc3_lp, each with the same once pjc3's layout stands; and the drop-in
+# checks last, since they compare the grade and the revision with pjc3's final layout, views, clock trees and power
+# loads. Every step runs even when another fails; each line writes its failed steps, and the target fails if any
+# line had one. The sign-off runs take turns, because each writes its figures into runs/signoff.csv.
 RELEASE_STATUS := build/release_status
-RELEASE_LINES := pjc pjc3 pjc3_56g dropin
+RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp dropin
 RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
@@ -115,7 +118,7 @@ endef
 signoff:
 	rm -rf $(RELEASE_STATUS)
 	mkdir -p $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory -k -j 4 $(addprefix release-,$(RELEASE_LINES)) || true
+	$(MAKE) --no-print-directory -k -j 5 $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
 	for line in $(RELEASE_LINES); do
 	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
@@ -132,30 +135,40 @@ release-pjc:
 	$(call release_step,pjc,$(RELEASE_SIGNOFF) signoff/pjc_freeze.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc,$(MAKE) freeze-checks)
 	$(call release_step,pjc,$(MAKE) freeze-records)
+	$(call release_step,pjc,$(MAKE) freeze-internal)
 	touch $(RELEASE_STATUS)/pjc.done
 
 release-pjc3-layout:
 	$(call release_step,pjc3,$(MAKE) pjc3-views)
 
+# the steps of a derived level $(1) once its layout stands
+define release_level
+$(call release_step,$(1),$(RELEASE_SIGNOFF) signoff/$(1).toml $(SIGNOFF_ARGS))
+$(call release_step,$(1),$(MAKE) $(1)-checks)
+$(call release_step,$(1),$(MAKE) $(1)-records)
+$(call release_step,$(1),$(MAKE) $(1)-paths)
+$(call release_step,$(1),$(MAKE) $(1)-internal)
+touch $(RELEASE_STATUS)/$(1).done
+endef
+
 release-pjc3: release-pjc3-layout
-	$(call release_step,pjc3,$(RELEASE_SIGNOFF) signoff/pjc3.toml $(SIGNOFF_ARGS))
-	$(call release_step,pjc3,$(MAKE) pjc3-checks)
-	$(call release_step,pjc3,$(MAKE) pjc3-records)
-	$(call release_step,pjc3,$(MAKE) pjc3-paths)
-	touch $(RELEASE_STATUS)/pjc3.done
+	$(call release_level,pjc3)
 
 release-pjc3_56g-layout:
 	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-views)
 
 release-pjc3_56g: release-pjc3_56g-layout release-pjc3-layout
-	$(call release_step,pjc3_56g,$(RELEASE_SIGNOFF) signoff/pjc3_56g.toml $(SIGNOFF_ARGS))
-	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-checks)
-	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-records)
-	$(call release_step,pjc3_56g,$(MAKE) pjc3_56g-paths)
-	touch $(RELEASE_STATUS)/pjc3_56g.done
+	$(call release_level,pjc3_56g)
 
-release-dropin: release-pjc3 release-pjc3_56g
+release-pjc3_lp-layout:
+	$(call release_step,pjc3_lp,$(MAKE) pjc3_lp-views)
+
+release-pjc3_lp: release-pjc3_lp-layout release-pjc3-layout
+	$(call release_level,pjc3_lp)
+
+release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp
 	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
+	$(call release_step,dropin,$(MAKE) pjc3_lp-dropin)
 	touch $(RELEASE_STATUS)/dropin.done
 
 # records
@@ -268,12 +281,14 @@ $(PJC3)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) scripts/derive_source.py scripts/eco_source.py \
 		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
 
-# the derived copy $(1) of level $(2), with further options $(3) for the derivation
+# the derived copy $(1) of level $(2), with further options $(3) for the derivation and a further patch $(4)
+# applied after the freeze patch
 define derive_level
 rm -rf $(1)
 mkdir -p $(1)
 cp -r $(FREEZE_COPIED) $(1)/
 patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
+$(if $(4),patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $(4))
 python3 scripts/derive_source.py $(1) --level $(2) --engines $(PJC3_ENGINES) \
 	$(foreach run,$(PJC3_BENCH_RUNS),--bench-run=$(run)) $(3)
 python3 $(1)/model/test_model.py
@@ -339,22 +354,67 @@ pjc3_56g-internal: $(PJC3_56G_SOURCE)/design.json
 	$(MAKE) internal_mutants INTERNAL=$(PJC3_56G)/internal INTERNAL_SOURCE=$(PJC3_56G_SOURCE) \
 		BENCH_PERIOD_NS=$(PJC3_56G_PERIOD_NS)
 
+# release 1.4: the power revision pjc3_lp
+# pjc3 again with its standard-cell power recovered, as a drop-in for it under the macro's own name: pjc3's derived
+# sources with the power patch applied after the freeze patch, top module pjc3, laid out from its own synthesis in
+# pjc3's outline with pjc3's pins. Its views keep the macro's file names in the level's own folder.
+PJC3_LP := build/pjc3_lp
+PJC3_LP_SOURCE := $(PJC3_LP)/src
+PJC3_LP_PATCH := eco/power.patch
+PJC3_LP_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_lp TOP=pjc3 BUILD=$(PJC3_LP) SOURCE=$(PJC3_LP_SOURCE) \
+	CHECKS=$(PJC3_LP)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_LP)/equiv
+
+$(PJC3_LP)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \
+		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_LP_SOURCE)/design.json: $(PJC3_LP)/source.stamp
+	$(call derive_level,$(PJC3_LP_SOURCE),pjc3,,$(PJC3_LP_PATCH))
+
+pjc3_lp-source: $(PJC3_LP_SOURCE)/design.json
+
+# any target of the revision, such as pjc3_lp-place or pjc3_lp-checks
+pjc3_lp-%: $(PJC3_LP_SOURCE)/design.json FORCE
+	$(PJC3_LP_MAKE) $*
+
+pjc3_lp-views: pjc3_lp-level-views
+
+# the internal-signal checks on the revision's copy, with the checker of held slots and the mutants of its terms
+PJC3_LP_MUTANTS := hold_write hold_none hold_core hold_operands hold_products hold_carried hold_data hold_enable
+pjc3_lp-internal: $(PJC3_LP_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_LP)/internal INTERNAL_SOURCE=$(PJC3_LP_SOURCE) \
+		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
+
+# the drop-in against pjc3's release build: clock arrival at the port registers, outline, pins and scan ports, LEF
+# abstract; then the power targets, each load beside pjc3's from the same run
+PJC3_LP_DROPIN_TOLERANCE_PS := 10
+pjc3_lp-dropin: $(PJC3_LP_SOURCE)/design.json
+	status=0
+	python3 scripts/check_arrival.py --report $(PJC3_LP)/reports/clock_tree.rpt --reference $(PJC3)/reports/clock_tree.rpt \
+		--tolerance-ps $(PJC3_LP_DROPIN_TOLERANCE_PS) || status=1
+	python3 scripts/check_floorplan.py --build $(PJC3_LP) --package $(PJC3_LP_SOURCE)/rtl/pjc_pkg.sv --drop-in $(PJC3)/final.def || status=1
+	python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(PJC3_LP)/views/pjc3.lef || status=1
+	python3 scripts/check_power_revision.py --revision $(PJC3_LP)/checks/power --reference $(PJC3)/checks/power || status=1
+	exit $$status
+
 # continuous integration
-# The releases of pjc, the derivative pjc3 and its speed grade pjc3_56g are checked side by side, each at a fixed
-# thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
+# The releases of pjc, the derivative pjc3, its speed grade pjc3_56g and its power revision pjc3_lp are checked side
+# by side, each at a fixed thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
 # function checks on release 1.1's patched copy, the layout at full size through the routed repair, held to the plan
 # and to the early constraint checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved
 # equal to the patched RTL. For pjc3 the same from its own sources, through its own routed repair. For the grade,
 # whose RTL is pjc3's under another top module name, the bench at 640 ps (mutants and coverage are pjc3's), its
-# layout through its routed repair with the early checks and the proof of its netlist, and last its floorplan held
-# to pjc3's outline and pins, once both are built.
+# layout through its routed repair with the early checks and the proof of its netlist, and its internal-signal
+# checks at 640 ps. For the revision, whose RTL differs by the power patch, the function checks with mutants and
+# coverage, the internal-signal checks with its own mutants, and its layout as the grade's. Last, the grade's and
+# the revision's floorplans are held to pjc3's outline and pins, once all three are placed.
 CI := build/ci
-CI_THREADS ?= 5
+CI_THREADS ?= 4
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	$(MAKE) pjc3-source pjc3_56g-source
-	$(MAKE) --no-print-directory -j 3 ci-releases ci-pjc3 ci-pjc3_56g ci-dropin THREADS=$(CI_THREADS)
+	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source
+	$(MAKE) --no-print-directory -j 4 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-dropin THREADS=$(CI_THREADS)
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
@@ -381,13 +441,23 @@ ci-pjc3_56g: $(PJC3_56G_SOURCE)/design.json
 	$(PJC3_56G_MAKE) eco
 	signoff run signoff/pjc3_56g.toml --early $(PJC3_56G)/place.def --out $(CI)/pjc3_56g_early
 	$(PJC3_56G_MAKE) equiv
+	$(MAKE) pjc3_56g-internal
 
-ci-dropin: ci-pjc3 ci-pjc3_56g
+ci-pjc3_lp: $(PJC3_LP_SOURCE)/design.json
+	signoff run signoff/pjc3_lp.toml --only lock,design,bench,mutants,coverage --out $(CI)/pjc3_lp_function
+	$(MAKE) pjc3_lp-internal
+	$(PJC3_LP_MAKE) eco
+	signoff run signoff/pjc3_lp.toml --early $(PJC3_LP)/place.def --out $(CI)/pjc3_lp_early
+	$(PJC3_LP_MAKE) equiv
+
+ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp
 	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
 		--drop-in $(PJC3)/place.def --utilization-max $(PJC3_56G_UTILIZATION_MAX)
+	python3 scripts/check_floorplan.py --build $(PJC3_LP) --package $(PJC3_LP_SOURCE)/rtl/pjc_pkg.sv \
+		--drop-in $(PJC3)/place.def
 
 clean:
-	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk

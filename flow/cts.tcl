@@ -65,6 +65,22 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 30 -apply_ndr none
 
+# A drop-in whose tree comes out earlier than that of the macro it replaces gets buffers ahead of the root, beside
+# it, so that its port registers see the clock when the chip expects them to.
+set root_stages 0
+foreach master [level_setting clock_root_buffers] {
+    set root_net [[$block findBTerm clk] getNet]
+    set root_load [[lindex [$root_net getITerms] 0] getInst]
+    lassign [centre_of $root_load] x y
+    insert_buffer -net [$root_net getName] -buffer_cell $master -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_root_delay_$root_stages -net_name clock_root_$root_stages
+    foreach iterm [$root_net getITerms] {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+    incr root_stages
+}
+puts "clock root stages added ahead of the tree: $root_stages"
+
 # Each SRAM clock pin joins the leaf net of its own branch whose driver stands nearest, so that it is clocked
 # with the registers around it. A branch without registers, such as a bank's own gate, keeps its net.
 proc is_register_clock {iterm} {

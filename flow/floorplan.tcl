@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # design
 source $root/flow/lef.tcl
 read_verilog $build/synth.v
-link_design $level
+link_design $top
 read_sdc $root/constraints/pjc_func.sdc
 source $root/flow/parasitics.tcl
 

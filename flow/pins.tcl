@@ -11,7 +11,7 @@ if {$held_pins ne ""} {
         lassign $line name direction layer_name x0 y0 x1 y1 status
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} {
-            error "pins: $name ($direction) of $held_pins is not a port of $level with that direction"
+            error "pins: $name ($direction) of $held_pins is not a port of $top with that direction"
         }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1
@@ -22,7 +22,7 @@ if {$held_pins ne ""} {
     close $table
     set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
     if {$placed != $signal_ports} {
-        error "pins: $placed pins of $held_pins placed, but $level has $signal_ports signal ports"
+        error "pins: $placed pins of $held_pins placed, but $top has $signal_ports signal ports"
     }
     note "pins: $placed signal pins held from $held_pins"
     return

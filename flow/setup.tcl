@@ -1,7 +1,9 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set build [expr {[info exists ::env(PJC_BUILD)] ? $::env(PJC_BUILD) : "build/pjc"}]
-# the level that the build makes, which names its top module and its views
+# the level that the build makes, and its top module, which names its views; a revision of a macro keeps the
+# macro's module name under a level of its own
 set level [expr {[info exists ::env(PJC_LEVEL)] ? $::env(PJC_LEVEL) : "pjc"}]
+set top [expr {[info exists ::env(PJC_TOP)] && $::env(PJC_TOP) ne "" ? $::env(PJC_TOP) : $level}]
 source [file join $root flow levels.tcl]
 set threads [expr {[info exists ::env(PJC_THREADS)] ? $::env(PJC_THREADS) : 8}]
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,6 +1,7 @@
 # SLVT cells go back to LVT where their paths keep slack to spare, the largest slack first, in groups that double
 # while they keep the worst setup slack above the margin and halve when one does not, which is then taken back.
-# A swap keeps the footprint and the pins, so no wire moves.
+# A swap keeps the footprint and the pins, so no wire moves. A level may cap the passes, which leaves the rest
+# unjudged.
 set vt_margin [level_setting vt_recovery]
 set vt_floor [expr {min([sta::worst_slack -max], $vt_margin)}]
 set vt_least_slack 15
@@ -45,7 +46,8 @@ set kept 0
 set group 256
 set pending [candidates]
 set passes 0
-while {[llength $pending] && $passes < 400} {
+set vt_passes [level_setting vt_recovery_passes]
+while {[llength $pending] && ($vt_passes == 0 || $passes < $vt_passes)} {
     incr passes
     set cells [lrange $pending 0 [expr {$group - 1}]]
     swap_cells $cells _ASAP7_75t_L

@@ -507,10 +507,11 @@ def main():
                         help="DEF of the level that this one replaces, whose outline and pins it keeps (its final DEF, "
                              "since its floorplan DEF holds the scan ports at provisional places)")
     parser.add_argument("--utilization-max", type=float, metavar="PERCENT",
-                        help="utilization bound of a drop-in, which keeps another level's outline")
+                        help="utilization bound of a drop-in, which keeps another level's outline; without it a "
+                             "drop-in is held to the starting utilization")
     arguments = parser.parse_args()
-    if (arguments.drop_in is None) != (arguments.utilization_max is None):
-        parser.error("--drop-in and --utilization-max go together")
+    if arguments.utilization_max is not None and arguments.drop_in is None:
+        parser.error("--utilization-max is for a drop-in (--drop-in)")
 
     checker = Checker()
     try:

@@ -1,4 +1,4 @@
-# klayout -zz -r scripts/stream_gds.py -rd def_file=DEF -rd out=GDS -rd top=pjc
+# klayout -zz -r scripts/stream_gds.py -rd def_file=DEF -rd out=GDS -rd top=pjc [-rd library=NAME]
 import os
 import sys
 
@@ -70,5 +70,13 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [top]:
     fail(f"top cells {tops}, expected only {top}")
 
-layout.write(out)
-print(f"stream_gds: {out}, {layout.cells()} cells")
+# a revision of a macro keeps the macro's top cell and names itself as the stream's library
+library = globals().get("library", "")
+if library:
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_libname = library
+    layout.write(out, options)
+else:
+    layout.write(out)
+print(f"stream_gds: {out}, {layout.cells()} cells, library {library or 'default'}")

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+from check_power import read_report
+
+LOADS = ("workload", "frozen", "partial", "half", "idle")
+NAMES = {"workload": "full", "frozen": "frozen full", "partial": "one of three", "half": "two of three", "idle": "idle"}
+# targets of the power revision, in percent
+FULL_OF_REFERENCE_FULL = 90.0
+FROZEN_OF_REFERENCE_FULL = 85.0
+IDLE_OF_FULL = 15.0
+PARTIAL_OF_FULL = 75.0
+
+
+def cells_mw(path):
+    figures = read_report(path)
+    return figures["Total"] - figures["Macro"] - figures["Pad"], figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="standard-cell power of a revision against the macro it replaces")
+    parser.add_argument("--revision", required=True, help="folder of the revision's power reports (LOAD.rpt)")
+    parser.add_argument("--reference", required=True, help="folder of the replaced macro's power reports")
+    arguments = parser.parse_args()
+
+    try:
+        revision = {}
+        reference = {}
+        for load in LOADS:
+            revision[load], revision_figures = cells_mw(os.path.join(arguments.revision, f"{load}.rpt"))
+            reference[load], reference_figures = cells_mw(os.path.join(arguments.reference, f"{load}.rpt"))
+            if revision_figures["window_ns"] != reference_figures["window_ns"]:
+                raise ValueError(f"{load}: windows of {revision_figures['window_ns']} ns and "
+                                 f"{reference_figures['window_ns']} ns differ")
+            for name, figures in (("revision", revision_figures), ("reference", reference_figures)):
+                if figures["annotated_pct"] < 95.0:
+                    raise ValueError(f"{load}: activity of the {name} reaches {figures['annotated_pct']:.2f}% of the pins")
+        if min(revision.values()) <= 0.0 or min(reference.values()) <= 0.0:
+            raise ValueError("a load has no standard-cell power")
+    except (OSError, KeyError, ValueError) as error:
+        print(f"FAIL power revision: {error}")
+        return 1
+
+    full = revision["workload"]
+    reference_full = reference["workload"]
+    print(f"{'load':14s} {'revision mW':>12s} {'reference mW':>13s} {'of reference':>13s} {'of ref. full':>13s} "
+          f"{'of own full':>12s}")
+    for load in LOADS:
+        print(f"{NAMES[load]:14s} {revision[load]:12.3f} {reference[load]:13.3f} "
+              f"{100.0 * revision[load] / reference[load]:12.1f}% {100.0 * revision[load] / reference_full:12.1f}% "
+              f"{100.0 * revision[load] / full:11.1f}%")
+
+    checks = [
+        (f"full load at most {FULL_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+         100.0 * full / reference_full, FULL_OF_REFERENCE_FULL),
+        (f"frozen full load at most {FROZEN_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+         100.0 * revision["frozen"] / reference_full, FROZEN_OF_REFERENCE_FULL),
+        ("frozen full load below the reference's frozen full load",
+         100.0 * revision["frozen"] / reference["frozen"], None),
+        (f"idle at most {IDLE_OF_FULL:.0f}% of the revision's full load", 100.0 * revision["idle"] / full, IDLE_OF_FULL),
+        (f"one engine of three at most {PARTIAL_OF_FULL:.0f}% of the revision's full load",
+         100.0 * revision["partial"] / full, PARTIAL_OF_FULL),
+    ]
+    failures = 0
+    for text, value, limit in checks:
+        met = value < 100.0 if limit is None else value <= limit
+        failures += not met
+        print(f"{'PASS' if met else 'FAIL'} {text}: {value:.1f}%")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
