@@ -3,7 +3,8 @@
 # pjc3_56g its speed grade at 640 ps and pjc3_lp its power revision. The outline (rows and sites of the core) was
 # derived from the first netlist of pjc and of pjc3 and is fixed since; the grade and the revision hold pjc3's as
 # drop-ins, whatever their own netlists derive. vt_recovery_passes 0 sets no cap on the passes of the
-# threshold-voltage recovery; clock_root_buffers are put ahead of the root of the clk tree.
+# threshold-voltage recovery, vt_recovery_rvt 1 takes LVT logic on to RVT after it, and clock_root_buffers stand
+# ahead of the root of the clk tree.
 set level_settings {
     pjc {
         outline {334 3380}
@@ -16,6 +17,7 @@ set level_settings {
         placement_slvt 0
         vt_recovery 0
         vt_recovery_passes 400
+        vt_recovery_rvt 0
         clock_root_buffers {}
     }
     pjc3 {
@@ -29,6 +31,7 @@ set level_settings {
         placement_slvt 0
         vt_recovery 0
         vt_recovery_passes 400
+        vt_recovery_rvt 0
         clock_root_buffers {}
     }
     pjc3_56g {
@@ -42,6 +45,7 @@ set level_settings {
         placement_slvt 1
         vt_recovery 5
         vt_recovery_passes 400
+        vt_recovery_rvt 0
         clock_root_buffers {}
     }
     pjc3_lp {
@@ -55,6 +59,7 @@ set level_settings {
         placement_slvt 0
         vt_recovery 5
         vt_recovery_passes 0
+        vt_recovery_rvt 1
         clock_root_buffers {BUFx16f_ASAP7_75t_L}
     }
 }
