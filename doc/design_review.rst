@@ -467,3 +467,123 @@ utilization checks, and two more: the pins were not held, since the pin
 placer and the scan stitching place pins from the grade's own netlist
 (answered by S8's pin table), and the SRAM tap rule reaches no failing
 path (no change).
+
+Release 1.4: the power revision ``pjc3_lp``
+-------------------------------------------
+
+The plan's review of the revision gave five findings (P1 to P5), which the
+plan took up before the work began. The revision's own review read the
+requirements, the plan's section on the revision, the limits, the
+breakdown of ``pjc3``'s power, the changed sections of the specification
+and the interface description, the patch, the derived engine and the
+checker of held slots, by a reader who had no part in them. It came after
+the first version of the patch had been synthesized and laid out (runs L1
+and L2), not before, and it read L2's figures. It worked a frozen slot
+that carries a tone write, FREEZE set and cleared at a frame boundary with
+contexts 3 to 7 of the old frame in flight, a core reset and a fabric reset
+while frozen, scan capture with the new enables, the timing of the new
+enables on the engine's paths, and the power windows. It found no
+functional or timing fault in the patch, and six findings (R1 to R6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Isolating a frozen slot could give a frozen tone another slot's
+       coefficients or drop a tone write, which is stored only through the
+       write-back; ``slot_freeze`` ended at R+3, so an enable from the
+       core's FREEZE copy would treat contexts 3 to 7 of the old frame with
+       the new value.
+     - high
+     - FREEZE travels with the slot to R+6; only a frozen slot without a
+       tone write is held, by its write enable and register enables; a
+       slot with a tone write is never held.
+     - the locked bench on the patched copy (sign-off bench); the checker
+       of held slots and its mutants ``hold_write`` and ``hold_core``
+       (``make pjc3_lp-internal``); sign-off's mutants on the revision
+   * - P2
+     - Sign-off's figure and the own check judge different windows, and a
+       frozen saving shows in neither sign-off figure.
+     - medium
+     - The sign-off goal takes 5% of ``pjc3``'s standard-cell part, and
+       each record states its window. The breakdown gives both windows.
+     - sign-off power of ``pjc3`` and the revision in the release run; the
+       breakdown record
+   * - P3
+     - Holding ``s1`` and ``s`` at R+4 would put a gate or a select on the
+       engine's longest paths, and a select on the write data on the R+6
+       path.
+     - medium
+     - Register enables only; no gate or select on data from R+4 to R+6;
+       ``s1`` and ``s`` themselves are not held (see R2 for the copies that
+       the loop products now read).
+     - worst paths by class against ``pjc3``; sign-off timing
+   * - P4
+     - The frozen target had no budget.
+     - medium
+     - 85% of ``pjc3``'s full load and below ``pjc3``'s frozen load, sized
+       from the breakdown, judged against both of ``pjc3``'s loads in one
+       run.
+     - ``make pjc3_lp-dropin`` (power at five loads beside ``pjc3``'s)
+   * - P5
+     - The chains change under the same macro name, so old patterns would
+       shift into chains of another length and parity.
+     - medium
+     - The revision's own chain table, and the integration notes tell a
+       chip to generate its patterns again from the revision's netlist.
+     - the scan-shift simulation against the revision's table
+   * - R1
+     - The measures' expected savings (2.8 to 4.6 mW) did not cover the
+       5.11 mW that the full-load target needs, and L2 measured 97.5%.
+     - high
+     - Not closed. The measures were judged one run each, and the target
+       is listed as pending with its best figure and what limits it.
+     - the own power check on each run of the record
+   * - R2
+     - A zero error operand does not quiet the loop products' multipliers:
+       the multiplier is Booth-recoded from ``s1[4]`` and ``s[4]``, so a
+       negative digit still gives an all-ones row, and about 8 mW of
+       multiplier cone stays in the frozen load.
+     - high
+     - The patch gives the loop products copies of ``s1`` and ``s`` at R+4
+       (``s1_loop``, ``s_loop``), loaded from the same inputs as ``s1[4]``
+       and ``s[4]`` in slots that are not held, and holds the error
+       operands there too. This adds a load on the R+3 to R+4 nets and an
+       enable, and no gate or select on data.
+     - the frozen load of the own check; the checker's operand assertion
+       and the mutant ``hold_operands``
+   * - R3
+     - The 60 ps clock edge at the registers raises the flip-flops'
+       clock-pin energy by about 4%, which the measure's expectation did
+       not net out.
+     - medium
+     - The measure was dropped: in L2 it saved 0.2 mW in the clock group
+       and moved the port registers' clock 35.6 ps later at SS.
+     - the drop-in arrival check on L2
+   * - R4
+     - The checker's assertion on held write data passes a gate left open,
+       since a held slot reloads the value that it holds.
+     - low
+     - Not closed at RTL. The frozen load of the own check shows an open
+       gate as power; a check of the held gates' toggles on the frozen
+       netlist run was not written.
+     - listed as open
+   * - R5
+     - The goal's arithmetic: 45.757 - 0.478 is 45.279, not 45.278.
+     - low
+     - The goal is 45.27885 rounded down to 45.278 mW; the specification
+       says so.
+     - ``signoff/pjc3_lp.toml``
+   * - R6
+     - Figures and names in the documents: six flip-flops added, not 18;
+       5.1 mW in the x2 to x4 flip-flops, not 4.8; TONE_FREQ and
+       TONE_GAIN, not TONE_A and TONE_G.
+     - low
+     - Corrected.
+     - document reading

@@ -397,3 +397,51 @@ closed its top-level paths to ``pjc3`` at 640 ps with 10 ps of margin on
 each port path, setup and hold, therefore keeps them when it swaps in the
 grade. Otherwise, and for a chip closed only at 678 ps, the paths to the
 macro must be timed again with the grade's views.
+
+The power revision ``pjc3_lp``
+------------------------------
+
+``pjc3_lp`` is a revision of ``pjc3`` with lower standard-cell power, under
+the macro's own name: its module, netlist, LEF macro, GDS top cell and
+Liberty cell are ``pjc3``, so a chip's netlist does not change. At its ports
+it is ``pjc3`` cycle for cycle: the same names, widths, edges, layers, pin
+positions and order, the same register map and responses, the same reset
+behaviour and the same latencies, with the same 678 ps ``clk`` and 400 MHz
+``hclk``. Every table of ``pjc3`` above holds for it unchanged.
+
+Inside, a frozen slot that carries no tone write no longer writes its
+coefficients back. The stored values do not change by it, because a frozen
+slot writes back exactly what it read, so nothing changes that a register
+read or a port can see:
+
+- A read of TONE_FREQ or TONE_GAIN while FREEZE is set returns the value
+  last written, as in ``pjc3``.
+- A write to a frozen enabled tone (OKAY, as in release 1.1) is carried by
+  its own slot, which is never held, computes with the written field and
+  writes the whole word back at R+7.
+- When FREEZE is set or cleared at a frame boundary, contexts still in
+  flight keep the FREEZE value of the frame in which they were read.
+- A core reset or a fabric reset while frozen behaves as in ``pjc3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+     - ``pjc3_lp``
+   * - ports, pins, pin order, outline, supply grid, scan ports
+     - as built
+     - ``pjc3``'s
+   * - mean ``clk`` arrival at the port registers
+     - 244.5 ps at SS, 141.5 ps at FF (R12)
+     - within 10 ps of ``pjc3``'s at each corner
+   * - scan chains: lengths and parities
+     - ``pjc3``'s table
+     - the revision's own table (integration notes); test patterns are
+       generated again from the revision's netlist
+   * - timing, parasitic and power views
+     - ``pjc3``'s
+     - the revision's own, in its level's folder
+   * - level name; module and view names
+     - ``pjc3``; ``pjc3``
+     - ``pjc3_lp``; ``pjc3``

@@ -1092,3 +1092,215 @@ The SRAM figures for power and IR scale with the clock: 1.272 mW for each
 The requirements' ratios (idle at most 15% and one engine of three at most
 75% of full load) are measured on the grade's routed netlist with the
 bench's clock at 640 ps.
+
+Power revision ``pjc3_lp`` (release 1.4)
+----------------------------------------
+
+In the field a retimer runs sixteen lanes, each with its tones enabled, live
+traffic and the adaptation frozen once it has converged. ``pjc3`` saves
+nothing in that state: full load with FREEZE set measures 100.2% of full
+load (R12, R13). ``pjc3_lp`` is ``pjc3`` built again with its standard-cell
+power recovered at full load and at frozen full load, as a drop-in for it.
+It is a revision of the same macro, so its top module, netlist, LEF macro,
+GDS top cell and Liberty cell keep the name ``pjc3`` and a chip's netlist
+does not change. The level name ``pjc3_lp`` names its build folder, its
+settings, its limits (``signoff/pjc3_lp.limits.toml``, those of ``pjc3``
+with a die of at most 14,559.1 um2, ``pjc3``'s) and its sign-off
+configuration. Its views keep the macro's file names in the level's own
+folder, and name the revision where the format has a place for it: the
+Liberty library (``pjc3_lp_SS``, ``pjc3_lp_FF``), the GDS library name, and
+a comment line at the head of the LEF, netlist, SPEF and SDC files.
+
+What stays ``pjc3``'s
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function, cycle for cycle at every port: release 1.1's at ``ENGINES`` = 3,
+  with the register map, responses, latency and reset behaviour. The bench,
+  the model, the cases, the freeze change and the design description are
+  those of release 1.3, unchanged.
+- The 678 ps clock and every other limit of ``pjc3``, SIGNOFF PASS included.
+- The outline (die 170.640 x 85.320 um, 308 rows of 3,120 sites), the pins
+  with their order, the supply grid on M8 and M9, and the 16 scan ports.
+- The mean ``clk`` arrival at the port registers, within 10 ps of
+  ``pjc3``'s at SS and at FF.
+
+What changes
+~~~~~~~~~~~~
+
+- The power patch (below), applied after the freeze change to the copy of
+  the sources that make derives for the level. It adds 46 flip-flops to
+  each engine: ``slot_freeze`` runs on to R+6, and the loop products read
+  copies of ``s1`` and ``s`` at R+4.
+- The layout, from the revision's own synthesis: cells, macros and wires
+  inside the outline, the clock tree, the threshold voltages and sizes.
+- The scan chains, stitched again by location with the added flip-flops,
+  so their lengths and parities differ from ``pjc3``'s. The revision
+  publishes its own chain table in the integration notes, and a chip
+  regenerates its test patterns from the revision's netlist.
+- The timing, parasitic and power views.
+
+Targets
+~~~~~~~
+
+Every load is measured by the project's power check at TT from bench
+activity on the routed netlist, and compared with ``pjc3``'s loads measured
+the same way in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Window
+   * - Full load
+     - at most 90% of ``pjc3``'s full load
+     - the workload case (2,055.7 ns)
+   * - Full load with FREEZE set
+     - at most 85% of ``pjc3``'s full load, and below ``pjc3``'s frozen
+       load
+     - the frozen case (2,055.7 ns)
+   * - Idle
+     - at most 15% of the revision's own full load
+     - the idle case (696.3 ns)
+   * - One engine of three
+     - at most 75% of the revision's own full load
+     - the partial case (2,055.7 ns)
+   * - Sign-off's ``power_mw``
+     - at most 45.278 mW, a goal in ``signoff/pjc3_lp.toml``
+     - sign-off's whole workload run (13,593 ns)
+
+The sign-off goal is ``pjc3``'s figure less 5% of ``pjc3``'s standard-cell
+part, both from ``pjc3``'s sign-off report in R13: the standard-cell part
+is ``power_mw`` less ``macro_power_mw``, 45.757 - 36.194 = 9.563 mW, so the
+goal is 45.7566 - 0.4782 = 45.2789 mW, rounded down to 45.278 mW. Sign-off's ``macro_power_mw`` holds the
+macros' Liberty power (15.794 mW) and the specification's figure for each
+SRAM (20.4 mW) together, so 45.757 - 20.4 = 25.4 mW is the whole table with
+the macros' Liberty power, not the standard-cell part. The own check's
+figures are larger than sign-off's because they average one case window at
+full activity, while sign-off averages its whole run (reset, bank load with
+RUN low, traffic, drain), in which the gated clocks stand still for most of
+the time. A frozen saving shows in neither sign-off figure, since sign-off
+runs the workload case alone. Glitches are counted by neither.
+
+Breakdown and measures
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pjc3``'s power was broken down on R13's routed layout before any measure
+was chosen (see the breakdown record in runs/). At full load the clock
+network takes 19.0 of 51.1 mW: 4.3 mW in the tree buffers, 4.5 mW in the
+clock gates (most of them sized up to x5 by the tree builder) and 10.3 mW
+in the flip-flops' clock pins. The flip-flops' data take 10.1 mW, the
+combinational cells 21.6 mW, the hold buffers 0.3 mW and leakage 0.08 mW.
+The ten nets with the most switching power are all clock nets, so no data
+wire is worth a measure of its own. In a frozen slot 3.4 mW of standard-cell
+power is spent in registers that only carry coefficients back unchanged,
+and their cones.
+
+Each measure's expected saving was written before it was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected saving, full load
+     - Expected saving, frozen full load
+   * - Held slots (power patch)
+     - none
+     - 3.4 mW in the held registers and cones, plus the clock gates that
+       stop behind them
+   * - Loop product operands held (power patch, after the review's R2)
+     - 0.4 mW more, for the 132 flip-flops of the operand copies
+     - 5 to 7 mW of the 8 mW that the multipliers spend in frozen slots
+   * - Clock edge at the registers aimed at 60 ps, from the libraries'
+       37.5 ps, so that leaves and clock gates drive more flip-flops with
+       smaller cells (run L2, dropped)
+     - 1.0 to 1.5 mW of the 8.8 mW in tree buffers and gates
+     - the same
+   * - Power recovery after the repair on global routes: every path's slack
+       beyond a 5 ps margin given to smaller cells and higher thresholds,
+       flip-flops included (run L2, dropped)
+     - 1.5 to 2.5 mW of the combinational 21.6 mW and the 5.1 mW of x2 to
+       x4 flip-flops
+     - the same
+   * - SLVT back to LVT after the routed repair, with no cap on the passes
+     - 0.3 to 0.5 mW of the 5.5 mW in SLVT cells
+     - the same
+   * - LVT logic on to RVT after the SLVT recovery, down to the same setup
+       margin and 5 ps of hold; the kit's RVT twins draw about a quarter less
+       internal power
+     - 0.5 to 1.0 mW of the 8.5 mW of combinational internal power
+     - the same
+   * - Hold repair with fewer cells
+     - at most 0.1 mW of the 0.3 mW in hold buffers, so the hold margins
+       stay as they are
+     - the same
+   * - Power pricing at placement (the router's own setting)
+     - 0.3 to 0.8 mW in clock wire and sizes
+     - the same
+
+Held slots
+~~~~~~~~~~
+
+A frozen slot forces the error operands of the two loop products to zero,
+so its write-back returns a and g exactly as they were read. The power
+patch stops the registers that only carry them back:
+
+- ``slot_freeze`` travels with the slot from R to R+6, so that contexts still
+  in flight at a frame boundary keep the FREEZE value of their own frame.
+- A slot is held when it is frozen and carries no tone write
+  (``slot_hold = slot_freeze & ~slot_write``). A slot that carries a tone
+  write is never held: it computes with the written field and writes the
+  whole word back, as in ``pjc3``.
+- In a held slot the a pipeline after R+1 (``a[2]`` to ``a[4]``, which only
+  feeds the a loop product), the loop products' operands at R+4 (the error
+  operands ``error_a`` and ``error_g`` and the copies ``s1_loop`` and
+  ``s_loop``), the loop products' registers at R+5
+  (``a_sum``, ``a_carry``, ``g_sum``, ``g_carry``) and the coefficient write
+  data and mask at R+6 take no new value, and the coefficient write enable
+  at R+7 stays low. The coefficient word then keeps its stored value, which
+  is the value that ``pjc3`` writes back; its 10 unused upper bits are never
+  read.
+- The loop products read copies of ``s1`` and ``s`` at R+4, loaded from the
+  same inputs as ``s1[4]`` and ``s[4]`` in slots that are not held. A zero
+  error operand alone does not quiet the multipliers, because their
+  multiplier operand is Booth-recoded from the state, and a negative digit
+  gives an all-ones row whatever the multiplicand. ``s1[4]`` and ``s[4]``,
+  which feed the state write-back and g x s, are not held.
+- The isolation uses register enables only, which synthesis turns into
+  clock gates. No gate or select is added on data from R+4 to R+6; the
+  copies add one load on each R+3 to R+4 net. ``a[1]``, the g pipeline, the
+  tone output and the state write-back run as before.
+
+Latency, the register map and every port's cycle behaviour are unchanged,
+and the locked bench runs on the patched copy. The internal-signal checks
+run on it with one more checker, bound into each engine, which keeps its own
+copy of each slot's tone, FREEZE and tone write from R to R+6 and checks the
+coefficient write enable at R+7, that a held slot leaves the a pipeline, the
+loop products' operands, the loop products and the write data as they are,
+and that a slot with a tone write moves its a pipeline and writes the whole
+word. Eight mutants of the new terms, each a patch, are run against it
+(``make pjc3_lp-internal``). The assertion on held write data cannot see a
+gate left open, since a held slot would reload the value that it holds.
+
+Layout of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is laid out by the same stages as ``pjc3`` from its own
+synthesis, with ``pjc3``'s outline and pins held, as the grade's are. Its
+settings differ from ``pjc3``'s in two places:
+
+- The threshold-voltage recovery after the routed repair turns SLVT cells
+  back to LVT down to 5 ps of setup slack, with no cap on its passes, so no
+  candidate is left untried, and then takes LVT logic on to RVT in the same
+  way, keeping hold at 5 ps or its standing figure if that is lower.
+  Flip-flops, clock gates and the clock network keep their thresholds.
+- One ``BUFx16f`` stands ahead of the root of the ``clk`` tree. The
+  revision's netlist gives a tree about 15 ps earlier at SS than
+  ``pjc3``'s, and the stage brings the port registers' mean arrival back
+  within the 10 ps that a chip's clock balance allows.
+
+Two measures were tried and dropped (see the run record): a 60 ps clock
+edge at the registers, which saved 0.2 mW and put the port registers' clock
+36 ps later, and the router's power recovery after the repair on global
+routes, which changed no cell. Power pricing at placement changed the
+placed power by 0.4% and was not taken further.
