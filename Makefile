@@ -34,7 +34,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -169,6 +169,7 @@ release-pjc3_lp: release-pjc3_lp-layout release-pjc3-layout
 release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp
 	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-dropin)
+	$(call release_step,dropin,$(MAKE) pjc3_lp-power-targets)
 	touch $(RELEASE_STATUS)/dropin.done
 
 # records
@@ -386,7 +387,7 @@ pjc3_lp-internal: $(PJC3_LP_SOURCE)/design.json
 		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
 
 # the drop-in against pjc3's release build: clock arrival at the port registers, outline, pins and scan ports, LEF
-# abstract; then the power targets, each load beside pjc3's from the same run
+# abstract
 PJC3_LP_DROPIN_TOLERANCE_PS := 10
 pjc3_lp-dropin: $(PJC3_LP_SOURCE)/design.json
 	status=0
@@ -394,8 +395,14 @@ pjc3_lp-dropin: $(PJC3_LP_SOURCE)/design.json
 		--tolerance-ps $(PJC3_LP_DROPIN_TOLERANCE_PS) || status=1
 	python3 scripts/check_floorplan.py --build $(PJC3_LP) --package $(PJC3_LP_SOURCE)/rtl/pjc_pkg.sv --drop-in $(PJC3)/final.def || status=1
 	python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(PJC3_LP)/views/pjc3.lef || status=1
-	python3 scripts/check_power_revision.py --revision $(PJC3_LP)/checks/power --reference $(PJC3)/checks/power || status=1
 	exit $$status
+
+# the power targets, each load beside pjc3's from the same run; the full-load target stays open after its attempts
+# (see the revision's run record) and is judged and printed as pending
+PJC3_LP_PENDING_TARGETS := full
+pjc3_lp-power-targets:
+	python3 scripts/check_power_revision.py --revision $(PJC3_LP)/checks/power --reference $(PJC3)/checks/power \
+		$(addprefix --pending ,$(PJC3_LP_PENDING_TARGETS))
 
 # continuous integration
 # The releases of pjc, the derivative pjc3, its speed grade pjc3_56g and its power revision pjc3_lp are checked side

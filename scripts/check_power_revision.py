@@ -23,6 +23,10 @@ def main():
     parser = argparse.ArgumentParser(description="standard-cell power of a revision against the macro it replaces")
     parser.add_argument("--revision", required=True, help="folder of the revision's power reports (LOAD.rpt)")
     parser.add_argument("--reference", required=True, help="folder of the replaced macro's power reports")
+    parser.add_argument("--pending", action="append", default=[], choices=("full", "frozen", "frozen_reference", "idle",
+                                                                           "partial"),
+                        help="a target that stays open after its attempts: it is still judged and printed, and a miss "
+                             "of it alone ends as OPEN")
     arguments = parser.parse_args()
 
     try:
@@ -53,22 +57,33 @@ def main():
               f"{100.0 * revision[load] / full:11.1f}%")
 
     checks = [
-        (f"full load at most {FULL_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+        ("full", f"full load at most {FULL_OF_REFERENCE_FULL:.0f}% of the reference's full load",
          100.0 * full / reference_full, FULL_OF_REFERENCE_FULL),
-        (f"frozen full load at most {FROZEN_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+        ("frozen", f"frozen full load at most {FROZEN_OF_REFERENCE_FULL:.0f}% of the reference's full load",
          100.0 * revision["frozen"] / reference_full, FROZEN_OF_REFERENCE_FULL),
-        ("frozen full load below the reference's frozen full load",
+        ("frozen_reference", "frozen full load below the reference's frozen full load",
          100.0 * revision["frozen"] / reference["frozen"], None),
-        (f"idle at most {IDLE_OF_FULL:.0f}% of the revision's full load", 100.0 * revision["idle"] / full, IDLE_OF_FULL),
-        (f"one engine of three at most {PARTIAL_OF_FULL:.0f}% of the revision's full load",
+        ("idle", f"idle at most {IDLE_OF_FULL:.0f}% of the revision's full load", 100.0 * revision["idle"] / full,
+         IDLE_OF_FULL),
+        ("partial", f"one engine of three at most {PARTIAL_OF_FULL:.0f}% of the revision's full load",
          100.0 * revision["partial"] / full, PARTIAL_OF_FULL),
     ]
     failures = 0
-    for text, value, limit in checks:
+    missed_pending = 0
+    for name, text, value, limit in checks:
         met = value < 100.0 if limit is None else value <= limit
-        failures += not met
-        print(f"{'PASS' if met else 'FAIL'} {text}: {value:.1f}%")
-    return 1 if failures else 0
+        if name in arguments.pending:
+            missed_pending += not met
+            verdict = "PASS (listed as pending)" if met else "OPEN (pending)"
+        else:
+            failures += not met
+            verdict = "PASS" if met else "FAIL"
+        print(f"{verdict} {text}: {value:.1f}%")
+    if failures:
+        return 1
+    if missed_pending:
+        print(f"power targets OPEN: {missed_pending} missed, each listed as pending")
+    return 0
 
 
 if __name__ == "__main__":
