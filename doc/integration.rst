@@ -623,3 +623,130 @@ order, outline) cannot run, since it looks for the grade's top module in
 ``pjc3``'s layout; the drop-in checks (``make pjc3_56g-dropin``) compare
 the same items and the two LEF abstracts in its place, and passed in R13.
 Until that check runs, the grade's sign-off verdict is SIGNOFF OPEN.
+
+The power revision ``pjc3_lp`` (release 1.4)
+--------------------------------------------
+
+``pjc3_lp`` is a revision of ``pjc3`` with lower standard-cell power at
+full load with FREEZE set, the state in which a lane spends most of its
+life. It keeps the macro's name: the LEF macro, the GDS top cell, the
+Liberty cell and the netlist's module are ``pjc3``, so a chip's netlist does
+not change when it takes the revision. ``make views`` writes the
+revision's views into ``build/pjc3_lp/views`` under the macro's file names
+(``pjc3.gds``, ``pjc3.lef``, ``pjc3.v``, ``pjc3_SS.lib``, ``pjc3_FF.lib``,
+``pjc3.spef``, ``pjc3_func.sdc``, ``pjc3_shift.sdc``,
+``pjc3_capture.sdc``). Each names the revision where its format has a
+place for it: the Liberty libraries are ``pjc3_lp_SS`` and ``pjc3_lp_FF``,
+the GDS library is ``pjc3_lp``, and the LEF, netlist, SPEF and SDC files
+open with a comment line ``macro pjc3, revision pjc3_lp``.
+
+A chip swaps the GDS, the timing views (Liberty, SPEF and SDC), the
+netlist and the power figures below, and regenerates its test patterns
+from the revision's netlist. What stays ``pjc3``'s:
+
+- The die, the core and its rows, and every pin with its direction,
+  layer, shape, position and order; the LEF abstract equals ``pjc3``'s (the
+  drop-in checks compare both).
+- The supply pins and grid on M8 and M9, and the 16 scan ports.
+- Function, latency in ``clk`` cycles, register map and reset behaviour.
+- The mean ``clk`` arrival that the chip balances to, within 10 ps.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+     - ``pjc3_lp``
+   * - mean ``clk`` arrival, all registers, SS (FF)
+     - 246.2 ps (142.8 ps)
+     - 251.6 ps (148.2 ps)
+   * - mean ``clk`` arrival, port registers, SS (FF)
+     - 244.5 ps (141.5 ps)
+     - 249.0 ps (145.1 ps)
+   * - ``clk`` skew at SS (FF), registers
+     - 33.7 ps (21.2 ps)
+     - 35.8 ps (27.5 ps)
+   * - ``hclk`` mean arrival at SS (FF)
+     - 91.6 ps (53.0 ps)
+     - 101.9 ps (57.9 ps)
+   * - scan chains (lengths, parities)
+     - 484 even and 485 odd on ``clk``, 142 even on ``hclk``
+     - the table below
+   * - SLVT share
+     - 11.3%
+     - 0.6%
+   * - standard-cell power at TT, full load
+     - 51.1 mW
+     - 49.6 mW
+   * - standard-cell power at TT, full load with FREEZE set
+     - 51.2 mW
+     - 37.9 mW
+
+Scan has 16 chains, each stage inverting, stitched again by location with
+the flip-flops that the revision adds; ``build/pjc3_lp/scan_chains.txt``
+gives each chain's end registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 494
+     - even
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 493
+     - odd
+   * - 15
+     - ``hclk``
+     - 142
+     - even
+
+Power at TT from bench activity on the routed netlist (own check, each
+load beside ``pjc3``'s from the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Of its own full load (limit)
+     - Of ``pjc3``'s full load (target)
+     - With the SRAM figures (estimate)
+   * - full load (``workload``)
+     - 49.6 mW
+     - 100%
+     - 97.1% (90%, not met)
+     - 70.0 mW
+   * - full load with FREEZE set (``frozen``)
+     - 37.9 mW
+     - 76.4%
+     - 74.2% (85%, and below ``pjc3``'s frozen 51.2 mW)
+     - 58.3 mW
+   * - one engine of three (``partial``)
+     - 31.3 mW
+     - 63.1% (75%)
+     - 61.3%
+     - 51.7 mW
+   * - two engines of three (``half``)
+     - 39.5 mW
+     - 79.7% (none)
+     - 77.4%
+     - 59.9 mW
+   * - idle (``idle``)
+     - 1.90 mW
+     - 3.8% (15%)
+     - 3.7%
+     - 22.3 mW
+
+The SRAM figures are the specification's (1.2 mW a bank, 1.6 mW a regfile,
+20.4 mW in all), estimates. In a frozen slot the revision also leaves the
+coefficient regfile unwritten, which its Liberty model counts as about
+half of that regfile's power; the specification's flat figures do not show
+it.

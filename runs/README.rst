@@ -247,6 +247,63 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,821, 66.2%
      - release_1_3.rst, pjc3_56g.rst
+   * - L1
+     - 9f08e44 (working tree)
+     - ``pjc3_lp`` with the first power patch, ``pjc3``'s settings, to the
+       final stage; full 99.2% of ``pjc3``'s
+     - +11.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,729, 65.6%
+     - pjc3_lp.rst
+   * - L2
+     - 9f08e44 (working tree)
+     - L1 with a 60 ps clock edge, power recovery and the uncapped
+       threshold-voltage recovery; full 97.5%, frozen 89.5%; the port
+       registers' clock 35.6 ps late, so the edge aim was dropped
+     - +5.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,692, 65.3%
+     - pjc3_lp.rst
+   * - L3
+     - d9b93cd (working tree)
+     - second patch (operand copies), threshold-voltage recovery; full
+       98.3%, frozen 75.0%; port registers' clock 15.3 ps early; sign-off
+       goals FAIL on ``power_mw`` (L3s)
+     - +3.9 (sign-off +9.4)
+     - 0
+     - +10.5 (sign-off +10.4)
+     - 0
+     - 0
+     - 7,711, 65.5%
+     - pjc3_lp.rst
+   * - L4
+     - d9b93cd
+     - L3 with a clock root stage; arrival within 5 ps; full 98.1%, frozen
+       74.8%; sign-off goals FAIL on ``power_mw`` 45.502 mW (L4s)
+     - +6.1 (sign-off +11.1)
+     - 0
+     - +8.6 (sign-off +9.0)
+     - 0
+     - 0
+     - 7,693, 65.3%
+     - pjc3_lp.rst
+   * - L5
+     - cb966b6
+     - L4 with LVT logic taken on to RVT after the SLVT recovery; full
+       97.1%, frozen 74.2%
+     - +6.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,693, 65.3%
+     - pjc3_lp.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -263,6 +320,11 @@ the grade's. The release run R13 rebuilt the three earlier levels, equal
 to a rebuild of R12's commit, and laid out the grade equal in every figure
 to G3 (release_1_3.rst). ``pjc3_56g_final.png`` shows R13's layout of the
 grade.
+
+The runs L1 to L5 lay out the power revision ``pjc3_lp`` in ``pjc3``'s
+outline with ``pjc3``'s pins (pjc3_lp.rst); their figures are the
+revision's, and their power percentages are against ``pjc3``'s loads of
+R13. ``pjc3_lp_final.png`` shows L5's layout of the revision.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

@@ -13,7 +13,9 @@ The same design at three engines (24 tones, 15 SRAMs), the size the
 requirements plan, is a second macro, level `pjc3`, in an outline of its
 own, and `pjc3_56g` is `pjc3` closed again at a 1.5625 GHz core clock
 (640 ps) for lanes at 56.25 Gb/s, a drop-in for it in the same outline
-with the same pins.
+with the same pins. `pjc3_lp` is a revision of `pjc3` under the macro's
+own name, with its standard-cell power recovered at full load with FREEZE
+set, the state in which a lane spends most of its life.
 
 ![Routed layout of pjc3, run R12](runs/pjc3_final.png)
 
@@ -23,8 +25,55 @@ clocking), `doc/interface.rst` (ports and registers) and
 level that integrates the macro are in `doc/integration.rst`. Runs and
 their records are in `runs/`. Release 1.1 adds the adaptation freeze as an
 ECO on release 1.0's layout; its patch is `eco/freeze.patch`. Release 1.2
-adds `pjc3`, built from release 1.1's sources at three engines, and release
-1.3 its speed grade `pjc3_56g`.
+adds `pjc3`, built from release 1.1's sources at three engines, release
+1.3 its speed grade `pjc3_56g`, and release 1.4 its power revision
+`pjc3_lp`, whose patch is `eco/power.patch`. The tool-specific parts of the
+flow and their versions are in `tools/`.
+
+## Release 1.4
+
+Release 1.4 is `pjc3_lp`, the power revision of `pjc3`: release 1.1's
+function at `ENGINES` = 3, cycle for cycle at every port, at 678 ps, in
+`pjc3`'s outline with `pjc3`'s pins, supply grid and scan ports, built
+again with its standard-cell power recovered. It is a revision of the same
+macro, so its top module, netlist, LEF macro, GDS top cell and Liberty cell
+keep the name `pjc3`, and its views stand in `build/pjc3_lp/views` under
+the macro's file names, naming the revision where the format has a place
+for it. `make pjc3_lp-source` derives its sources as `pjc3`'s with
+`eco/power.patch` applied after the freeze patch: a frozen slot that
+carries no tone write leaves its coefficients, the registers that only
+carry them back and the loop products' operands as they are, by register
+enables alone. The layout recovers thresholds (SLVT to LVT, then LVT logic
+to RVT, with no pass cap) and puts one buffer ahead of the `clk` tree's
+root, so that the port registers see the clock within 10 ps of `pjc3`'s.
+The specification's power-revision section, the interface description's
+revision section and the review's findings P1 to P5 and R1 to R6 give
+what differs; `runs/pjc3_lp_breakdown.rst` breaks `pjc3`'s power down,
+`runs/pjc3_lp.rst` records the runs L1 to L5, and the integration notes
+have a `pjc3_lp` section.
+
+![Routed layout of pjc3_lp, run L5](runs/pjc3_lp_final.png)
+
+The figures below come from the development run L5 at commit cb966b6,
+against `pjc3`'s loads of R13; the release run R14 (commit 6f84ec1) is
+under way and this section will take its figures.
+
+| Target | Limit | Result (L5, `pjc3_lp`) |
+|---|---|---|
+| Full load, standard cells at TT | at most 90% of `pjc3`'s full load | 49.6 mW, 97.1%: not met, pending |
+| Full load with FREEZE set | at most 85% of `pjc3`'s full load, below `pjc3`'s frozen load | 37.9 mW, 74.2% and 74.1%: met |
+| Idle | at most 15% of its own full load | 3.8% |
+| One engine of three | at most 75% of its own full load | 63.1% |
+| Sign-off's `power_mw` (goal) | at most 45.278 mW | 45.421 mW: not met, pending (SIGNOFF OPEN on it) |
+| Core clock, hold | 678 ps; met | setup +10.2 ps, hold +9.0 ps (sign-off L5s) |
+| Mean `clk` arrival at the port registers | within 10 ps of `pjc3`'s | +4.5 ps at SS, +3.6 ps at FF |
+| Outline, pins, pin order, LEF abstract | `pjc3`'s | equal (drop-in checks; sign-off's frozen check passed) |
+
+Open: the full-load target (97.1% of `pjc3`'s, target 90%) and the
+sign-off power goal (45.421 mW, goal 45.278 mW) stay pending after three
+attempts each, with what limits them in `runs/pjc3_lp.rst`; the goal's row
+in `signoff/pending` makes the revision's verdict SIGNOFF OPEN, not PASS.
+The held write data are checked at RTL by value only (review R4).
 
 ## Release 1.3
 
@@ -416,12 +465,13 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then four lines side by side at five threads each: `pjc` (the bench through sign-off, the internal-signal checks, the same on release 1.1's patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence), `pjc3` (the same from its own sources), `pjc3_56g` (its bench on the locked files, the layout through the routed repair, the early constraint checks, equivalence) and the drop-in floorplan check of `pjc3_56g` against `pjc3`'s placed layout |
-| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of all four levels (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`, `build/freeze/views`, `build/pjc3/views` and `build/pjc3_56g/views`; fails if a view is missing or empty |
+| `make ci` | the test command: model tests, then five lines side by side at four threads each: `pjc` (the bench through sign-off, the internal-signal checks, the same on release 1.1's patched copy, the layout through the routed repair, the floorplan rules, the early constraint checks, equivalence, and the freeze ECO through routing with its equivalence), `pjc3` (the same from its own sources), `pjc3_56g` (its bench on the locked files, the layout through the routed repair, the early constraint checks, equivalence, its internal-signal checks at 640 ps), `pjc3_lp` (its bench with mutants and coverage, its internal-signal checks with the mutants of the held slots, the layout through the routed repair, the early constraint checks, equivalence) and the drop-in floorplan checks of `pjc3_56g` and `pjc3_lp` against `pjc3`'s placed layout |
+| `make final gds views` | release 1.0's layout to GDS, and the hand-off views of all five levels (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in `build/pjc/views`, `build/freeze/views`, `build/pjc3/views`, `build/pjc3_56g/views` and `build/pjc3_lp/views` (the revision's under the macro's name `pjc3`); fails if a view is missing or empty |
 | `make pjc3-source`, `make pjc3-gds`, `make pjc3-TARGET` | release 1.2: the derived sources of `pjc3` in `build/pjc3/src`, its layout to GDS, or any other target of the Makefile for `pjc3` (`pjc3-checks`, `pjc3-records`, `pjc3-views`, `pjc3-internal`) |
 | `make pjc3_56g-source`, `make pjc3_56g-gds`, `make pjc3_56g-TARGET`, `make pjc3_56g-dropin` | release 1.3: the same for the speed grade in `build/pjc3_56g`, and its drop-in checks against `pjc3`'s built layout, views and clock-tree record (outline, pins, pin order, LEF abstract, clock arrival) |
+| `make pjc3_lp-source`, `make pjc3_lp-gds`, `make pjc3_lp-TARGET`, `make pjc3_lp-internal`, `make pjc3_lp-dropin` | release 1.4: the same for the power revision in `build/pjc3_lp`; its internal-signal checks with the checker of held slots and its eight mutants; its drop-in checks against `pjc3`'s built layout, views, clock-tree record and power loads (clock arrival, outline, pins, pin order, LEF abstract, the power targets) |
 | `make freeze` | release 1.1: the patched copy, its synthesis, the ECO on 1.0's final database, its final stage and GDS in `build/freeze` |
-| `make signoff` | the release run in four lines side by side, the sign-off runs taking turns: release 1.0's whole sign-off run, own checks and records, then the ECO's (`freeze-checks`, `freeze-records`); `pjc3`'s; `pjc3_56g`'s once `pjc3`'s layout stands; then the drop-in checks |
+| `make signoff` | the release run in five lines side by side, the sign-off runs taking turns: release 1.0's whole sign-off run, own checks and records, then the ECO's (`freeze-checks`, `freeze-records`, `freeze-internal`); `pjc3`'s; `pjc3_56g`'s and `pjc3_lp`'s once `pjc3`'s layout stands, each with its internal-signal checks; then the drop-in checks of both |
 | `make internal_checks`, `make internal_mutants`, `make freeze-internal` | the bench with internal-signal checks on the RTL and on the two mutants that they kill; the same on release 1.1's patched copy |
 | `make checks` | the own checks alone, on `build/pjc` |
 | `make records` | the hold record by class and the clock-tree record, in `build/pjc/reports` |
