@@ -39,41 +39,103 @@ again with its standard-cell power recovered. It is a revision of the same
 macro, so its top module, netlist, LEF macro, GDS top cell and Liberty cell
 keep the name `pjc3`, and its views stand in `build/pjc3_lp/views` under
 the macro's file names, naming the revision where the format has a place
-for it. `make pjc3_lp-source` derives its sources as `pjc3`'s with
-`eco/power.patch` applied after the freeze patch: a frozen slot that
-carries no tone write leaves its coefficients, the registers that only
-carry them back and the loop products' operands as they are, by register
-enables alone. The layout recovers thresholds (SLVT to LVT, then LVT logic
-to RVT, with no pass cap) and puts one buffer ahead of the `clk` tree's
-root, so that the port registers see the clock within 10 ps of `pjc3`'s.
-The specification's power-revision section, the interface description's
-revision section and the review's findings P1 to P5 and R1 to R6 give
-what differs; `runs/pjc3_lp_breakdown.rst` breaks `pjc3`'s power down,
-`runs/pjc3_lp.rst` records the runs L1 to L5, and the integration notes
-have a `pjc3_lp` section.
+for it. It is signed off by `signoff/pjc3_lp.toml` against the locked
+`signoff/pjc3_lp.limits.toml` (`pjc3`'s limits with a die of at most
+14,559.1 um2), with a goal on sign-off's power and the frozen comparison
+with `pjc3`'s final DEF. `make pjc3_lp-source` derives its sources as
+`pjc3`'s with `eco/power.patch` applied after the freeze patch: a frozen
+slot that carries no tone write leaves its coefficients, the registers
+that only carry them back and the loop products' operands as they are, by
+register enables alone. The layout recovers thresholds (SLVT to LVT, then
+LVT logic to RVT, with no pass cap) and puts one buffer ahead of the `clk`
+tree's root, so that the port registers see the clock within 10 ps of
+`pjc3`'s. The specification's power-revision section, the interface
+description's revision section and the review's findings P1 to P5 and R1
+to R6 give what differs; `runs/pjc3_lp_breakdown.rst` breaks `pjc3`'s
+power down, `runs/pjc3_lp.rst` records the runs L1 to L5, and the
+integration notes have a `pjc3_lp` section with the revision's chain
+table.
 
-![Routed layout of pjc3_lp, run L5](runs/pjc3_lp_final.png)
+![Routed layout of pjc3_lp, run R14](runs/pjc3_lp_final.png)
 
-The figures below come from the development run L5 at commit cb966b6,
-against `pjc3`'s loads of R13; the release run R14 (commit 6f84ec1) is
-under way and this section will take its figures.
+Releases 1.0 to 1.3 are unchanged: the release run rebuilt all four, and
+the final DEFs of `pjc`, the freeze ECO, `pjc3` and `pjc3_56g` equal R13's
+byte for byte, with R13's sign-off figures.
 
-| Target | Limit | Result (L5, `pjc3_lp`) |
+The release run, R14, ran `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone of commit 6f84ec1 with an empty build folder: releases 1.0 to 1.3 as
+before, and `pjc3_lp` from its derived sources to its sign-off, own
+checks, records, internal-signal checks, the drop-in checks and the power
+targets against `pjc3`'s loads from the same run. The sign-off runs of
+`pjc` and `pjc3` ended in SIGNOFF PASS, that of `pjc3_56g` in SIGNOFF OPEN
+on its tool row as released, and that of `pjc3_lp` in SIGNOFF OPEN, with 28
+checks passed and its power goal open (see Open below). The freeze ECO's
+sign-off run stopped without a verdict when the machine ran out of memory
+and was run again alone on the same build; see `runs/release_1_4.rst` for
+it and for `signoff run --release` on each configuration. The release is
+the commit that first carries this section; its design, patches,
+constraints, flow, scripts, tool part, Makefile and sign-off
+configurations are those of 6f84ec1, and the commits after it add only
+records, documents and the text of the pending row. The repository carries
+no tag for it.
+
+All figures below come from R14 at commit 6f84ec1, against `pjc3`'s loads
+and figures from the same run.
+
+| Target | Limit | Result (R14, `pjc3_lp`) |
 |---|---|---|
-| Full load, standard cells at TT | at most 90% of `pjc3`'s full load | 49.6 mW, 97.1%: not met, pending |
-| Full load with FREEZE set | at most 85% of `pjc3`'s full load, below `pjc3`'s frozen load | 37.9 mW, 74.2% and 74.1%: met |
+| Full load, standard cells at TT | at most 90% of `pjc3`'s full load | 49.6 mW against 51.1 mW, 97.1%: not met, pending |
+| Full load with FREEZE set | at most 85% of `pjc3`'s full load, and below `pjc3`'s frozen load | 37.9 mW: 74.2% of `pjc3`'s full load, 74.1% of its frozen load |
 | Idle | at most 15% of its own full load | 3.8% |
-| One engine of three | at most 75% of its own full load | 63.1% |
-| Sign-off's `power_mw` (goal) | at most 45.278 mW | 45.421 mW: not met, pending (SIGNOFF OPEN on it) |
-| Core clock, hold | 678 ps; met | setup +10.2 ps, hold +9.0 ps (sign-off L5s) |
-| Mean `clk` arrival at the port registers | within 10 ps of `pjc3`'s | +4.5 ps at SS, +3.6 ps at FF |
-| Outline, pins, pin order, LEF abstract | `pjc3`'s | equal (drop-in checks; sign-off's frozen check passed) |
+| One engine of three | at most 75% of its own full load | 63.1%; two of three 79.7%, no limit |
+| Sign-off's `power_mw` (goal) | at most 45.278 mW (`pjc3`'s 45.757 less 5% of its 9.563 mW of standard cells) | 45.421 mW: not met, pending |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +10.2 ps (sign-off) |
+| Hold at SS and FF | met | +28.5 ps at SS, +9.0 ps at FF (sign-off) |
+| Throughput | 1 word a cycle (goal) | 1.0 |
+| Outline, pins, pin order | `pjc3`'s; die at most 14,559.1 um2 | 14,559.0 um2; sign-off's frozen comparison with `pjc3`'s final DEF passed; drop-in checks and LEF abstracts equal |
+| Mean `clk` arrival at the port registers | within 10 ps of `pjc3`'s at SS and FF | 249.0 ps against 244.5 ps at SS (+4.5), 145.1 against 141.5 ps at FF (+3.6) |
+| Cells | at most 95,000 planned | 46,666 synthesized, 50,234 after routing |
+| SLVT share | at most 25% | 0.56% (own check) |
+| Router DRC, deck DRC, LVS | clean | 0 markers; 0 violations on 36 of 162 windows (24,638 markers in 16 rules that stock blocks break too, not judged); 0 shorts, 0 of 424 ports unlabelled |
+| Static IR drop | 2.5% a rail | VDD 1.18% (8.27 mV), VSS 1.30% (9.10 mV) |
+| Scan | every chain shifts | 16 of 16 chains (493 and 494 stages, 142 on `hclk`), the revision's own table |
+| Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.6% of branches; the eight mutants of the held slots caught by the internal-signal checks |
+| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed |
 
-Open: the full-load target (97.1% of `pjc3`'s, target 90%) and the
-sign-off power goal (45.421 mW, goal 45.278 mW) stay pending after three
-attempts each, with what limits them in `runs/pjc3_lp.rst`; the goal's row
-in `signoff/pending` makes the revision's verdict SIGNOFF OPEN, not PASS.
-The held write data are checked at RTL by value only (review R4).
+Closed in release 1.4:
+
+- The breakdown of `pjc3`'s power before any measure, with sign-off's
+  standard-cell part (9.563 mW) explained against the own check's 51.1 mW.
+- The power patch with FREEZE carried to R+6, tone writes never held and
+  no gate or select on data from R+4 to R+6; the locked bench, sign-off's
+  mutants and coverage, the internal-signal checks and a checker of held
+  slots with eight mutants on the patched copy.
+- The frozen target: 74.2% of `pjc3`'s full load, below its frozen load.
+- The drop-in: outline, pins, pin order, LEF abstract, scan ports and the
+  port registers' clock arrival held to `pjc3`'s; the revision's own chain
+  table; views under the macro's name.
+- The internal-signal checks of every patched copy (freeze, `pjc3`,
+  `pjc3_56g`, `pjc3_lp`) in `make signoff` and in CI.
+
+Open, with reasons:
+
+- The full-load target: 97.1% of `pjc3`'s full load against 90%, after
+  three attempts (the clock edge at the registers with power recovery and
+  the SLVT recovery; power pricing at placement; the tree's buffers and
+  trunk rule with the RVT recovery). At full load every register loads
+  every cycle, so the clock network (19.0 of 51.1 mW) does not shrink with
+  enables, and the layout's measures reach about 3%; `make
+  pjc3_lp-power-targets` judges it as pending.
+- Sign-off's power goal: 45.421 mW against 45.278 mW, on the row
+  `pjc3_lp:goals:power_mw` in `signoff/pending`, so the revision's verdict
+  is SIGNOFF OPEN and its release bars fail on it.
+- The checker of held slots sees held write data by value only, so a
+  clock gate left open in a held slot is seen by the power check alone
+  (review R4).
+- Mutants 30, 97 and 107 survive sign-off's check on the revision, as 30,
+  96 and 104 do on `pjc3`.
+- What stays open for releases 1.0 to 1.3 below holds for the revision
+  too.
 
 ## Release 1.3
 
