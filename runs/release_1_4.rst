@@ -41,6 +41,12 @@ Sign-off verdicts::
     SIGNOFF OPEN pjc3_56g (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN pjc3_lp (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
+The freeze ECO's sign-off, run again alone on R14's build after the release
+run (``signoff run signoff/pjc_freeze.toml --record``), with the figures of
+R11 and R13 (setup +17.7 ps, hold +9.6 ps, 52.739 mW)::
+
+    SIGNOFF PASS pjc-freeze: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 The revision's sign-off::
 
     PASS  frozen       4 of 4 items passed, 217 s

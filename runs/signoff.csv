@@ -55,3 +55,17 @@ pjc3_56g,setup_slack_ns,0.008832
 pjc3_56g,synth_cells,48433
 pjc3_56g,timed_endpoints,48373
 pjc3_56g,wire_length_um,264838
+pjc3_lp,bench_words_per_cycle,1
+pjc3_lp,cell_area_um2,7692.98
+pjc3_lp,core_area_um2,14010.8
+pjc3_lp,die_area_um2,14559
+pjc3_lp,excepted_endpoints,566
+pjc3_lp,exceptions,10
+pjc3_lp,hold_slack_ns,0.008966
+pjc3_lp,max_delays_ns,0.678
+pjc3_lp,period_ns,0.678
+pjc3_lp,power_mw,45.4208
+pjc3_lp,setup_slack_ns,0.010248
+pjc3_lp,synth_cells,46666
+pjc3_lp,timed_endpoints,49255
+pjc3_lp,wire_length_um,259643
