@@ -304,6 +304,20 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,693, 65.3%
      - pjc3_lp.rst
+   * - R14
+     - 6f84ec1
+     - release run of 1.0, the freeze ECO, ``pjc3``, ``pjc3_56g`` and
+       ``pjc3_lp`` from a clean checkout: releases 1.0 to 1.3 equal to R13,
+       SIGNOFF PASS for ``pjc``, ``pjc-freeze`` (run again alone) and
+       ``pjc3``, SIGNOFF OPEN for the grade (tool item) and the revision
+       (power goal); figures of the revision, equal to L5
+     - +6.1 (sign-off +10.2)
+     - 0
+     - +8.6 (sign-off +9.0)
+     - 0
+     - 0
+     - 7,693, 65.3%
+     - release_1_4.rst, pjc3_lp.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -324,7 +338,9 @@ grade.
 The runs L1 to L5 lay out the power revision ``pjc3_lp`` in ``pjc3``'s
 outline with ``pjc3``'s pins (pjc3_lp.rst); their figures are the
 revision's, and their power percentages are against ``pjc3``'s loads of
-R13. ``pjc3_lp_final.png`` shows L5's layout of the revision.
+R13. The release run R14 rebuilt the four earlier levels equal to R13 and
+laid out the revision equal to L5 (release_1_4.rst). ``pjc3_lp_final.png``
+shows R14's layout of the revision.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

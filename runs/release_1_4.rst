@@ -114,3 +114,37 @@ this run::
     PASS idle at most 15% of the revision's full load: 3.8%
     PASS one engine of three at most 75% of the revision's full load: 63.1%
     power targets OPEN: 1 missed, each listed as pending
+
+Release bars
+------------
+
+``signoff run CONFIG --release --out build/release_bars/NAME`` on R14's
+build, one configuration at a time (``pjc3``'s beside the release run,
+the others after it)::
+
+    SIGNOFF PASS pjc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pjc-freeze: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pjc3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pjc3_56g (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL pjc3_lp (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+Each record check passed 16 of 16. The release bars allow nothing open, so
+the grade fails on its frozen tool row, as in R13, and the revision on its
+power goal; every other check of both passed. Two earlier ``--release``
+runs of the grade and the revision, started beside the release run, were
+stopped when the machine ran out of memory and are not counted.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of 992d4ec (the release
+run's design, flow and configurations, with the records written so far)
+passed in 35 minutes, five lines at four threads, beside the freeze ECO's
+second sign-off run: the revision's bench with mutants and coverage, its
+internal-signal checks with the eight mutants of the held slots, its
+layout through the routed repair, its early constraint checks and the
+proof of its netlist (eqcheck EQUIVALENT), the grade's internal-signal
+checks at 640 ps, and the drop-in floorplan checks of the grade and the
+revision against ``pjc3``'s placement. A first CI run started beside the
+release run was stopped when the machine ran out of memory (its ``pjc3``
+clock-tree stage was killed); it is not counted.

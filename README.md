@@ -71,8 +71,14 @@ targets against `pjc3`'s loads from the same run. The sign-off runs of
 on its tool row as released, and that of `pjc3_lp` in SIGNOFF OPEN, with 28
 checks passed and its power goal open (see Open below). The freeze ECO's
 sign-off run stopped without a verdict when the machine ran out of memory
-and was run again alone on the same build; see `runs/release_1_4.rst` for
-it and for `signoff run --release` on each configuration. The release is
+and was run again alone on the same build: SIGNOFF PASS, 29 passed, with
+R13's figures. `signoff run --release` on R14's build then passed on `pjc`
+(29 passed), `pjc-freeze` (30) and `pjc3` (29), each record 16 of 16, and
+failed on `pjc3_56g` on its frozen tool row alone and on `pjc3_lp` on its
+power goal alone (29 passed each, record 16 of 16), since the release bars
+allow nothing open. CI (`.ci/run`, empty HOME) passed on 992d4ec in 35
+minutes, five lines, with the revision's mutants, coverage and
+internal-signal checks. The release is
 the commit that first carries this section; its design, patches,
 constraints, flow, scripts, tool part, Makefile and sign-off
 configurations are those of 6f84ec1, and the commits after it add only
