@@ -638,7 +638,9 @@ revision's views into ``build/pjc3_lp/views`` under the macro's file names
 ``pjc3_capture.sdc``). Each names the revision where its format has a
 place for it: the Liberty libraries are ``pjc3_lp_SS`` and ``pjc3_lp_FF``,
 the GDS library is ``pjc3_lp``, and the LEF, netlist, SPEF and SDC files
-open with a comment line ``macro pjc3, revision pjc3_lp``.
+open with a comment line ``macro pjc3, revision pjc3_lp``. Its figures come
+from the release run R14 (see the runs table), whose layout of the
+revision equals its development run L5, and ``pjc3``'s from the same run.
 
 A chip swaps the GDS, the timing views (Liberty, SPEF and SDC), the
 netlist and the power figures below, and regenerates its test patterns
