@@ -50,8 +50,9 @@ All at eight threads.
        against ``pjc3``'s, so the drop-in fails. The 60 ps aim and the
        power recovery were dropped.
    * - P3
-     - L2's floorplan placed again with the router's power pricing
-       (``set_opt_config -area_per_power 1 -spend_slack 1``)
+     - L2's floorplan placed again with the router's own power pricing,
+       which prices registers' clock pins and gives slack beyond the
+       target to power (its settings in ``tools/README.rst``)
      - placed power 56.34 against L2's placed 56.57 (-0.4%, both with
        estimated wires and ideal clocks); not taken on
    * - L3

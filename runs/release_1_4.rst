@@ -143,7 +143,7 @@ passed in 35 minutes, five lines at four threads, beside the freeze ECO's
 second sign-off run: the revision's bench with mutants and coverage, its
 internal-signal checks with the eight mutants of the held slots, its
 layout through the routed repair, its early constraint checks and the
-proof of its netlist (eqcheck EQUIVALENT), the grade's internal-signal
+proof of its netlist (equivalent), the grade's internal-signal
 checks at 640 ps, and the drop-in floorplan checks of the grade and the
 revision against ``pjc3``'s placement. A first CI run started beside the
 release run was stopped when the machine ran out of memory (its ``pjc3``

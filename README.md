@@ -218,7 +218,7 @@ All figures below come from R13 at commit 1b2ec87.
 | Full-load standard-cell power | | 54.5 mW at TT (own check); 76.1 mW with the SRAM figures, an estimate; 54.6 mW with FREEZE set |
 | Scan | every chain shifts | 16 of 16 chains (484 and 485 stages, 142 on `hclk`) |
 | Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches |
-| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; eqcheck proves the routed-repair netlist equal to the derived RTL in CI |
+| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; the equivalence checker proves the routed-repair netlist equal to the derived RTL in CI |
 | Frozen against `pjc3` (ports, pins, pin order, outline) | sign-off's frozen check | open: a tool row (below); the drop-in checks stand in |
 
 Closed in release 1.3:
@@ -308,7 +308,7 @@ All figures below come from R12 at commit 494d015.
 | Full-load standard-cell power | | 51.1 mW at TT (own check); 71.5 mW with the SRAM figures, an estimate; 51.2 mW with FREEZE set |
 | Scan | every chain shifts | 16 of 16 chains (484 and 485 stages, 142 on `hclk`) |
 | Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches |
-| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; eqcheck proves the routed-repair netlist equal to the derived RTL in CI |
+| Equivalence | netlist equal to the RTL | sign-off's equiv and rtl passed; the equivalence checker proves the routed-repair netlist equal to the derived RTL in CI |
 
 Closed in release 1.2:
 
@@ -394,7 +394,7 @@ All figures below come from R11 at commit fde82f9.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 678 ps | setup +17.7 ps (sign-off) |
 | Hold at SS and FF | met | +26.3 ps at SS, +9.6 ps at FF (sign-off) |
 | Modes and corners | `func`, `shift`, `capture` at SS and FF | slack 69 of 69 items passed |
-| Equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl passed; eqcheck proves the ECO's routed netlist equal to the patched RTL with `scan_en` at 0 in CI (`make equiv-freeze`) |
+| Equivalence | routed netlist equal to the patched RTL | sign-off's equiv and rtl passed; the equivalence checker proves the ECO's routed netlist equal to the patched RTL with `scan_en` at 0 in CI (`make equiv-freeze`) |
 | Outline | die at most 17,053.4 um2 (goal) | 184.680 x 92.340 um, unchanged |
 | SLVT share | at most 25% | 10.8%, 6,475 of 59,759 cells (own check) |
 | Static IR drop | 2.5% a rail | VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV) |
