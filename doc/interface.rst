@@ -445,3 +445,41 @@ read or a port can see:
    * - level name; module and view names
      - ``pjc3``; ``pjc3``
      - ``pjc3_lp``; ``pjc3``
+
+The spare-cell base ``pjc3_spare``
+----------------------------------
+
+``pjc3_spare`` is the tape-out base of the macro: ``pjc3_lp`` laid out
+again with spare cells and an ECO reserve, so that a later change can be
+made in the metal masks alone. At its ports it is ``pjc3_lp``, and so
+``pjc3``, cycle for cycle, and every table of ``pjc3`` above holds for it
+unchanged. Its module and view names are ``pjc3``.
+
+The spares add 80 scan flip-flops (72 on ``clk``, 8 on ``hclk``) to the
+chains, each behind its own clock gate, which opens only in shift. In
+capture they hold, so test patterns see them as shift-only cells, and the
+base's chain table (integration notes) replaces ``pjc3_lp``'s. The other
+spares are combinational cells with tied inputs and open outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3_lp``
+     - ``pjc3_spare``
+   * - ports, pins, pin order, outline, supply grid, scan ports
+     - ``pjc3``'s
+     - ``pjc3``'s
+   * - mean ``clk`` arrival at the port registers
+     - within 10 ps of ``pjc3``'s
+     - within 10 ps of ``pjc3``'s at each corner
+   * - scan chains: lengths and parities
+     - the revision's table
+     - the base's own table, with the spare flip-flops
+   * - spare cells
+     - none
+     - 1,552 in 72 grid clusters, port clusters and two register-block
+       clusters (spare table)
+   * - level name; module and view names
+     - ``pjc3_lp``; ``pjc3``
+     - ``pjc3_spare``; ``pjc3``

@@ -1304,3 +1304,208 @@ edge at the registers, which saved 0.2 mW and put the port registers' clock
 36 ps later, and the router's power recovery after the repair on global
 routes, which changed no cell. Power pricing at placement changed the
 placed power by 0.4% and was not taken further.
+
+Spare-cell base ``pjc3_spare`` (release 1.5)
+--------------------------------------------
+
+A change found after tape-out is cheap only if it can be made in the metal
+masks alone, on base wafers held before the first metal. ``pjc3_spare`` is
+the tape-out base of the macro: the power revision's function, sources and
+floorplan, laid out with spare cells and with setup room left where changes
+land. It keeps the macro name ``pjc3`` in every view, as ``pjc3_lp`` does,
+and is a drop-in for ``pjc3``: the same outline (die 170.640 x 85.320 um,
+core 168.48 x 83.16 um), pins and pin order, M8 and M9 grid and 16 scan
+ports, with the mean ``clk`` arrival at the port registers within 10 ps of
+``pjc3``'s at SS and FF. Its limits are ``pjc3``'s with a die of at most
+14,559.1 um2. The spare plan below is fixed before any change is designed.
+It follows the floorplan and the synthesized netlist's gate usage, never a
+known change.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every spare belongs to a cluster. A grid cluster holds one cell of each
+kind that the netlist uses most, in the families that any logic change can
+be built from, plus a clock-gated scan flip-flop and the cluster's tie
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Use in the synthesized netlist
+     - Area (um2)
+   * - ``INVx2``, ``BUFx2``
+     - 7,800 inverters, 390 buffers
+     - 0.058, 0.073
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 625, 2,752, 2,557, 2,303
+     - 0.087 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 609, 514, 43, 74
+     - 0.117, 0.117, 0.146, 0.146
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1,265, 675
+     - 0.160 each
+   * - ``SDFHx1`` on ``clk`` with its own ``ICGx1``
+     - 7,552 flip-flops, 472 clock gates
+     - 0.365, 0.262
+   * - ``TIELOx1``, ``TIEHIx1``
+     - tie-offs
+     - 0.044 each
+
+A grid cluster is 16 cells and 2.04 um2, 7.6 um of one row. Full adders,
+majority and three-input AO/OA cells are not spared: a change builds them
+from two-input gates.
+
+Grid. The core is cut into 12 columns of 14.04 um and 6 rows of 13.86 um,
+and a grid cluster stands at the centre of each of the 72 tiles, so every
+point of the core lies within 9.9 um of a cluster centre. A centre that
+falls on a macro or its halo moves to the nearest free place on the
+standard-cell side of the macro's edge that faces the tile's logic. The
+spare table records each cluster's distance to the farthest standard-cell
+point that it serves.
+
+Port clusters. A change to a port bank lands on many bits at once (PRED_OFF
+alone needs a gate on 12 bits), so each bank gets gates per port bit, in
+groups of up to eight bits at the centre of those bits' pin registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Port bits
+     - Spares per bit
+     - Cells
+   * - CDR (``cdr_pd_error``, ``cdr_pred_phase``)
+     - 26
+     - ``AND2x2`` and ``OR2x2``
+     - 52
+   * - ADC (``adc_valid``, ``adc_data``)
+     - 127
+     - ``AND2x2``
+     - 127
+   * - equalizer (``eq_valid``, ``eq_data``)
+     - 145
+     - ``AND2x2``
+     - 145
+
+The register block gets two clusters beside its registers. Each is a grid
+cluster whose flip-flop and clock gate are on ``hclk``, with three more
+``hclk`` scan flip-flops, each behind its own ``ICGx1``, and eight
+``AND2x2`` and eight ``OR2x2``: 38 cells, 5.3 um2.
+
+Share and utilization. The plan gives 1,552 spare cells and 186.0 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Cells
+     - Area (um2)
+   * - 72 grid clusters
+     - 1,152
+     - 147.0
+   * - port clusters (CDR, ADC, equalizer)
+     - 324
+     - 28.3
+   * - 2 register-block clusters
+     - 76
+     - 10.6
+   * - total
+     - 1,552
+     - 186.0
+
+Against ``pjc3_lp``'s 50,234 cells and 7,693 um2 of cells in a
+14,010.8 um2 core, that is 3.0% of the cells and 1.3 points of
+utilization (65.3% to about 66.6% at the final stage). 80 of the spares
+are flip-flops, 72 on ``clk`` and 8 on ``hclk``.
+
+Thresholds and tie-offs. Every spare is LVT, the threshold of the
+design's flip-flops and clock gates and of the logic left after the power
+revision's recovery, so a spare gate on a reserved path has the delay that
+the reserve was sized for. Spares count in the SLVT share (none is SLVT).
+Each input of a cluster's gates, and each spare flip-flop's data input and
+clock-gate enable, is tied to the cluster's ``TIELOx1``. Outputs are left
+open. The ``TIEHIx1`` stands by for a change that needs a constant one.
+
+Spare flip-flops. Each spare flip-flop has its own ``ICGx1``, clocked from
+the macro's clock port (``clk`` or ``hclk``), with its functional enable
+tied low and its test enable on ``scan_en``. In shift the gate opens and
+the flip-flop shifts in its chain, and in capture and in function it holds.
+The gate's clock pin and the branch that reaches it switch every cycle, and
+that power is counted. A change that uses a spare flip-flop gives its gate
+a functional enable, so that reset and capture reach it.
+
+Order in the flow
+~~~~~~~~~~~~~~~~~
+
+1. After the first global placement, before the scan stitch and the clock
+   tree, the clusters are placed at their points, legalized and fixed in
+   place, and wired to their tie cells, clock ports and ``scan_en``. Spare
+   gates are set dont_touch at once.
+2. The stitch takes the spare flip-flops into the chains by location, as
+   any other scan flip-flop.
+3. The tree is built with the spare flip-flops and their gates free, since
+   a dont_touch flip-flop stops the tree builder. The stage that moves
+   clock gates to the centre of their loads leaves the spare gates where
+   they are.
+4. Once the tree stands, every spare is set dont_touch. Spares are excluded
+   by name (``spare_*``) from repair, sizing and both threshold-recovery
+   passes, as well as from the clock-gate relocation.
+5. After the final stage, a generated spare table lists every spare with
+   its cluster, location, cell, threshold and clock. The table is committed
+   with its generator, and the final database of every build is checked
+   against it for master, threshold and place.
+
+ECO reserve
+~~~~~~~~~~~
+
+The power revision's threshold recovery gives every path's setup slack
+beyond 5 ps to higher thresholds, so in ``pjc3_lp`` a spare gate and its
+detour no longer fit on paths into the port registers (the summer's paths
+into the CDR pin registers end at +6.5 ps). A metal-only change cannot
+resize the path's own cells, and a gate after a pin register breaks the
+rule that every core port bit comes from its own register at its pin.
+
+The base therefore keeps a setup reserve on the paths that end at:
+
+- the port registers, which take an input port or drive an output port
+  through buffers alone (ADC, CDR, equalizer and AHB banks),
+- the configuration registers (``u_cdc.cfg_*``),
+- every register of the register block (``u_regs``).
+
+The reserve is one spare two-input gate plus 20 um of wire at SS: an LVT
+``AND2x2`` at the slew and load of such a path (about 20 ps) and 20 um of
+M2 and M3 wire at the platform's estimate (about 5 ps), 25 ps in all. The
+layout adds it to the setup uncertainty at those registers' clock pins for
+every repair and both recovery passes, so the recovery stops short there.
+Sign-off times the real constraints, so the reserve shows as slack. A trial
+insertion on the routed base puts a spare gate, with its detour, on a
+reserved path of each port bank and reports the slack that is left.
+
+Power
+~~~~~
+
+Expected cost at full load against ``pjc3_lp`` (TT, own check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expected (mW)
+   * - 80 spare clock gates' clock pins and the branches that reach them
+     - 0.3
+   * - leakage of 1,552 LVT spares at TT
+     - under 0.05
+   * - reserve: cells on reserved paths kept at a lower threshold
+     - 0.1
+   * - total
+     - 0.45 (0.9% of ``pjc3_lp``'s 49.6 mW)
+
+The targets are ``pjc3``'s limits with SIGNOFF PASS, the drop-in as for
+``pjc3_lp``, full load and frozen full load each at most 1% above
+``pjc3_lp``'s from the same run, and idle at most 15% and one engine of
+three at most 75% of the base's own full load. Sign-off's power figure is
+recorded beside ``pjc3_lp``'s. Release 1.4's sign-off power goal is
+``pjc3_lp``'s and is not carried.
