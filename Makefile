@@ -33,7 +33,7 @@ VIEW_CORNERS := SS FF
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
 	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp clean FORCE
 
 synth: $(BUILD)/synth.v
@@ -283,13 +283,13 @@ $(PJC3)/source.stamp: FORCE
 		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
 
 # the derived copy $(1) of level $(2), with further options $(3) for the derivation and a further patch $(4)
-# applied after the freeze patch
+# patches $(4) applied after the freeze patch, in order
 define derive_level
 rm -rf $(1)
 mkdir -p $(1)
 cp -r $(FREEZE_COPIED) $(1)/
 patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
-$(if $(4),patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $(4))
+for patch in $(4); do patch -d $(1) -p1 --batch --forward --no-backup-if-mismatch < $$patch; done
 python3 scripts/derive_source.py $(1) --level $(2) --engines $(PJC3_ENGINES) \
 	$(foreach run,$(PJC3_BENCH_RUNS),--bench-run=$(run)) $(3)
 python3 $(1)/model/test_model.py
@@ -404,6 +404,53 @@ pjc3_lp-power-targets:
 	python3 scripts/check_power_revision.py --revision $(PJC3_LP)/checks/power --reference $(PJC3)/checks/power \
 		$(addprefix --pending ,$(PJC3_LP_PENDING_TARGETS))
 
+# release 1.5: the spare-cell base pjc3_spare and the metal-only change pjc3_predoff
+# The base is the power revision again, under the macro's own name, with spare cells and an ECO reserve added by
+# the layout: its sources are the revision's. The change is made on the base's routed database in metal only:
+# its sources carry the PRED_OFF patch after the power patch, its synthesis gives the reference netlist, and the
+# metal stage maps the difference onto the base's spares.
+PJC3_SPARE := build/pjc3_spare
+PJC3_SPARE_SOURCE := $(PJC3_SPARE)/src
+PJC3_SPARE_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_spare TOP=pjc3 BUILD=$(PJC3_SPARE) SOURCE=$(PJC3_SPARE_SOURCE) \
+	CHECKS=$(PJC3_SPARE)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_SPARE)/equiv
+
+$(PJC3_SPARE)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \
+		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_SPARE_SOURCE)/design.json: $(PJC3_SPARE)/source.stamp
+	$(call derive_level,$(PJC3_SPARE_SOURCE),pjc3,,$(PJC3_LP_PATCH))
+
+pjc3_spare-source: $(PJC3_SPARE_SOURCE)/design.json
+
+# any target of the base, such as pjc3_spare-place or pjc3_spare-checks
+pjc3_spare-%: $(PJC3_SPARE_SOURCE)/design.json FORCE
+	$(PJC3_SPARE_MAKE) $*
+
+pjc3_spare-views: pjc3_spare-level-views
+
+PJC3_PREDOFF := build/pjc3_predoff
+PJC3_PREDOFF_SOURCE := $(PJC3_PREDOFF)/src
+PJC3_PREDOFF_PATCH := eco/predoff.patch
+PJC3_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_predoff TOP=pjc3 BUILD=$(PJC3_PREDOFF) \
+	SOURCE=$(PJC3_PREDOFF_SOURCE) BASE=$(PJC3_SPARE) CHECKS=$(PJC3_PREDOFF)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" \
+	EQUIV_BUILD=$(PJC3_PREDOFF)/equiv
+
+$(PJC3_PREDOFF)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \
+		scripts/eco_source.py $(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_PREDOFF_SOURCE)/design.json: $(PJC3_PREDOFF)/source.stamp
+	$(call derive_level,$(PJC3_PREDOFF_SOURCE),pjc3,,$(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH))
+
+pjc3_predoff-source: $(PJC3_PREDOFF_SOURCE)/design.json
+
+# any target of the change, such as pjc3_predoff-synth or pjc3_predoff-checks
+pjc3_predoff-%: $(PJC3_PREDOFF_SOURCE)/design.json FORCE
+	$(PJC3_PREDOFF_MAKE) $*
+
+pjc3_predoff-views: pjc3_predoff-level-views
+
 # continuous integration
 # The releases of pjc, the derivative pjc3, its speed grade pjc3_56g and its power revision pjc3_lp are checked side
 # by side, each at a fixed thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
@@ -464,7 +511,7 @@ ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp
 		--drop-in $(PJC3)/place.def
 
 clean:
-	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) $(PJC3_SPARE) $(PJC3_PREDOFF) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk
