@@ -587,3 +587,142 @@ functional or timing fault in the patch, and six findings (R1 to R6).
      - low
      - Corrected.
      - document reading
+
+Release 1.5: the spare-cell base ``pjc3_spare`` and the change ``pjc3_predoff``
+------------------------------------------------------------------------------
+
+The plan's review of the release gave five findings (T1 to T5), which the
+plan took up before the work began. The spare plan in the specification
+was then read by a reviewer who had no part in it, before the base was
+placed, with the flow scripts, the constraints and the power revision's
+run record, and with queries of ``pjc3_lp``'s routed layout standing in
+for the base. It worked a spare gate on a reserved path of each port bank,
+a spare ``hclk`` flip-flop used as a new CTRL bit, a spare flip-flop in a
+chain in shift and capture, spares under the tree build, the repairs and
+both recovery passes, equivalence of a netlist with spares (a small probe
+proved equal), and the spares' clock power. It gave findings S1 to S10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The base left no setup room for an inserted gate: the recovery
+       gives every path's slack beyond 5 ps away, and metal only forbids
+       resizing the path's own cells.
+     - high
+     - An ECO reserve on the paths into the output port, configuration and
+       register-block registers, held through every repair and recovery
+       pass (see S1 to S3 for its scope and size).
+     - the base's trial insertion and worst paths by class; the change's
+       sign-off slack
+   * - T2
+     - The change's routing could move other nets and the clock trunks
+       unseen.
+     - high
+     - Only the change's nets are routed, in a copy where every other net
+       is special wiring; a change that rewires a clock net stops the
+       stage. Nets rerouted is a goal at most the change's own nets, M8 and
+       M9 are held layers, and the arrival check runs again.
+     - sign-off's frozen figures and the drop-in check on ``pjc3_predoff``
+   * - T3
+     - Share, grid and mix did not agree.
+     - medium
+     - The plan defines each cluster's contents and derives the share and
+       utilization from them, with port clusters sized per port bit.
+     - the spare table and the base's utilization in its record
+   * - T4
+     - Fixed spares conflict with the tree build and the recovery passes.
+     - medium
+     - The tree is built with the spare flip-flops free; they are then
+       fixed and held, and excluded by name from relocation, repair, sizing
+       and both recovery passes. The final database is checked against the
+       spare table.
+     - the spare-table check in ``make signoff``, seen to fail on a bad
+       table
+   * - T5
+     - Nothing required the change's own tests to pass.
+     - medium
+     - The level's copy of the design description gains a PRED_OFF run,
+       and every bench item must pass with none pending.
+     - sign-off's bench and gate simulation on ``pjc3_predoff``
+   * - S1
+     - The reserve cannot be held on the CDR input paths, whose two hold
+       buffers leave 6 to 23 ps of setup; 45 ps of uncertainty there would
+       leave hold short at FF.
+     - high
+     - Registers behind input ports are out of the reserve. A change to an
+       input bit goes on the stage after its pin register.
+     - the trial insertion on the stage after the CDR inputs; hold and
+       path classes of the base
+   * - S2
+     - The recovery's floor is the lesser of the worst slack and 5 ps, so
+       a reserved path short of its reserve would let both passes take
+       every other path down to that slack.
+     - high
+     - With a reserve the floor is the 5 ps margin, and the stage stops if
+       a reserved path is short before the recovery.
+     - the routed repair stage's log; final path classes; sign-off timing
+   * - S3
+     - 25 ps is too small: an LVT ``AND2x2`` takes 29 to 43 ps on these
+       paths, and a grid spare's detour is up to 28 um of routed wire.
+     - medium
+     - The reserve is 45 ps.
+     - the trial insertion
+   * - S4
+     - The plan's +6.5 ps was the summer class's worst path, not a path
+       into the CDR pin registers (over 200 ps). Paths from the
+       configuration registers into the core end near 6 ps.
+     - medium
+     - Figure corrected; the plan states that a gate elsewhere in the core
+       finds the core's margin of about 6 ps.
+     - worst paths by class against ``pjc3_lp``
+   * - S5
+     - The frozen-load target is tight on the plan's own numbers.
+     - medium
+     - None: the targets are the release's. The expected cost is 0.35 mW
+       (0.9% of the frozen load), and the plan states how little is left
+       for the spread of a new layout.
+     - the project's power check beside ``pjc3_lp`` in one run
+   * - S6
+     - The new CTRL bit case was not worked: the request address carries
+       all ten configuration bits.
+     - medium
+     - The plan works it: ``request_data[27:24]`` can carry up to four new
+       bits; an ``hclk`` and a ``clk`` spare flip-flop and about eight
+       gates.
+     - the change ``pjc3_predoff`` (equivalence with its patched RTL and
+       its bench)
+   * - S7
+     - The tree builder may resize the free spare flip-flops and gates.
+     - medium
+     - After the tree any resized spare goes back to the plan's cell.
+     - the spare-table check at the final stage
+   * - S8
+     - A spare flip-flop at a chain end leaves a scan output unknown in
+       normal operation, since it is never reset.
+     - low
+     - No chain ends on a spare flip-flop.
+     - the chain table and the scan-shift check
+   * - S9
+     - Wording: the spared kinds are a complete two-input set rather than
+       the most used; the share is 3.1%; the port groups of the ADC and
+       equalizer banks only force a bit low.
+     - low
+     - Wording fixed. A grid cluster's inverter and ``OR2x2`` force a bit
+       high.
+     - reading of the plan
+   * - S10
+     - An uncertainty set on a clock pin replaces the clock's own rather
+       than adding to it, and a walk from input ports through four cells
+       loses registers once hold buffers stand.
+     - low
+     - The pins get 20 + 45 ps. Only output port registers are found by a
+       walk, through buffers and inverters, so the count stays the same at
+       every stage.
+     - the reserve's register count in each stage's log

@@ -478,7 +478,7 @@ spares are combinational cells with tied inputs and open outputs.
      - the base's own table, with the spare flip-flops
    * - spare cells
      - none
-     - 1,552 in 72 grid clusters, port clusters and two register-block
+     - 1,591 in 72 grid clusters, 39 port groups and two register-block
        clusters (spare table)
    * - level name; module and view names
      - ``pjc3_lp``; ``pjc3``

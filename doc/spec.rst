@@ -1324,10 +1324,10 @@ known change.
 Spare clusters
 ~~~~~~~~~~~~~~
 
-Every spare belongs to a cluster. A grid cluster holds one cell of each
-kind that the netlist uses most, in the families that any logic change can
-be built from, plus a clock-gated scan flip-flop and the cluster's tie
-cells:
+Every spare belongs to a cluster. A grid cluster holds a complete set of
+two-input cells, inverting and not, with the 21 and 22 AOI and OAI cells
+from which the netlist's many AO21 and OA21 functions are built, plus a
+clock-gated scan flip-flop and the cluster's tie cells:
 
 .. list-table::
    :header-rows: 1
@@ -1361,14 +1361,18 @@ from two-input gates.
 Grid. The core is cut into 12 columns of 14.04 um and 6 rows of 13.86 um,
 and a grid cluster stands at the centre of each of the 72 tiles, so every
 point of the core lies within 9.9 um of a cluster centre. A centre that
-falls on a macro or its halo moves to the nearest free place on the
-standard-cell side of the macro's edge that faces the tile's logic. The
-spare table records each cluster's distance to the farthest standard-cell
-point that it serves.
+falls on a macro or its halo moves to the nearest free place beside the
+macro. Where that leaves standard-cell area more than 9 um from every
+cluster, a cluster is added there. Once placed, a cluster spans about
+8 um of two rows, and the placement stage stops if any point of the
+standard-cell area lies more than 10 um from the nearest cell of a grid
+cluster.
 
-Port clusters. A change to a port bank lands on many bits at once (PRED_OFF
-alone needs a gate on 12 bits), so each bank gets gates per port bit, in
-groups of up to eight bits at the centre of those bits' pin registers:
+Port clusters. A change to a port bank lands on many bits at once (such a
+change often needs a gate on every bit of one bank), so each bank gets
+gates per port bit, in
+groups of up to eight bits at the centre of those bits' pin registers. Each
+group has a ``TIELOx1`` of its own:
 
 .. list-table::
    :header-rows: 1
@@ -1380,22 +1384,22 @@ groups of up to eight bits at the centre of those bits' pin registers:
    * - CDR (``cdr_pd_error``, ``cdr_pred_phase``)
      - 26
      - ``AND2x2`` and ``OR2x2``
-     - 52
+     - 52, in 4 groups
    * - ADC (``adc_valid``, ``adc_data``)
      - 127
      - ``AND2x2``
-     - 127
+     - 127, in 16 groups
    * - equalizer (``eq_valid``, ``eq_data``)
      - 145
      - ``AND2x2``
-     - 145
+     - 145, in 19 groups
 
 The register block gets two clusters beside its registers. Each is a grid
 cluster whose flip-flop and clock gate are on ``hclk``, with three more
 ``hclk`` scan flip-flops, each behind its own ``ICGx1``, and eight
 ``AND2x2`` and eight ``OR2x2``: 38 cells, 5.3 um2.
 
-Share and utilization. The plan gives 1,552 spare cells and 186.0 um2:
+Share and utilization. The plan gives 1,591 spare cells and 187.7 um2:
 
 .. list-table::
    :header-rows: 1
@@ -1406,18 +1410,18 @@ Share and utilization. The plan gives 1,552 spare cells and 186.0 um2:
    * - 72 grid clusters
      - 1,152
      - 147.0
-   * - port clusters (CDR, ADC, equalizer)
-     - 324
-     - 28.3
+   * - port clusters (CDR, ADC, equalizer), with 39 tie cells
+     - 363
+     - 30.0
    * - 2 register-block clusters
      - 76
      - 10.6
    * - total
-     - 1,552
-     - 186.0
+     - 1,591
+     - 187.7
 
 Against ``pjc3_lp``'s 50,234 cells and 7,693 um2 of cells in a
-14,010.8 um2 core, that is 3.0% of the cells and 1.3 points of
+14,010.8 um2 core, that is 3.1% of the cells and 1.3 points of
 utilization (65.3% to about 66.6% at the final stage). 80 of the spares
 are flip-flops, 72 on ``clk`` and 8 on ``hclk``.
 
@@ -1449,8 +1453,9 @@ Order in the flow
 3. The tree is built with the spare flip-flops and their gates free, since
    a dont_touch flip-flop stops the tree builder. The stage that moves
    clock gates to the centre of their loads leaves the spare gates where
-   they are.
-4. Once the tree stands, every spare is set dont_touch. Spares are excluded
+   they are. No chain ends on a spare flip-flop, which is never reset.
+4. Once the tree stands, any spare that the tree builder resized goes back
+   to the plan's cell, and every spare is set dont_touch. Spares are excluded
    by name (``spare_*``) from repair, sizing and both threshold-recovery
    passes, as well as from the clock-gate relocation.
 5. After the final stage, a generated spare table lists every spare with
@@ -1462,27 +1467,50 @@ ECO reserve
 ~~~~~~~~~~~
 
 The power revision's threshold recovery gives every path's setup slack
-beyond 5 ps to higher thresholds, so in ``pjc3_lp`` a spare gate and its
-detour no longer fit on paths into the port registers (the summer's paths
-into the CDR pin registers end at +6.5 ps). A metal-only change cannot
-resize the path's own cells, and a gate after a pin register breaks the
-rule that every core port bit comes from its own register at its pin.
+beyond 5 ps to higher thresholds, so in ``pjc3_lp`` most path classes end
+near +6 ps (engine, summer, interpolator, and the paths from the
+configuration registers into the core). A metal-only change cannot resize
+the path's own cells, and a gate after a pin register breaks the rule that
+every core port bit comes from its own register at its pin.
 
 The base therefore keeps a setup reserve on the paths that end at:
 
-- the port registers, which take an input port or drive an output port
-  through buffers alone (ADC, CDR, equalizer and AHB banks),
+- the output port registers, which drive an output port through buffers
+  alone (CDR, equalizer and AHB banks),
 - the configuration registers (``u_cdc.cfg_*``),
 - every register of the register block (``u_regs``).
 
-The reserve is one spare two-input gate plus 20 um of wire at SS: an LVT
-``AND2x2`` at the slew and load of such a path (about 20 ps) and 20 um of
-M2 and M3 wire at the platform's estimate (about 5 ps), 25 ps in all. The
-layout adds it to the setup uncertainty at those registers' clock pins for
-every repair and both recovery passes, so the recovery stops short there.
-Sign-off times the real constraints, so the reserve shows as slack. A trial
-insertion on the routed base puts a spare gate, with its detour, on a
-reserved path of each port bank and reports the slack that is left.
+The registers behind input ports are left out. On the CDR inputs the hold
+buffers that FF needs at a minimum input delay of 0 leave 6 to 23 ps of
+setup at SS in ``pjc3_lp``, and no reserve fits beside them. A change to an
+input bit goes on the stage after its pin register (``error_pin`` to
+``error_transport`` has over 300 ps in ``pjc3_lp``, and the ADC pin
+registers' next stage over 100 ps).
+
+The reserve is one spare two-input gate and its detour at SS: an LVT
+``AND2x2`` takes 29 to 43 ps at the slews and loads of these paths, and the
+detour to the nearest grid cluster is up to 28 um of routed wire, so the
+reserve is 45 ps. The layout sets the clock's setup uncertainty plus the
+reserve (20 + 45 ps, which replaces the clock's own 20 ps there) at those
+registers' clock pins for every repair and both recovery passes, so the
+recovery stops short there. With a reserve the recovery's floor is its 5 ps
+margin, and the stage stops if any reserved path is short of its reserve
+before the recovery starts. Sign-off times the real constraints, so the
+reserve shows as slack. A gate placed elsewhere in the core finds the
+core's own margin, about 6 ps. A trial insertion on the routed base puts a
+spare ``AND2x2`` with its other input high, at the nearest grid or port
+cluster, ahead of the worst register of each bank (CDR outputs, the stage
+after the CDR inputs, ADC inputs, equalizer outputs, configuration,
+register block) and reports the slack that is left.
+
+A new CTRL bit, worked as a case: CTRL's request address carries all ten
+configuration bits, while ``request_data[27:24]`` are free in a
+configuration transfer and can carry up to four more. A bit that the core
+must see takes an ``hclk`` spare flip-flop in a register-block cluster, a
+``clk`` spare flip-flop beside ``u_cdc``, about eight gates for its write,
+reset, transfer and read-back into ``hrdata``, and one inversion, since the
+flip-flop has only an inverted output. Its clock gate's enable carries the
+write, and the reset is folded into the data input.
 
 Power
 ~~~~~
@@ -1494,14 +1522,20 @@ Expected cost at full load against ``pjc3_lp`` (TT, own check):
 
    * - Item
      - Expected (mW)
-   * - 80 spare clock gates' clock pins and the branches that reach them
+   * - 80 spare clock gates' clock pins (about 2.2 uW each from the
+       Liberty data) and the branches that reach them
      - 0.3
-   * - leakage of 1,552 LVT spares at TT
+   * - leakage of 1,591 LVT spares at TT
      - under 0.05
-   * - reserve: cells on reserved paths kept at a lower threshold
-     - 0.1
+   * - reserve: the reserved paths have over 100 ps in ``pjc3_lp``, so the
+       recovery keeps nothing back for them
+     - none
    * - total
-     - 0.45 (0.9% of ``pjc3_lp``'s 49.6 mW)
+     - 0.35 (0.7% of ``pjc3_lp``'s full load of 49.6 mW and 0.9% of its
+       frozen full load of 37.9 mW)
+
+The frozen target leaves about 0.03 mW for the spread of a new layout,
+which alone moved full load by 0.1 mW between two of ``pjc3_lp``'s runs.
 
 The targets are ``pjc3``'s limits with SIGNOFF PASS, the drop-in as for
 ``pjc3_lp``, full load and frozen full load each at most 1% above
