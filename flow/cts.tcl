@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # design
 read_db $build/place.odb
 source $root/flow/modes.tcl
+source $root/flow/eco_reserve.tcl
 source $root/flow/parasitics.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,7 +22,7 @@ proc centre_of {object} {
 # clock gates at the middle of their loads
 set gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set points {}
@@ -170,6 +171,7 @@ puts "clock trunk nets with the double rule: $trunks"
 # port budgets from the tree
 set ::clock_tree_built 1
 source $root/flow/modes.tcl
+source $root/flow/eco_reserve.tcl
 estimate_parasitics -placement
 
 # SRAM clock pins to the arrival that their hold and setup slack ask for, and scan chains by clock arrival
@@ -183,6 +185,24 @@ write_db $build/cts_tree.odb
 
 # hold before repair
 report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end > $build/reports/cts_hold_before.rpt
+
+# Spare flip-flops and their clock gates were left free for the tree builder and the chain order. Any that it
+# resized goes back to the spare plan's cell, and every spare is held from here on, as the spare gates are.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    foreach {pattern planned} {spare_*_gate_* ICGx1_ASAP7_75t_L spare_*_flop_* SDFHx1_ASAP7_75t_L} {
+        if {[string match $pattern $name] && [[$inst getMaster] getName] ne $planned} {
+            $inst swapMaster [[ord::get_db] findMaster $planned]
+            incr restored
+        }
+    }
+    $inst setDoNotTouch 1
+}
+puts "spares restored to their planned cells after the tree: $restored"
 
 # repair at SS and FF
 # The SRAM inputs need 50 ps of hold, which the buffers beside their pins give, in the room left at the floorplan.

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/route.odb
 set ::clock_tree_built 1
 source $root/flow/modes.tcl
+source $root/flow/eco_reserve.tcl
 source $root/flow/parasitics.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 

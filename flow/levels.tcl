@@ -4,7 +4,9 @@
 # derived from the first netlist of pjc and of pjc3 and is fixed since; the grade and the revision hold pjc3's as
 # drop-ins, whatever their own netlists derive. vt_recovery_passes 0 sets no cap on the passes of the
 # threshold-voltage recovery, vt_recovery_rvt 1 takes LVT logic on to RVT after it, and clock_root_buffers stand
-# ahead of the root of the clk tree.
+# ahead of the root of the clk tree. pjc3_spare is the power revision laid out with spare cells (spares 1) and a
+# setup reserve in ps on the paths into the port, configuration and register-block registers (eco_reserve);
+# pjc3_predoff is a metal-only change on its routed database and keeps its settings.
 set level_settings {
     pjc {
         outline {334 3380}
@@ -19,6 +21,8 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        spares 0
+        eco_reserve 0
     }
     pjc3 {
         outline {308 3120}
@@ -33,6 +37,8 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        spares 0
+        eco_reserve 0
     }
     pjc3_56g {
         outline {308 3120}
@@ -47,6 +53,8 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        spares 0
+        eco_reserve 0
     }
     pjc3_lp {
         outline {308 3120}
@@ -61,8 +69,12 @@ set level_settings {
         vt_recovery_passes 0
         vt_recovery_rvt 1
         clock_root_buffers {BUFx16f_ASAP7_75t_L}
+        spares 0
+        eco_reserve 0
     }
 }
+dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp] {spares 1 eco_reserve 45}]
+dict set level_settings pjc3_predoff [dict get $level_settings pjc3_spare]
 if {![dict exists $level_settings $level]} {
     error "levels: no settings for level $level"
 }

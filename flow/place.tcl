@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # design
 read_db $build/floorplan.odb
 read_sdc $root/constraints/pjc_func.sdc
+source $root/flow/eco_reserve.tcl
 source $root/flow/parasitics.tcl
 
 # cells
@@ -18,6 +19,9 @@ if {![level_setting placement_slvt]} {
 
 # first placement, which orders the scan chains
 global_placement -density [level_setting placement_density]
+if {[level_setting spares]} {
+    source $root/flow/spares.tcl
+}
 source $root/flow/scan_stitch.tcl
 
 # port buffers

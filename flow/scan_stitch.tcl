@@ -99,10 +99,12 @@ foreach stripe [shares [lsort -integer -index 1 [dict get $flops $core_clock]] $
 set fabric_order [snake [dict get $flops $fabric_clock] x [expr {2 * $band}]]
 set chains [linsert $chains $fabric_chain [list $fabric_clock $fabric_order]]
 
-# A chain never ends on the first stage of a synchronizer, since its output is not settled. Such a stage at an
-# end trades places with the nearest register inside the chain that is no first stage.
+# A chain never ends on the first stage of a synchronizer, since its output is not settled, nor on a spare
+# flip-flop, which is never reset. Such a register at an end trades places with the nearest register inside
+# the chain that is neither.
 proc first_stage {flop} {
-    string match *first_stage* [[lindex $flop 0] getName]
+    set name [[lindex $flop 0] getName]
+    expr {[string match *first_stage* $name] || [string match spare_* $name]}
 }
 set moved_stages 0
 for {set index 0} {$index < [llength $chains]} {incr index} {

@@ -5,6 +5,14 @@
 # its twins draw less internal power.
 set vt_margin [level_setting vt_recovery]
 set vt_floor [expr {min([sta::worst_slack -max], $vt_margin)}]
+# With an ECO reserve the floor is the margin itself, since a reserved path short of its reserve would
+# otherwise let the recovery take every other path down to that figure.
+if {[level_setting eco_reserve] > 0} {
+    if {[sta::worst_slack -max] < 0} {
+        error "vt recovery: the ECO reserve is short by [format %.1f [expr {-[sta::worst_slack -max]}]] ps before the recovery"
+    }
+    set vt_floor $vt_margin
+}
 set vt_least_slack 15
 set block [ord::get_db_block]
 
@@ -43,7 +51,7 @@ proc candidates {from to} {
     set found {}
     foreach inst [$::block getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_$from $name]
+        if {[string match spare_* [$inst getName]] || ![string match *_ASAP7_75t_$from $name]
             || ![llength [get_lib_cells -quiet */[string map [list _ASAP7_75t_$from _ASAP7_75t_$to] $name]]]} {
             continue
         }

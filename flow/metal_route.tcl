@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# scratch copy: every net but the change's own is special wiring, which the router keeps
+source $root/flow/lef.tcl
+read_def $build/metal_scratch.def
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# The clock nets are held with the rest. A change that rewired one would need a pass of its own ahead of the
+# data nets, so it stops the stage.
+set block [ord::get_db_block]
+set changed [open $build/metal_nets.txt]
+foreach name [read $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal route: no net $name in the scratch copy"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        error "metal route: the change rewires the clock net $name"
+    }
+}
+close $changed
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -verbose -congestion_report_file $build/reports/metal_congestion.rpt
+detailed_route -output_drc $build/reports/metal_route_drc.rpt -verbose 1
+write_def $build/metal_routed.def
