@@ -483,3 +483,84 @@ spares are combinational cells with tied inputs and open outputs.
    * - level name; module and view names
      - ``pjc3_lp``; ``pjc3``
      - ``pjc3_spare``; ``pjc3``
+
+Prediction off on ``pjc3_predoff``
+----------------------------------
+
+``pjc3_predoff`` is the spare-cell base ``pjc3_spare`` with one function
+added in metal only: PRED_OFF, which holds ``cdr_pred_phase`` at zero while
+the tones, their adaptation and the sample path run on. The lane's firmware
+sets it while the CDR relocks or is calibrated. Its module and view names
+are ``pjc3``, and its ports, pins, clocks, register map, responses and
+latencies are ``pjc3``'s but for the items below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN; bit 1 FREEZE; bit 2 PRED_OFF; bits 11:8 KA; bits 15:12
+       KG; other bits read 0
+
+On the other levels bit 2 of CTRL reads 0 and writes to it are ignored.
+
+PRED_OFF is sent to the core with the rest of CTRL and TONE_EN, and takes
+effect at the frame boundary at which the core takes that configuration,
+at the edge that the specification gives. From then on ``cdr_pred_phase``
+is zero in every cycle until a configuration without PRED_OFF is taken,
+after which it shows the sum of the enabled tones again from the edge that
+the specification gives, with no restart of any tone. While PRED_OFF is
+set:
+
+- every tone keeps running and adapting (unless FREEZE is set), and its
+  output keeps reaching the sum,
+- the interpolator keeps using the phase that the sum predicts, so
+  ``eq_data`` and ``eq_valid`` are exactly what they would be without
+  PRED_OFF,
+- tone and bank accesses, their responses and the checks of RUN, FREEZE
+  and the enables are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case on ``pjc3_predoff``
+     - Outcome
+   * - PRED_OFF set or cleared in mid-run
+     - takes effect at a frame boundary; the CTRL write completes after the
+       core has taken it
+   * - PRED_OFF and FREEZE set or cleared by one CTRL write
+     - both take effect at the same frame boundary; the tones keep ringing
+       with their a and g held while ``cdr_pred_phase`` is zero
+   * - core reset while PRED_OFF is set
+     - ``cdr_pred_phase`` stays zero; the fabric sends CTRL, with PRED_OFF,
+       and TONE_EN again when the core's reset flag falls, so the tones
+       restart from zero state with PRED_OFF already set
+   * - CTRL write while the fabric sees the core's reset flag
+     - ERROR; CTRL keeps its PRED_OFF, which is the value sent again after
+       the reset
+   * - CTRL write with ERROR for its size or alignment
+     - no effect on CTRL or on the core
+   * - access in the first cycle after the core's reset ends, with PRED_OFF
+       set
+     - waits until the fabric has sent the configuration again, as on
+       ``pjc3``; ``cdr_pred_phase`` stays zero
+   * - fabric reset while PRED_OFF is set
+     - CTRL and TONE_EN read 0 and nothing is sent; the core keeps PRED_OFF
+       and ``cdr_pred_phase`` stays zero until CTRL is written
+   * - access in the first cycle after the fabric's reset ends, with
+       PRED_OFF set
+     - accepted, as on ``pjc3``; CTRL reads 0
+
+The fabric cannot show the core's configuration after a fabric reset alone.
+Firmware therefore keeps its own copy of CTRL, PRED_OFF included, and of
+TONE_EN, and writes TONE_EN and then CTRL with the same enables and the same
+PRED_OFF, which restarts no tone and leaves ``cdr_pred_phase`` at zero.
+Writing CTRL without PRED_OFF instead returns the prediction to the pin at
+the frame boundary that takes it.

@@ -1543,3 +1543,162 @@ The targets are ``pjc3``'s limits with SIGNOFF PASS, the drop-in as for
 three at most 75% of the base's own full load. Sign-off's power figure is
 recorded beside ``pjc3_lp``'s. Release 1.4's sign-off power goal is
 ``pjc3_lp``'s and is not carried.
+
+Prediction off ``pjc3_predoff`` (release 1.5)
+---------------------------------------------
+
+PRED_OFF lets the lane's firmware take the predicted phase out of the CDR
+loop while the CDR relocks or is calibrated, without stopping the tones or
+the interpolator. While the core's configuration holds PRED_OFF,
+``cdr_pred_phase`` is zero. The tones, their adaptation, the summer's sum P,
+the phase ramp, the interpolator and every other port run exactly as they
+would without it, so the sample path keeps its cancellation and the pin
+shows the running prediction again as soon as PRED_OFF is cleared.
+
+``pjc3_predoff`` is ``pjc3_spare`` with this change made in metal only, on
+the base's spare cells. Its module, netlist and view names are ``pjc3``, as
+for the base. Its sources are the base's with the PRED_OFF patch applied
+after the freeze and power patches.
+
+Configuration
+~~~~~~~~~~~~~
+
+PRED_OFF is CTRL bit 2 (read-write, reset 0) and follows the rest of the
+configuration, as FREEZE does. A CTRL write sends it to the core with RUN,
+FREEZE, KA, KG and the tone enables, and the core takes it at the next frame
+boundary. After a core reset the fabric sends it again with the
+configuration when the reset flag falls. It adds no port and no
+clock-domain crossing.
+
+The configuration request carries PRED_OFF in data bit ``TONES`` (bit 24 on
+``pjc3``), just above the tone enables. The request data are as wide as a
+bank row (28 bits at 24 tones), so the bit has a flip-flop in the fabric's
+request register and in the core's copy already, and only its input select
+changes. The request data width is the larger of ``TONES`` + 1 and the bank
+row, so the same RTL at 32 tones would add one bit there.
+
+Timing at the pin
+~~~~~~~~~~~~~~~~~
+
+Let B be the frame boundary at which the core applies a configuration (a
+functional edge whose index is a multiple of 8). The CDR pin registers take
+zero in place of P(t) at edge t + 1 whenever the configuration held after
+edge t has PRED_OFF set. So
+
+- with PRED_OFF set in the configuration applied at B, ``cdr_pred_phase``
+  shows P(B - 1) after edge B and zero after edge B + 1, and stays zero
+  while the core holds PRED_OFF,
+- with PRED_OFF cleared in the configuration applied at B,
+  ``cdr_pred_phase`` shows zero after edge B and P(B) after edge B + 1, and
+  P(t) after edge t + 1 from then on.
+
+P(t), the ramp from P(t - 1) to P(t) and the phase indices do not see
+PRED_OFF. A word captured at edge T therefore uses P(T - 5) and P(T - 4)
+whatever PRED_OFF holds, and while PRED_OFF is set those are no longer the
+values that the pin shows. The latency from a tone output to the pin is
+unchanged when PRED_OFF is clear.
+
+Resets
+~~~~~~
+
+A core reset alone clears the core's PRED_OFF with the rest of its
+configuration, and ``cdr_pred_phase`` is zero from the fourth edge after
+``rst_n`` falls, as for any core reset. No tone is enabled until the
+configuration that the fabric sends again is applied, and that
+configuration enables the tones and sets PRED_OFF at the same boundary. The
+pin therefore stays zero from the reset on while CTRL holds PRED_OFF.
+
+A fabric reset alone sends no configuration, so the core keeps the last
+PRED_OFF that it took while CTRL reads bit 2 as 0, as it keeps RUN and
+FREEZE. ``cdr_pred_phase`` stays zero until CTRL is written. The firmware
+sequence of the interface description restores bit 2 with the rest of CTRL.
+
+A CTRL write that ends with ERROR leaves CTRL unchanged, and the core
+applies nothing of it. A CTRL write refused while the fabric sees the core's
+reset flag therefore leaves the PRED_OFF that the fabric sends again after
+the reset.
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Reset
+     - Function
+   * - ``ctrl_pred_off``
+     - ``pjc_regs``
+     - ``hclk``
+     - 0
+     - CTRL bit 2, loaded when the core has taken a configuration, with
+       ``ctrl_freeze``
+   * - ``request_data[24]``
+     - ``pjc_regs``
+     - ``hclk``
+     - none (qualified by the request)
+     - PRED_OFF of a configuration request (``ctrl_pred_off`` when the
+       configuration is sent again, ``hwdata[2]`` for a CTRL write,
+       ``hwdata[24]`` for a bank write as before)
+   * - ``copy_data[24]``
+     - ``pjc_cdc``
+     - ``clk``
+     - none (qualified by the request)
+     - the core's copy of the request, unchanged
+   * - ``cfg_pred_off``
+     - ``pjc_cdc``
+     - ``clk``
+     - 0
+     - the core's PRED_OFF, taken at the frame boundary with ``cfg_freeze``
+   * - ``cdr_pred_phase[11:0]``
+     - ``pjc_summer``
+     - summer's gated clock
+     - 0
+     - the CDR pin registers, which take zero while ``cfg_pred_off`` is 1
+
+The change adds two flip-flops, ``ctrl_pred_off`` and ``cfg_pred_off``, and
+about 19 two-input gates, counted from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Gates
+   * - D input of each ``cdr_pred_phase`` bit, forced to zero by
+       ``cfg_pred_off``
+     - 12
+   * - input select of ``request_data[24]``
+     - 3
+   * - CTRL read data bit 2
+     - 2
+   * - D inputs of ``ctrl_pred_off`` and ``cfg_pred_off``, masked by their
+       local resets
+     - 2
+
+The gates on the CDR bits stand ahead of the pin registers, one on each of
+the 12 paths from the summer's saturation into them, so every core port bit
+still comes from its own register at its pin and the CDR output keeps its
+217 ps inside the macro. A gate after the pin registers would break that
+rule. These 12 paths take the setup reserve for one spare gate and its wire
+that the base keeps on the paths into its port registers. The new
+``cfg_pred_off`` net reaches the summer from the crossing, as
+``cfg_tone_enable`` does.
+
+Each new flip-flop loads through an enable and nothing else: its local
+reset or its load condition, the same terms that load ``ctrl_freeze`` and
+``cfg_freeze``. Its D input is the carried bit masked by the local reset.
+Each spare flip-flop of the base sits behind a clock gate of its own whose
+functional enable is tied off, so the change connects that enable to the
+load condition, and reset and capture then reach the flip-flop. The gate's
+test enable stays on ``scan_en``, so the flip-flop keeps its place in its
+chain.
+
+The level's bench runs the locked bench's items with one run extended: its
+register run is followed by the PRED_OFF test, so the bench keeps twelve
+runs. The test plays two cases with the set and the clear at frame
+boundaries under live traffic, PRED_OFF with FREEZE, each reset alone with
+PRED_OFF set, a CTRL write refused during a core reset and one refused for
+its size, and an access in the first cycle after each reset. The cases and
+the run are described with the model's cases.
