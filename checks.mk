@@ -89,6 +89,10 @@ $(INTERNAL)/mutant_%/rtl.stamp: tb/internal/mutant_%.patch $(addprefix $(INTERNA
 $(INTERNAL)/mutant_%/rtl.stamp: tb/power/mutant_%.patch $(addprefix $(INTERNAL_SOURCE)/,$(RTL))
 	$(internal_mutant_copy)
 
+# the PRED_OFF change's own mutants
+$(INTERNAL)/mutant_%/rtl.stamp: tb/predoff/mutant_%.patch $(addprefix $(INTERNAL_SOURCE)/,$(RTL))
+	$(internal_mutant_copy)
+
 # table of the runs of set $(1), in which a run without a record shows as missing
 define internal_table
 printf '%-14s %-8s %-6s %6s %6s %8s %8s\n' run verdict exit bench errors checker seconds

@@ -726,3 +726,97 @@ proved equal), and the spares' clock power. It gave findings S1 to S10.
        walk, through buffers and inverters, so the count stays the same at
        every stage.
      - the reserve's register count in each stage's log
+
+The change was then read by a second reviewer with no part in it, before
+its synthesis: the specification's and the interface's sections on
+PRED_OFF, the patch and the patched copy, the spare plan and the metal
+stage's scripts. The reviewer ran the copy's model self-test and its
+``regmap_predoff`` run, seven RTL mutants in a scratch copy, a timing trial
+of a spare gate ahead of each CDR pin register on the base's route stage,
+a dry run of the metal stage with zero-delay gate-level runs of its
+netlist, and a small equivalence probe. It worked the PRED_OFF run's
+cases, scan capture with the used spare flip-flops, the CDR output path
+through a spare gate and a used spare flip-flop's clock-gate enable in
+reset. It found no functional fault, and gave findings C1 to C10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Capture changes but the interface said nothing of test: the two used
+       spare flip-flops now capture, and the 12 CDR pin registers,
+       ``hrdata[2]`` and ``request_data[24]`` have new cones.
+     - medium
+     - The interface and the integration notes state that the chains are
+       the base's and that patterns are generated again from the change's
+       netlist.
+     - the scan-shift check of the change against the base's chain table
+   * - C2
+     - The reset of ``cfg_pred_off`` cannot be seen at the ports, so a
+       mutant that deletes it passes the bench.
+     - medium
+     - An internal-signal checker of both PRED_OFF registers in reset, with
+       that mutant (``config_reset``).
+     - ``make pjc3_predoff-internal`` (11 of 11 mutants caught in the
+       development run)
+   * - C3
+     - The metal patch named an inverter of ``u_regs.local_rst`` that the
+       base's layout had rebuilt, so the stage stopped.
+     - medium
+     - The net is named by a pin of the CTRL load enable that reads it. The
+       stage stops on any name that the base lacks.
+     - the metal stage on the base's final database
+   * - C4
+     - A CTRL write applied by the core in the last edges before a core
+       reset can end with ERROR while the pin shows the prediction for up
+       to 2 cycles after ``rst_n`` falls (FREEZE has the same race).
+     - low
+     - Wording: the pin is zero from the fourth edge after ``rst_n``
+       falls, and a write refused for a core reset may have been applied
+       just before it.
+     - none at the ports
+   * - C5
+     - The bench's access after a core reset is accepted in the second
+       cycle in which the fabric sees the reset flag low, not the first.
+     - low
+     - None in the bench as released: the specification names the cycle
+       that the run takes. Listed as a weakness.
+     - ``regmap_predoff``
+   * - C6
+     - The fabric-reset row left out that a CTRL write abandoned by the
+       reset may still be applied by the core.
+     - low
+     - Wording added.
+     - reading
+   * - C7
+     - ``predoff_clear`` runs without ADC words, so words across a clear are
+       not compared with the model.
+     - low
+     - None: ``predoff_set`` compares words across a set, and the words do
+       not depend on PRED_OFF by construction. Listed as a weakness.
+     - ``regmap_predoff``
+   * - C8
+     - The mapping takes 23 gates, not the 19 counted from the RTL.
+     - low
+     - The mapped count is given; the complement is not stored in the
+       ``hclk`` spare, since equivalence compares registers by value.
+     - the metal stage's log of spares taken
+   * - C9
+     - The base never times the used spares, whose enables are tied.
+     - low
+     - Sign-off times every endpoint of the change, the used spares' data
+       and enable pins included.
+     - sign-off timing of ``pjc3_predoff``
+   * - C10
+     - The base's final stage stopped on 56 scan inputs fed by spare
+       flip-flops, which launch nothing outside shift.
+     - low
+     - The final stage exempts exactly those ends, and the run record gives
+       their count.
+     - the final stages of the base and the change

@@ -539,12 +539,14 @@ set:
      - both take effect at the same frame boundary; the tones keep ringing
        with their a and g held while ``cdr_pred_phase`` is zero
    * - core reset while PRED_OFF is set
-     - ``cdr_pred_phase`` stays zero; the fabric sends CTRL, with PRED_OFF,
+     - ``cdr_pred_phase`` is zero from the fourth edge after ``rst_n``
+       falls; the fabric sends CTRL, with PRED_OFF,
        and TONE_EN again when the core's reset flag falls, so the tones
        restart from zero state with PRED_OFF already set
    * - CTRL write while the fabric sees the core's reset flag
      - ERROR; CTRL keeps its PRED_OFF, which is the value sent again after
-       the reset
+       the reset (a write that the core applied in the last edges before
+       its reset also ends with ERROR, and the reset then clears it)
    * - CTRL write with ERROR for its size or alignment
      - no effect on CTRL or on the core
    * - access in the first cycle after the core's reset ends, with PRED_OFF
@@ -552,11 +554,18 @@ set:
      - waits until the fabric has sent the configuration again, as on
        ``pjc3``; ``cdr_pred_phase`` stays zero
    * - fabric reset while PRED_OFF is set
-     - CTRL and TONE_EN read 0 and nothing is sent; the core keeps PRED_OFF
-       and ``cdr_pred_phase`` stays zero until CTRL is written
+     - CTRL and TONE_EN read 0 and nothing is sent; the core keeps PRED_OFF,
+       or the PRED_OFF of a CTRL write that the reset abandoned, and
+       ``cdr_pred_phase`` stays zero until CTRL is written
    * - access in the first cycle after the fabric's reset ends, with
        PRED_OFF set
      - accepted, as on ``pjc3``; CTRL reads 0
+
+In capture the change differs from the base: the two spare flip-flops that
+now hold CTRL's and the core's PRED_OFF capture on their load terms, and the
+12 CDR pin registers, ``hrdata[2]`` and ``request_data[24]`` take new logic.
+Shift does not change, and the chains are the base's in length, parity and
+order. Test patterns are generated again from the change's netlist.
 
 The fabric cannot show the core's configuration after a fabric reset alone.
 Firmware therefore keeps its own copy of CTRL, PRED_OFF included, and of

@@ -1606,17 +1606,22 @@ configuration, and ``cdr_pred_phase`` is zero from the fourth edge after
 ``rst_n`` falls, as for any core reset. No tone is enabled until the
 configuration that the fabric sends again is applied, and that
 configuration enables the tones and sets PRED_OFF at the same boundary. The
-pin therefore stays zero from the reset on while CTRL holds PRED_OFF.
+pin therefore stays zero from that fourth edge on while CTRL holds
+PRED_OFF.
 
 A fabric reset alone sends no configuration, so the core keeps the last
 PRED_OFF that it took while CTRL reads bit 2 as 0, as it keeps RUN and
 FREEZE. ``cdr_pred_phase`` stays zero until CTRL is written. The firmware
 sequence of the interface description restores bit 2 with the rest of CTRL.
 
-A CTRL write that ends with ERROR leaves CTRL unchanged, and the core
-applies nothing of it. A CTRL write refused while the fabric sees the core's
-reset flag therefore leaves the PRED_OFF that the fabric sends again after
-the reset.
+A CTRL write that ends with ERROR leaves CTRL unchanged. A CTRL write
+refused while the fabric sees the core's reset flag leaves the PRED_OFF
+that the fabric sends again after the reset. A write that the core applied
+in the last edges before its reset can also end with ERROR, since the reset
+flag reaches the fabric with the acknowledge, and the reset then clears
+what it applied (FREEZE has the same race). The bench's access after a core
+reset is accepted in the second cycle in which the fabric sees the reset
+flag low.
 
 Implementation
 ~~~~~~~~~~~~~~
