@@ -28,13 +28,13 @@ ENGINE_COUNTS := 1 2 3 4
 
 LAYOUT_STAGES := floorplan place cts route eco final
 STAGE_SCRIPTS := $(foreach stage,$(LAYOUT_STAGES) views,flow/$(stage).tcl)
-SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/freeze_%,$(sort $(wildcard flow/*)))
+SHARED_FLOW := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl flow/freeze_% flow/metal_% flow/predoff_%,$(sort $(wildcard flow/*)))
 VIEW_CORNERS := SS FF
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -107,7 +107,7 @@ early: $(BUILD)/place.def
 # loads. Every step runs even when another fails; each line writes its failed steps, and the target fails if any
 # line had one. The sign-off runs take turns, because each writes its figures into runs/signoff.csv.
 RELEASE_STATUS := build/release_status
-RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp dropin
+RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff dropin
 RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
@@ -118,7 +118,7 @@ endef
 signoff:
 	rm -rf $(RELEASE_STATUS)
 	mkdir -p $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory -k -j 5 $(addprefix release-,$(RELEASE_LINES)) || true
+	$(MAKE) --no-print-directory -k -j 7 $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
 	for line in $(RELEASE_LINES); do
 	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
@@ -166,10 +166,32 @@ release-pjc3_lp-layout:
 release-pjc3_lp: release-pjc3_lp-layout release-pjc3-layout
 	$(call release_level,pjc3_lp)
 
-release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp
+release-pjc3_spare-layout:
+	$(call release_step,pjc3_spare,$(MAKE) pjc3_spare-views)
+
+release-pjc3_spare: release-pjc3_spare-layout release-pjc3-layout
+	$(call release_step,pjc3_spare,$(MAKE) pjc3_spare-spares)
+	$(call release_level,pjc3_spare)
+
+# the change on the base's final database; no tree or hold repair of its own, so its records are the clock tree's
+release-pjc3_predoff: release-pjc3_spare-layout
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-views)
+	$(call release_step,pjc3_predoff,$(RELEASE_SIGNOFF) signoff/pjc3_predoff.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-checks)
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-$(PJC3_PREDOFF)/reports/clock_tree.rpt)
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-$(PJC3_PREDOFF)/reports/path_classes_final.rpt)
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-internal)
+	touch $(RELEASE_STATUS)/pjc3_predoff.done
+
+release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare release-pjc3_predoff
 	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-power-targets)
+	$(call release_step,dropin,$(MAKE) pjc3_spare-dropin)
+	$(call release_step,dropin,$(MAKE) pjc3_spare-power-targets)
+	$(call release_step,dropin,$(MAKE) pjc3_spare-spare-power)
+	$(call release_step,dropin,$(MAKE) pjc3_predoff-dropin)
+	$(call release_step,dropin,$(MAKE) pjc3_predoff-power-targets)
 	touch $(RELEASE_STATUS)/dropin.done
 
 # records
@@ -386,16 +408,20 @@ pjc3_lp-internal: $(PJC3_LP_SOURCE)/design.json
 	$(MAKE) internal_mutants INTERNAL=$(PJC3_LP)/internal INTERNAL_SOURCE=$(PJC3_LP_SOURCE) \
 		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
 
-# the drop-in against pjc3's release build: clock arrival at the port registers, outline, pins and scan ports, LEF
-# abstract
-PJC3_LP_DROPIN_TOLERANCE_PS := 10
+# the drop-in of the level built in $(1) from the sources $(2) against pjc3's release build: clock arrival at the
+# port registers, outline, pins and scan ports, LEF abstract
+DROPIN_TOLERANCE_PS := 10
+define dropin_checks
+status=0
+python3 scripts/check_arrival.py --report $(1)/reports/clock_tree.rpt --reference $(PJC3)/reports/clock_tree.rpt \
+	--tolerance-ps $(DROPIN_TOLERANCE_PS) || status=1
+python3 scripts/check_floorplan.py --build $(1) --package $(2)/rtl/pjc_pkg.sv --drop-in $(PJC3)/final.def || status=1
+python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(1)/views/pjc3.lef || status=1
+exit $$status
+endef
+
 pjc3_lp-dropin: $(PJC3_LP_SOURCE)/design.json
-	status=0
-	python3 scripts/check_arrival.py --report $(PJC3_LP)/reports/clock_tree.rpt --reference $(PJC3)/reports/clock_tree.rpt \
-		--tolerance-ps $(PJC3_LP_DROPIN_TOLERANCE_PS) || status=1
-	python3 scripts/check_floorplan.py --build $(PJC3_LP) --package $(PJC3_LP_SOURCE)/rtl/pjc_pkg.sv --drop-in $(PJC3)/final.def || status=1
-	python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(PJC3_LP)/views/pjc3.lef || status=1
-	exit $$status
+	$(call dropin_checks,$(PJC3_LP),$(PJC3_LP_SOURCE))
 
 # the power targets, each load beside pjc3's from the same run; the full-load target stays open after its attempts
 # (see the revision's run record) and is judged and printed as pending
@@ -429,12 +455,47 @@ pjc3_spare-%: $(PJC3_SPARE_SOURCE)/design.json FORCE
 
 pjc3_spare-views: pjc3_spare-level-views
 
+# the internal-signal checks on the base's copy, which are the power revision's
+pjc3_spare-internal: $(PJC3_SPARE_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_SPARE)/internal INTERNAL_SOURCE=$(PJC3_SPARE_SOURCE) \
+		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
+
+pjc3_spare-dropin: $(PJC3_SPARE_SOURCE)/design.json
+	$(call dropin_checks,$(PJC3_SPARE),$(PJC3_SPARE_SOURCE))
+
+# The spare table is generated from the base's final layout and committed; every build of the base is checked
+# against it for master, threshold and place. The trial insertion shows the ECO reserve on the routed base.
+PJC3_SPARE_TABLE := runs/pjc3_spare_spares.tsv
+pjc3_spare-spares:
+	python3 scripts/spare_table.py $(PJC3_SPARE)/final.def --check $(PJC3_SPARE_TABLE)
+	PJC_LEVEL=pjc3_spare PJC_TOP=pjc3 PJC_BUILD=$(PJC3_SPARE) PJC_TRIAL_DB=$(PJC3_SPARE)/final.odb \
+		PJC_TRIAL_SPEF=$(PJC3_SPARE)/final.spef PJC_TRIAL_OUT=$(PJC3_SPARE)/reports/reserve_trial.rpt \
+		$(LAYOUT_SESSION) scripts/reserve_trial.tcl > $(PJC3_SPARE)/reports/reserve_trial.log 2>&1
+	cat $(PJC3_SPARE)/reports/reserve_trial.rpt
+
+pjc3_spare-table:
+	python3 scripts/spare_table.py $(PJC3_SPARE)/final.def --write $(PJC3_SPARE_TABLE)
+
+# the spares' part of the base's full load
+pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
+	PJC_LEVEL=pjc3_spare PJC_TOP=pjc3 PJC_POWER_DEF=$(PJC3_SPARE)/final.def PJC_POWER_PARASITICS=$(PJC3_SPARE)/final.spef \
+		PJC_POWER_ACTIVITY=$(PJC3_SPARE)/checks/power/workload.pins.saif \
+		PJC_POWER_INSTANCES=$(PJC3_SPARE)/checks/power/workload.instances.tsv \
+		openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(PJC3_SPARE)/checks/power/workload.instances.log 2>&1
+	python3 scripts/spare_power.py --instances $(PJC3_SPARE)/checks/power/workload.instances.tsv --def $(PJC3_SPARE)/final.def
+
+# the base's power beside the power revision's from the same run
+pjc3_spare-power-targets:
+	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_SPARE)/checks/power \
+		--reference $(PJC3_LP)/checks/power
+
 PJC3_PREDOFF := build/pjc3_predoff
 PJC3_PREDOFF_SOURCE := $(PJC3_PREDOFF)/src
 PJC3_PREDOFF_PATCH := eco/predoff.patch
 PJC3_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_predoff TOP=pjc3 BUILD=$(PJC3_PREDOFF) \
 	SOURCE=$(PJC3_PREDOFF_SOURCE) BASE=$(PJC3_SPARE) CHECKS=$(PJC3_PREDOFF)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" \
-	EQUIV_BUILD=$(PJC3_PREDOFF)/equiv
+	CHECK_CHAINS=$(PJC3_SPARE)/scan_chains.txt CHECK_FLOORPLAN=$(PJC3_SPARE)/floorplan.def \
+	CHECK_PLACED=$(PJC3_SPARE)/place.def EQUIV_BUILD=$(PJC3_PREDOFF)/equiv
 
 $(PJC3_PREDOFF)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \
@@ -451,24 +512,66 @@ pjc3_predoff-%: $(PJC3_PREDOFF_SOURCE)/design.json FORCE
 
 pjc3_predoff-views: pjc3_predoff-level-views
 
+# the internal-signal checks on the change's copy, with the power revision's checkers and mutants and a checker of
+# the PRED_OFF registers in reset with its mutant
+PJC3_PREDOFF_MUTANTS := config_reset
+pjc3_predoff-internal: $(PJC3_PREDOFF_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_PREDOFF)/internal INTERNAL_SOURCE=$(PJC3_PREDOFF_SOURCE) \
+		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv tb/predoff/pjc_predoff_checks.sv" \
+		INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS) $(PJC3_PREDOFF_MUTANTS)"
+
+# the drop-in against pjc3 and the base, the wiring against the base's (only the change's nets differ, and the
+# layers that they take are listed), the spares left, and full load beside the base's from the same run
+pjc3_predoff-dropin: $(PJC3_PREDOFF_SOURCE)/design.json
+	status=0
+	python3 scripts/check_arrival.py --report $(PJC3_PREDOFF)/reports/clock_tree.rpt --reference $(PJC3)/reports/clock_tree.rpt \
+		--tolerance-ps $(DROPIN_TOLERANCE_PS) || status=1
+	python3 scripts/compare_lef.py $(PJC3)/views/pjc3.lef $(PJC3_PREDOFF)/views/pjc3.lef || status=1
+	python3 scripts/hold_wires.py compare $(PJC3_SPARE)/final.def $(PJC3_PREDOFF)/final.def \
+		--nets $(PJC3_PREDOFF)/metal_nets.txt || status=1
+	python3 scripts/spare_table.py $(PJC3_PREDOFF)/final.def --unused || status=1
+	exit $$status
+
+pjc3_predoff-power-targets:
+	python3 scripts/check_power_revision.py --targets change --revision $(PJC3_PREDOFF)/checks/power \
+		--reference $(PJC3_SPARE)/checks/power
+
+# the metal-only change: the reference netlist's difference as a patch of spare cells (flow/predoff_metal.tcl),
+# made on the base's final database, the change's nets routed with every other wire held, and the final stage
+# on the result, which finds the base's fill in place
+PJC3_PREDOFF_METAL := flow/metal_eco.tcl flow/metal_route.tcl flow/metal_db.tcl flow/predoff_metal.tcl \
+	scripts/hold_wires.py
+ifeq ($(LEVEL),pjc3_predoff)
+$(BASE)/final.odb: FORCE
+	$(PJC3_SPARE_MAKE) final
+endif
+
+$(PJC3_PREDOFF)/metal.stamp: $(PJC3_SPARE)/final.odb $(PJC3_PREDOFF)/synth.v FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) $(PJC3_PREDOFF_METAL) $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
 # continuous integration
-# The releases of pjc, the derivative pjc3, its speed grade pjc3_56g and its power revision pjc3_lp are checked side
-# by side, each at a fixed thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
+# The releases of pjc, the derivative pjc3, its speed grade pjc3_56g, its power revision pjc3_lp, the spare-cell base
+# pjc3_spare and the metal-only change pjc3_predoff are checked side by side, each at a fixed thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
 # function checks on release 1.1's patched copy, the layout at full size through the routed repair, held to the plan
 # and to the early constraint checks, the last netlist proved equal to the RTL, and the freeze ECO routed and proved
 # equal to the patched RTL. For pjc3 the same from its own sources, through its own routed repair. For the grade,
 # whose RTL is pjc3's under another top module name, the bench at 640 ps (mutants and coverage are pjc3's), its
 # layout through its routed repair with the early checks and the proof of its netlist, and its internal-signal
 # checks at 640 ps. For the revision, whose RTL differs by the power patch, the function checks with mutants and
-# coverage, the internal-signal checks with its own mutants, and its layout as the grade's. Last, the grade's and
-# the revision's floorplans are held to pjc3's outline and pins, once all three are placed.
+# coverage, the internal-signal checks with its own mutants, and its layout as the grade's. The spare-cell base,
+# whose RTL is the revision's, gets its bench and its placement with the spares and the reserve, with the early
+# checks; its tree, routing and final stage, and the change's metal stage on them, are left to make signoff,
+# which takes about half an hour more. The change gets the function checks with mutants and coverage on its RTL,
+# the internal-signal checks of its copy and the synthesis of its reference netlist. Last, the grade's, the
+# revision's and the base's floorplans are held to pjc3's outline and pins, once all four are placed.
 CI := build/ci
 CI_THREADS ?= 4
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source
-	$(MAKE) --no-print-directory -j 4 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-dropin THREADS=$(CI_THREADS)
+	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source
+	$(MAKE) --no-print-directory -j 6 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff ci-dropin \
+		THREADS=$(CI_THREADS)
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
@@ -504,10 +607,22 @@ ci-pjc3_lp: $(PJC3_LP_SOURCE)/design.json
 	signoff run signoff/pjc3_lp.toml --early $(PJC3_LP)/place.def --out $(CI)/pjc3_lp_early
 	$(PJC3_LP_MAKE) equiv
 
-ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp
+ci-pjc3_spare: $(PJC3_SPARE_SOURCE)/design.json
+	signoff run signoff/pjc3_spare.toml --only lock,design,bench --out $(CI)/pjc3_spare_function
+	$(PJC3_SPARE_MAKE) place
+	signoff run signoff/pjc3_spare.toml --early $(PJC3_SPARE)/place.def --out $(CI)/pjc3_spare_early
+
+ci-pjc3_predoff: $(PJC3_PREDOFF_SOURCE)/design.json
+	signoff run signoff/pjc3_predoff.toml --only lock,design,bench,mutants,coverage --out $(CI)/pjc3_predoff_function
+	$(MAKE) pjc3_predoff-internal
+	$(PJC3_PREDOFF_MAKE) synth
+
+ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
 		--drop-in $(PJC3)/place.def --utilization-max $(PJC3_56G_UTILIZATION_MAX)
 	python3 scripts/check_floorplan.py --build $(PJC3_LP) --package $(PJC3_LP_SOURCE)/rtl/pjc_pkg.sv \
+		--drop-in $(PJC3)/place.def
+	python3 scripts/check_floorplan.py --build $(PJC3_SPARE) --package $(PJC3_SPARE_SOURCE)/rtl/pjc_pkg.sv \
 		--drop-in $(PJC3)/place.def
 
 clean:

@@ -21,25 +21,9 @@ if {$eco_reserve > 0} {
         if {[$bterm getIoType] ne "OUTPUT" || [regexp {^scan_} [$bterm getName]] || $net eq "NULL"} {
             continue
         }
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} {
-                break
-            }
-            set master [$driver getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                lappend reserved [$driver getName]
-                break
-            }
-            if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-                break
-            }
-            set net [[$driver findITerm A] getNet]
+        set driver [driver_past_buffers $net]
+        if {$driver ne "" && [[$driver getMaster] isSequential] && ![string match ICG* [[$driver getMaster] getName]]} {
+            lappend reserved [$driver getName]
         }
     }
 

@@ -38,7 +38,23 @@ source $root/flow/figures.tcl
 write_figures $build/reports/final.rpt
 write_timing $build/reports/final_timing.rpt
 
-# Unconstrained ends other than input ports that no logic reads stop the stage.
+# Unconstrained ends other than input ports that no logic reads, the spare cells' tied inputs and the scan
+# inputs that a spare flip-flop feeds stop the stage. A spare's clock gate opens only in shift, so outside it
+# nothing launches from the spare.
+proc spare_fed {name} {
+    if {![regexp {^(.*)/SI$} $name -> inst_name]} {
+        return 0
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set driver [driver_past_buffers [[$inst findITerm SI] getNet]]
+    return [expr {$driver ne "" && [string match spare_* [$driver getName]]}]
+}
 set unread {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -52,7 +68,8 @@ foreach mode $modes {
     with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
     foreach line [split $text \n] {
         set name [string trim $line]
-        if {$name ne "" && ![string match *Warning* $line] && $name ni $unread && $name ni $unconstrained} {
+        if {$name ne "" && ![string match *Warning* $line] && $name ni $unread && $name ni $unconstrained
+            && ![string match spare_* $name] && ![spare_fed $name]} {
             lappend unconstrained $name
         }
     }

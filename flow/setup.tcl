@@ -29,3 +29,20 @@ set corner [expr {[info exists ::env(PJC_CORNER)] ? $::env(PJC_CORNER) : "SS"}]
 foreach view [concat $views($corner) $macro_views] {
     read_liberty $view
 }
+
+# the first cell ahead of a net that is no buffer or inverter, or none
+proc driver_past_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}

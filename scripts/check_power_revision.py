@@ -7,11 +7,14 @@ from check_power import read_report
 
 LOADS = ("workload", "frozen", "partial", "half", "idle")
 NAMES = {"workload": "full", "frozen": "frozen full", "partial": "one of three", "half": "two of three", "idle": "idle"}
-# targets of the power revision, in percent
+# targets, in percent: of the power revision against pjc3, of the spare-cell base against the power revision, and
+# of a metal-only change against its base
 FULL_OF_REFERENCE_FULL = 90.0
 FROZEN_OF_REFERENCE_FULL = 85.0
 IDLE_OF_FULL = 15.0
 PARTIAL_OF_FULL = 75.0
+SPARE_OF_REFERENCE = 101.0
+CHANGE_OF_REFERENCE = (99.0, 101.0)
 
 
 def cells_mw(path):
@@ -23,6 +26,8 @@ def main():
     parser = argparse.ArgumentParser(description="standard-cell power of a revision against the macro it replaces")
     parser.add_argument("--revision", required=True, help="folder of the revision's power reports (LOAD.rpt)")
     parser.add_argument("--reference", required=True, help="folder of the replaced macro's power reports")
+    parser.add_argument("--targets", choices=("revision", "spare", "change"), default="revision",
+                        help="the power revision's targets (default), the spare-cell base's or a metal-only change's")
     parser.add_argument("--pending", action="append", default=[], choices=("full", "frozen", "frozen_reference", "idle",
                                                                            "partial"),
                         help="a target that stays open after its attempts: it is still judged and printed, and a miss "
@@ -56,13 +61,26 @@ def main():
               f"{100.0 * revision[load] / reference[load]:12.1f}% {100.0 * revision[load] / reference_full:12.1f}% "
               f"{100.0 * revision[load] / full:11.1f}%")
 
-    checks = [
-        ("full", f"full load at most {FULL_OF_REFERENCE_FULL:.0f}% of the reference's full load",
-         100.0 * full / reference_full, FULL_OF_REFERENCE_FULL),
-        ("frozen", f"frozen full load at most {FROZEN_OF_REFERENCE_FULL:.0f}% of the reference's full load",
-         100.0 * revision["frozen"] / reference_full, FROZEN_OF_REFERENCE_FULL),
-        ("frozen_reference", "frozen full load below the reference's frozen full load",
-         100.0 * revision["frozen"] / reference["frozen"], None),
+    checks = {
+        "revision": [
+            ("full", f"full load at most {FULL_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+             100.0 * full / reference_full, FULL_OF_REFERENCE_FULL),
+            ("frozen", f"frozen full load at most {FROZEN_OF_REFERENCE_FULL:.0f}% of the reference's full load",
+             100.0 * revision["frozen"] / reference_full, FROZEN_OF_REFERENCE_FULL),
+            ("frozen_reference", "frozen full load below the reference's frozen full load",
+             100.0 * revision["frozen"] / reference["frozen"], None),
+        ],
+        "spare": [
+            ("full", f"full load at most {SPARE_OF_REFERENCE - 100.0:.0f}% above the reference's full load",
+             100.0 * full / reference_full, SPARE_OF_REFERENCE),
+            ("frozen", f"frozen full load at most {SPARE_OF_REFERENCE - 100.0:.0f}% above the reference's frozen "
+                       f"full load", 100.0 * revision["frozen"] / reference["frozen"], SPARE_OF_REFERENCE),
+        ],
+        "change": [
+            ("full", f"full load within {CHANGE_OF_REFERENCE[1] - 100.0:.0f}% of the reference's full load",
+             100.0 * full / reference_full, CHANGE_OF_REFERENCE),
+        ],
+    }[arguments.targets] + [
         ("idle", f"idle at most {IDLE_OF_FULL:.0f}% of the revision's full load", 100.0 * revision["idle"] / full,
          IDLE_OF_FULL),
         ("partial", f"one engine of three at most {PARTIAL_OF_FULL:.0f}% of the revision's full load",
@@ -71,7 +89,12 @@ def main():
     failures = 0
     missed_pending = 0
     for name, text, value, limit in checks:
-        met = value < 100.0 if limit is None else value <= limit
+        if limit is None:
+            met = value < 100.0
+        elif isinstance(limit, tuple):
+            met = limit[0] <= value <= limit[1]
+        else:
+            met = value <= limit
         if name in arguments.pending:
             missed_pending += not met
             verdict = "PASS (listed as pending)" if met else "OPEN (pending)"

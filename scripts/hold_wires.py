@@ -4,6 +4,8 @@ The router moves neighbouring wires and clock trunks when it routes a change, wh
 scratch copy of the layout every routed net but the changed ones becomes a special net whose wires and vias are
 special wiring, which the router keeps as it is. 'hold' writes that copy; 'splice' takes the changed nets'
 entries from the copy once routed and puts them into the patched DEF, leaving every other line of it as it was.
+'compare' checks a changed layout against its base: the same components, special nets and wiring of every other
+net, and it lists the layers that the changed nets take in each.
 """
 
 import argparse
@@ -198,6 +200,50 @@ def splice(arguments):
     print(f"hold_wires: wiring of {replaced} changed nets spliced into {arguments.out}")
 
 
+def layer_counts(entry):
+    counts = {}
+    _, _, routing = entry.partition("+ ROUTED")
+    for statement in re.split(r"\bNEW\b", routing):
+        words = statement.split()
+        if words:
+            counts[words[0]] = counts.get(words[0], 0) + 1
+            for word in words:
+                if re.fullmatch(r"VIA\d+\w*|V\d\w*", word):
+                    counts[word.split("_")[0]] = counts.get(word.split("_")[0], 0) + 1
+    return counts
+
+
+def compare(arguments):
+    base = Path(arguments.base).read_text()
+    final = Path(arguments.def_file).read_text()
+    changed = set(Path(arguments.nets).read_text().split())
+    faults = []
+    for name in ("COMPONENTS", "SPECIALNETS", "PINS"):
+        if sections(base, name).group(0) != sections(final, name).group(0):
+            faults.append(f"the {name} sections differ")
+    base_nets = {net_name(entry): entry for entry in entries(sections(base, "NETS").group(2))}
+    final_nets = {net_name(entry): entry for entry in entries(sections(final, "NETS").group(2))}
+    for name in sorted((set(base_nets) | set(final_nets)) - changed):
+        if base_nets.get(name) != final_nets.get(name):
+            faults.append(f"net {name} differs but is not the change's")
+    before = {}
+    after = {}
+    for name in sorted(changed):
+        for counts, nets in ((before, base_nets), (after, final_nets)):
+            for layer, count in layer_counts(nets.get(name, "")).items():
+                counts[layer] = counts.get(layer, 0) + count
+    print(f"{'layer':8s} {'base':>8s} {'change':>8s}   (wire and via statements of the change's {len(changed)} nets)")
+    for layer in sorted(set(before) | set(after)):
+        print(f"{layer:8s} {before.get(layer, 0):8d} {after.get(layer, 0):8d}")
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"compare: {len(faults)} differences outside the change's nets")
+        return 1
+    print(f"compare: components, pins, special nets and {len(final_nets) - len(changed)} other nets equal the base's")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -211,11 +257,17 @@ def main():
     command.add_argument("--routed", required=True, help="the scratch copy once routed")
     command.add_argument("--nets", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("compare", help="check a changed layout against its base")
+    command.add_argument("base")
+    command.add_argument("def_file")
+    command.add_argument("--nets", required=True)
     arguments = parser.parse_args()
     if arguments.command == "hold":
         hold(arguments)
-    else:
+    elif arguments.command == "splice":
         splice(arguments)
+    else:
+        return compare(arguments)
     return 0
 
 

@@ -36,10 +36,11 @@ proc pin_slack {inst pin} {
     return $value
 }
 
-# the reserved register of each bank with the least setup slack
+# the register of each bank with the least setup slack: the reserved output, configuration and register-block
+# registers, the ADC pin registers, and for the CDR inputs the stage after the pin registers
 set banks {
     cdr_out  u_summer.cdr_pred_phase*
-    cdr_in   u_gcf.error_pin*
+    cdr_in   u_gcf.error_transport*
     adc      u_interp.word*
     eq       u_interp.eq_data*
     config   u_cdc.cfg_*
@@ -127,13 +128,16 @@ foreach {bank inst extracted} $trials {
     }
     foreach pin {A B} {
         set iterm [$spare findITerm $pin]
-        set ::tie($bank,$pin) [$iterm getNet]
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
         $iterm disconnect
     }
     [$spare findITerm A] connect $data
     [$spare findITerm B] connect $high_net
     set gated [odb::dbNet_create $block trial_gated_$bank]
     [$spare findITerm Y] connect $gated
+    $inst setDoNotTouch 0
     [$inst findITerm D] disconnect
     [$inst findITerm D] connect $gated
     estimate_parasitics -placement

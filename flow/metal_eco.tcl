@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# base
+foreach name {PJC_METAL_BASE PJC_METAL_PATCH} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        error "metal eco: $name names no readable file"
+    }
+}
+read_db $::env(PJC_METAL_BASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set changed_nets {}
+set taken_spares {}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "metal eco: no instance $name"
+    }
+    return $inst
+}
+
+proc mark {net} {
+    if {$net ne "NULL" && [$net getName] ni $::changed_nets} {
+        lappend ::changed_nets [$net getName]
+    }
+}
+
+# A signal is named by the pin that drives it (INSTANCE/PIN), by a net that the patch made (=NAME), or is a
+# constant (0 or 1), which takes the nearest spare cluster's tie cell.
+proc signal_net {signal near} {
+    if {[string match =* $signal]} {
+        if {[info exists ::alias([string range $signal 1 end])]} {
+            return $::alias([string range $signal 1 end])
+        }
+        set net [$::block findNet [string range $signal 1 end]]
+        if {$net eq "NULL"} {
+            error "metal eco: no net [string range $signal 1 end] made yet"
+        }
+        return $net
+    }
+    if {$signal in {0 1}} {
+        set kind [expr {$signal ? "TIEHIx1" : "TIELOx1"}]
+        set pin [expr {$signal ? "H" : "L"}]
+        set tie [nearest_spare $kind $near 1]
+        set net [[$tie findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $::block "[$tie getName]_net"]
+            $tie setDoNotTouch 0
+            [$tie findITerm $pin] connect $net
+            $tie setDoNotTouch 1
+            mark $net
+        }
+        return $net
+    }
+    lassign [split $signal /] inst_name pin
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "metal eco: $signal drives no net"
+    }
+    return [$iterm getNet]
+}
+
+# the nearest spare of a kind that no earlier line took; tie cells serve many
+proc nearest_spare {kind near {shared 0} {pattern spare_*}} {
+    lassign [centre_of $near] x y
+    set best ""
+    set best_distance inf
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name] || [[$inst getMaster] getName] ne "${kind}_ASAP7_75t_L"} {
+            continue
+        }
+        if {!$shared && $name in $::taken_spares} {
+            continue
+        }
+        lassign [centre_of $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "metal eco: no spare $kind left near [$near getName]"
+    }
+    if {!$shared} {
+        lappend ::taken_spares [$best getName]
+        puts [format "metal eco: %-34s %-10s %6.1f um from %s" [$best getName] $kind \
+            [expr {$best_distance / double($::dbu)}] [$near getName]]
+    }
+    return $best
+}
+
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        mark $old
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+    }
+    $iterm connect $net
+    mark $net
+    $inst setDoNotTouch $held
+}
+
+# gate KIND NET near INSTANCE {PIN SIGNAL ...}: a spare gate whose output drives the new net NET
+proc gate {kind name near inputs} {
+    set spare [nearest_spare $kind [find_inst $near]]
+    set net [odb::dbNet_create $::block $name]
+    rewire [$spare findITerm Y] $net
+    foreach {pin signal} $inputs {
+        rewire [$spare findITerm $pin] [signal_net $signal [find_inst $near]]
+    }
+}
+
+# flop CLOCK NAME near INSTANCE DATA ENABLE: a spare flip-flop on CLOCK, with its own clock gate's functional
+# enable. Its inverted output keeps its scan chain net, which the patch names =NAME.
+proc flop {clock name near data enable} {
+    set anchor [find_inst $near]
+    set pattern [expr {$clock eq "hclk" ? "spare_r*" : "spare_g*"}]
+    set spare [nearest_spare SDFHx1 $anchor 0 $pattern]
+    set gate [find_inst [string map {_flop_ _gate_} [$spare getName]]]
+    lappend ::taken_spares [$gate getName]
+    rewire [$spare findITerm D] [signal_net $data $anchor]
+    rewire [$gate findITerm ENA] [signal_net $enable $anchor]
+    set chain [[$spare findITerm QN] getNet]
+    if {$chain eq "NULL"} {
+        error "metal eco: [$spare getName] is in no scan chain"
+    }
+    set ::alias($name) $chain
+}
+
+# input PIN of INSTANCE onto SIGNAL
+proc connect {pin signal} {
+    lassign [split $pin /] inst_name pin_name
+    set inst [find_inst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "metal eco: no pin $pin"
+    }
+    rewire $iterm [signal_net $signal $inst]
+}
+
+source $::env(PJC_METAL_PATCH)
+
+# The change's nets lose their wires, and everything else is left exactly as it was.
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set record [open $build/metal_nets.txt w]
+puts $record [join [lsort $changed_nets] \n]
+close $record
+puts "metal eco: [llength $taken_spares] spares taken, [llength $changed_nets] nets changed"
+write_def $build/metal_patched.def

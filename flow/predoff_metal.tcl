@@ -1,0 +1,38 @@
+# PRED_OFF on the base's spares. Each line takes the nearest free spare of its kind. Signals are named by a pin
+# of the base's routed netlist that sits on them, which holds whatever buffers the base's layout put on a net.
+# The routed netlist keeps the synthesized names of most gates but not all: the layout's repair rebuilt
+# u_regs.local_rst's inverter, so its net is named by the CTRL load enable's pin that reads it.
+# Flip-flops give only an inverted output, so a flip-flop's net =NAME carries the inverse of its register.
+
+# CTRL bit 2 on hclk, loaded with ctrl_freeze: enable local_rst | (channel_done & request_config &
+# !response_error), data !local_rst & request_data[24]
+gate NOR2x1 predoff_ctrl_data {u_regs.ctrl_freeze$_DFFE_PP_} {A _064019_/B1 B {u_regs.request_data[24]$_DFFE_PP_/QN}}
+flop hclk predoff_ctrl_n {u_regs.ctrl_freeze$_DFFE_PP_} =predoff_ctrl_data _064019_/Y
+
+# request_data[24]: ctrl_pred_off on a resend, hwdata[2] for a CTRL write, hwdata[24] otherwise; the base's AND
+# gate keeps the last term (!resend & !phase_config & hwdata[24])
+gate NOR2x1 predoff_write_select {u_regs.request_data[24]$_DFFE_PP_} {A _053738_/Y B {u_regs.phase_config$_DFFE_PP_/QN}}
+gate AND2x2 predoff_write_bit {u_regs.request_data[24]$_DFFE_PP_} {A =predoff_write_select B _053671_/B2}
+gate NOR2x1 predoff_resend_bit {u_regs.request_data[24]$_DFFE_PP_} {A _053739_/Y B =predoff_ctrl_n}
+gate OR2x2 predoff_request_bits {u_regs.request_data[24]$_DFFE_PP_} {A =predoff_write_bit B =predoff_resend_bit}
+gate OR2x2 predoff_request_data {u_regs.request_data[24]$_DFFE_PP_} {A _063351_/Y B =predoff_request_bits}
+connect {u_regs.request_data[24]$_DFFE_PP_/D} =predoff_request_data
+
+# CTRL read-back: bit 2 in a local read of address 0, masked by reset as the base's bits 0 and 1 are
+gate AND2x2 predoff_read_select {u_regs.hrdata[2]$_DFF_P_} {A _053655_/Y B _053663_/Y}
+gate NAND2x1 predoff_read_ready_n {u_regs.hrdata[2]$_DFF_P_} {A =predoff_read_select B _063883_/Y}
+gate NOR2x1 predoff_read_bit {u_regs.hrdata[2]$_DFF_P_} {A =predoff_read_ready_n B =predoff_ctrl_n}
+gate OR2x2 predoff_read_data {u_regs.hrdata[2]$_DFF_P_} {A {u_regs.hrdata[2]$_DFF_P_/D} B =predoff_read_bit}
+connect {u_regs.hrdata[2]$_DFF_P_/D} =predoff_read_data
+
+# the core's PRED_OFF on clk, taken at the frame boundary with cfg_freeze: enable that of cfg_freeze's clock
+# gate, data !local_rst & copy_data[24]
+gate NOR2x1 predoff_config_data {u_cdc.cfg_freeze$_DFFE_PP_} {A _073437_/Y B {u_cdc.copy_data[24]$_DFFE_PP_/QN}}
+flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA}
+
+# the CDR pin registers take zero while the core holds PRED_OFF
+for {set bit 0} {$bit < 12} {incr bit} {
+    set register "u_summer.cdr_pred_phase\[$bit\]\$_DFF_P_"
+    gate AND2x2 predoff_phase_$bit $register [list A $register/D B =predoff_config_n]
+    connect $register/D =predoff_phase_$bit
+}
