@@ -97,3 +97,18 @@ $(FREEZE)/reports/start_paths_%.rpt: $(BUILD)/final.odb $(FREEZE)/start_register
 	PJC_CORNER=$* PJC_PATHS_DB=$(BUILD)/final.odb PJC_PATHS_SPEF=$(BUILD)/final.spef \
 		PJC_PATHS_REGISTERS=$(FREEZE)/start_registers.txt PJC_PATHS_OUT=$@ \
 		$(LAYOUT_SESSION) scripts/freeze_paths.tcl > $(@:.rpt=.log) 2>&1
+
+# release 1.5: the metal-only change on the spare-cell base's final database, its wiring routed in a scratch copy
+# where every other net is held, and spliced back
+$(PJC3_PREDOFF)/eco.odb $(PJC3_PREDOFF)/eco.def: $(PJC3_PREDOFF)/metal.stamp
+	mkdir -p $(PJC3_PREDOFF)/reports
+	PJC_BUILD=$(PJC3_PREDOFF) PJC_METAL_BASE=$(PJC3_SPARE)/final.odb PJC_METAL_PATCH=flow/predoff_metal.tcl \
+		laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PJC3_PREDOFF)/metal_eco.log flow/metal_eco.tcl
+	python3 scripts/hold_wires.py hold $(PJC3_PREDOFF)/metal_patched.def --nets $(PJC3_PREDOFF)/metal_nets.txt \
+		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $(PJC3_PREDOFF)/metal_scratch.def
+	PJC_BUILD=$(PJC3_PREDOFF) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PJC3_PREDOFF)/metal_route.log \
+		flow/metal_route.tcl
+	python3 scripts/hold_wires.py splice $(PJC3_PREDOFF)/metal_patched.def --routed $(PJC3_PREDOFF)/metal_routed.def \
+		--nets $(PJC3_PREDOFF)/metal_nets.txt --out $(PJC3_PREDOFF)/metal_spliced.def
+	PJC_BUILD=$(PJC3_PREDOFF) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PJC3_PREDOFF)/metal_db.log \
+		flow/metal_db.tcl
