@@ -33,8 +33,8 @@ VIEW_CORNERS := SS FF
 VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
-.PHONY: synth counts $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
+.PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -193,6 +193,12 @@ release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare
 	$(call release_step,dropin,$(MAKE) pjc3_predoff-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_predoff-power-targets)
 	touch $(RELEASE_STATUS)/dropin.done
+
+# the equivalence reference of a level with spares: the synthesized netlist with the spare flip-flops that the
+# layout adds and that no change has taken (the layout's netlist is written with its final database)
+spare-reference: $(BUILD)/synth_spares.v
+$(BUILD)/synth_spares.v: $(BUILD)/synth.v $(BUILD)/final.odb scripts/spare_reference.py
+	python3 scripts/spare_reference.py --synth $(BUILD)/synth.v --layout $(BUILD)/final.v --out $@
 
 # records
 # hold endpoints by class before repair (the tree's database) and hold buffers by class in the final layout;
@@ -453,7 +459,7 @@ pjc3_spare-source: $(PJC3_SPARE_SOURCE)/design.json
 pjc3_spare-%: $(PJC3_SPARE_SOURCE)/design.json FORCE
 	$(PJC3_SPARE_MAKE) $*
 
-pjc3_spare-views: pjc3_spare-level-views
+pjc3_spare-views: pjc3_spare-level-views pjc3_spare-spare-reference
 
 # the internal-signal checks on the base's copy, which are the power revision's
 pjc3_spare-internal: $(PJC3_SPARE_SOURCE)/design.json
@@ -475,6 +481,13 @@ pjc3_spare-spares:
 
 pjc3_spare-table:
 	python3 scripts/spare_table.py $(PJC3_SPARE)/final.def --write $(PJC3_SPARE_TABLE)
+
+# pictures of the base's spares and of those that the change took, drawn with KLayout's Python
+spare-pictures:
+	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_SPARE)/final.def runs/pjc3_spare_final.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef
+	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_PREDOFF)/final.def runs/pjc3_predoff_final.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef --taken
 
 # the spares' part of the base's full load
 pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
@@ -510,7 +523,7 @@ pjc3_predoff-source: $(PJC3_PREDOFF_SOURCE)/design.json
 pjc3_predoff-%: $(PJC3_PREDOFF_SOURCE)/design.json FORCE
 	$(PJC3_PREDOFF_MAKE) $*
 
-pjc3_predoff-views: pjc3_predoff-level-views
+pjc3_predoff-views: pjc3_predoff-level-views pjc3_predoff-spare-reference
 
 # the internal-signal checks on the change's copy, with the power revision's checkers and mutants and a checker of
 # the PRED_OFF registers in reset with its mutant

@@ -456,8 +456,10 @@ made in the metal masks alone. At its ports it is ``pjc3_lp``, and so
 unchanged. Its module and view names are ``pjc3``.
 
 The spares add 80 scan flip-flops (72 on ``clk``, 8 on ``hclk``) to the
-chains, each behind its own clock gate, which opens only in shift. In
-capture they hold, so test patterns see them as shift-only cells, and the
+chains, each behind its own clock gate, which opens in shift and in the
+reset of its clock's domain. They hold 0 from the first reset on, and in
+capture without reset they hold, so test patterns see them as shift-only
+cells, and the
 base's chain table (integration notes) replaces ``pjc3_lp``'s. The other
 spares are combinational cells with tied inputs and open outputs.
 

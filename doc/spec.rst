@@ -1429,14 +1429,21 @@ Thresholds and tie-offs. Every spare is LVT, the threshold of the
 design's flip-flops and clock gates and of the logic left after the power
 revision's recovery, so a spare gate on a reserved path has the delay that
 the reserve was sized for. Spares count in the SLVT share (none is SLVT).
-Each input of a cluster's gates, and each spare flip-flop's data input and
-clock-gate enable, is tied to the cluster's ``TIELOx1``. Outputs are left
+Each input of a cluster's gates, and each spare flip-flop's data input, is
+tied to the cluster's ``TIELOx1``. Outputs are left
 open. The ``TIEHIx1`` stands by for a change that needs a constant one.
 
 Spare flip-flops. Each spare flip-flop has its own ``ICGx1``, clocked from
-the macro's clock port (``clk`` or ``hclk``), with its functional enable
-tied low and its test enable on ``scan_en``. In shift the gate opens and
-the flip-flop shifts in its chain, and in capture and in function it holds.
+the macro's clock port (``clk`` or ``hclk``), with its functional enable on
+the reset of that clock's domain (the core reset for ``clk``, the fabric
+reset for ``hclk``, as the reset selections drive them) and its test enable
+on ``scan_en``. In reset the gate opens and the flip-flop takes its tied-low
+data, so it holds 0 from the first reset on. In shift the gate opens and the
+flip-flop shifts in its chain, and in capture without reset and in function
+it holds. The plan tied the functional enable off, but then the timer sees
+no clock at the spare, and the scan input of the register after it in the
+chain is timed in no mode (the first base run failed sign-off's check of
+constrained ends on 56 of them).
 The gate's clock pin and the branch that reaches it switch every cycle, and
 that power is counted. A change that uses a spare flip-flop gives its gate
 a functional enable, so that reset and capture reach it.

@@ -45,6 +45,13 @@ proc spare_tie_inputs {inst net} {
     }
 }
 
+# The spare flip-flops' clock gates open in the reset of their clock's domain, so a spare holds 0 from the first
+# reset on and its clock is timed in every mode. A gate whose enable were tied off would give the timer no clock
+# at the spare, and leave the scan input after it unconstrained. In mission mode the gate stays closed.
+set spare_resets [dict create \
+    clk [[[$spare_block findInst u_core_reset_select.u_reset_select] findITerm Y] getNet] \
+    hclk [[[$spare_block findInst u_fabric_reset_select.u_reset_select] findITerm Y] getNet]]
+
 # a cluster at (x, y) in database units: gates of the listed kinds, and clock-gated scan flip-flops on the clock
 proc spare_cluster {cluster x y kinds clock flops} {
     set ::spare_cursor($cluster) [list $x $y 0]
@@ -64,7 +71,7 @@ proc spare_cluster {cluster x y kinds clock flops} {
         set gated [odb::dbNet_create $::spare_block "spare_${cluster}_clock_$index"]
         [$gate findITerm CLK] connect $clock_net
         [$gate findITerm SE] connect $::spare_scan_enable
-        [$gate findITerm ENA] connect $low
+        [$gate findITerm ENA] connect [dict get $::spare_resets $clock]
         [$gate findITerm GCLK] connect $gated
         set flop [spare_cell $cluster SDFHx1 flop_$index]
         [$flop findITerm CLK] connect $gated

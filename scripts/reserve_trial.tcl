@@ -82,6 +82,8 @@ proc nearest_spare {inst taken} {
     return $best
 }
 
+# the slack that each trial must leave, 0 unless the environment asks for more
+set margin [expr {[info exists ::env(PJC_TRIAL_MARGIN_PS)] ? $::env(PJC_TRIAL_MARGIN_PS) : 0}]
 set report [open $::env(PJC_TRIAL_OUT) w]
 puts $report "database $::env(PJC_TRIAL_DB), parasitics $::env(PJC_TRIAL_SPEF), corner SS, mode func"
 puts $report "a spare AND2x2 with its other input high is put ahead of each register's data input; the new wires are"
@@ -144,16 +146,17 @@ foreach {bank inst extracted} $trials {
     set after [pin_slack $inst D]
     set cost [expr {$before - $after}]
     set trial [expr {$extracted - $cost}]
-    if {$trial < 0} {
+    if {$trial < $margin} {
         incr failed
     }
     puts $report [format "%-8s %-52s %-32s %9.1f %9.1f %10.1f %10.1f" $bank [$inst getName] [$spare getName] \
         $detour $extracted $cost $trial]
 }
 puts $report ""
-puts $report [expr {$failed ? "reserve trial: $failed banks miss setup with a spare gate" : "reserve trial: every bank keeps setup with a spare gate"}]
+puts $report [expr {$failed ? "reserve trial: $failed banks keep less than $margin ps of setup with a spare gate" \
+    : "reserve trial: every bank keeps at least $margin ps of setup with a spare gate"}]
 close $report
 puts [exec cat $::env(PJC_TRIAL_OUT)]
 if {$failed} {
-    error "reserve trial: $failed banks miss setup with a spare gate"
+    error "reserve trial: $failed banks keep less than $margin ps of setup with a spare gate"
 }

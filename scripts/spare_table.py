@@ -2,8 +2,8 @@
 
 --write makes the table from a final DEF. --check compares a final DEF with a committed table and fails on any
 spare whose master, threshold or place differs, or that one side lacks. --unused counts, cluster by cluster, the
-spares that a change has not taken: a gate whose output drives nothing, and a flip-flop whose data input is still
-on its cluster's tie cell.
+spares that a change has not taken: a gate whose output drives nothing, and a flip-flop, with its clock gate,
+whose data input is still on its cluster's tie cell.
 """
 
 import argparse
@@ -129,7 +129,7 @@ def unused(rows, nets, pins):
             net = pins.get((name, "D"))
             taken = net is None or not net.startswith("spare_")
         elif master.startswith("ICG"):
-            net = pins.get((name, "ENA"))
+            net = pins.get((name.replace("_gate_", "_flop_"), "D"))
             taken = net is None or not net.startswith("spare_")
         else:
             net = pins.get((name, "Y"))

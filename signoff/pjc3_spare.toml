@@ -10,7 +10,8 @@ source = "build/pjc3_spare/src"
 dropin = "build/pjc3"
 
 [files]
-synth = "$layout/synth.v"
+# the synthesized netlist with the spare flip-flops that the layout adds, which equivalence matches by name
+synth = "$layout/synth_spares.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

@@ -1,0 +1,79 @@
+"""Reference netlist for the equivalence of a layout with spare flip-flops: the synthesized netlist with the spare
+flip-flops and their clock gates added as the layout adds them.
+
+The layout's spare flip-flops are registers that the synthesized netlist lacks, and the equivalence check leaves
+an unmatched register undecided. Each spare flip-flop that the layout's netlist still holds on its cluster's tie
+cell goes into the reference under its own name, with its clock gate on its clock port, the gate's enable on the
+reset of that clock's domain and its test enable on scan_en, as the layout wires them. A spare that a change has
+taken is left out: the change's own registers stand for it in the synthesized netlist. Spare gates drive nothing
+and are left out. Written by scripts/spare_reference.py.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+RESETS = {"clk": r"\u_core_reset_select.u_reset_select", "hclk": r"\u_fabric_reset_select.u_reset_select"}
+
+
+def instances(text):
+    """Cell instances of a flat netlist: (master, name, {pin: net})."""
+    found = []
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body))
+        found.append((master, name.strip(), pins))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--layout", required=True, help="the layout's netlist")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    synth = Path(arguments.synth).read_text()
+    if synth.count("endmodule") != 1:
+        raise SystemExit(f"spare_reference: {arguments.synth} is not a flat netlist of one module")
+    resets = {}
+    for master, name, pins in instances(synth):
+        for clock, reset in RESETS.items():
+            if name == reset:
+                resets[clock] = pins.get("Y")
+    if set(resets) != set(RESETS) or not all(resets.values()):
+        raise SystemExit(f"spare_reference: the reset selections are missing from {arguments.synth}")
+
+    layout = instances(Path(arguments.layout).read_text())
+    flops = {name: pins for master, name, pins in layout if master.startswith("SDF") and name.startswith("spare_")}
+    gates = {name: (master, pins) for master, name, pins in layout if master.startswith("ICG") and name.startswith("spare_")}
+    if not flops:
+        raise SystemExit(f"spare_reference: {arguments.layout} has no spare flip-flop")
+
+    lines = ["  // spare flip-flops and their clock gates, as the layout adds them (scripts/spare_reference.py)",
+             "  wire spare_reference_low;",
+             "  TIELOx1_ASAP7_75t_L spare_reference_tie (.L(spare_reference_low));"]
+    kept = 0
+    for name in sorted(flops):
+        pins = flops[name]
+        if not pins.get("D", "").startswith("spare_"):
+            continue
+        gate = name.replace("_flop_", "_gate_")
+        if gate not in gates:
+            raise SystemExit(f"spare_reference: {name} has no clock gate {gate}")
+        clock = "hclk" if name.startswith("spare_r") else "clk"
+        net = gate.replace("_gate_", "_reference_clock_")
+        lines += [f"  wire {net};",
+                  f"  ICGx1_ASAP7_75t_L {gate} (.CLK({clock}), .ENA({resets[clock]} ), .SE(scan_en), .GCLK({net}));",
+                  f"  SDFHx1_ASAP7_75t_L {name} (.CLK({net}), .D(spare_reference_low), .SE(scan_en), "
+                  f".SI(spare_reference_low), .QN());"]
+        kept += 1
+    text = synth.replace("endmodule", "\n".join(lines) + "\nendmodule")
+    Path(arguments.out).write_text(text)
+    print(f"spare_reference: {kept} spare flip-flops of {len(flops)} added to {arguments.out} "
+          f"({len(flops) - kept} taken by a change)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
