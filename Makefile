@@ -39,7 +39,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views
+views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views pjc3_spare-views pjc3_predoff-views
 
 # a view that is missing or empty stops the target
 define check_views

@@ -126,9 +126,7 @@ source $root/flow/pdn.tcl
 source $root/flow/pins.tcl
 
 # routing layers
-# M1 is left to the cells' pins, because router wires on M1 beside a pin broke the rule that V0 and M1
-# have one width (V0.M1.AUX.3)
-set_routing_layers -signal M2-M7 -clock M5-M7
+source $root/flow/layers.tcl
 
 source $root/flow/scan_swap.tcl
 

@@ -5,7 +5,8 @@
 # drop-ins, whatever their own netlists derive. vt_recovery_passes 0 sets no cap on the passes of the
 # threshold-voltage recovery, vt_recovery_rvt 1 takes LVT logic on to RVT after it, and clock_root_buffers stand
 # ahead of the root of the clk tree. pjc3_spare is the power revision laid out with spare cells (spares 1) and a
-# setup reserve in ps on the paths into the port, configuration and register-block registers (eco_reserve);
+# setup reserve in ps on the paths into the port, configuration and register-block registers (eco_reserve); its
+# tree, with the spares' clock gates, comes out late enough without the revision's root buffer;
 # pjc3_predoff is a metal-only change on its routed database and keeps its settings.
 set level_settings {
     pjc {
@@ -73,7 +74,7 @@ set level_settings {
         eco_reserve 0
     }
 }
-dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp] {spares 1 eco_reserve 45}]
+dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp] {spares 1 eco_reserve 45 clock_root_buffers {}}]
 dict set level_settings pjc3_predoff [dict get $level_settings pjc3_spare]
 if {![dict exists $level_settings $level]} {
     error "levels: no settings for level $level"

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # where the base's fill stands
 source $root/flow/lef.tcl
 read_def $build/metal_spliced.def
-set_routing_layers -signal M2-M7 -clock M5-M7
+source $root/flow/layers.tcl
 check_placement -verbose
 write_db $build/eco.odb
 write_def $build/eco.def

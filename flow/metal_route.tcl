@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # scratch copy: every net but the change's own is special wiring, which the router keeps
 source $root/flow/lef.tcl
 read_def $build/metal_scratch.def
-set_routing_layers -signal M2-M7 -clock M5-M7
+source $root/flow/layers.tcl
 
 # The clock nets are held with the rest. A change that rewired one would need a pass of its own ahead of the
 # data nets, so it stops the stage.

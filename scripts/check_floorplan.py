@@ -350,16 +350,19 @@ def check_scan(checker, layout, netlist):
                 if output:
                     pending.append((output, inverted ^ master.startswith("INV")))
 
+    # spare flip-flops are scan flip-flops that the layout adds
+    spares = [name for name in scan if name.startswith("spare_")]
     faults = list(plain)
-    if len(scan) != synthesized:
-        faults.append(f"{len(scan)} scan flip-flops for {synthesized} DFFHQN in the netlist")
+    if len(scan) - len(spares) != synthesized:
+        faults.append(f"{len(scan) - len(spares)} scan flip-flops for {synthesized} DFFHQN in the netlist")
     for name in sorted(scan):
         if pins.get((name, "SE")) not in enable_nets:
             faults.append(f"{name} has SE off scan_en")
         if (name, "SI") not in pins:
             faults.append(f"{name} has SI unconnected")
     checker.result("scan flip-flops", faults,
-                   f"{len(scan)} SDFH for {synthesized} DFFHQN, SE on scan_en, no plain flip-flop left")
+                   f"{len(scan) - len(spares)} SDFH for {synthesized} DFFHQN and {len(spares)} spares, SE on scan_en, "
+                   f"no plain flip-flop left")
     print(f"     {len(unscannable)} reset synchronizer flip-flops stay DFFASRHQN, which has no scan twin")
     for entry in unscannable:
         print(f"     {entry}")
