@@ -127,12 +127,13 @@ proc gate {kind name near inputs} {
     }
 }
 
-# flop CLOCK NAME near INSTANCE DATA ENABLE: a spare flip-flop on CLOCK, with its own clock gate's functional
-# enable. Its inverted output keeps its scan chain net, which the patch names =NAME.
-proc flop {clock name near data enable} {
+# flop CLOCK NAME near INSTANCE DATA ENABLE ?SPARE?: a spare flip-flop on CLOCK, the nearest or the one named,
+# with its own clock gate's functional enable. Its inverted output keeps its scan chain net, which the patch
+# names =NAME.
+proc flop {clock name near data enable {named ""}} {
     set anchor [find_inst $near]
     set pattern [expr {$clock eq "hclk" ? "spare_r*" : "spare_g*"}]
-    set spare [nearest_spare SDFHx1 $anchor 0 $pattern]
+    set spare [nearest_spare SDFHx1 $anchor 0 [expr {$named eq "" ? $pattern : $named}]]
     set gate [find_inst [string map {_flop_ _gate_} [$spare getName]]]
     lappend ::taken_spares [$gate getName]
     rewire [$spare findITerm D] [signal_net $data $anchor]

@@ -26,9 +26,11 @@ gate OR2x2 predoff_read_data {u_regs.hrdata[2]$_DFF_P_} {A {u_regs.hrdata[2]$_DF
 connect {u_regs.hrdata[2]$_DFF_P_/D} =predoff_read_data
 
 # the core's PRED_OFF on clk, taken at the frame boundary with cfg_freeze: enable that of cfg_freeze's clock
-# gate, data !local_rst & copy_data[24]
+# gate, data !local_rst & copy_data[24]. A used spare's clock gate leaves its reset branch, which is then routed
+# again, and in capture the reset port's budget leaves the branches by u_cdc 7 ps at the base; the spare comes
+# from a cluster whose branch keeps 40 ps, 32 um away (with the nearest, g29, the branch missed by 6.6 ps).
 gate NOR2x1 predoff_config_data {u_cdc.cfg_freeze$_DFFE_PP_} {A _073437_/Y B {u_cdc.copy_data[24]$_DFFE_PP_/QN}}
-flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA}
+flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} spare_g05_flop_0
 
 # the CDR pin registers take zero while the core holds PRED_OFF
 for {set bit 0} {$bit < 12} {incr bit} {
