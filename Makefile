@@ -34,7 +34,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -178,8 +178,7 @@ release-pjc3_predoff: release-pjc3_spare-layout
 	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-views)
 	$(call release_step,pjc3_predoff,$(RELEASE_SIGNOFF) signoff/pjc3_predoff.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-checks)
-	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-$(PJC3_PREDOFF)/reports/clock_tree.rpt)
-	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-$(PJC3_PREDOFF)/reports/path_classes_final.rpt)
+	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-records)
 	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-internal)
 	touch $(RELEASE_STATUS)/pjc3_predoff.done
 
@@ -544,6 +543,12 @@ pjc3_predoff-dropin: $(PJC3_PREDOFF_SOURCE)/design.json
 		--nets $(PJC3_PREDOFF)/metal_nets.txt || status=1
 	python3 scripts/spare_table.py $(PJC3_PREDOFF)/final.def --unused || status=1
 	exit $$status
+
+# the change's records: the clock trees and the worst paths by class of its final layout (it has no tree or
+# placement of its own); a pattern target cannot name a file in a folder, so these are spelled out
+pjc3_predoff-records: $(PJC3_PREDOFF_SOURCE)/design.json
+	$(PJC3_PREDOFF_MAKE) $(PJC3_PREDOFF)/reports/clock_tree.rpt $(PJC3_PREDOFF)/reports/path_classes_final.rpt
+	cat $(PJC3_PREDOFF)/reports/path_classes_final.rpt
 
 pjc3_predoff-power-targets:
 	python3 scripts/check_power_revision.py --targets change --revision $(PJC3_PREDOFF)/checks/power \
