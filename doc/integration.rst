@@ -752,3 +752,83 @@ The SRAM figures are the specification's (1.2 mW a bank, 1.6 mW a regfile,
 coefficient regfile unwritten, which its Liberty model counts as about
 half of that regfile's power; the specification's flat figures do not show
 it.
+
+The spare-cell base ``pjc3_spare`` (release 1.5)
+------------------------------------------------
+
+``pjc3_spare`` is the tape-out base of the macro: ``pjc3_lp`` laid out
+again with 1,591 spare cells and an ECO reserve, so that a change found
+after tape-out can be made in the metal masks alone. It keeps the macro's
+name: the LEF macro, the GDS top cell, the Liberty cell and the netlist's
+module are ``pjc3``. ``make views`` writes its nine views into
+``build/pjc3_spare/views`` under the macro's file names; the Liberty
+libraries are ``pjc3_spare_SS`` and ``pjc3_spare_FF``, the GDS library is
+``pjc3_spare``, and the LEF, netlist, SPEF and SDC files open with a
+comment line ``macro pjc3, revision pjc3_spare``. Its figures come from the
+release run R15 (see the runs table).
+
+A chip that takes the base swaps every view: the GDS, the LEF, the
+netlist, the Liberty, SPEF and SDC files, and the power figures below. The
+LEF abstract, the pins and the mean ``clk`` arrival that the chip balances
+to are ``pjc3``'s (the drop-in checks compare them), so the chip's
+floorplan, top-level routing and clock balance do not change. Function,
+latency, register map and reset behaviour are ``pjc3``'s.
+
+The spares are listed in ``runs/pjc3_spare_spares.tsv``, with each cell's
+cluster, place, master, threshold and clock, which every build of the base
+is checked against. The 80 spare flip-flops are in the scan chains; each
+sits behind a clock gate of its own that opens in shift and in its
+domain's reset, so the spares hold 0 from the first reset on and, in
+capture without reset, hold their value. Test patterns are generated again
+from the base's netlist, with this chain table
+(``build/pjc3_spare/scan_chains.txt`` gives each chain's end registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 498
+     - even
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 499
+     - odd
+   * - 15
+     - ``hclk``
+     - 150
+     - even
+
+The metal-only change ``pjc3_predoff`` (release 1.5)
+----------------------------------------------------
+
+``pjc3_predoff`` is the base with CTRL bit 2, PRED_OFF, made in metal
+only: no cell is added, removed, moved or resized, the fill is untouched,
+and only the change's 65 nets are routed again. The interface description
+gives PRED_OFF, its edges at the CDR pin and the firmware sequence, which
+writes TONE_EN and then CTRL, PRED_OFF included, after a fabric reset
+alone. Its views stand in ``build/pjc3_predoff/views`` under the macro's
+file names and name the level ``pjc3_predoff`` where the format has a
+place for it, as the base's name the base.
+
+For a chip that already holds the base:
+
+- The masks that change are the routing layers of the change's nets,
+  M1 to M7 and the vias between them (the change's record lists the
+  wires and vias of each layer). The base layers, the fill and the M8 and
+  M9 supply layers are the base's (sign-off's frozen comparison checks
+  them).
+- The views that change are the GDS, the netlist, the SPEF, the Liberty
+  timing and the power figures. The LEF abstract and the pins are the
+  base's and ``pjc3``'s (the drop-in check compares the LEF with
+  ``pjc3``'s), and the SDC files differ from the base's in their comment
+  line alone.
+- The scan chains are the base's in length, parity and order, and shift
+  does not change. Capture does: the two spare flip-flops that now hold
+  CTRL's and the core's PRED_OFF capture on their load terms, and the 12
+  CDR pin registers, ``hrdata[2]`` and ``request_data[24]`` take new
+  logic, so test patterns are generated again from the change's netlist.

@@ -1671,7 +1671,9 @@ Implementation
      - the CDR pin registers, which take zero while ``cfg_pred_off`` is 1
 
 The change adds two flip-flops, ``ctrl_pred_off`` and ``cfg_pred_off``, and
-about 19 two-input gates, counted from the RTL:
+about 19 two-input gates, counted from the RTL (the metal stage maps them
+onto 23 spare gates, since the read-back's decode is spread over three nets
+of the base):
 
 .. list-table::
    :header-rows: 1
@@ -1714,3 +1716,27 @@ boundaries under live traffic, PRED_OFF with FREEZE, each reset alone with
 PRED_OFF set, a CTRL write refused during a core reset and one refused for
 its size, and an access in the first cycle after each reset. The cases and
 the run are described with the model's cases.
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized as the reference netlist, and its
+difference from the base is written as a patch of spare cells
+(``flow/predoff_metal.tcl``): each line takes the nearest free spare of its
+kind to the register that it serves and names its signals by pins of the
+base's routed netlist. The metal stage applies it to the base's final
+database, removes the wires of the change's nets (those it makes, those
+whose pins it moves, and the tie and reset nets that give up a spare's
+pin), and routes them in a copy of the layout in which every other net is
+special wiring that the router cannot move. The stage stops if a changed
+net is a clock net, which would need a pass of its own ahead of the data
+nets. The new wiring is spliced into the patched layout, whose fill and
+cells are the base's. No repair runs: sign-off judges the result, with
+cells added, removed, moved and resized at 0 and nets rerouted at most the
+change's own as goals.
+
+A spare flip-flop's clock gate hangs on its domain's reset, and in capture
+the reset comes from its port at half the period. A used spare's gate
+leaves its reset branch, which is routed again, so the core's PRED_OFF
+takes a spare (``spare_g05_flop_0``, 31 um from ``cfg_freeze``) whose
+branch keeps 40 ps in capture, where the nearest spare's keeps 7 ps.

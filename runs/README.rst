@@ -318,6 +318,89 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,693, 65.3%
      - release_1_4.rst, pjc3_lp.rst
+   * - B1
+     - c337e5c
+     - ``pjc3_spare``: spares and a 45 ps reserve to the final stage and
+       sign-off; the final stage stopped on 56 scan inputs fed by spares
+       (exempted in d27e8d0); sign-off FAIL on equiv and constrained
+     - +5.9 (sign-off +8.1)
+     - 0
+     - +9.6 (sign-off +8.3)
+     - 0
+     - 0
+     - 7,869, 66.6%
+     - pjc3_spare.rst
+   * - B2
+     - 4b8f688
+     - spare clock gates open in their domain's reset; equivalence
+       reference with the spare flip-flops; sign-off open only on its
+       record; port registers' clock 17.5 ps late
+     - +5.1 (sign-off +3.9)
+     - 0
+     - +5.3 (sign-off +5.4)
+     - 0
+     - 0
+     - 7,883, 66.7%
+     - pjc3_spare.rst
+   * - B3
+     - fcc6c33
+     - B2 without the clock root buffer: port registers' clock -2.9 ps at
+       SS, -4.3 ps at FF from ``pjc3``'s
+     - +5.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,882, 66.7%
+     - pjc3_spare.rst
+   * - M1
+     - d27e8d0
+     - ``pjc3_predoff``: the metal stage on B1; 27 spares, 61 nets, no
+       router violation; the router's timer -12.8 ps on summer paths that
+       no changed net touches (sign-off +6.6 ps)
+     - -12.8 (sign-off +6.6)
+     - -54.9
+     - +9.6 (sign-off +8.9)
+     - 0
+     - 0
+     - 7,869, 66.6%
+     - pjc3_predoff.rst
+   * - M3
+     - fcc6c33
+     - the metal stage on B3: a spare clock gate's reset branch, routed
+       again, missed setup in capture
+     - -6.6 (capture)
+     - -20.0
+     - +8.4
+     - 0
+     - 0
+     - 7,882, 66.7%
+     - pjc3_predoff.rst
+   * - M4
+     - 69c1187
+     - the core's PRED_OFF on a spare whose reset branch keeps 40 ps; 27
+       spares, 65 nets, every other net equal to the base's
+     - +4.6 (sign-off +2.2)
+     - 0
+     - +8.5 (sign-off +7.7)
+     - 0
+     - 0
+     - 7,882, 66.7%
+     - pjc3_predoff.rst
+   * - R15
+     - 69c1187
+     - release run of releases 1.0 to 1.5 from a clean checkout: releases
+       1.0 to 1.4 equal to R14; SIGNOFF PASS for ``pjc``, ``pjc-freeze``,
+       ``pjc3``, ``pjc3_spare`` and ``pjc3_predoff``, SIGNOFF OPEN for the
+       grade and the revision as released; the base equal to B3, the
+       change to M4
+     - base +5.9 (sign-off +2.4), change sign-off +2.2
+     - 0
+     - +8.5 (sign-off +7.7)
+     - 0
+     - 0
+     - 7,882, 66.7%
+     - release_1_5.rst, pjc3_spare.rst, pjc3_predoff.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -341,6 +424,17 @@ revision's, and their power percentages are against ``pjc3``'s loads of
 R13. The release run R14 rebuilt the four earlier levels equal to R13 and
 laid out the revision equal to L5 (release_1_4.rst). ``pjc3_lp_final.png``
 shows R14's layout of the revision.
+
+The runs B1 to B3 lay out the spare-cell base ``pjc3_spare`` in ``pjc3``'s
+outline with ``pjc3``'s pins (pjc3_spare.rst), and the runs M1 to M4 make
+the metal-only change ``pjc3_predoff`` on a base's final database
+(pjc3_predoff.rst; M2 ran on B2, and M0, a dry run during the change's
+review, stopped on a name); their figures are those levels'. The release
+run R15 rebuilt the five earlier levels equal to R14, the base equal to B3
+and the change equal to M4 (release_1_5.rst). ``pjc3_spare_final.png``
+shows R15's base with its spares in red, and ``pjc3_predoff_final.png``
+the change with the spares that it took in yellow, both drawn by
+``scripts/spare_picture.py`` (``make spare-pictures``).
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the

@@ -69,3 +69,31 @@ pjc3_lp,setup_slack_ns,0.010248
 pjc3_lp,synth_cells,46666
 pjc3_lp,timed_endpoints,49255
 pjc3_lp,wire_length_um,259643
+pjc3_predoff,bench_words_per_cycle,1
+pjc3_predoff,cell_area_um2,7881.96
+pjc3_predoff,core_area_um2,14010.8
+pjc3_predoff,die_area_um2,14559
+pjc3_predoff,excepted_endpoints,572
+pjc3_predoff,exceptions,10
+pjc3_predoff,hold_slack_ns,0.007671
+pjc3_predoff,max_delays_ns,0.678
+pjc3_predoff,period_ns,0.678
+pjc3_predoff,power_mw,46.0255
+pjc3_predoff,setup_slack_ns,0.002205
+pjc3_predoff,synth_cells,47173
+pjc3_predoff,timed_endpoints,49741
+pjc3_predoff,wire_length_um,266012
+pjc3_spare,bench_words_per_cycle,1
+pjc3_spare,cell_area_um2,7881.96
+pjc3_spare,core_area_um2,14010.8
+pjc3_spare,die_area_um2,14559
+pjc3_spare,excepted_endpoints,566
+pjc3_spare,exceptions,10
+pjc3_spare,hold_slack_ns,0.007717
+pjc3_spare,max_delays_ns,0.678
+pjc3_spare,period_ns,0.678
+pjc3_spare,power_mw,46.024
+pjc3_spare,setup_slack_ns,0.002409
+pjc3_spare,synth_cells,46827
+pjc3_spare,timed_endpoints,49735
+pjc3_spare,wire_length_um,265671
