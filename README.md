@@ -104,7 +104,7 @@ All figures below come from R15.
 | Idle, one engine of three | at most 15% and 75% of its own full load | 4.9%, 63.5% | 4.9%, 63.5% |
 | Sign-off's `power_mw` | recorded beside `pjc3_lp`'s 45.421 mW | 46.024 mW | 46.025 mW |
 | Cells, SLVT share, utilization | at most 95,000; at most 25% | 46,666 synthesized, 51,875 after routing; 0.53%; 66.7% | the base's |
-| Router DRC, deck DRC, LVS, IR drop | clean; 2.5% a rail | 0 markers; deck clean on its windows; LVS clean; 1.30% | the same |
+| Router DRC, deck DRC, LVS, IR drop | clean; 2.5% a rail | 0 markers; 0 violations on 36 of 162 windows (25,410 markers in 14 rules that stock blocks break too, not judged); LVS passed (metal and vias traced to the cells' pins); 1.30% | the same |
 | Scan | every chain shifts against the base's table | 16 of 16 (498 and 499 stages, 150 on `hclk`) | 16 of 16 against the base's table |
 | Mutants and coverage | sign-off's thresholds | 29 of 30, control 18 of 20; 100% of lines, 99.6% of branches | 30 of 30, 18 of 20; 100%, 99.6%; the PRED_OFF reset checker's mutant caught |
 | Equivalence | netlist equal to the RTL | equiv (against the synthesized netlist with the spare flip-flops) and rtl passed | equiv (the reference netlist of the patched RTL with the untaken spares) and rtl passed |
