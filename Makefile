@@ -34,7 +34,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -567,6 +567,34 @@ endif
 $(PJC3_PREDOFF)/metal.stamp: $(PJC3_SPARE)/final.odb $(PJC3_PREDOFF)/synth.v FORCE
 	@$(call content_stamp,$(filter-out FORCE,$^) $(PJC3_PREDOFF_METAL) $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
 
+# release 1.6: the compact derivative pjc3_compact
+# The power revision's function in an outline of its own, 290 rows of 2,940 sites (see the specification's compact
+# derivative), as a new macro under its own name: the revision's sources with the top module renamed and no new
+# patch, laid out from its own synthesis with pjc3's pins in pjc3's order along each edge. The pin table is
+# generated from pjc3's by scripts/compact_pins.py and committed.
+PJC3_COMPACT := build/pjc3_compact
+PJC3_COMPACT_SOURCE := $(PJC3_COMPACT)/src
+PJC3_COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact BUILD=$(PJC3_COMPACT) SOURCE=$(PJC3_COMPACT_SOURCE) \
+	CHECKS=$(PJC3_COMPACT)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_COMPACT)/equiv
+
+$(PJC3_COMPACT)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \
+		$(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_COMPACT_SOURCE)/design.json: $(PJC3_COMPACT)/source.stamp
+	$(call derive_level,$(PJC3_COMPACT_SOURCE),pjc3_compact,,$(PJC3_LP_PATCH))
+
+pjc3_compact-source: $(PJC3_COMPACT_SOURCE)/design.json
+
+# any target of the level, such as pjc3_compact-place or pjc3_compact-checks
+pjc3_compact-%: $(PJC3_COMPACT_SOURCE)/design.json FORCE
+	$(PJC3_COMPACT_MAKE) $*
+
+# the pin table from pjc3's
+pjc3_compact-pins:
+	python3 scripts/compact_pins.py flow/pins_pjc3.txt --out flow/pins_pjc3_compact.txt
+
+
 # continuous integration
 # The releases of pjc, the derivative pjc3, its speed grade pjc3_56g, its power revision pjc3_lp, the spare-cell base
 # pjc3_spare and the metal-only change pjc3_predoff are checked side by side, each at a fixed thread count. For pjc: the function checks with mutants and coverage, the internal-signal checks, the same
@@ -644,7 +672,7 @@ ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 		--drop-in $(PJC3)/place.def
 
 clean:
-	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) $(PJC3_SPARE) $(PJC3_PREDOFF) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) $(PJC3_SPARE) $(PJC3_PREDOFF) $(PJC3_COMPACT) build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk
