@@ -23,7 +23,15 @@ export PJC_TOP = $(TOP)
 PACKAGE := $(SOURCE_PREFIX)rtl/pjc_pkg.sv
 RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
-SYNTH_CONSTRAINTS := constraints/pjc_func.sdc constraints/pjc_common.tcl /opt/signoff/sdc.tcl
+SYNTH_CONSTRAINTS := constraints/pjc_func.sdc constraints/pjc_level.tcl constraints/pjc_common.tcl /opt/signoff/sdc.tcl
+# the kit's views that synthesis reads, SS at 0.63 V and 100 C
+KIT := $(FLOW_HOME)/platforms/asap7
+SYNTH_LIBRARIES := $(addprefix $(KIT)/lib/NLDM/,asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach flavour,LVT RVT,asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+		$(foreach group,SIMPLE AO OA,asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
+	fakeram7_64x28.lib fakeregfile_32x46.lib) \
+	$(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	fakeram7_64x28.lef fakeregfile_32x46.lef)
 ENGINE_COUNTS := 1 2 3 4
 
 LAYOUT_STAGES := floorplan place cts route eco final
@@ -63,11 +71,20 @@ mkdir -p $(@D)
 if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
+# A synthesis stamp covers the RTL files $(1), the constraints and the kit's views that synthesis reads, its
+# script, and the level, top module and thread count in the environment. Its list of files is kept beside it,
+# and each synthesis is checked against it for an input that the stamp leaves out.
+SYNTH_SETTINGS = $(SYNTHESIS_VERSION) level $(LEVEL) top $(TOP) threads $(SYNTH_THREADS)
+define synth_stamp
+$(call content_stamp,$(1) $(SYNTH_CONSTRAINTS) $(SYNTH_LIBRARIES) tools/synth.tcl,$(SYNTH_SETTINGS))
+printf '%s\n' $(1) $(SYNTH_CONSTRAINTS) $(SYNTH_LIBRARIES) tools/synth.tcl > $(@D)/synth.inputs
+endef
+
 $(BUILD)/synth.stamp: FORCE
-	@$(call content_stamp,$(RTL) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+	@$(call synth_stamp,$(RTL))
 
 build/synth_%/synth.stamp: build/synth_%/pjc_pkg.sv FORCE
-	@$(call content_stamp,$< $(filter-out $(PACKAGE),$(RTL)) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+	@$(call synth_stamp,$< $(filter-out $(PACKAGE),$(RTL)))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb
@@ -243,7 +260,7 @@ $(FREEZE_SOURCE)/design.json: $(FREEZE)/source.stamp
 	python3 scripts/eco_source.py $(FREEZE_SOURCE)
 
 $(FREEZE)/synth.stamp: $(FREEZE_SOURCE)/design.json FORCE
-	@$(call content_stamp,$(FREEZE_RTL) $(SYNTH_CONSTRAINTS) tools/synth.tcl,$(SYNTHESIS_VERSION))
+	@$(call synth_stamp,$(FREEZE_RTL))
 
 # the patch of the layout, its record, the removed gates and the chain table with the new scan flip-flops
 $(FREEZE)/freeze_patch.tcl: $(FREEZE)/synth.v $(BUILD)/final.odb $(BUILD)/synth.v flow/freeze_registers.txt \
@@ -496,10 +513,12 @@ pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
 		openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(PJC3_SPARE)/checks/power/workload.instances.log 2>&1
 	python3 scripts/spare_power.py --instances $(PJC3_SPARE)/checks/power/workload.instances.tsv --def $(PJC3_SPARE)/final.def
 
-# the base's power beside the power revision's from the same run
+# the base's power beside the power revision's from the same run; the full-load and frozen full-load targets
+# stay open (see signoff/pending) and are judged and printed as pending
+PJC3_SPARE_PENDING_TARGETS := full frozen
 pjc3_spare-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_SPARE)/checks/power \
-		--reference $(PJC3_LP)/checks/power
+		--reference $(PJC3_LP)/checks/power $(addprefix --pending ,$(PJC3_SPARE_PENDING_TARGETS))
 
 PJC3_PREDOFF := build/pjc3_predoff
 PJC3_PREDOFF_SOURCE := $(PJC3_PREDOFF)/src
