@@ -6,6 +6,7 @@ define synthesize
 PJC_BUILD=$(1) PJC_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/synth.run.json \
 	tools/synth.tcl $(2) > $(1)/synth.log 2>&1
 grep -h 'FLOW-04[0-6]' $(1)/synth.log
+python3 tools/synth_inputs.py $(1)/synth.run.json $(1)/synth.inputs
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
