@@ -63,7 +63,11 @@ def spares(units, components, nets):
             continue
         if component["x"] is None:
             raise SystemExit(f"spare_table: spare {name} is not placed")
-        cluster = name.split("_")[1]
+        # a cluster's name is letters, underscores allowed, and a number (g05, r00, cdr_in01, cdr_out00)
+        match = re.match(r"spare_([a-z_]+?\d+)_", name)
+        if not match:
+            raise SystemExit(f"spare_table: spare {name} names no cluster")
+        cluster = match.group(1)
         master = component["master"]
         clock = "-"
         if master.startswith(("ICG", "SDF")):
