@@ -1,5 +1,29 @@
-Release 1.0: the runs from a clean checkout
-===========================================
+Release 1.0: the macro pjc and its runs from a clean checkout
+=============================================================
+
+Release 1.0 is the signed-off ``pjc`` macro with its hand-off views: GDS,
+LEF, the routed netlist, Liberty at SS and FF, SPEF and the SDC of every
+mode, described for the integrating level in the integration notes. The
+release run is R10, and hold_repair.rst and clock_tree.rst hold its hold
+record by class and its clock trees.
+
+.. figure:: pjc_final.png
+
+   Final layout of ``pjc``, run R10.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d60b47d. The outline that 63% starting
+utilization gives from its synthesis is a die of 184.680 x 92.340 um
+(17,053.4 um2, 2:1, long side east-west) around a core of 182.520 x
+90.180 um (16,459.7 um2, 334 rows of 3,380 sites), with 62.8% utilization
+at the floorplan (the floorplan of R10 at commit cbe9591, the same as at
+the freeze). From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and coverage runs in CI.
+
+Runs
+----
 
 Each run below is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
 of the named commit, in the project's usual place (so that the lock is
@@ -8,7 +32,7 @@ for the layout: synthesis to GDS, the views, the whole sign-off run, the
 project's own checks and the records.
 
 R8: commit c995533, SIGNOFF FAIL
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first clean-checkout run with the hold fixes. Its layout equalled that
 of the scratch run H5, cell for cell (59,168 cells, 961 hold buffers, flow
@@ -41,7 +65,7 @@ the flow leaves ``scan_en`` free in shift mode, so that its tree is timed
 and repaired; sign-off's constraints are unchanged.
 
 R9: commit 43e5528, stopped at the clock tree
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree stage's own checks failed: ``158 end(s) miss setup on
 estimates from placement; the worst slack is -4852.8076 ps``. With
@@ -54,7 +78,7 @@ takes those paths as false in the flow's shift mode. The scratch run H7,
 with the run record, passed every stage's checks.
 
 R10: commit cbe9591, SIGNOFF PASS
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run. Synthesis, layout, GDS and views took 9 minutes, the whole
 sign-off run 22 and the own checks and records the other 20 of 51 (CI ran
@@ -152,3 +176,142 @@ committed)::
     SIGNOFF PASS pjc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other check gave the same verdict as in R10's own run.
+
+Release commit
+--------------
+
+Release 1.0 is commit 1ca7470, and its release run's commit is cbe9591.
+The two hold the same RTL, constraints, flow, scripts, tool part, Makefile
+and sign-off configuration (only ``README.md``, ``doc/`` and ``runs/``
+differ). The repository carries no tag for it. ``runs/signoff.csv`` holds
+R10's figures.
+
+Targets and results
+-------------------
+
+All figures come from R10 at commit cbe9591.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result (R10)
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 678 ps
+     - setup +18.3 ps (sign-off)
+   * - Hold at SS and FF
+     - met
+     - +26.3 ps at SS, +9.5 ps at FF (sign-off)
+   * - Modes and corners
+     - ``func``, ``shift``, ``capture`` at SS and FF
+     - slack 69 of 69 items passed
+   * - Throughput
+     - 1 word a cycle
+     - 1.0 (``bench_words_per_cycle``)
+   * - Outline
+     - 2:1, 63% at the floorplan; die at most 17,053.4 um2 (goal)
+     - 184.680 x 92.340 um, 17,053.35 um2, 62.8% at the floorplan
+   * - SLVT share
+     - at most 25%
+     - 10.9%, 6,481 of 59,264 cells (own check)
+   * - Cells
+     - about 85,000 planned; lock 110,000
+     - 55,244 synthesized, 59,264 after routing (four engines, the most
+       accepted)
+   * - Router DRC
+     - clean
+     - 0 markers
+   * - Deck DRC
+     - clean
+     - 0 violations of 258 rules, on 38 of the die's 190 windows (sign-off's
+       sample); 28,105 markers in 14 rules that stock blocks break too are
+       not judged
+   * - LVS
+     - clean
+     - passed: 0 shorts, 0 of 67,573 nets open, 0 of 424 ports unlabelled
+       (metal traced to the cells' pins; the kit has no LVS deck, so no
+       device was extracted)
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV)
+   * - Idle power
+     - at most 15% of full
+     - 3.4% (own check)
+   * - Partial power
+     - at most 75% of full
+     - 51.9% with one engine of four, 69.1% with two of four (own check)
+   * - Full-load standard-cell power
+     -
+     - 60.5 mW at TT (own check); 84.1 mW with the SRAM figures, an estimate
+
+The power figures are the project's own check on the routed netlist, at
+TT, over each bench run's case window (2,055.7 ns at full, partial and half
+load, 696.3 ns at idle). Sign-off's own power figure (52.7 mW) comes from
+the whole workload run, with the SRAMs at the specification's figures, and
+is an estimate.
+
+Closed
+------
+
+* RTL at full size with its bench (12 runs), mutants and coverage (100% of
+  lines, 99.5% of branches), frozen at d60b47d.
+* The layout from synthesis to GDS under the frozen outline, with the
+  outline goal met, and every hand-off view built and listed.
+* The whole sign-off run (R10, SIGNOFF PASS) and the release bars.
+* The own checks on R10's layout: SLVT share, utilization, power at four
+  loads, scan shift through all 16 chains, four-state reset.
+* Hold repair by class, taken to its causes: 1,207 hold buffers against
+  R7's 5,422 (hold_repair.rst); the clock trees' levels, insertion delay and
+  skew (clock_tree.rst).
+* Equivalence of the flow's last netlist with the RTL, in CI.
+
+Open, with reasons
+------------------
+
+* Two control mutants survive the sign-off's mutants check, with no effect
+  at the ports: 96 (the core's copy of the fabric's request under an
+  inverted condition, while the fabric's request registers hold still) and
+  103 (an engine's drain counter loaded with 24 in place of 16, which costs
+  only power). No port-level test can see them. The project's
+  internal-signal checks, added for release 1.1, kill both.
+* The requirements' partial load of one engine of three is bounded by the
+  one-of-four and two-of-four runs, not measured, since the design has four
+  engines.
+* The cell count: the requirements' 85,000 is an estimate. Four engines,
+  the most that the requirements accept, give about 55,000 synthesized
+  cells. The design is neither padded nor cut, and the lock's 110,000 is
+  twice the synthesized count.
+* The SRAM power (1.2 mW a bank, 1.6 mW a regfile) and every figure that
+  rests on the SRAMs' typical-only views are estimates.
+* ``signoff/pending`` has no row for ``pjc``, ``pjc-freeze`` or ``pjc3``,
+  so no sign-off item of theirs is open (its one row at release 1.3 was the
+  speed grade's).
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make final gds views``
+     - release 1.0's layout to GDS, and the hand-off views of every level
+       (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode)
+       in the level's ``views`` folder (``build/pjc/views``,
+       ``build/freeze/views``, ``build/pjc3/views`` and so on); fails if a
+       view is missing or empty
+   * - ``make checks``
+     - the own checks alone, on ``build/pjc``
+   * - ``make records``
+     - the hold record by class and the clock-tree record, in
+       ``build/pjc/reports``
+   * - ``make paths``
+     - the worst setup paths by class at SS for the placed and final
+       layouts
+   * - ``make internal_checks``, ``make internal_mutants``
+     - the bench with internal-signal checks on the RTL, and on the two
+       mutants that they kill
+   * - ``make counts``
+     - the first synthesis for one to four engines

@@ -1,15 +1,34 @@
 Release 1.1: the adaptation freeze as an ECO
 ============================================
 
-Release 1.1 adds FREEZE (CTRL bit 1) to release 1.0 as a functional ECO on
-1.0's final database. ``eco/freeze.patch`` changes the RTL, the model, the
-case generator and the testbench of a copy of the sources; make synthesizes
-the copy, carries the fan-in cones of the changed and new registers into
-1.0's ``final.odb`` (``scripts/eco_cones.py``, ``flow/freeze_eco.tcl``),
-routes and repairs them with every start cell held, and runs 1.0's final
-stage and views on the result in ``build/freeze``. The ECO is signed off by
-``signoff/pjc_freeze.toml``, which includes the locked limits unchanged and
-adds its own frozen table and targets.
+Release 1.1 lets the lane's firmware hold every tone's frequency
+coefficient and gain while the CDR relocks or the link retrains, without
+disabling the tones. CTRL bit 1 is FREEZE (read-write, reset 0). It reaches
+the core with the rest of the configuration at a frame boundary, each slot
+samples it with its tone's enable, and a frozen slot writes a and g back as
+it read them, while the tones' state, outputs, the summer and the
+interpolator go on. Writes to TONE_FREQ and TONE_GAIN of an enabled tone are
+taken while frozen, and the tone then keeps the written value. The
+specification's Adaptation freeze section and the interface description
+give the behaviour, and the design review gives the review of the change.
+
+The change arrived after release 1.0, so it is a functional ECO on 1.0's
+final database, and make still rebuilds release 1.0 as it was.
+``make freeze`` applies ``eco/freeze.patch`` to a copy of the RTL, the
+model, the cases and the testbench in ``build/freeze/src`` and synthesizes
+the copy. It carries the fan-in cones of the 388 changed and 18 new
+registers into 1.0's ``final.odb`` (``scripts/eco_cones.py``,
+``flow/freeze_eco.tcl``), removes the 782 gates that lose their last load,
+stitches the new scan flip-flops into their chains, routes and repairs with
+every start cell held, and runs 1.0's final stage and views on the result
+in ``build/freeze``. The ECO is signed off by ``signoff/pjc_freeze.toml``
+(level name ``pjc-freeze``), which includes the locked limits unchanged and
+adds its own frozen table (ports, pins, pin order, outline, placement and
+clock tree, with the new sinks and the removed gates named) and targets.
+
+.. figure:: pjc_freeze_final.png
+
+   Routed layout of the freeze ECO, run R11.
 
 The patch
 ---------
@@ -275,19 +294,133 @@ engine of four, 69.0% with two of four, 3.4% idle; the shift through all 16
 chains matched with the new lengths and parities; the four-state reset
 simulation passed on the patched RTL and on the ECO's netlist.
 
-Not checked or left open:
+Release commit
+--------------
 
-* The ECO's own power runs play release 1.0's cases, with FREEZE at 0.
-* The window design of the freeze case hides which slot takes a write to a
-  frozen tone and which frame takes the FREEZE clear; only the setting of
-  FREEZE is pinned to its frame, by the ``freeze_edge`` case.
+Release 1.1 is commit 9bb16b3, the first that carried its section in the
+README. Its RTL, patch, constraints, flow scripts, tool part for the layout
+and sign-off configurations are those of fde82f9. The commits between add
+the internal-signal checks on the patched copy to the make files and CI
+(30acb33) and the records and documents. The repository carries no tag for
+it. ``runs/signoff.csv`` holds the figures of both configurations from R11.
+
+Targets and results
+-------------------
+
+All figures come from R11 at commit fde82f9. The ECO's own figures
+(cells_added, cells_removed, cells_moved, cells_resized, nets_rerouted)
+are in the Targets section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result (R11, ECO)
+   * - Frozen ports, pins, pin order, outline, placement, clock tree
+     - unchanged but the named exceptions
+     - passed; 782 removed gates and 18 new sinks excepted
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 678 ps
+     - setup +17.7 ps (sign-off)
+   * - Hold at SS and FF
+     - met
+     - +26.3 ps at SS, +9.6 ps at FF (sign-off)
+   * - Modes and corners
+     - ``func``, ``shift``, ``capture`` at SS and FF
+     - slack 69 of 69 items passed
+   * - Equivalence
+     - routed netlist equal to the patched RTL
+     - sign-off's equiv and rtl passed; the equivalence checker proves the
+       ECO's routed netlist equal to the patched RTL with ``scan_en`` at 0
+       in CI (``make equiv-freeze``)
+   * - Outline
+     - die at most 17,053.4 um2 (goal)
+     - 184.680 x 92.340 um, unchanged
+   * - SLVT share
+     - at most 25%
+     - 10.8%, 6,475 of 59,759 cells (own check)
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.41% (9.86 mV), VSS 1.41% (9.89 mV)
+   * - Idle power
+     - at most 15% of full
+     - 3.4% (own check)
+   * - Partial power
+     - at most 75% of full
+     - 51.8% with one engine of four, 69.0% with two of four (own check)
+   * - Full-load standard-cell power
+     -
+     - 60.8 mW at TT (own check); 84.4 mW with the SRAM figures, an estimate
+   * - Scan
+     - every chain shifts
+     - 16 of 16 chains matched with their new lengths and parities (own
+       check)
+
+Closed
+------
+
+* The change in the specification and the interface description, reviewed
+  before the RTL (findings F1 to F7, each with its covering test or run).
+* The model and the bench first: the patched model and two freeze cases,
+  bit-exact; the bench's freeze run (freeze and release under full load,
+  a and g read back while frozen and moving again after, TONE_FREQ and
+  TONE_GAIN writes while frozen, a tone enabled by the CTRL write that
+  sets FREEZE), each reset alone while frozen in the reset runs, and an
+  access in the first cycle after each reset ends. Mutants (30 of 30, 18
+  of 20 in control) and coverage (100% of lines, 99.5% of branches) on the
+  patched copy.
+* The ECO stage from 1.0's final database, within its targets, signed off
+  with SIGNOFF PASS, and the own checks on its layout.
+* Control mutants 96 and 103: the project's internal-signal checks assert
+  the engines' clock-gate window and the core's copy of the request in
+  every bench run, and kill both, on release 1.0's RTL (``make
+  internal_mutants``) and on the patched copy (``make freeze-internal``).
+
+Open, with reasons
+------------------
+
+* The sign-off's mutants check still lists 96 and 103 as survivors, on both
+  configurations. Its bench may not reach inside the design (a
+  hierarchical reference or a ``bind`` fails its design check) and its
+  mutants run a flattened copy, so the internal-signal checks that kill
+  them are the project's own and run outside it. On the patched copy
+  ``make freeze-internal`` passes 12 of 12 runs clean, mutant 96 is caught
+  by all twelve runs and mutant 103 by banks, core_reset, tones, regmap and
+  freeze. That target came after R11's commit, in 30acb33, and runs in CI.
+* The freeze case hides which slot takes a write to a frozen tone and which
+  frame takes the FREEZE clear, so that the comparison stays bit-exact
+  without knowing the crossing's exact delay. Only the setting of FREEZE is
+  pinned to its frame, by the ``freeze_edge`` case.
 * The reset runs check that a and g stay unchanged and move again after the
   release, not their values against the model.
 * ``cfg_freeze`` losing its reset cannot be seen at the ports, since the
   fabric resends CTRL before any tone is enabled after a core reset.
-* Control mutants 96 and 103 survive the patched copy's sign-off mutants
-  check as they do 1.0's. The internal-signal checks kill both on the
-  patched copy too (``make freeze-internal``: 12 of 12 runs pass clean;
-  mutant 96 caught by all twelve runs, mutant 103 by banks, core_reset,
-  tones, regmap and freeze). That target came after R11's commit, in
-  30acb33, and runs in CI.
+* The ECO's power runs of R11 played release 1.0's cases with FREEZE at 0.
+  Full load with FREEZE set was measured later, in R12 on the same layout:
+  61.1 mW, 100.5% of full load.
+* Everything that stays open for release 1.0 (its record) stays open for
+  1.1.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make freeze``
+     - the patched copy, its synthesis, the ECO on 1.0's final database,
+       its final stage and GDS in ``build/freeze``
+   * - ``make freeze-checks``, ``make freeze-records``
+     - the own checks on the ECO's layout, and the worst slack into the
+       changed and new registers at each corner
+   * - ``make freeze-internal``
+     - the bench with internal-signal checks on the patched copy, and the
+       two mutants that they kill
+   * - ``make equiv-freeze``
+     - the proof of the ECO's routed netlist against the patched RTL
+
+CI runs the patched copy's bench, mutants and coverage, its internal-signal
+checks, and the ECO through routing with its equivalence.

@@ -1,10 +1,29 @@
 Release 1.2: the three-engine macro pjc3
 ========================================
 
-Release 1.2 adds ``pjc3``, release 1.1's function at three engines, laid
-out from its own synthesis in its own outline (pjc3.rst holds its
-development runs, floorplan, hold classes, clock trees and power). Releases
-1.0 and 1.1 are rebuilt unchanged beside it.
+Release 1.2 is the macro ``pjc3``: release 1.1's function, FREEZE included,
+at ``ENGINES`` = 3, laid out from its own synthesis in its own outline and
+signed off on its own by ``signoff/pjc3.toml`` against the locked
+``signoff/pjc3.limits.toml`` (the limits of ``pjc`` with at most 95,000
+cells and a die of at most 15,000 um2). Its top module, netlist, LEF macro,
+GDS top cell and Liberty cell are all ``pjc3``. Release 1.0 and the 1.1 ECO
+are unchanged: their RTL, patch (its RTL part), constraints and layout are
+as released, and the release run rebuilt both.
+
+No RTL file is copied or edited for ``pjc3``. ``make pjc3-source`` applies
+``eco/freeze.patch`` to a copy of the sources in ``build/pjc3/src``, sets
+``ENGINES`` and the top module's name (``scripts/derive_source.py``) and
+has the copy's model write its cases, and every later target is the
+Makefile's own, run again for the level (``make pjc3-TARGET``). The flow
+scripts are ``pjc``'s, driven by each level's settings in
+``flow/levels.tcl``. The specification's derivative section, the interface
+description's ``pjc3`` section and the review's findings D1 to D6 give what
+differs, and the integration notes have a ``pjc3`` section. pjc3.rst holds
+the development runs, floorplan, hold classes, clock trees and power.
+
+.. figure:: pjc3_final.png
+
+   Routed layout of ``pjc3``, run R12.
 
 R12: the release run
 --------------------
@@ -94,20 +113,140 @@ chains shifted with their lengths and parities; the four-state reset passed
 on the patched RTL and on the ECO's netlist. Release 1.0's own checks gave
 R10's figures (60.5 mW, 51.9%, 69.1%, 3.4%, SLVT 10.9%).
 
-Not checked or left open
-------------------------
+Release commit
+--------------
+
+Release 1.2 is commit 455d752, the first that carried its section in the
+README. Its design, patch, constraints, flow, scripts, tool part, Makefile
+and sign-off configurations are those of 494d015, and the commits between
+add only the records and documents. The repository carries no tag for it.
+``runs/signoff.csv`` holds ``pjc3``'s figures.
+
+Targets and results
+-------------------
+
+All figures come from R12 at commit 494d015.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result (R12, ``pjc3``)
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 678 ps
+     - setup +24.1 ps (sign-off)
+   * - Hold at SS and FF
+     - met
+     - +27.4 ps at SS, +8.6 ps at FF (sign-off)
+   * - Modes and corners
+     - ``func``, ``shift``, ``capture`` at SS and FF
+     - slack 69 of 69 items passed
+   * - Throughput
+     - 1 word a cycle (goal)
+     - 1.0 (``bench_words_per_cycle``)
+   * - Outline
+     - 2:1, 63% at the floorplan; die at most 15,000 um2 (goal)
+     - 170.640 x 85.320 um, 14,559.0 um2, 62.9% at the floorplan
+   * - Cells
+     - at most 95,000
+     - 47,392 synthesized, 50,849 after routing
+   * - SLVT share
+     - at most 25%
+     - 11.3%, 5,738 of 50,849 cells (own check)
+   * - Router DRC
+     - clean
+     - 0 markers
+   * - Deck DRC
+     - clean
+     - 0 violations on 36 of the die's 162 windows (sign-off's sample);
+       26,863 markers in 14 rules that stock blocks break too are not judged
+   * - LVS
+     - clean
+     - passed: 0 shorts, 0 of 57,636 nets open, 0 of 424 ports unlabelled
+       (metal traced to the cells' pins; no device extracted)
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.18% (8.28 mV), VSS 1.30% (9.1 mV)
+   * - Idle power
+     - at most 15% of full
+     - 3.9% (own check)
+   * - Partial power, one engine of three
+     - at most 75% of full
+     - 63.1% (own check); two of three 79.6%, no limit
+   * - Full-load standard-cell power
+     -
+     - 51.1 mW at TT (own check); 71.5 mW with the SRAM figures, an
+       estimate; 51.2 mW with FREEZE set
+   * - Scan
+     - every chain shifts
+     - 16 of 16 chains (484 and 485 stages, 142 on ``hclk``)
+   * - Mutants and coverage
+     - sign-off's thresholds
+     - 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches
+   * - Equivalence
+     - netlist equal to the RTL
+     - sign-off's equiv and rtl passed; the equivalence checker proves the
+       routed-repair netlist equal to the derived RTL in CI
+
+Closed
+------
+
+* The derivative's documents and their review (D1 to D6), before its
+  floorplan; the outline derived from its first synthesis by ``pjc``'s rule
+  and held by the floorplan since.
+* Model, cases and bench for 24 tones: release 1.1's runs bit-exact, the
+  partial run with one engine of three and two of three
+  (``partial_half``), tones 24 to 31 refused while frozen, full load with
+  FREEZE set as a case of its own; mutants 29 of 30, control 18 of 20,
+  coverage 100% of lines and 99.5% of branches on ``pjc3``'s
+  configuration; the internal-signal checks on its copy kill the two
+  mutants that the ports cannot see.
+* The layout from synthesis through sign-off with both goals met, the own
+  checks (SLVT, utilization, scan shift through all 16 chains, four-state
+  reset, power at five loads), the hold record by class and the clock-tree
+  record (pjc3.rst), and all nine views.
+* The requirements' partial load, one engine of three, measured directly.
+* Full load with FREEZE set, measured on ``pjc3`` and on the 1.1 ECO's
+  layout.
+* CI carries ``pjc3`` beside ``pjc``.
+
+Open, with reasons
+------------------
 
 * Mutant 30 survives on ``pjc3``: bit 4 of an engine's widened a stuck at
   0 in its saturation comparison. All 2^19 input values give the same
   result, so it is equivalent, but the sign-off's proof ran out of its time
   and counts it as a survivor. 96 and 104 (1.0's 96 and 103, renumbered)
   survive the sign-off's mutants check and are killed by the internal-signal
-  checks on ``pjc3``'s copy (``make pjc3-internal``).
+  checks on ``pjc3``'s copy (``make pjc3-internal``), as for ``pjc``.
 * Full load with FREEZE set costs as much as full load (100.2% on ``pjc3``,
-  100.5% on the ECO); the frozen case keeps its seeds, so its resonator
+  100.5% on the ECO). The frozen case keeps its seeds, so its resonator
   values differ from the workload's, and the comparison is of two loads,
   not of FREEZE alone.
-* The bench shows only that TONE_EN bits 24 to 31 read 0 and enable no tone;
-  a stored but unused bit would not be seen at the ports.
-* Everything that stays open for releases 1.0 and 1.1 holds for ``pjc3``,
-  but the partial load, which it measures.
+* The bench shows only that TONE_EN bits 24 to 31 read 0 and enable no tone.
+  A stored but unused bit would not be seen at the ports.
+* The two macros' RTL sources share the package and submodule names, so a
+  chip-level RTL simulation cannot hold both. A chip takes their netlists.
+* Everything that stays open for releases 1.0 and 1.1 (their records)
+  holds for ``pjc3``, but the partial load, which it measures.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make pjc3-source``
+     - the derived sources of ``pjc3`` in ``build/pjc3/src``
+   * - ``make pjc3-gds``
+     - its layout to GDS
+   * - ``make pjc3-TARGET``
+     - any other target of the Makefile for ``pjc3`` (``pjc3-checks``,
+       ``pjc3-records``, ``pjc3-views``, ``pjc3-internal``, ``pjc3-paths``)
+
+CI runs ``pjc3`` from its own sources as it runs ``pjc``: the bench through
+sign-off, the internal-signal checks, the layout through the routed repair,
+the floorplan rules, the early constraint checks and equivalence.

@@ -1,10 +1,36 @@
 Release 1.3: the speed grade pjc3_56g
 =====================================
 
-Release 1.3 adds ``pjc3_56g``, ``pjc3`` closed at a 640 ps core clock as a
-drop-in for it (pjc3_56g.rst holds its development runs G0 to G3, the
-worst paths by class against ``pjc3``, hold classes, clock trees and
-power). Releases 1.0, 1.1 and 1.2 are rebuilt unchanged beside it.
+Release 1.3 is ``pjc3_56g``, the speed grade of ``pjc3`` for lanes at
+56.25 Gb/s: release 1.1's function at ``ENGINES`` = 3, cycle for cycle at
+every port, closed at a 640 ps ``clk`` (1.5625 GHz, the baud rate of
+28.125 GBd over 18) in ``pjc3``'s outline with ``pjc3``'s pins, supply grid
+and scan ports, so that a chip swaps the macro without touching its
+floorplan, its top-level routing or its clock balance. Its top module,
+netlist, LEF macro, GDS top cell and Liberty cell are all ``pjc3_56g``.
+Releases 1.0, 1.1 and 1.2 are rebuilt unchanged beside it.
+
+The grade is signed off by ``signoff/pjc3_56g.toml`` against the locked
+``signoff/pjc3_56g.limits.toml`` (``pjc3``'s limits with ``clk`` at 640 ps,
+the core ports at the requirements' delays in picoseconds, the SRAM power
+figures scaled with the clock, and a die of at most 14,559.1 um2). No RTL
+file is copied, edited or retimed for it. ``make pjc3_56g-source`` derives
+its sources as ``pjc3``'s, with the grade's name and period, and the
+constraints take the core period from the level
+(``constraints/pjc_level.tcl``), so that those of ``pjc`` and ``pjc3`` are
+unchanged. The floorplan holds ``pjc3``'s outline and places every pin from
+``pjc3``'s pin table (``flow/pins_pjc3.txt``), and the 15 macros stand where
+``pjc3``'s do. 640 ps closed with SLVT allowed at placement and a
+threshold-voltage recovery after the routed repair (``flow/levels.tcl``,
+``flow/vt_recovery.tcl``). The specification's speed-grade section, the
+interface description's grade section and the review's findings V1 to V3
+and S1 to S10 give what differs, and the integration notes have a
+``pjc3_56g`` section. pjc3_56g.rst holds the development runs G0 to G3, the
+worst paths by class against ``pjc3``, hold classes, clock trees and power.
+
+.. figure:: pjc3_56g_final.png
+
+   Routed layout of ``pjc3_56g``, run R13.
 
 R13: the release run
 --------------------
@@ -161,16 +187,158 @@ SLVT 11.28%, 51.1 mW at full load, 63.1%, 79.6%, 3.9%, 100.2%; release
 60.8 mW, 51.8%, 69.0%, 3.4%, 100.5%; all chains shifted and the
 four-state reset passed on each.
 
-Not checked or left open
-------------------------
+Release commit
+--------------
 
-* ``pjc3_56g:frozen`` is a tool row: the check cannot compare two levels
-  whose top modules differ. The drop-in checks compare the same items
-  (die, core, pins, pin order) and the LEF abstracts in its place. With
-  the row open, the grade's verdict is SIGNOFF OPEN and its release bars
-  fail, since they allow nothing open.
-* The threshold-voltage recovery ends at its cap of 400 steps with
-  candidates untried (pjc3_56g.rst), so the SLVT share could fall further.
+Release 1.3, with the grade not signed off for its one open item, is
+commit b0cdafd, the first that carried its section in the README. Its
+design, patch, constraints, flow, scripts, tool part, Makefile and sign-off
+configurations are those of 1b2ec87, and the commits between add only the
+records and documents. The repository carries no tag for it.
+``runs/signoff.csv`` holds the grade's figures.
+
+Targets and results
+-------------------
+
+All figures come from R13 at commit 1b2ec87.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result (R13, ``pjc3_56g``)
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 640 ps
+     - setup +8.8 ps (sign-off), at the CDR input
+   * - Hold at SS and FF
+     - met
+     - +27.6 ps at SS, +6.5 ps at FF (sign-off)
+   * - Modes and corners
+     - ``func``, ``shift``, ``capture`` at SS and FF
+     - slack 69 of 69 items passed
+   * - Throughput
+     - 1 word a cycle (goal)
+     - 1.0 (``bench_words_per_cycle``)
+   * - Outline
+     - ``pjc3``'s; die at most 14,559.1 um2 (goal)
+     - 170.640 x 85.320 um, 14,559.0 um2; 63.6% at the floorplan, a stated
+       departure from 63%
+   * - Pins and pin order
+     - ``pjc3``'s
+     - 424 pins, direction, use, shapes, places and order on each edge equal
+       to ``pjc3``'s final DEF; LEF abstracts equal (drop-in checks)
+   * - Mean ``clk`` arrival at the port registers
+     - within 10 ps of ``pjc3``'s at SS and FF
+     - 246.1 ps against 244.5 ps at SS (+1.6), 142.5 against 141.5 ps at FF
+       (+1.0) (drop-in check)
+   * - Cells
+     - at most 95,000 planned
+     - 48,433 synthesized, 51,583 after routing
+   * - SLVT share
+     - at most 25%
+     - 13.2%, 6,791 of 51,583 cells (own check)
+   * - Router DRC
+     - clean
+     - 0 markers
+   * - Deck DRC
+     - clean
+     - 0 violations on 36 of the die's 162 windows (sign-off's sample);
+       25,464 markers in 15 rules that stock blocks break too are not judged
+   * - LVS
+     - clean
+     - passed: 0 shorts, 0 of 58,307 nets open, 0 of 424 ports unlabelled
+       (metal traced to the cells' pins; no device extracted)
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.22% (8.56 mV), VSS 1.35% (9.42 mV)
+   * - Idle power
+     - at most 15% of full
+     - 3.7% (own check, bench clock at 640 ps)
+   * - Partial power, one engine of three
+     - at most 75% of full
+     - 63.1% (own check); two of three 80.0%, no limit
+   * - Full-load standard-cell power
+     -
+     - 54.5 mW at TT (own check); 76.1 mW with the SRAM figures, an
+       estimate; 54.6 mW with FREEZE set
+   * - Scan
+     - every chain shifts
+     - 16 of 16 chains (484 and 485 stages, 142 on ``hclk``)
+   * - Mutants and coverage
+     - sign-off's thresholds
+     - 29 of 30, control 18 of 20; 100% of lines, 99.5% of branches
+   * - Equivalence
+     - netlist equal to the RTL
+     - sign-off's equiv and rtl passed; the equivalence checker proves the
+       routed-repair netlist equal to the derived RTL in CI
+   * - Frozen against ``pjc3`` (ports, pins, pin order, outline)
+     - sign-off's frozen check
+     - open: a tool row (below); the drop-in checks stand in
+
+Closed
+------
+
+* The grade's documents and their review (V1 to V3, S1 to S10) before its
+  synthesis at 640 ps; the locked limits copied unchanged.
+* 640 ps met in ``pjc3``'s outline with ``pjc3``'s pins and macro places,
+  without retiming: both goals met, every sign-off check but the frozen
+  one passed.
+* The drop-in: outline, pins, pin order, LEF abstract and the port
+  registers' clock arrival held to ``pjc3``'s, checked on the routed layout.
+* The internal-signal checks on the grade's copy with the bench at 640 ps
+  (``make pjc3_56g-internal``, run on R13's build after the release run):
+  12 of 12 runs passed, and both mutants that the ports cannot see killed.
+* Own checks on the routed layout, power measured at 640 ps at five loads;
+  hold record by class, clock-tree record and worst paths by class against
+  ``pjc3``; the nine views beside those of the three earlier levels.
+* CI carries the grade beside ``pjc`` and ``pjc3``.
+
+Open, with reasons
+------------------
+
+* ``pjc3_56g:frozen`` in ``signoff/pending``, a tool row. The check writes
+  the start layout (``pjc3``'s final DEF) as a netlist, then asks it for the
+  module ``pjc3_56g`` and stops ("Module `pjc3_56g' not found"), and it did
+  the same when tried again in R13 with signoff 1.6d. It cannot compare two
+  levels whose top modules differ, which a drop-in under another name is.
+  ``make pjc3_56g-dropin`` compares the die, core, rows, pins, pin order and
+  the LEF abstracts in its place. With the row open, the grade's verdict is
+  SIGNOFF OPEN and its release bars fail, since they allow nothing open.
+* The threshold-voltage recovery stops at its cap of 400 steps with
+  candidates untried (pjc3_56g.rst), so the grade's SLVT share is not the
+  least that its slack allows.
 * Mutant 30 (equivalent by an exhaustive check, sign-off's proof out of
-  time), 96 and 104 (invisible at the ports) survive as for ``pjc3``.
-* Everything that stays open for releases 1.0 to 1.2 holds for the grade.
+  time), 96 and 104 (invisible at the ports) survive sign-off's check as
+  for ``pjc3``.
+* What stays open for releases 1.0 to 1.2 (their records) holds for the
+  grade too.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make pjc3_56g-source``
+     - the grade's derived sources in ``build/pjc3_56g/src``
+   * - ``make pjc3_56g-gds``, ``make pjc3_56g-TARGET``
+     - its layout to GDS, or any other target of the Makefile for the
+       grade, in ``build/pjc3_56g``
+   * - ``make pjc3_56g-dropin``
+     - its drop-in checks against ``pjc3``'s built layout, views and
+       clock-tree record (outline, pins, pin order, LEF abstract, clock
+       arrival)
+   * - ``make pjc3_56g-internal``
+     - the internal-signal checks on the grade's copy with the bench's
+       clock at 640 ps
+   * - ``make pjc3_56g-paths``
+     - the worst setup paths by class at SS for the placed and final
+       layouts
+
+CI runs the grade's bench on the locked files, its layout through the
+routed repair, its early constraint checks and equivalence. Since release
+1.4 it also runs the grade's internal-signal checks at 640 ps, and so does
+``make signoff``.

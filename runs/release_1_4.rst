@@ -1,12 +1,36 @@
 Release 1.4: the power revision pjc3_lp
 =======================================
 
-Release 1.4 adds ``pjc3_lp``, ``pjc3`` built again under the macro's own
-name with its standard-cell power recovered, as a drop-in for it
-(pjc3_lp.rst holds its development runs L1 to L5, the measures against
-their expectations, and the worst paths by class against ``pjc3``;
-pjc3_lp_breakdown.rst the breakdown of ``pjc3``'s power). Releases 1.0 to
-1.3 are rebuilt unchanged beside it.
+Release 1.4 is ``pjc3_lp``, the power revision of ``pjc3``: release 1.1's
+function at ``ENGINES`` = 3, cycle for cycle at every port, at 678 ps, in
+``pjc3``'s outline with ``pjc3``'s pins, supply grid and scan ports, built
+again with its standard-cell power recovered. It is a revision of the same
+macro, so its top module, netlist, LEF macro, GDS top cell and Liberty cell
+keep the name ``pjc3``, and its views stand in ``build/pjc3_lp/views`` under
+the macro's file names, naming the revision where the format has a place
+for it. Releases 1.0 to 1.3 are rebuilt unchanged beside it.
+
+The revision is signed off by ``signoff/pjc3_lp.toml`` against the locked
+``signoff/pjc3_lp.limits.toml`` (``pjc3``'s limits with a die of at most
+14,559.1 um2), with a goal on sign-off's power and the frozen comparison
+with ``pjc3``'s final DEF. ``make pjc3_lp-source`` derives its sources as
+``pjc3``'s with ``eco/power.patch`` applied after the freeze patch. A frozen
+slot that carries no tone write leaves its coefficients, the registers that
+only carry them back and the loop products' operands as they are, by
+register enables alone. The layout recovers thresholds (SLVT to LVT, then
+LVT logic to RVT, with no pass cap) and puts one buffer ahead of the
+``clk`` tree's root, so that the port registers see the clock within 10 ps
+of ``pjc3``'s. The specification's power-revision section, the interface
+description's revision section and the review's findings P1 to P5 and R1
+to R6 give what differs, and the integration notes have a ``pjc3_lp``
+section with the revision's chain table. pjc3_lp_breakdown.rst breaks
+``pjc3``'s power down, and pjc3_lp.rst holds the development runs L1 to
+L5, the measures against their expectations and the worst paths by class
+against ``pjc3``.
+
+.. figure:: pjc3_lp_final.png
+
+   Routed layout of ``pjc3_lp``, run R14.
 
 R14: the release run
 --------------------
@@ -148,3 +172,147 @@ checks at 640 ps, and the drop-in floorplan checks of the grade and the
 revision against ``pjc3``'s placement. A first CI run started beside the
 release run was stopped when the machine ran out of memory (its ``pjc3``
 clock-tree stage was killed); it is not counted.
+
+Release commit
+--------------
+
+Release 1.4 is commit 992d4ec, the first that carried its section in the
+README. Its design, patches, constraints, flow, scripts, tool part,
+Makefile and sign-off configurations are those of 6f84ec1, and the commits
+after it add only records, documents and the text of the pending row. The
+repository carries no tag for it.
+
+Targets and results
+-------------------
+
+All figures come from R14 at commit 6f84ec1, against ``pjc3``'s loads and
+figures from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result (R14, ``pjc3_lp``)
+   * - Full load, standard cells at TT
+     - at most 90% of ``pjc3``'s full load
+     - 49.6 mW against 51.1 mW, 97.1%: not met, pending
+   * - Full load with FREEZE set
+     - at most 85% of ``pjc3``'s full load, and below ``pjc3``'s frozen load
+     - 37.9 mW: 74.2% of ``pjc3``'s full load, 74.1% of its frozen load
+   * - Idle
+     - at most 15% of its own full load
+     - 3.8%
+   * - One engine of three
+     - at most 75% of its own full load
+     - 63.1%; two of three 79.7%, no limit
+   * - Sign-off's ``power_mw`` (goal)
+     - at most 45.278 mW (``pjc3``'s 45.757 less 5% of its 9.563 mW of
+       standard cells)
+     - 45.421 mW: not met, pending
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 678 ps
+     - setup +10.2 ps (sign-off)
+   * - Hold at SS and FF
+     - met
+     - +28.5 ps at SS, +9.0 ps at FF (sign-off)
+   * - Throughput
+     - 1 word a cycle (goal)
+     - 1.0
+   * - Outline, pins, pin order
+     - ``pjc3``'s; die at most 14,559.1 um2
+     - 14,559.0 um2; sign-off's frozen comparison with ``pjc3``'s final DEF
+       passed; drop-in checks and LEF abstracts equal
+   * - Mean ``clk`` arrival at the port registers
+     - within 10 ps of ``pjc3``'s at SS and FF
+     - 249.0 ps against 244.5 ps at SS (+4.5), 145.1 against 141.5 ps at FF
+       (+3.6)
+   * - Cells
+     - at most 95,000 planned
+     - 46,666 synthesized, 50,234 after routing
+   * - SLVT share
+     - at most 25%
+     - 0.56% (own check)
+   * - Router DRC, deck DRC, LVS
+     - clean
+     - 0 markers; 0 violations on 36 of 162 windows (24,638 markers in 16
+       rules that stock blocks break too, not judged); 0 shorts, 0 of 424
+       ports unlabelled
+   * - Static IR drop
+     - 2.5% a rail
+     - VDD 1.18% (8.27 mV), VSS 1.30% (9.10 mV)
+   * - Scan
+     - every chain shifts
+     - 16 of 16 chains (493 and 494 stages, 142 on ``hclk``), the revision's
+       own table
+   * - Mutants and coverage
+     - sign-off's thresholds
+     - 29 of 30, control 18 of 20; 100% of lines, 99.6% of branches; the
+       eight mutants of the held slots caught by the internal-signal checks
+   * - Equivalence
+     - netlist equal to the RTL
+     - sign-off's equiv and rtl passed
+
+Closed
+------
+
+* The breakdown of ``pjc3``'s power before any measure, with sign-off's
+  standard-cell part (9.563 mW) explained against the own check's 51.1 mW.
+* The power patch with FREEZE carried to R+6, tone writes never held and
+  no gate or select on data from R+4 to R+6; the locked bench, sign-off's
+  mutants and coverage, the internal-signal checks and a checker of held
+  slots with eight mutants on the patched copy.
+* The frozen target: 74.2% of ``pjc3``'s full load, below its frozen load.
+* The drop-in: outline, pins, pin order, LEF abstract, scan ports and the
+  port registers' clock arrival held to ``pjc3``'s; the revision's own chain
+  table; views under the macro's name.
+* The internal-signal checks of every patched copy (freeze, ``pjc3``,
+  ``pjc3_56g``, ``pjc3_lp``) in ``make signoff`` and in CI.
+
+Open, with reasons
+------------------
+
+* The full-load target: 97.1% of ``pjc3``'s full load against 90%, after
+  three attempts (the clock edge at the registers with power recovery and
+  the SLVT recovery; power pricing at placement; the tree's buffers and
+  trunk rule with the RVT recovery). At full load every register loads
+  every cycle, so the clock network (19.0 of 51.1 mW) does not shrink with
+  enables, and the layout's measures reach about 3%. ``make
+  pjc3_lp-power-targets`` judges it as pending.
+* Sign-off's power goal: 45.421 mW against 45.278 mW, on the row
+  ``pjc3_lp:goals:power_mw`` in ``signoff/pending``, so the revision's
+  verdict is SIGNOFF OPEN and its release bars fail on it.
+* The checker of held slots sees held write data by value only, so a clock
+  gate left open in a held slot is seen by the power check alone (review
+  R4).
+* Mutants 30, 97 and 107 survive sign-off's check on the revision, as 30,
+  96 and 104 do on ``pjc3``.
+* What stays open for releases 1.0 to 1.3 (their records) holds for the
+  revision too.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make pjc3_lp-source``
+     - the revision's derived sources in ``build/pjc3_lp/src``
+   * - ``make pjc3_lp-gds``, ``make pjc3_lp-TARGET``
+     - its layout to GDS, or any other target of the Makefile for the
+       revision, in ``build/pjc3_lp``
+   * - ``make pjc3_lp-internal``
+     - its internal-signal checks with the checker of held slots and its
+       eight mutants
+   * - ``make pjc3_lp-dropin``
+     - its drop-in checks against ``pjc3``'s built layout, views, clock-tree
+       record and power loads (clock arrival, outline, pins, pin order, LEF
+       abstract, the power targets)
+   * - ``make pjc3_lp-power-targets``
+     - the power targets against ``pjc3``'s loads
+
+CI runs the revision's bench with mutants and coverage, its internal-signal
+checks with the mutants of the held slots, its layout through the routed
+repair, its early constraint checks and equivalence.
