@@ -575,3 +575,73 @@ TONE_EN, and writes TONE_EN and then CTRL with the same enables and the same
 PRED_OFF, which restarts no tone and leaves ``cdr_pred_phase`` at zero.
 Writing CTRL without PRED_OFF instead returns the prediction to the pin at
 the frame boundary that takes it.
+
+The compact derivative ``pjc3_compact``
+---------------------------------------
+
+``pjc3_compact`` is ``pjc3_lp``'s function with the spare cells of
+``pjc3_spare``, in a smaller outline, under its own name. At its ports it
+is ``pjc3_lp``, and so ``pjc3``, cycle for cycle, and every table of
+``pjc3`` above holds for it except the outline and the pin coordinates.
+It is not a drop-in for ``pjc3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3``
+     - ``pjc3_compact``
+   * - die (um)
+     - 170.640 x 85.320 (14,559.1 um2)
+     - 160.920 x 80.460 (12,947.6 um2)
+   * - core (um), from (1.08, 1.08)
+     - 168.480 x 83.160
+     - 158.760 x 78.300
+   * - pin names, directions, layers (M4 west and east, M5 north and south)
+     - as listed above
+     - ``pjc3``'s
+   * - edge of each pin and order along each edge
+     - as listed above
+     - ``pjc3``'s
+   * - supply pins
+     - M8 and M9 straps, 10.8 um pitch
+     - ``pjc3``'s pitch in the smaller core
+   * - scan ports
+     - 16 chains
+     - 16 chains, the level's own chain table
+   * - module, LEF macro, GDS top cell, Liberty cell
+     - ``pjc3``
+     - ``pjc3_compact``
+
+Pins by edge, from ``pjc3``'s places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span in ``pjc3_compact`` (um, along the edge)
+   * - west
+     - ``adc_valid``, ``adc_data``
+     - 8.940 to 24.780
+   * - east
+     - ``eq_valid``, ``eq_data``
+     - 8.940 to 23.916
+   * - south
+     - ``clk`` (at 80.460), ``rst_n``, ``hclk``, ``hresetn``, AHB,
+       ``scan_*``
+     - 0.780 to 152.700
+   * - north
+     - ``cdr_pd_error``, ``cdr_pred_phase``
+     - 80.220 to 86.940
+
+Every pin keeps its neighbours along its edge, so a tile that routed to
+``pjc3`` keeps its net order at each edge and only the distances change.
+The exact coordinates are in the level's LEF view.
+
+The spare flip-flops and the 14 region reset registers join the chains,
+so test patterns are regenerated from the level's chain table. The spare
+flip-flops hold 0 from the first reset on. The region reset registers
+capture the reset of their clock's domain, and in capture they take it
+from the reset port through the reset bypass, as the design's own local
+reset registers do.

@@ -1740,3 +1740,321 @@ the reset comes from its port at half the period. A used spare's gate
 leaves its reset branch, which is routed again, so the core's PRED_OFF
 takes a spare (``spare_g05_flop_0``, 31 um from ``cfg_freeze``) whose
 branch keeps 40 ps in capture, where the nearest spare's keeps 7 ps.
+
+Compact derivative ``pjc3_compact`` (release 1.6)
+-------------------------------------------------
+
+The retimer's next revision carries sixteen lanes, and its lane tiles are
+set by the macro's area. ``pjc3_compact`` is the next tape-out base: the
+function of ``pjc3_lp`` with the spare cells and ECO reserve of
+``pjc3_spare``, in an outline of at most 90% of ``pjc3``'s die. It is a
+new macro and not a drop-in. Its name is ``pjc3_compact`` in every view
+(top module, netlist, LEF macro, GDS top cell, Liberty cell), and a chip
+that takes it redraws the lane tile. It keeps ``pjc3``'s pin names, the
+edge of each pin and the order of the pins along each edge, the routing
+layers, the M8 and M9 grid pitch and the 16 scan ports. Its limits are
+``pjc3``'s with a die of at most 13,103.2 um2.
+
+The sources are ``pjc3_lp``'s derived sources with the top module renamed
+and no further patch. The function is cycle for cycle that of ``pjc3_lp``
+at every port, and every unit, memory and register stays. The area comes
+from the layout alone. Synthesis of the renamed sources gives
+``pjc3_lp``'s netlist with the top module's name changed and nothing else
+(46,681 cells, 7,552 registers).
+
+Outline
+~~~~~~~
+
+The die stays 2:1 with its long side east-west and ``pjc3``'s 1.08 um
+margin. On the row grid (0.27 um) and site grid (0.054 um) with an even
+row count, the largest outline under the limit is 290 rows of 2,940 sites.
+The next even count does not fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Of ``pjc3``'s die
+   * - 290 (chosen)
+     - 158.760 x 78.300
+     - 160.920 x 80.460
+     - 12,947.6
+     - 88.9%
+   * - 292
+     - 159.840 x 78.840
+     - 162.000 x 81.000
+     - 13,122.0
+     - 90.1%, over the limit
+
+The level's settings hold the outline at 290 rows of 2,940 sites. A
+utilization figure would be rounded by the floorplan to another row count,
+so none is used. With the netlist's scan-replaced cells, macros and taps
+(8,823 um2 at the floorplan) the core is 70.6% full at the floorplan and
+is expected at about 76% at the final stage. The requirements' starting
+utilization of 63% belongs to the first design's outline. This
+derivative departs from it on purpose, and the floorplan check takes a
+bound per level: at most 72% at the floorplan and 78% at the final stage
+for ``pjc3_compact``.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+Macros follow ``pjc3``'s rules in the smaller core. Each engine's two
+regfiles stand against the north edge at the sides of its column of the
+north band, and the nine interpolator banks run from the west to the east
+edge in two rows at the top of the south band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lower left corner (um)
+   * - state regfiles of engines 0, 1, 2 (MY)
+     - (1.080, 62.544), (54.000, 62.544), (106.920, 62.544)
+   * - coefficient regfiles of engines 0, 1, 2 (R0)
+     - (47.920, 62.544), (100.840, 62.544), (153.760, 62.544)
+   * - banks of pairs 0, 2, 4, 6, 8 (upper row)
+     - x = 1.080, 37.098, 73.116, 109.134, 145.206 at y = 34.224
+   * - banks of pairs 1, 3, 5, 7 (lower row)
+     - x = 19.062, 55.080, 91.152, 127.170 at y = 22.224
+
+Banks of pairs 0 to 3 are mirrored (MY) and 4 to 8 are not, so their pins
+face the middle of the die. The bank pitch is 18.016 um. Between bank
+halos the row pieces are over 14 um, so every row piece gets its taps.
+
+Pins are placed from ``pjc3``'s pin table by a generated table of the
+level's own (``flow/pins_pjc3_compact.txt``, written by
+``scripts/compact_pins.py``), since the pin placer does not keep order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement from ``pjc3``'s
+   * - west (ADC)
+     - 127
+     - M4
+     - 0.480 um lower, with the south strip's shrink; spacing kept
+   * - east (equalizer)
+     - 145
+     - M4
+     - 0.480 um lower; spacing kept
+   * - south (clocks, resets, AHB, scan)
+     - 124
+     - M5
+     - within 8 um of the middle, moved with the middle (4.848 um) and
+       spacing kept; beyond, drawn towards the middle by 0.9365
+   * - north (CDR)
+     - 26
+     - M5
+     - moved with the middle; spacing kept
+
+Every pin stays on its layer's track grid, ``clk`` lands at the middle of
+the south edge, and the order of the names along each edge equals
+``pjc3``'s. The ADC and equalizer pins span 15.8 and 15.0 um of the 24.2 um
+between the south strip and the upper bank row.
+
+Row density by band
+~~~~~~~~~~~~~~~~~~~
+
+The macros and their halos take 2,288 um2 of the 12,431 um2 core, so the
+rows hold 10,142.5 um2. The floorplan is planned in row density, the
+standard cells' area (taps included, fill left out) over the rows of each
+band, because the utilization figure counts the macros' rows as free. The
+first run (C0) placed, globally routed and then finished ``pjc3_lp``'s
+netlist in this outline without spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rows (um2)
+     - Cells at placement (um2)
+     - Density
+     - Cells at the final stage (um2)
+     - Density
+   * - south strip (1.08 to 8.91 um)
+     - 1,243.1
+     - 976.9
+     - 78.6%
+     - 1,004.5
+     - 80.8%
+   * - south (8.91 to 40.23 um)
+     - 3,678.4
+     - 2,756.0
+     - 74.9%
+     - 2,853.5
+     - 77.6%
+   * - north (40.23 to 79.38 um)
+     - 5,221.0
+     - 3,824.8
+     - 73.3%
+     - 3,944.4
+     - 75.5%
+   * - total
+     - 10,142.5
+     - 7,557.7
+     - 74.5%
+     - 7,802.5
+     - 76.9%
+
+The engines alone would fill 85% of the north band's rows, but a
+uniform placement density spreads their logic below the centre line, so
+the north band ends as the least full. The south strip, under the AHB and
+scan pins and the reset and register-block logic, is the fullest. The
+spares and region cells add about 198 um2 (as in ``pjc3_spare``, with
+10 um2 of region cells), spread over the bands by their clusters: the
+strip holds the first row of grid clusters and the register-block
+clusters (about 35 um2), the south band two rows of grid clusters and the
+ADC and equalizer groups (about 75 um2), and the north band three rows and
+the CDR groups (about 88 um2). That gives an expected 83.6%, 79.6% and
+77.2% at the final stage and 78.9% in total.
+
+The placer's density is set from these figures: 0.78, above the 74.5%
+that the cells reach after the placement's repair and below the strip's
+final 81%, so the placer spreads cells evenly over the bands and leaves the
+strip's growth to the later repairs. No region or padding is set.
+C0's global route at placement showed no overflow, the fullest grid cell
+at 96% of what detailed routing can fill, and setup at +12.6 ps at
+placement. C0 routed with no violation and closed at +5.4 ps setup at SS
+and +9.2 ps hold at FF.
+
+Spares
+~~~~~~
+
+The spare plan is ``pjc3_spare``'s, re-derived for the core.
+
+- Grid clusters stand at the centres of 12 x 6 tiles of 13.23 x 13.05 um,
+  moved off the macros and halos, with more where a point lies over 9 um
+  from every cluster. The placement stage stops if any standard-cell point
+  lies over 10 um from the nearest grid cluster.
+- Port clusters give gates per port bit, in groups of up to eight bits:
+  the CDR inputs and outputs (``cdr_in``, ``cdr_out``), the ADC inputs and
+  the equalizer outputs.
+- Two register-block clusters on ``hclk`` stand beside the west and east
+  halves of ``u_regs``.
+- Every spare is LVT. Inputs are tied to the cluster's ``TIELOx1``, and each
+  spare flip-flop has its own ``ICGx1``.
+- Spares are placed after the first global placement, stitched into the
+  chains, held dont_touch and kept out of every repair and recovery, and
+  listed in a generated spare table against which every build is checked.
+
+The plan keeps ``pjc3_spare``'s 1,591 spares (187.7 um2), 3.2% of the
+cells, unless the reach rule adds grid clusters.
+
+Region gates
+~~~~~~~~~~~~
+
+In ``pjc3_spare`` every spare clock gate hangs on the clock port, so its
+clock pin and the branch that reaches it switch every cycle. In
+``pjc3_compact`` the spare clock gates hang under region gates, which are
+closed in function:
+
+- The 72 grid clusters are grouped by tile into 12 regions of 3 x 2 tiles
+  (about 40 x 26 um), and each register-block cluster is a region of its
+  own, so there are 12 regions on ``clk`` and 2 on ``hclk``.
+- Each region has a reset register (``SDFHx1`` on the free clock, data
+  input on the reset of its clock's domain), an ``INVx2`` after it (the
+  flip-flop has only an inverted output), a region gate (``ICGx1``) and a
+  ``TIEHIx1``. The inverter drives the enable of the region gate and of
+  every spare clock gate in the region, and the region gate's output
+  clocks those spare gates. The test enable of every gate is ``scan_en``.
+- In reset the register takes the reset within a cycle and opens the
+  region gate and the spare gates, so the spare flip-flops clear. In shift
+  ``scan_en`` opens both levels of gate. In function the register holds 0,
+  so the region gate is closed and the spare gates' clock pins are quiet.
+  In capture the enables follow the register, which scan loads.
+- The cells are named ``spare_<region>_region_copy``, ``_invert``,
+  ``_gate`` and ``_open`` (regions ``k00`` to ``k11``, ``r00`` and
+  ``r01``). They stand at the middle of their region's spare gates, join
+  the chains and the spare table, and are held like the spares.
+
+Enables in capture. In ``pjc3_predoff`` the change missed capture by
+6.6 ps at unused spare gates whose enables shared the taken spare's
+reset branch, which is timed from ``rst_n`` at half the period. Here
+every enable of a spare gate and of a region gate comes from its region's
+reset register, so the reset port's budget ends at that register's data
+input, which is timed as the design's own local reset registers are. The
+enables get a full cycle from a register a few micrometres away, far
+above the 20 ps capture reserve that the plan asks for at SS. The level's
+record lists the capture slack of every such enable, and a trial moves
+one spare gate's enable off its region's net on the routed database and
+reports what is left to the others.
+
+Opening a region in metal only. A change that takes a spare flip-flop
+gives its spare gate the change's enable, and must open the region gate:
+it moves the region gate's enable from the region's enable net to the
+output of the region's ``TIEHIx1``, in the lower metal layers beside the
+gate. The other regions stay closed, and in the opened region the other
+spare gates stay closed by their enables, so only their clock pins and the
+region's clock net switch again. The cost of reopening one region is
+about six ``ICGx1`` clock pins (about 2.2 uW each from the Liberty data)
+and some 60 to 80 um of clock wire, about 0.02 mW or 0.04% of full load.
+The level's power record states it for each region from the routed
+layout.
+
+Sign-off sees an ordinary clock gate whose enable is a register, so every
+spare flip-flop has a clock in every mode (in ``pjc3_spare``'s first run a
+tied-off enable left 56 ends unconstrained). The equivalence reference is
+the synthesized netlist with the spare flip-flops, their gates and each
+region's register, inverter and gate added as the layout wires them, from
+the region table that the placement writes (``spare_regions.tsv`` in the
+build folder).
+
+ECO reserve
+~~~~~~~~~~~
+
+The 45 ps setup reserve of ``pjc3_spare`` is kept, on the same registers:
+the output port registers, the configuration registers and the register
+block. The reserve trial inserts a spare ``AND2x2`` ahead of the worst
+register of each bank on the routed base and reports the slack that is
+left.
+
+Power and supply drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Expected standard-cell power at full load against ``pjc3_lp``'s (TT, own
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expected (mW)
+   * - spare gates' clock pins, closed under the region gates
+     - about 0 (0.22 in ``pjc3_spare``)
+   * - 14 reset registers and 14 region gates on the free clocks
+     - about 0.08
+   * - leakage of the spares at TT
+     - under 0.05
+   * - shorter wires in the smaller outline (about 6% less length)
+     - about -0.2
+   * - clock tree, reserve and the spread of a new layout
+     - up to 0.5, as in ``pjc3_spare``
+   * - total
+     - up to 0.4, about 0.8% of ``pjc3_lp``'s 49.6 mW
+
+The targets are full load and frozen full load each at most 1% above
+``pjc3_lp``'s from the same run, and idle at most 15% and one engine of
+three at most 75% of the level's own full load. The power record itemizes
+the spares' and the region cells' share and the cost of reopening one
+region.
+
+The supply grid is ``pjc3``'s, with the same strap pitches in the smaller
+core. Drop scales with the current density, which rises with the area
+ratio (0.889): about 1.5% a rail against the 2.5% limit, where
+``pjc3_spare`` read 1.3%.
+
+Targets
+~~~~~~~
+
+Every limit of ``pjc3`` and SIGNOFF PASS at 678 ps, with the die at most
+13,103.2 um2. SLVT at most 25%. Every chain shifts against the level's own
+chain table. The mean ``clk`` arrival at the port registers is recorded
+beside ``pjc3``'s for the chip's balancing, and the order of the pins along
+each edge is checked against ``pjc3``'s.
