@@ -214,7 +214,7 @@ release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare
 # layout adds and that no change has taken (the layout's netlist is written with its final database)
 spare-reference: $(BUILD)/synth_spares.v
 $(BUILD)/synth_spares.v: $(BUILD)/synth.v $(BUILD)/final.odb scripts/spare_reference.py
-	python3 scripts/spare_reference.py --synth $(BUILD)/synth.v --layout $(BUILD)/final.v --out $@
+	python3 scripts/spare_reference.py --synth $(BUILD)/synth.v --layout $(BUILD)/final.v --out $@ $(SPARE_REFERENCE_ARGS)
 
 # records
 # hold endpoints by class before repair (the tree's database) and hold buffers by class in the final layout;
@@ -594,7 +594,8 @@ $(PJC3_PREDOFF)/metal.stamp: $(PJC3_SPARE)/final.odb $(PJC3_PREDOFF)/synth.v FOR
 PJC3_COMPACT := build/pjc3_compact
 PJC3_COMPACT_SOURCE := $(PJC3_COMPACT)/src
 PJC3_COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact BUILD=$(PJC3_COMPACT) SOURCE=$(PJC3_COMPACT_SOURCE) \
-	CHECKS=$(PJC3_COMPACT)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_COMPACT)/equiv
+	CHECKS=$(PJC3_COMPACT)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_COMPACT)/equiv \
+	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv"
 
 $(PJC3_COMPACT)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \

@@ -26,6 +26,7 @@ set level_settings {
         vt_recovery_rvt 0
         clock_root_buffers {}
         spares 0
+        spare_regions 0
         eco_reserve 0
     }
     pjc3 {
@@ -42,6 +43,7 @@ set level_settings {
         vt_recovery_rvt 0
         clock_root_buffers {}
         spares 0
+        spare_regions 0
         eco_reserve 0
     }
     pjc3_56g {
@@ -58,6 +60,7 @@ set level_settings {
         vt_recovery_rvt 0
         clock_root_buffers {}
         spares 0
+        spare_regions 0
         eco_reserve 0
     }
     pjc3_lp {
@@ -74,6 +77,7 @@ set level_settings {
         vt_recovery_rvt 1
         clock_root_buffers {BUFx16f_ASAP7_75t_L}
         spares 0
+        spare_regions 0
         eco_reserve 0
     }
 }

@@ -322,6 +322,10 @@ foreach {cluster part} [list r00 [lrange $register_block 0 [expr {$half - 1}]] r
     spare_cluster $cluster $x $y [concat $spare_gates [lrepeat 8 AND2x2] [lrepeat 8 OR2x2]] hclk 4
 }
 
+if {[level_setting spare_regions]} {
+    source $root/flow/spare_regions.tcl
+}
+
 # legal places, then fixed; the gates are dont_touch at once, and the flip-flops and their clock gates once the
 # clock tree stands
 detailed_placement

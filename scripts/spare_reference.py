@@ -4,7 +4,9 @@ flip-flops and their clock gates added as the layout adds them.
 The layout's spare flip-flops are registers that the synthesized netlist lacks, and the equivalence check leaves
 an unmatched register undecided. Each spare flip-flop that the layout's netlist still holds on its cluster's tie
 cell goes into the reference under its own name, with its clock gate on its clock port, the gate's enable on the
-reset of that clock's domain and its test enable on scan_en, as the layout wires them. A spare that a change has
+reset of that clock's domain and its test enable on scan_en, as the layout wires them, or, where the layout hangs
+the spare clock gates under region gates (--regions), each region's reset register, enable inverter and gate with
+the region's spare clock gates on them. A spare that a change has
 taken is left out: the change's own registers stand for it in the synthesized netlist. Spare gates drive nothing
 and are left out. Written by scripts/spare_reference.py.
 """
@@ -31,6 +33,8 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--layout", required=True, help="the layout's netlist")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--regions", help="the layout's table of spare regions, for a level whose spare clock gates "
+                                          "hang under region gates")
     arguments = parser.parse_args()
 
     synth = Path(arguments.synth).read_text()
@@ -45,7 +49,8 @@ def main():
         raise SystemExit(f"spare_reference: the reset selections are missing from {arguments.synth}")
 
     layout = instances(Path(arguments.layout).read_text())
-    flops = {name: pins for master, name, pins in layout if master.startswith("SDF") and name.startswith("spare_")}
+    flops = {name: pins for master, name, pins in layout
+             if master.startswith("SDF") and name.startswith("spare_") and "_region_" not in name}
     gates = {name: (master, pins) for master, name, pins in layout if master.startswith("ICG") and name.startswith("spare_")}
     if not flops:
         raise SystemExit(f"spare_reference: {arguments.layout} has no spare flip-flop")
@@ -53,6 +58,33 @@ def main():
     lines = ["  // spare flip-flops and their clock gates, as the layout adds them (scripts/spare_reference.py)",
              "  wire spare_reference_low;",
              "  TIELOx1_ASAP7_75t_L spare_reference_tie (.L(spare_reference_low));"]
+
+    # region gates: a register of the domain's reset, its inverse as the enable of the region gate and of the
+    # region's spare clock gates, and the region gate's output as their clock
+    region_of = {}
+    if arguments.regions:
+        layout_names = {name for master, name, pins in layout}
+        for line in Path(arguments.regions).read_text().splitlines():
+            if not line or line.startswith("#") or line.startswith("region\t"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3 or fields[1] not in RESETS:
+                raise SystemExit(f"spare_reference: {arguments.regions}: unparsed line: {line}")
+            region, clock, gates = fields
+            for cell in ("region_copy", "region_invert", "region_gate"):
+                if f"spare_{region}_{cell}" not in layout_names:
+                    raise SystemExit(f"spare_reference: spare_{region}_{cell} is not in {arguments.layout}")
+            copy, enable, region_clock = (f"spare_{region}_reference_{net}" for net in ("copy", "enable", "clock"))
+            lines += [f"  wire {copy}, {enable}, {region_clock};",
+                      f"  SDFHx1_ASAP7_75t_L spare_{region}_region_copy (.CLK({clock}), .D({resets[clock]} ), "
+                      f".SE(scan_en), .SI(spare_reference_low), .QN({copy}));",
+                      f"  INVx2_ASAP7_75t_L spare_{region}_region_invert (.A({copy}), .Y({enable}));",
+                      f"  ICGx1_ASAP7_75t_L spare_{region}_region_gate (.CLK({clock}), .ENA({enable}), .SE(scan_en), "
+                      f".GCLK({region_clock}));"]
+            for gate in gates.split(","):
+                region_of[gate] = (region_clock, enable)
+        if not region_of:
+            raise SystemExit(f"spare_reference: {arguments.regions} lists no region")
     kept = 0
     for name in sorted(flops):
         pins = flops[name]
@@ -62,9 +94,14 @@ def main():
         if gate not in gates:
             raise SystemExit(f"spare_reference: {name} has no clock gate {gate}")
         clock = "hclk" if name.startswith("spare_r") else "clk"
+        enable = f"{resets[clock]} "
+        if arguments.regions:
+            if gate not in region_of:
+                raise SystemExit(f"spare_reference: {gate} is in no region of {arguments.regions}")
+            clock, enable = region_of[gate]
         net = gate.replace("_gate_", "_reference_clock_")
         lines += [f"  wire {net};",
-                  f"  ICGx1_ASAP7_75t_L {gate} (.CLK({clock}), .ENA({resets[clock]} ), .SE(scan_en), .GCLK({net}));",
+                  f"  ICGx1_ASAP7_75t_L {gate} (.CLK({clock}), .ENA({enable}), .SE(scan_en), .GCLK({net}));",
                   f"  SDFHx1_ASAP7_75t_L {name} (.CLK({net}), .D(spare_reference_low), .SE(scan_en), "
                   f".SI(spare_reference_low), .QN());"]
         kept += 1

@@ -3,7 +3,9 @@
 --write makes the table from a final DEF. --check compares a final DEF with a committed table and fails on any
 spare whose master, threshold or place differs, or that one side lacks. --unused counts, cluster by cluster, the
 spares that a change has not taken: a gate whose output drives nothing, and a flip-flop, with its clock gate,
-whose data input is still on its cluster's tie cell.
+whose data input is still on its cluster's tie cell. The cells of a spare region (its reset register, enable
+inverter, region gate and tie-high) are listed in the table under their region but are not spares; --unused
+names the region gates whose enable a change has moved onto the region's tie-high.
 """
 
 import argparse
@@ -124,6 +126,8 @@ def unused(rows, nets, pins):
     for row in rows:
         name = row["cell"]
         master = row["master"]
+        if "_region_" in name:
+            continue
         entry = clusters.setdefault(row["cluster"], {"spares": 0, "unused": 0, "used": []})
         if master.startswith(("TIELO", "TIEHI")):
             output = "L" if master.startswith("TIELO") else "H"
@@ -179,6 +183,11 @@ def main():
     total = sum(entry["spares"] for entry in clusters.values())
     left = sum(entry["unused"] for entry in clusters.values())
     print(f"total    {total:>6} {left:>6}  ({total - left} taken)")
+    gates = [row["cell"] for row in rows if row["cell"].endswith("_region_gate")]
+    if gates:
+        opened = [gate for gate in gates if pins.get((gate, "ENA")) is not None
+                  and pins.get((gate, "ENA")) == pins.get((gate.replace("_region_gate", "_region_open"), "H"))]
+        print(f"region gates {len(gates)}, opened by a change: {' '.join(opened) if opened else 'none'}")
     return 0
 
 
