@@ -820,3 +820,248 @@ reset. It found no functional fault, and gave findings C1 to C10.
      - The final stage exempts exactly those ends, and the run record gives
        their count.
      - the final stages of the base and the change
+
+Release 1.6: the compact derivative ``pjc3_compact``
+----------------------------------------------------
+
+The plan's review of the release gave four findings (K1 to K4), which the
+plan took up before the work began. The plan as taken up, with its region
+gates, and the project as built for it were then read by a reviewer who
+had no part in them: the requirements, the specification's and the interface's
+sections on the derivative and on release 1.5, the spare, region, reserve,
+clock tree, final and metal stages, the constraints, the equivalence
+reference, the spare table and the base's sign-off configuration. This
+came before the base was placed with spares. The reviewer read run C0's
+reports and DEFs (``pjc3_lp``'s netlist placed, routed and finished in the
+290-row outline without spares) and R15's builds and sign-off reports of
+``pjc3_lp`` and ``pjc3_spare``, worked the grid and region placement of
+the spare stage on C0's macro places in a short script, and wrote one
+small netlist with the layout tool to see how it names a net that shares
+an instance's name. No layout or sign-off run was made, so every slack
+and power figure below for the base is an estimate from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - The layout's netlist cannot be read. ``flow/spare_regions.tcl``
+       creates the region register as the instance
+       ``spare_<region>_region_copy`` (line 56) and names its output net
+       ``spare_<region>_region_copy`` too (line 57). The final stage's
+       netlist then declares a wire and an instance of one name in one
+       module, 14 times. The layout tool writes them so, and Verilator
+       ("Instance has the same name as variable"), Icarus and Yosys reject
+       such a module, so sign-off's gate-level bench and every reader of
+       the netlist stop on the base.
+     - high
+     - The net takes a name of its own (for example
+       ``spare_<region>_region_state``). A flow check fails on any net
+       that shares an instance's name.
+     - the base's first run to the final stage and its sign-off (gate-level
+       bench, equivalence); the new check seen to fail once on the present
+       naming
+   * - Q2
+     - The placer's density ignores the hold room. The soft strips beside
+       the SRAM pins take 576 um2 of rows (5.7%), which the global placer
+       keeps nearly empty (49 um2 of cells at C0's placement). Outside
+       them C0 placed its cells at 78.6%, 78.6% and 78.4% in the strip,
+       south and north bands, so the density of 0.78 already binds, and
+       finished at 80.8%, 81.1% and 80.6%. The spares and region cells
+       (198 um2, fixed before the timing-driven placement) take the
+       placer's own rows to about 80.6% against its 0.78, and all three
+       bands to about 83.6%, 83.3% and 82.4% at the final stage, two to
+       three points above what C0 routed. The strips are not needed at
+       that size: at C0's final stage each regfile strip holds 3.1 to
+       7.7 um2 of its 63.2 um2 and each bank strip 1.1 to 4.3 um2 of its
+       21.9 um2.
+     - high
+     - Row density per band is planned on the rows that the placer may
+       fill, the hold room is sized from C0's use, and the placer's
+       density is set from the fill with spares and the placement repair's
+       growth. The base is placed and globally routed once with spares
+       before the plan is fixed, and the band check reads the same rows.
+     - the base's first placement with spares (bands and congestion), and
+       its routed run
+   * - Q3
+     - The metal stage takes region cells for spares. In
+       ``flow/metal_eco.tcl`` the nearest ``INVx2`` may be a region's
+       enable inverter, which stands 4.5 to 9.0 um from its region's
+       nearest spare gate on C0's macro places, and a ``gate`` line then
+       leaves the region gate's and spare gates' enables undriven. On
+       ``hclk`` the ``flop`` pattern ``spare_r*`` also matches
+       ``spare_r00_region_copy`` and ``spare_r01_region_copy``, whose
+       "gate" is then the register itself, so the stage moves its data
+       input and stops on the missing ``ENA``. ``flop`` never moves the
+       region gate's enable to the region's tie-high, so a taken
+       flip-flop gets no clock in function. ``scripts/spare_reference.py``
+       keeps every region gate's enable on its region's net, where a
+       change's layout has the tie-high.
+     - medium
+     - ``nearest_spare`` leaves out the region cells, ``flop`` opens the
+       region of the spare that it takes (from the region table), and the
+       reference reads each region gate's enable from the layout's
+       netlist.
+     - a trial patch on the base that takes an ``INVx2`` at a region's
+       middle and an ``hclk`` flip-flop beside ``r00``, through the metal
+       stage and equivalence
+   * - Q4
+     - The reopening cost is measured short. ``scripts/region_power.tcl``
+       prices the region gate closed only, while the switching of the
+       region clock net, which it drives, is booked on it. Where no buffer
+       stands under the gate, as is likely for six loads, the script leaves
+       out six ``ICGx1`` clock pins (2.27 fF each in the TT Liberty) and 70
+       to 90 um of wire, about 20 uW at TT, and reports only the spare
+       gates' own rise (about 0.5 uW each by R15's itemization).
+       ``scripts/spare_power.py`` counts the region registers and gates as
+       spare flip-flops and clock gates. The
+       specification's 2.2 uW per pin is R15's per-pin share of the clock
+       net, not a Liberty figure.
+     - medium
+     - The region gate is priced in both states. The spares' itemization
+       keeps the region cells apart. The wording is corrected. The
+       estimate of about 0.02 mW stands.
+     - the level's power record by region
+   * - Q5
+     - The power plan misses the frozen target on its own figures. The
+       targets allow 0.496 mW at full load and 0.379 mW at frozen full
+       load over ``pjc3_lp`` (R15), and the plan's total is up to 0.4 mW,
+       where ``pjc3_spare`` rose 0.717 and 0.740 mW. The level's settings
+       keep ``pjc3_lp``'s buffer ahead of the ``clk`` root (C0 has it),
+       which served only the drop-in arrival and moved full load by
+       0.11 mW between L3 and L4. They also hold spares, regions and the
+       reserve at 0, as for C0.
+     - medium
+     - The root buffer goes, spares, regions and the 45 ps reserve are
+       set, the estimate is stated against both loads, and C0's loads are
+       measured beside ``pjc3_lp``'s to size the layout's own part before
+       the spares go in.
+     - the own power check on C0 and on the base beside ``pjc3_lp`` and
+       ``pjc3_spare`` from one run
+   * - Q6
+     - The reset port's half-period budget in capture now ends at the
+       data inputs of the 12 ``clk`` region registers, and no record
+       lists them. In R15's sign-off the local reset registers, all within
+       about 55 um of the reset selection, had 42.4 to 112.6 ps at SS, and
+       the spare gates' enables 2.4 to 17.7 ps (207 ps from ``rst_n`` to
+       the worst pin, 51 ps of gate setup). In C0 the reset selection
+       stands at the south edge, and the registers of ``k08`` and ``k11``
+       would stand 115 and 130 um from it. With a flip-flop's later clock
+       and smaller setup, about 40 to 60 ps is expected. That stays above
+       the 20 ps reserve even after the 16 ps by which a rerouted reset
+       branch moved its farthest pin in M3, but nothing measures it.
+     - medium
+     - The level's enable report and record list the capture slack of the
+       14 region registers' data inputs against the 20 ps reserve.
+     - the enable-slack report on the base and sign-off's capture timing
+   * - Q7
+     - The final stage exempts every ``spare_*`` end and every scan input
+       that a spare feeds, as B1 needed. With regions every spare
+       flip-flop is clocked, so a region wired wrongly (an enable tied off,
+       as in B1) passes the flow and fails only in sign-off.
+     - low
+     - In a level with regions only the spare flip-flops' tied data
+       inputs are exempt.
+     - the base's final stage, seen to fail once with one region enable
+       tied low
+   * - Q8
+     - Regions are grouped by the spare gate's place, not by tile as the
+       specification says. On C0's macros the cluster of tile (3, 5) moves
+       west of engine 0's coefficient regfile to x = 36.9 um, so ``k08``
+       gets 7 spare gates and ``k09`` 5. The east move of
+       ``spare_free_point`` puts a cluster's middle on the clearance line,
+       so the clusters of tiles (0, 5), (4, 5) and (8, 5) start 1 um inside
+       a state regfile and are legalized into its hold room.
+     - low
+     - The specification says "by place", or the grouping takes the tile.
+       The east move leaves the same 4 um as the west move.
+     - the region table and spare picture of the base's placement
+   * - Q9
+     - After the tree only cells named ``spare_*_gate_*`` and
+       ``spare_*_flop_*`` go back to their planned masters. The region
+       gates and registers are free during the tree build too, and a
+       region gate, which now drives six gates over a region, is the
+       likeliest to be resized.
+     - low
+     - The restore takes the region gates and registers.
+     - the spare-table check of the base
+   * - Q10
+     - Reopening a region changes more than a wire beside the gate. The
+       metal stage reroutes every net that loses a pin whole: the region's
+       enable net across its spare gates (about 40 x 26 um), the taken
+       cluster's tie-low net (29 pins) and the new tie net, on any of the
+       router's layers M1 to M7.
+     - low
+     - The specification names these nets, and the change's record lists
+       them by layer as the change's own.
+     - the change's metal stage and frozen figures
+   * - Q11
+     - Figures and wording: C0's band report at placement gives a fullest
+       grid cell of 100% in most layers of every band (none over 100%),
+       not 96%. The north band is the least full only when the hold room
+       counts as filled. The ``hclk`` region cells follow their cluster's
+       cells rather than standing at the middle of its gates.
+     - low
+     - Corrected in the specification.
+     - reading
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 70 24
+
+   * - Case
+     - Outcome
+     - Findings
+   * - a
+     - The strip band is the densest at C0's final stage (80.8%, about
+       83.6% with spares), but outside the hold room all three bands reach
+       80.6% to 81.1% in C0 and 82.4% to 83.6% with spares, above the
+       placer's 0.78. The hold room has space to spare. The reserve held
+       back nothing in ``pjc3_spare``.
+     - Q2, Q11
+   * - b
+     - In function, shift and capture the region register, the region gate
+       and the spare gate give every spare flip-flop a clock and the enable
+       that the plan states, on ``clk`` and on ``hclk``. A change must move
+       three pins: the spare gate's enable, the region gate's enable to the
+       tie-high, and the spare's data input. The metal stage moves two of
+       them and may take region cells for spares. The spare table's unused
+       count and the reference keep region cells apart.
+     - Q3
+   * - c
+     - The region gate's enable moves to the tie-high and the taken gate's
+       enable to the change's, and no clock net is rerouted, but the
+       region's whole enable net and the taken cluster's tie net are
+       rerouted. Reopening costs about 0.02 mW at TT, which the region
+       power script would report short.
+     - Q4, Q10
+   * - d
+     - Every spare flip-flop has a clock in every mode, and the reference
+       matches the layout in names, pins, nets, inverter and the reset of
+       each clock. The region registers are matched by name. No chain ends
+       on a region register, and none is a synchronizer's first stage,
+       since each takes its own domain's synchronized reset in function
+       and the port through the bypass in test, which the crossing rules
+       cover. The layout's netlist itself cannot be read.
+     - Q1, Q7
+   * - e
+     - C0 placed 1,215 hold buffers and closed hold at +9.2 ps at FF
+       (``pjc3_spare`` 1,229 and +8.5 ps in R15), 410 of them within
+       12 um of an SRAM's pin edge. The hold room is far from full.
+     - Q2
+   * - f
+     - The enables are off the reset port's budget and keep several
+       hundred picoseconds in capture. The budget ends at the region
+       registers, with about 40 to 60 ps expected and none recorded.
+       Reopening one region costs about 0.02 mW.
+     - Q4, Q6
+   * - g
+     - Region grouping and the east move of a cluster, the restore after
+       the tree, the final stage's exemption and the power plan and
+       settings.
+     - Q5, Q7, Q8, Q9

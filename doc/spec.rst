@@ -1915,14 +1915,22 @@ ADC and equalizer groups (about 75 um2), and the north band three rows and
 the CDR groups (about 88 um2). That gives an expected 83.6%, 79.6% and
 77.2% at the final stage and 78.9% in total.
 
-The placer's density is set from these figures: 0.78, above the 74.5%
-that the cells reach after the placement's repair and below the strip's
-final 81%, so the placer spreads cells evenly over the bands and leaves the
-strip's growth to the later repairs. No region or padding is set.
-C0's global route at placement showed no overflow, the fullest grid cell
-at 96% of what detailed routing can fill, and setup at +12.6 ps at
-placement. C0 routed with no violation and closed at +5.4 ps setup at SS
-and +9.2 ps hold at FF.
+The soft strips that keep hold room beside the SRAM pins take 576 um2 of
+the rows, which the global placer keeps nearly empty (49 um2 of cells at
+C0's placement), so the placer fills the other 9,566 um2. There C0 placed
+its cells at 78.4% to 78.6% in every band, so its density of 0.78 bound.
+With the spares and region cells, fixed before the timing-driven placement,
+the placer's rows hold about 7,707 um2 (80.6%). The base's placement
+density is therefore 0.84, which leaves the placer three points above that
+fill for its timing-driven spread. No region or padding is set. C0's
+global route at placement showed no overflow and setup at +12.6 ps at
+placement; the router names its tightest area at 96% of what detailed
+routing can fill, and the band figures, which count the tracks that the
+supply rails and pins also take, show grid cells at 100% in every band
+with none over. C0 routed with no violation and closed at +5.4 ps setup
+at SS and +9.2 ps hold at FF. Counting the hold room as rows, the north
+band ends as the least full; outside it all three bands end near 81% in
+C0.
 
 Spares
 ~~~~~~
@@ -1955,9 +1963,10 @@ clock pin and the branch that reaches it switch every cycle. In
 ``pjc3_compact`` the spare clock gates hang under region gates, which are
 closed in function:
 
-- The 72 grid clusters are grouped by tile into 12 regions of 3 x 2 tiles
-  (about 40 x 26 um), and each register-block cluster is a region of its
-  own, so there are 12 regions on ``clk`` and 2 on ``hclk``.
+- The 72 grid clusters are grouped by their tile into 12 regions of 3 x 2
+  tiles (about 40 x 26 um), a cluster added for reach by where it
+  stands, and each register-block cluster is a region of its own, so there
+  are 12 regions on ``clk`` and 2 on ``hclk``.
 - Each region has a reset register (``SDFHx1`` on the free clock, data
   input on the reset of its clock's domain), an ``INVx2`` after it (the
   flip-flop has only an inverted output), a region gate (``ICGx1``) and a
@@ -1980,6 +1989,8 @@ reset branch, which is timed from ``rst_n`` at half the period. Here
 every enable of a spare gate and of a region gate comes from its region's
 reset register, so the reset port's budget ends at that register's data
 input, which is timed as the design's own local reset registers are. The
+registers farthest from the reset selection stand 115 to 130 um from it,
+and their data inputs are listed with the enables. The
 enables get a full cycle from a register a few micrometres away, far
 above the 20 ps capture reserve that the plan asks for at SS. The level's
 record lists the capture slack of every such enable, and a trial moves
@@ -1989,14 +2000,19 @@ reports what is left to the others.
 Opening a region in metal only. A change that takes a spare flip-flop
 gives its spare gate the change's enable, and must open the region gate:
 it moves the region gate's enable from the region's enable net to the
-output of the region's ``TIEHIx1``, in the lower metal layers beside the
-gate. The other regions stay closed, and in the opened region the other
-spare gates stay closed by their enables, so only their clock pins and the
-region's clock net switch again. The cost of reopening one region is
-about six ``ICGx1`` clock pins (about 2.2 uW each from the Liberty data)
-and some 60 to 80 um of clock wire, about 0.02 mW or 0.04% of full load.
-The level's power record states it for each region from the routed
-layout.
+output of the region's ``TIEHIx1``. The region's enable net, the taken
+cluster's tie-low net and the new tie net are routed again, in the lower
+metal layers of the region. The other regions stay closed, and in the
+opened region the other spare gates stay closed by their enables, so only
+their clock pins and the region's clock net switch again. The cost of
+reopening one region is about six ``ICGx1`` clock pins (about 2.2 uW each,
+R15's share per spare clock pin in ``pjc3_spare``) and the switching of
+some 60 to 80 um of clock wire, about 0.03 mW or 0.06% of full load. The
+level's power record states it for each region from the routed layout.
+The metal stage of release 1.5 passes region cells by when it looks for
+spares, but it does not yet tie a region gate open when it takes a spare
+flip-flop, and the equivalence reference keeps every region gate on its
+region's enable: a change on this base adds both.
 
 Sign-off sees an ordinary clock gate whose enable is a register, so every
 spare flip-flop has a clock in every mode (in ``pjc3_spare``'s first run a
@@ -2036,8 +2052,11 @@ check):
      - about -0.2
    * - clock tree, reserve and the spread of a new layout
      - up to 0.5, as in ``pjc3_spare``
+   * - the power revision's root buffer left out, as in ``pjc3_spare``
+     - about -0.1
    * - total
-     - up to 0.4, about 0.8% of ``pjc3_lp``'s 49.6 mW
+     - up to 0.3, about 0.6% of ``pjc3_lp``'s 49.6 mW and 0.8% of its
+       frozen full load of 37.9 mW
 
 The targets are full load and frozen full load each at most 1% above
 ``pjc3_lp``'s from the same run, and idle at most 15% and one engine of
