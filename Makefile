@@ -42,12 +42,12 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views pjc3_spare-views pjc3_predoff-views
+views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views pjc3_spare-views pjc3_predoff-views pjc3_compact-views
 
 # a view that is missing or empty stops the target
 define check_views
@@ -124,7 +124,7 @@ early: $(BUILD)/place.def
 # loads. Every step runs even when another fails; each line writes its failed steps, and the target fails if any
 # line had one. The sign-off runs take turns, because each writes its figures into runs/signoff.csv.
 RELEASE_STATUS := build/release_status
-RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff dropin
+RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff pjc3_compact dropin
 RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
@@ -135,7 +135,7 @@ endef
 signoff:
 	rm -rf $(RELEASE_STATUS)
 	mkdir -p $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory -k -j 7 $(addprefix release-,$(RELEASE_LINES)) || true
+	$(MAKE) --no-print-directory -k -j 8 $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
 	for line in $(RELEASE_LINES); do
 	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
@@ -199,7 +199,17 @@ release-pjc3_predoff: release-pjc3_spare-layout
 	$(call release_step,pjc3_predoff,$(MAKE) pjc3_predoff-internal)
 	touch $(RELEASE_STATUS)/pjc3_predoff.done
 
-release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare release-pjc3_predoff
+# the compact derivative once its layout and pjc3's stand: pjc3's final layout and clock trees give the pin order
+# and the arrival beside which the level's own are recorded
+release-pjc3_compact-layout:
+	$(call release_step,pjc3_compact,$(MAKE) pjc3_compact-views)
+
+release-pjc3_compact: release-pjc3_compact-layout release-pjc3
+	$(call release_step,pjc3_compact,$(MAKE) pjc3_compact-spares)
+	$(call release_level,pjc3_compact)
+	$(call release_step,pjc3_compact,$(MAKE) pjc3_compact-layout-checks)
+
+release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare release-pjc3_predoff release-pjc3_compact
 	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-power-targets)
@@ -208,6 +218,8 @@ release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare
 	$(call release_step,dropin,$(MAKE) pjc3_spare-spare-power)
 	$(call release_step,dropin,$(MAKE) pjc3_predoff-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_predoff-power-targets)
+	$(call release_step,dropin,$(MAKE) pjc3_compact-power-targets)
+	$(call release_step,dropin,$(MAKE) pjc3_compact-spare-power)
 	touch $(RELEASE_STATUS)/dropin.done
 
 # the equivalence reference of a level with spares: the synthesized netlist with the spare flip-flops that the
@@ -613,6 +625,78 @@ pjc3_compact-%: $(PJC3_COMPACT_SOURCE)/design.json FORCE
 # the pin table from pjc3's
 pjc3_compact-pins:
 	python3 scripts/compact_pins.py flow/pins_pjc3.txt --out flow/pins_pjc3_compact.txt
+
+pjc3_compact-views: pjc3_compact-level-views pjc3_compact-spare-reference
+
+pjc3_compact-internal: $(PJC3_COMPACT_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_COMPACT)/internal INTERNAL_SOURCE=$(PJC3_COMPACT_SOURCE) \
+		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
+
+# the floorplan with the level's utilization bounds and pjc3's pin order, placed, and at the final stage; the row
+# density of each band, with the congestion of a global route at placement
+PJC3_COMPACT_UTILIZATION := --utilization-max 72 --placed-utilization-max 76
+PJC3_COMPACT_FINAL_UTILIZATION_MAX := 78
+PJC3_COMPACT_BAND_MAX := 85
+RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+define compact_bands
+PJC_LEVEL=pjc3_compact PJC_BUILD=$(PJC3_COMPACT) PJC_BAND_DB=$(PJC3_COMPACT)/$(1).odb PJC_BAND_ROUTE=$(2) \
+	PJC_BAND_OUT=$(PJC3_COMPACT)/reports/bands_$(1).rpt PJC_BAND_RUN="$(RUN)" PJC_BAND_MAX=$(PJC3_COMPACT_BAND_MAX) \
+	$(LAYOUT_SESSION) scripts/band_figures.tcl > $(PJC3_COMPACT)/reports/bands_$(1).log 2>&1
+cat $(PJC3_COMPACT)/reports/bands_$(1).rpt
+endef
+
+pjc3_compact-floorplan-check: $(PJC3_COMPACT_SOURCE)/design.json
+	python3 scripts/check_floorplan.py --build $(PJC3_COMPACT) --package $(PJC3_COMPACT_SOURCE)/rtl/pjc_pkg.sv \
+		$(PJC3_COMPACT_UTILIZATION) --pin-order $(PJC3)/final.def
+
+pjc3_compact-layout-checks: $(PJC3_COMPACT_SOURCE)/design.json
+	status=0
+	python3 scripts/check_floorplan.py --build $(PJC3_COMPACT) --package $(PJC3_COMPACT_SOURCE)/rtl/pjc_pkg.sv \
+		$(PJC3_COMPACT_UTILIZATION) --final $(PJC3_COMPACT)/final.def \
+		--final-utilization-max $(PJC3_COMPACT_FINAL_UTILIZATION_MAX) --pin-order $(PJC3)/final.def || status=1
+	$(call compact_bands,place,1) || status=1
+	$(call compact_bands,final,0) || status=1
+	python3 scripts/check_arrival.py --record --report $(PJC3_COMPACT)/reports/clock_tree.rpt \
+		--reference $(PJC3)/reports/clock_tree.rpt || status=1
+	exit $$status
+
+# The level's spare table is generated from its final layout and committed like the base's. The trials show the
+# ECO reserve and the capture slack of the spare and region gates' enables on the routed layout.
+PJC3_COMPACT_TABLE := runs/pjc3_compact_spares.tsv
+pjc3_compact-spares:
+	status=0
+	python3 scripts/spare_table.py $(PJC3_COMPACT)/final.def --check $(PJC3_COMPACT_TABLE) || status=1
+	PJC_LEVEL=pjc3_compact PJC_TOP=pjc3_compact PJC_BUILD=$(PJC3_COMPACT) PJC_TRIAL_DB=$(PJC3_COMPACT)/final.odb \
+		PJC_TRIAL_SPEF=$(PJC3_COMPACT)/final.spef PJC_TRIAL_OUT=$(PJC3_COMPACT)/reports/reserve_trial.rpt \
+		$(LAYOUT_SESSION) scripts/reserve_trial.tcl > $(PJC3_COMPACT)/reports/reserve_trial.log 2>&1 || status=1
+	cat $(PJC3_COMPACT)/reports/reserve_trial.rpt || status=1
+	PJC_LEVEL=pjc3_compact PJC_BUILD=$(PJC3_COMPACT) PJC_ENABLE_DB=$(PJC3_COMPACT)/final.odb \
+		PJC_ENABLE_SPEF=$(PJC3_COMPACT)/final.spef PJC_ENABLE_OUT=$(PJC3_COMPACT)/reports/enable_slack.rpt \
+		$(LAYOUT_SESSION) scripts/enable_slack.tcl > $(PJC3_COMPACT)/reports/enable_slack.log 2>&1 || status=1
+	cat $(PJC3_COMPACT)/reports/enable_slack.rpt || status=1
+	exit $$status
+
+pjc3_compact-table:
+	python3 scripts/spare_table.py $(PJC3_COMPACT)/final.def --write $(PJC3_COMPACT_TABLE)
+
+# power beside the power revision's and the spare-cell base's from the same run, with the spares' and regions'
+# share and the cost of reopening each region
+pjc3_compact-power-targets:
+	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_COMPACT)/checks/power \
+		--reference $(PJC3_LP)/checks/power --beside $(PJC3_SPARE)/checks/power
+
+pjc3_compact-spare-power: $(PJC3_COMPACT)/checks/power/workload.rpt
+	PJC_LEVEL=pjc3_compact PJC_TOP=pjc3_compact PJC_POWER_DEF=$(PJC3_COMPACT)/final.def \
+		PJC_POWER_PARASITICS=$(PJC3_COMPACT)/final.spef PJC_POWER_ACTIVITY=$(PJC3_COMPACT)/checks/power/workload.pins.saif \
+		PJC_POWER_INSTANCES=$(PJC3_COMPACT)/checks/power/workload.instances.tsv \
+		openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(PJC3_COMPACT)/checks/power/workload.instances.log 2>&1
+	python3 scripts/spare_power.py --instances $(PJC3_COMPACT)/checks/power/workload.instances.tsv --def $(PJC3_COMPACT)/final.def
+	PJC_LEVEL=pjc3_compact PJC_TOP=pjc3_compact PJC_POWER_DEF=$(PJC3_COMPACT)/final.def \
+		PJC_POWER_PARASITICS=$(PJC3_COMPACT)/final.spef PJC_POWER_ACTIVITY=$(PJC3_COMPACT)/checks/power/workload.pins.saif \
+		PJC_REGION_POWER=$(PJC3_COMPACT)/checks/power/workload.regions.tsv \
+		openroad -no_init -no_splash -exit scripts/region_power.tcl > $(PJC3_COMPACT)/checks/power/workload.regions.log 2>&1
+	cat $(PJC3_COMPACT)/checks/power/workload.regions.tsv
+
 
 
 # continuous integration

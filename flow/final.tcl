@@ -69,7 +69,7 @@ foreach mode $modes {
     foreach line [split $text \n] {
         set name [string trim $line]
         if {$name ne "" && ![string match *Warning* $line] && $name ni $unread && $name ni $unconstrained
-            && ![string match spare_* $name] && ![spare_fed $name]} {
+            && !([string match spare_* $name] && ![string match *_region_* $name]) && ![spare_fed $name]} {
             lappend unconstrained $name
         }
     }
@@ -80,4 +80,15 @@ puts $figures "input ports that no logic reads: [lsort $unread]"
 close $figures
 if {[llength $unconstrained]} {
     error "unconstrained ends: [lsort $unconstrained]"
+}
+
+# A net that shares an instance's name makes a netlist that simulators and equivalence tools refuse.
+set clashes {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes]} {
+    error "nets named as instances: [lsort $clashes]"
 }

@@ -8,9 +8,9 @@
 # setup reserve in ps on the paths into the port, configuration and register-block registers (eco_reserve); its
 # tree, with the spares' clock gates, comes out late enough without the revision's root buffer;
 # pjc3_predoff is a metal-only change on its routed database and keeps its settings. pjc3_compact is the power
-# revision in a smaller outline of its own, held at 290 rows of 2,940 sites (see the specification's compact
-# derivative), with pjc3's pins in pjc3's order along each edge from its own pin table, and a placement density
-# set from the row density of its bands.
+# base in a smaller outline of its own, held at 290 rows of 2,940 sites (see the specification's compact
+# derivative), with pjc3's pins in pjc3's order along each edge from its own pin table, region gates over the
+# spare clock gates, and a placement density set from the row density of its bands.
 set level_settings {
     pjc {
         outline {334 3380}
@@ -83,8 +83,8 @@ set level_settings {
 }
 dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp] {spares 1 eco_reserve 45 clock_root_buffers {}}]
 dict set level_settings pjc3_predoff [dict get $level_settings pjc3_spare]
-dict set level_settings pjc3_compact [dict merge [dict get $level_settings pjc3_lp] \
-    {outline {290 2940} outline_held 1 pins_from pjc3_compact placement_density 0.78}]
+dict set level_settings pjc3_compact [dict merge [dict get $level_settings pjc3_spare] \
+    {outline {290 2940} outline_held 1 pins_from pjc3_compact placement_density 0.84 spare_regions 1}]
 if {![dict exists $level_settings $level]} {
     error "levels: no settings for level $level"
 }

@@ -79,6 +79,10 @@ proc nearest_spare {kind near {shared 0} {pattern spare_*}} {
         if {![string match $pattern $name] || [[$inst getMaster] getName] ne "${kind}_ASAP7_75t_L"} {
             continue
         }
+        # a region's register, inverter, gate and tie-high are no spares
+        if {[string match *_region_* $name]} {
+            continue
+        }
         if {!$shared && $name in $::taken_spares} {
             continue
         }

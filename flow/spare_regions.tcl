@@ -1,5 +1,5 @@
 # Region gates over the spare flip-flops' clock gates
-# The grid clusters are grouped by tile into regions of 3 x 2 tiles, and each register-block cluster is a region
+# The grid clusters are grouped by their tile into regions of 3 x 2 tiles, and each register-block cluster is a region
 # of its own. A region has a scan flip-flop on the free clock that registers its domain's reset, an inverter after
 # it (the flip-flop has only an inverted output) that drives the enable of the region gate and of every spare
 # clock gate in the region, the region gate itself, whose output clocks those spare gates, and a tie-high cell by
@@ -23,8 +23,15 @@ foreach inst [$spare_block getInsts] {
         set region $cluster
         set clock hclk
     } else {
-        set column [expr {min($region_columns - 1, int(($x - [$core xMin]) / $region_tile_x))}]
-        set row [expr {min($region_rows - 1, int(($y - [$core yMin]) / $region_tile_y))}]
+        # a grid cluster goes by its tile, an added one by where it stands
+        scan [string range $cluster 1 end] %d index
+        if {$index < $columns * $rows} {
+            set column [expr {($index % $columns) * $region_columns / $columns}]
+            set row [expr {($index / $columns) * $region_rows / $rows}]
+        } else {
+            set column [expr {min($region_columns - 1, int(($x - [$core xMin]) / $region_tile_x))}]
+            set row [expr {min($region_rows - 1, int(($y - [$core yMin]) / $region_tile_y))}]
+        }
         set region [format k%02d [expr {$row * $region_columns + $column}]]
         set clock clk
     }
@@ -54,7 +61,7 @@ foreach region [lsort [dict keys $region_gates]] {
     }
 
     set copy [spare_cell $region SDFHx1 region_copy]
-    set copy_out [odb::dbNet_create $spare_block "spare_${region}_region_copy"]
+    set copy_out [odb::dbNet_create $spare_block "spare_${region}_region_state"]
     [$copy findITerm CLK] connect $clock_net
     [$copy findITerm D] connect [dict get $spare_resets $clock]
     [$copy findITerm SE] connect $spare_scan_enable

@@ -5,7 +5,8 @@
 # PJC_BAND_ROUTE set to 1 the nets are routed globally as at placement (M2 to M7 at the placement's layer
 # adjustment) and each band gets the tracks used over the tracks available by layer from the router's grid cells,
 # the number of grid cells over 90% and over 100% of their capacity, and its fullest grid cell.
-# Environment: PJC_BAND_DB (database), PJC_BAND_OUT (report), PJC_BAND_ROUTE (0 or 1), PJC_BAND_RUN (run name).
+# Environment: PJC_BAND_DB (database), PJC_BAND_OUT (report), PJC_BAND_ROUTE (0 or 1), PJC_BAND_RUN (run name),
+# and PJC_BAND_MAX, a bound in percent on every band's density, which stops the script where a band exceeds it.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 
 foreach name {PJC_BAND_DB PJC_BAND_OUT PJC_BAND_ROUTE PJC_BAND_RUN} {
@@ -75,6 +76,18 @@ foreach {name low high} $bands {
 puts $out [format "%-6s %9s %9s %10.1f %10.1f %7.1f%%" total "" "" $total_rows $total_cells [expr {100.0 * $total_cells / $total_rows}]]
 puts $out "fill and decap cells left out: $fill"
 
+# a bound on every band's density, where the level sets one
+set over {}
+if {[info exists ::env(PJC_BAND_MAX)] && $::env(PJC_BAND_MAX) ne ""} {
+    foreach {name low high} $bands {
+        set density [expr {100.0 * $cell_area($name) / $row_area($name)}]
+        if {$density > $::env(PJC_BAND_MAX)} {
+            lappend over [format "%s %.1f%%" $name $density]
+        }
+    }
+    puts $out "bound: every band at most $::env(PJC_BAND_MAX)%: [expr {[llength $over] ? "FAIL, [join $over {, }]" : "PASS"}]"
+}
+
 if {$::env(PJC_BAND_ROUTE)} {
     source $root/flow/layers.tcl
     set_global_routing_layer_adjustment M2-M7 0.25
@@ -128,3 +141,6 @@ if {$::env(PJC_BAND_ROUTE)} {
 }
 close $out
 puts "band_figures: written $::env(PJC_BAND_OUT)"
+if {[llength $over]} {
+    error "band_figures: over the bound of $::env(PJC_BAND_MAX)%: [join $over {, }]"
+}

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--report", required=True, help="clock-tree report of the grade")
     parser.add_argument("--reference", required=True, help="clock-tree report of the level that it replaces")
     parser.add_argument("--tolerance-ps", type=float, default=TOLERANCE_PS)
+    parser.add_argument("--record", action="store_true",
+                        help="for a level that is no drop-in: print the arrivals and differences without a bound")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -86,11 +88,11 @@ def main():
                 expected = reference.figure(CLOCK, group, corner)
                 difference = value - expected
                 faults = []
-                if abs(difference) > arguments.tolerance_ps:
+                if not arguments.record and abs(difference) > arguments.tolerance_ps:
                     faults.append(f"{difference:+.1f} ps is more than {arguments.tolerance_ps:g} ps")
+                bound = "recorded" if arguments.record else f"at most {arguments.tolerance_ps:g} ps"
                 checker.result(f"{CLOCK} {title} at {corner}", faults,
-                               f"{value:.1f} ps against {expected:.1f} ps, difference {difference:+.1f} ps "
-                               f"(at most {arguments.tolerance_ps:g} ps)")
+                               f"{value:.1f} ps against {expected:.1f} ps, difference {difference:+.1f} ps ({bound})")
     except (OSError, ValueError) as error:
         checker.result("inputs", [str(error)], "the check could not run")
     return checker.verdict()

@@ -9,6 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 TARGET_UTILIZATION = 63.0
+FILL_MASTERS = ("FILLER", "DECAP")
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.01
@@ -177,20 +178,21 @@ def check_outline(checker, layout):
     checker.result("outline", faults, f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1")
 
 
-def check_utilization(checker, layout, library, limit=None):
+def check_utilization(checker, layout, library, limit=None, stage="floorplan"):
     x0, y0, x1, y1 = core_box(layout, library)
     core = layout.um(x1 - x0) * layout.um(y1 - y0)
     missing = sorted({part["master"] for part in layout.components.values()} - set(library.sizes))
     if missing:
         checker.result("utilization", missing, "masters without a LEF size")
         return
-    used = sum(library.area(part["master"]) for part in layout.components.values())
+    used = sum(library.area(part["master"]) for part in layout.components.values()
+               if not part["master"].startswith(FILL_MASTERS))
     share = 100.0 * used / core
     faults = []
     if limit is not None:
         if share > limit:
             faults.append(f"{share:.1f}% is above {limit:g}%")
-        checker.result("utilization", faults,
+        checker.result(f"utilization ({stage})", faults,
                        f"{share:.1f}% of a {core:.1f} um2 core (cells, taps and macros) in the held outline, "
                        f"at most {limit:g}%")
         return
@@ -467,8 +469,21 @@ def check_drop_in_pins(checker, layout, reference):
                    f"{len(layout.pin_statements)} pins ({supplies} supply) with the direction, use, shapes and "
                    f"placement of {name}")
 
-    # order of the signal pins along each edge
+    check_pin_order(checker, layout, reference, "drop-in pin order")
+
+
+def check_pin_order(checker, layout, reference, title):
+    """signal pins along each edge in the reference's order, each on the reference's layers"""
+    name = os.path.basename(reference.path)
     faults = []
+    for pin, detail in sorted(layout.pins.items()):
+        expected = reference.pins.get(pin)
+        if expected is None:
+            faults.append(f"{pin} is not in {name}")
+        elif detail["layers"] != expected["layers"]:
+            faults.append(f"{pin} on {','.join(sorted(detail['layers']))}, not {','.join(sorted(expected['layers']))}")
+    for pin in sorted(set(reference.pins) - set(layout.pins)):
+        faults.append(f"{pin} is missing")
     orders = []
     for design in (layout, reference):
         edges = {}
@@ -493,7 +508,7 @@ def check_drop_in_pins(checker, layout, reference):
             faults.append(f"pin {index + 1} {place} is {pins[index]}, not {expected_pins[index]}")
     counts = ", ".join(f"{len(order[edge])} {edge}" for edge in ("west", "east", "north", "south", "inside")
                        if edge in order)
-    checker.result("drop-in pin order", faults, f"signal pins along each edge in the order of {name} ({counts})")
+    checker.result(title, faults, f"signal pins along each edge and on the layers of {name} ({counts})")
 
 
 def main():
@@ -510,11 +525,19 @@ def main():
                         help="DEF of the level that this one replaces, whose outline and pins it keeps (its final DEF, "
                              "since its floorplan DEF holds the scan ports at provisional places)")
     parser.add_argument("--utilization-max", type=float, metavar="PERCENT",
-                        help="utilization bound of a drop-in, which keeps another level's outline; without it a "
-                             "drop-in is held to the starting utilization")
+                        help="utilization bound at the floorplan of a level that holds its outline (a drop-in, or a "
+                             "level with an outline of its own); without it the level is held to the starting "
+                             "utilization")
+    parser.add_argument("--placed-utilization-max", type=float, metavar="PERCENT",
+                        help="utilization bound after placement")
+    parser.add_argument("--final", metavar="DEF", help="final DEF, whose utilization is held to --final-utilization-max")
+    parser.add_argument("--final-utilization-max", type=float, metavar="PERCENT")
+    parser.add_argument("--pin-order", metavar="DEF",
+                        help="DEF of a level whose pin names, layers and order along each edge this one keeps in an "
+                             "outline of its own")
     arguments = parser.parse_args()
-    if arguments.utilization_max is not None and arguments.drop_in is None:
-        parser.error("--utilization-max is for a drop-in (--drop-in)")
+    if (arguments.final is None) != (arguments.final_utilization_max is None):
+        parser.error("--final and --final-utilization-max go together")
 
     checker = Checker()
     try:
@@ -523,6 +546,10 @@ def main():
         placed = Def(arguments.placed or os.path.join(arguments.build, "place.def"))
         check_outline(checker, placed)
         check_utilization(checker, floorplan, library, arguments.utilization_max)
+        if arguments.placed_utilization_max is not None:
+            check_utilization(checker, placed, library, arguments.placed_utilization_max, "placed")
+        if arguments.final:
+            check_utilization(checker, Def(arguments.final), library, arguments.final_utilization_max, "final")
         check_rows(checker, floorplan, "floorplan")
         check_rows(checker, placed, "placed")
         check_macros(checker, placed, library, engine_count(arguments.package))
@@ -537,6 +564,8 @@ def main():
             # Pins are compared after placement, because the floorplan leaves the scan ports at provisional
             # places that the placement fixes.
             check_drop_in_pins(checker, placed, reference)
+        if arguments.pin_order:
+            check_pin_order(checker, placed, Def(arguments.pin_order), "pin order")
     except (OSError, KeyError, ValueError) as error:
         checker.result("inputs", [str(error)], "the check could not run")
     return checker.verdict()

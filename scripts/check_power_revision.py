@@ -32,11 +32,17 @@ def main():
                                                                            "partial"),
                         help="a target that stays open after its attempts: it is still judged and printed, and a miss "
                              "of it alone ends as OPEN")
+    parser.add_argument("--beside", metavar="FOLDER",
+                        help="a third level's power reports from the same run, printed beside and not judged")
     arguments = parser.parse_args()
 
     try:
         revision = {}
         reference = {}
+        beside = {}
+        if arguments.beside:
+            for load in LOADS:
+                beside[load], _ = cells_mw(os.path.join(arguments.beside, f"{load}.rpt"))
         for load in LOADS:
             revision[load], revision_figures = cells_mw(os.path.join(arguments.revision, f"{load}.rpt"))
             reference[load], reference_figures = cells_mw(os.path.join(arguments.reference, f"{load}.rpt"))
@@ -55,11 +61,14 @@ def main():
     full = revision["workload"]
     reference_full = reference["workload"]
     print(f"{'load':14s} {'revision mW':>12s} {'reference mW':>13s} {'of reference':>13s} {'of ref. full':>13s} "
-          f"{'of own full':>12s}")
+          f"{'of own full':>12s}" + (f" {'beside mW':>10s} {'of beside':>10s}" if beside else ""))
     for load in LOADS:
         print(f"{NAMES[load]:14s} {revision[load]:12.3f} {reference[load]:13.3f} "
               f"{100.0 * revision[load] / reference[load]:12.1f}% {100.0 * revision[load] / reference_full:12.1f}% "
-              f"{100.0 * revision[load] / full:11.1f}%")
+              f"{100.0 * revision[load] / full:11.1f}%"
+              + (f" {beside[load]:10.3f} {100.0 * revision[load] / beside[load]:9.1f}%" if beside else ""))
+    if beside:
+        print(f"beside: {arguments.beside}")
 
     checks = {
         "revision": [

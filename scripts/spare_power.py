@@ -54,8 +54,11 @@ def main():
     for name, (cell, internal, switching, leakage, _) in rows.items():
         if not name.startswith("spare_"):
             continue
-        group = groups["spare clock gates" if cell.startswith("ICG") else
-                       "spare flip-flops" if cell.startswith("SDF") else "other spares"]
+        if "_region_" in name:
+            group = groups.setdefault("region cells (register, inverter, gate, tie)", [0.0, 0.0, 0.0, 0])
+        else:
+            group = groups["spare clock gates" if cell.startswith("ICG") else
+                           "spare flip-flops" if cell.startswith("SDF") else "other spares"]
         group[0] += internal
         group[1] += switching
         group[2] += leakage
@@ -82,7 +85,8 @@ def main():
     total += branch
     print(f"{'their share of ' + str(len(nets)) + ' clock nets (by pins)':44s} {'':6s} {'':12s} {1e3 * branch:13.4f} "
           f"{'':11s} {1e3 * branch:9.4f}")
-    line = f"{'spares in all':44s} {'':6s} {'':12s} {'':13s} {'':11s} {1e3 * total:9.4f}"
+    title = "spares and region cells in all" if len(groups) > 3 else "spares in all"
+    line = f"{title:44s} {'':6s} {'':12s} {'':13s} {'':11s} {1e3 * total:9.4f}"
     if arguments.total_mw:
         line += f"  ({100.0 * 1e3 * total / arguments.total_mw:.2f}% of {arguments.total_mw:.3f} mW)"
     print(line)
