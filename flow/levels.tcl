@@ -84,7 +84,7 @@ set level_settings {
 dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp] {spares 1 eco_reserve 45 clock_root_buffers {}}]
 dict set level_settings pjc3_predoff [dict get $level_settings pjc3_spare]
 dict set level_settings pjc3_compact [dict merge [dict get $level_settings pjc3_spare] \
-    {outline {290 2940} outline_held 1 pins_from pjc3_compact placement_density 0.84 spare_regions 1}]
+    {outline {290 2940} outline_held 1 pins_from pjc3_compact placement_density 0.78 spare_regions 1}]
 if {![dict exists $level_settings $level]} {
     error "levels: no settings for level $level"
 }
