@@ -42,7 +42,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact compact-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -517,6 +517,11 @@ spare-pictures:
 	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_PREDOFF)/final.def runs/pjc3_predoff_final.png \
 		--lef-folder $(FLOW_HOME)/platforms/asap7/lef --taken
 
+# the compact derivative's spares (red) and region cells (green)
+compact-picture:
+	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_COMPACT)/final.def runs/pjc3_compact_final.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef
+
 # the spares' part of the base's full load
 pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
 	PJC_LEVEL=pjc3_spare PJC_TOP=pjc3 PJC_POWER_DEF=$(PJC3_SPARE)/final.def PJC_POWER_PARASITICS=$(PJC3_SPARE)/final.spef \
@@ -607,7 +612,7 @@ PJC3_COMPACT := build/pjc3_compact
 PJC3_COMPACT_SOURCE := $(PJC3_COMPACT)/src
 PJC3_COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact BUILD=$(PJC3_COMPACT) SOURCE=$(PJC3_COMPACT_SOURCE) \
 	CHECKS=$(PJC3_COMPACT)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_COMPACT)/equiv \
-	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv"
+	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv" CHECK_UTILIZATION_ARGS="--held-max 72"
 
 $(PJC3_COMPACT)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \
@@ -645,9 +650,10 @@ PJC_LEVEL=pjc3_compact PJC_BUILD=$(PJC3_COMPACT) PJC_BAND_DB=$(PJC3_COMPACT)/$(1
 cat $(PJC3_COMPACT)/reports/bands_$(1).rpt
 endef
 
+PIN_ORDER_REFERENCE ?= $(PJC3)/final.def
 pjc3_compact-floorplan-check: $(PJC3_COMPACT_SOURCE)/design.json
 	python3 scripts/check_floorplan.py --build $(PJC3_COMPACT) --package $(PJC3_COMPACT_SOURCE)/rtl/pjc_pkg.sv \
-		$(PJC3_COMPACT_UTILIZATION) --pin-order $(PJC3)/final.def
+		$(PJC3_COMPACT_UTILIZATION) --pin-order $(PIN_ORDER_REFERENCE)
 
 pjc3_compact-layout-checks: $(PJC3_COMPACT_SOURCE)/design.json
 	status=0
@@ -713,15 +719,17 @@ pjc3_compact-spare-power: $(PJC3_COMPACT)/checks/power/workload.rpt
 # checks; its tree, routing and final stage, and the change's metal stage on them, are left to make signoff,
 # which takes about half an hour more. The change gets the function checks with mutants and coverage on its RTL,
 # the internal-signal checks of its copy and the synthesis of its reference netlist. Last, the grade's, the
-# revision's and the base's floorplans are held to pjc3's outline and pins, once all four are placed.
+# revision's and the base's floorplans are held to pjc3's outline and pins, once all four are placed. The compact
+# derivative gets its bench, its layout through the routed repair with the early checks, and its floorplan check;
+# its tree and routing are in that run, and its final stage, views, trials and power are left to make signoff.
 CI := build/ci
 CI_THREADS ?= 4
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source
-	$(MAKE) --no-print-directory -j 6 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff ci-dropin \
-		THREADS=$(CI_THREADS)
+	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source pjc3_compact-source
+	$(MAKE) --no-print-directory -j 7 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff \
+		ci-pjc3_compact ci-dropin THREADS=$(CI_THREADS)
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
@@ -766,6 +774,14 @@ ci-pjc3_predoff: $(PJC3_PREDOFF_SOURCE)/design.json
 	signoff run signoff/pjc3_predoff.toml --only lock,design,bench,mutants,coverage --out $(CI)/pjc3_predoff_function
 	$(MAKE) pjc3_predoff-internal
 	$(PJC3_PREDOFF_MAKE) synth
+
+# the compact derivative, whose RTL is the revision's under another name: its bench, its layout through the
+# routed repair with the early checks, and its floorplan with its bounds and pjc3's pin order from pjc3's placement
+ci-pjc3_compact: $(PJC3_COMPACT_SOURCE)/design.json ci-pjc3
+	signoff run signoff/pjc3_compact.toml --only lock,design,bench --out $(CI)/pjc3_compact_function
+	$(PJC3_COMPACT_MAKE) eco
+	signoff run signoff/pjc3_compact.toml --early $(PJC3_COMPACT)/place.def --out $(CI)/pjc3_compact_early
+	$(MAKE) pjc3_compact-floorplan-check PIN_ORDER_REFERENCE=$(PJC3)/place.def
 
 ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \

@@ -1920,9 +1920,15 @@ the rows, which the global placer keeps nearly empty (49 um2 of cells at
 C0's placement), so the placer fills the other 9,566 um2. There C0 placed
 its cells at 78.4% to 78.6% in every band, so its density of 0.78 bound.
 With the spares and region cells, fixed before the timing-driven placement,
-the placer's rows hold about 7,707 um2 (80.6%). The base's placement
-density is therefore 0.84, which leaves the placer three points above that
-fill for its timing-driven spread. No region or padding is set. C0's
+the placer's rows hold about 7,707 um2 (80.6%), and a density of 0.84
+would leave the placer three points above that fill. Run C1 placed the
+base so and missed setup at placement by 33.3 ps in engine 0's
+carry-save adder, whose single-drive full adders then drove 3.5 fF at
+129 ps of slew. At 0.78 (run C2) the same netlist with the spares placed
+at +12.0 ps, with no overflow and the bands at 80.5%, 76.5% and 75.2%, so
+the base keeps 0.78: the placer may then fill the hold room beside the
+SRAM pins where the rest is full, which the hold repair after the tree
+has room for. No region or padding is set. C0's
 global route at placement showed no overflow and setup at +12.6 ps at
 placement; the router names its tightest area at 96% of what detailed
 routing can fill, and the band figures, which count the tracks that the

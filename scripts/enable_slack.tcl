@@ -1,6 +1,6 @@
-# Setup slack at SS of every spare clock gate's enable and every region gate's enable, and of the region registers'
-# data inputs, in function and in capture, on the routed layout with the sign-off parasitics, against a reserve
-# of 20 ps. Then a trial of a metal-only change
+# Setup slack at SS of every spare clock gate's enable and every region gate's enable, in function and in capture,
+# on the routed layout with the sign-off parasitics, against a reserve of 20 ps, and of the region registers' data
+# inputs, which need only meet setup. Then a trial of a metal-only change
 # in the region whose enables have the least slack: its region gate is tied open and one spare gate leaves the
 # region's enable net, as a change that takes that gate's flip-flop makes them, and the slack left to the region's
 # other enables is reported. The edited nets are timed by the placement estimate, whose change of slack is taken
@@ -45,6 +45,7 @@ if {![llength $gates]} {
 }
 set report [open $::env(PJC_ENABLE_OUT) w]
 puts $report "database $::env(PJC_ENABLE_DB), parasitics $::env(PJC_ENABLE_SPEF), corner SS, reserve $reserve ps"
+# a pin's slack is the worst over the loaded scenes (function and capture at SS); each mode is also read alone
 puts $report [format "%-32s %-10s %10s %10s" gate region func_ps capture_ps]
 set short 0
 set worst {}
@@ -64,30 +65,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts $report [format "%d enables, %d with less than %.0f ps in function or capture" [llength $gates] $short $reserve]
 
-# In capture the reset port's half-period budget now ends at the region registers' data inputs.
+# In capture the reset port's half-period budget now ends at the region registers' data inputs, which are timed
+# as the design's local reset registers are and need only meet setup.
 puts $report ""
-puts $report [format "%-32s %10s %10s" "region register" func_ps capture_ps]
+puts $report [format "%-32s %10s" "region register" slack_ps]
 set registers 0
+set late 0
 foreach inst [$block getInsts] {
     if {![string match spare_*_region_copy [$inst getName]]} {
         continue
     }
-    set slacks {}
-    foreach mode {func capture} {
-        set_mode $mode
-        set value [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"] slack_max]
-        if {$value eq "" || $value > 1e20} {
-            error "enable slack: [$inst getName]/D is not timed in $mode"
-        }
-        lappend slacks $value
+    set value [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"] slack_max]
+    if {$value eq "" || $value > 1e20} {
+        error "enable slack: [$inst getName]/D is not timed"
     }
-    puts $report [format "%-32s %10.1f %10.1f" [$inst getName] {*}$slacks]
-    if {[tcl::mathfunc::min {*}$slacks] < $reserve} {
-        incr short
+    puts $report [format "%-32s %10.1f" [$inst getName] $value]
+    if {$value < 0} {
+        incr late
     }
     incr registers
 }
-puts $report "$registers region registers"
+puts $report "$registers region registers, $late short of setup"
 
 # trial in the region with the least capture slack
 if {$worst eq ""} {
@@ -118,7 +116,9 @@ foreach inst $others {
     set before([$inst getName]) [enable_slack $inst capture]
 }
 set open_net [odb::dbNet_create $block trial_region_open]
-[[$block findInst spare_${region}_region_open] findITerm H] connect $open_net
+set open_tie [$block findInst spare_${region}_region_open]
+$open_tie setDoNotTouch 0
+[$open_tie findITerm H] connect $open_net
 foreach inst [list $region_gate $taken] {
     $inst setDoNotTouch 0
     [$inst findITerm ENA] disconnect
@@ -140,6 +140,6 @@ foreach inst $others {
 }
 close $report
 puts [exec cat $::env(PJC_ENABLE_OUT)]
-if {$short || $failed} {
-    error "enable slack: $short enables short of $reserve ps, $failed after the trial"
+if {$short || $failed || $late} {
+    error "enable slack: $short enables short of $reserve ps, $failed after the trial, $late region registers short of setup"
 }

@@ -57,9 +57,10 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
-    layers = {name: layout.layer(number, 0) for number, name in enumerate(("die", "cell", "macro", "spare", "taken"))}
+    kinds = ("die", "cell", "macro", "spare", "taken", "region")
+    layers = {name: layout.layer(number, 0) for number, name in enumerate(kinds)}
     top.shapes(layers["die"]).insert(db.Box(*die))
-    counts = {"cell": 0, "macro": 0, "spare": 0, "taken": 0}
+    counts = {"cell": 0, "macro": 0, "spare": 0, "taken": 0, "region": 0}
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for name, master, x, y, orient in re.findall(
             r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section):
@@ -69,8 +70,8 @@ def main():
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         name = name.replace("\\", "")
-        kind = "macro" if master.startswith("fake") else \
-            ("taken" if name in taken else "spare") if name.startswith("spare_") else "cell"
+        kind = "macro" if master.startswith("fake") else "region" if name.startswith("spare_") and "_region_" in name \
+            else ("taken" if name in taken else "spare") if name.startswith("spare_") else "cell"
         box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
         top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
@@ -80,22 +81,22 @@ def main():
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     colours = {"die": (0x000000, 0), "cell": (0xc8c8c8, 1), "macro": (0x3060c0, 1), "spare": (0xe02020, 1),
-               "taken": (0xf0c000, 1)}
-    for name in ("die", "cell", "macro", "spare", "taken"):
+               "taken": (0xf0c000, 1), "region": (0x10a010, 1)}
+    for name in kinds:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{list(layers).index(name)}/0@{index + 1}"
         colour, fill = colours[name]
         properties.frame_color = colour
         properties.fill_color = colour
         properties.dither_pattern = 0 if fill else 1
-        properties.width = 2 if name in ("spare", "taken") else 1
+        properties.width = 4 if name == "region" else 2 if name in ("spare", "taken") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
     height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.out, arguments.width, height)
     print(f"spare_picture: {counts['cell']} cells, {counts['macro']} macros, {counts['spare']} spares, "
-          f"{counts['taken']} taken, written to {arguments.out}")
+          f"{counts['taken']} taken, {counts['region']} region cells, written to {arguments.out}")
     return 0
 
 

@@ -70,7 +70,7 @@ def main():
             fields = line.split("\t")
             if len(fields) != 3 or fields[1] not in RESETS:
                 raise SystemExit(f"spare_reference: {arguments.regions}: unparsed line: {line}")
-            region, clock, gates = fields
+            region, clock, members = fields
             for cell in ("region_copy", "region_invert", "region_gate"):
                 if f"spare_{region}_{cell}" not in layout_names:
                     raise SystemExit(f"spare_reference: spare_{region}_{cell} is not in {arguments.layout}")
@@ -81,8 +81,8 @@ def main():
                       f"  INVx2_ASAP7_75t_L spare_{region}_region_invert (.A({copy}), .Y({enable}));",
                       f"  ICGx1_ASAP7_75t_L spare_{region}_region_gate (.CLK({clock}), .ENA({enable}), .SE(scan_en), "
                       f".GCLK({region_clock}));"]
-            for gate in gates.split(","):
-                region_of[gate] = (region_clock, enable)
+            for member in members.split(","):
+                region_of[member] = (region_clock, enable)
         if not region_of:
             raise SystemExit(f"spare_reference: {arguments.regions} lists no region")
     kept = 0
