@@ -686,10 +686,12 @@ pjc3_compact-table:
 	python3 scripts/spare_table.py $(PJC3_COMPACT)/final.def --write $(PJC3_COMPACT_TABLE)
 
 # power beside the power revision's and the spare-cell base's from the same run, with the spares' and regions'
-# share and the cost of reopening each region
+# share and the cost of reopening each region; the frozen full-load target stays open (see signoff/pending)
+PJC3_COMPACT_PENDING_TARGETS := frozen
 pjc3_compact-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_COMPACT)/checks/power \
-		--reference $(PJC3_LP)/checks/power --beside $(PJC3_SPARE)/checks/power
+		--reference $(PJC3_LP)/checks/power --beside $(PJC3_SPARE)/checks/power \
+		$(addprefix --pending ,$(PJC3_COMPACT_PENDING_TARGETS))
 
 pjc3_compact-spare-power: $(PJC3_COMPACT)/checks/power/workload.rpt
 	PJC_LEVEL=pjc3_compact PJC_TOP=pjc3_compact PJC_POWER_DEF=$(PJC3_COMPACT)/final.def \

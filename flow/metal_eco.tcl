@@ -147,6 +147,21 @@ proc flop {clock name near data enable {named ""}} {
         error "metal eco: [$spare getName] is in no scan chain"
     }
     set ::alias($name) $chain
+
+    # a spare gate under a region gate needs its region opened, by the region's tie-high
+    set driver [driver_past_buffers [[$gate findITerm CLK] getNet]]
+    if {$driver ne "" && [regexp {^spare_(.+)_region_gate$} [$driver getName] -> region]} {
+        set tie [find_inst spare_${region}_region_open]
+        set opened [[$tie findITerm H] getNet]
+        if {$opened eq "NULL"} {
+            set opened [odb::dbNet_create $::block spare_${region}_region_opened]
+            rewire [$tie findITerm H] $opened
+        }
+        if {[[$driver findITerm ENA] getNet] ne $opened} {
+            rewire [$driver findITerm ENA] $opened
+            puts "metal eco: region $region opened for [$spare getName]"
+        }
+    }
 }
 
 # input PIN of INSTANCE onto SIGNAL

@@ -88,9 +88,13 @@ foreach inst [$block getInsts] {
 puts $report "$registers region registers, $late short of setup"
 
 # trial in the region with the least capture slack
+set failed 0
 if {$worst eq ""} {
+    puts $report ""
+    puts $report "no spare clock gate on a region's enable net, so no trial"
     close $report
-    error "enable slack: no enable on a region's enable net"
+    puts [exec cat $::env(PJC_ENABLE_OUT)]
+    error "enable slack: $short enables short of $reserve ps, $late region registers short of setup, no region for the trial"
 }
 set region [lindex $worst 0]
 set enable [$block findNet spare_${region}_region_enable]
@@ -128,7 +132,6 @@ estimate_parasitics -placement
 puts $report ""
 puts $report "trial in region $region: [$region_gate getName] tied open and [$taken getName] off the enable net"
 puts $report [format "%-32s %10s %10s %10s" gate extracted cost trial_ps]
-set failed 0
 foreach inst $others {
     set name [$inst getName]
     set cost [expr {$before($name) - [enable_slack $inst capture]}]

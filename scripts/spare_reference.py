@@ -64,6 +64,7 @@ def main():
     region_of = {}
     if arguments.regions:
         layout_names = {name for master, name, pins in layout}
+        layout_pins = {name: pins for master, name, pins in layout}
         for line in Path(arguments.regions).read_text().splitlines():
             if not line or line.startswith("#") or line.startswith("region\t"):
                 continue
@@ -75,12 +76,16 @@ def main():
                 if f"spare_{region}_{cell}" not in layout_names:
                     raise SystemExit(f"spare_reference: spare_{region}_{cell} is not in {arguments.layout}")
             copy, enable, region_clock = (f"spare_{region}_reference_{net}" for net in ("copy", "enable", "clock"))
+            # a change that took a spare in the region ties its gate open
+            gate_enable = layout_pins[f"spare_{region}_region_gate"].get("ENA")
+            opened = gate_enable is not None and gate_enable == layout_pins[f"spare_{region}_region_open"].get("H")
+            region_enable = "1'b1" if opened else enable
             lines += [f"  wire {copy}, {enable}, {region_clock};",
                       f"  SDFHx1_ASAP7_75t_L spare_{region}_region_copy (.CLK({clock}), .D({resets[clock]} ), "
                       f".SE(scan_en), .SI(spare_reference_low), .QN({copy}));",
                       f"  INVx2_ASAP7_75t_L spare_{region}_region_invert (.A({copy}), .Y({enable}));",
-                      f"  ICGx1_ASAP7_75t_L spare_{region}_region_gate (.CLK({clock}), .ENA({enable}), .SE(scan_en), "
-                      f".GCLK({region_clock}));"]
+                      f"  ICGx1_ASAP7_75t_L spare_{region}_region_gate (.CLK({clock}), "
+                      f".ENA({region_enable}), .SE(scan_en), .GCLK({region_clock}));"]
             for member in members.split(","):
                 region_of[member] = (region_clock, enable)
         if not region_of:
