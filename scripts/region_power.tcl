@@ -34,17 +34,17 @@ set open_pins {}
 set open_density {}
 foreach region $regions {
     set gate [$block findInst spare_${region}_region_gate]
-    set gates($region) $gate
-    set cells($region) {}
+    set region_gate($region) $gate
+    set region_cells($region) {}
     foreach cell {region_copy region_invert region_gate region_open} {
         set inst [$block findInst spare_${region}_$cell]
         if {$inst eq "NULL"} {
             error "region_power: spare_${region}_$cell is missing"
         }
-        lappend cells($region) $inst
+        lappend region_cells($region) $inst
     }
-    set tree($region) {}
-    set spares($region) {}
+    set region_tree($region) {}
+    set region_spares($region) {}
     set pins [list [$gate findITerm GCLK]]
     set front [list [[$gate findITerm GCLK] getNet]]
     while {[llength $front]} {
@@ -58,9 +58,9 @@ foreach region $regions {
                 set master [[$inst getMaster] getName]
                 lappend pins $iterm
                 if {[string match ICG* $master]} {
-                    lappend spares($region) $inst
+                    lappend region_spares($region) $inst
                 } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                    lappend tree($region) $inst
+                    lappend region_tree($region) $inst
                     set output [$inst findITerm Y]
                     lappend pins $output
                     lappend next [$output getNet]
@@ -71,7 +71,7 @@ foreach region $regions {
         }
         set front $next
     }
-    if {![llength $spares($region)]} {
+    if {![llength $region_spares($region)]} {
         error "region_power: no spare clock gate under the gate of region $region"
     }
     set clock_activity [get_property [sta_pin [$gate findITerm CLK]] activity]
@@ -92,8 +92,8 @@ proc region_power {insts} {
 
 # closed, as the load runs
 foreach region $regions {
-    set closed_cells($region) [region_power $cells($region)]
-    set closed_rest($region) [region_power [concat [list $gates($region)] $tree($region) $spares($region)]]
+    set closed_region_cells($region) [region_power $region_cells($region)]
+    set closed_rest($region) [region_power [concat [list $region_gate($region)] $region_tree($region) $region_spares($region)]]
 }
 
 # reopened, each region's tree switching with its clock
@@ -104,11 +104,11 @@ set out [open $::env(PJC_REGION_POWER) w]
 puts $out "region\tspare_gates\ttree_cells\tregion_cells_mw\tclosed_gate_tree_spares_mw\topen_gate_tree_spares_mw\treopening_mw"
 set total_cells 0.0
 foreach region $regions {
-    set open_rest [region_power [concat [list $gates($region)] $tree($region) $spares($region)]]
-    set cells_mw [expr {1e3 * [tcl::mathop::+ {*}$closed_cells($region)]}]
+    set open_rest [region_power [concat [list $region_gate($region)] $region_tree($region) $region_spares($region)]]
+    set cells_mw [expr {1e3 * [tcl::mathop::+ {*}$closed_region_cells($region)]}]
     set closed_mw [expr {1e3 * [tcl::mathop::+ {*}$closed_rest($region)]}]
     set open_mw [expr {1e3 * [tcl::mathop::+ {*}$open_rest]}]
-    puts $out [format "%s\t%d\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $region [llength $spares($region)] [llength $tree($region)] \
+    puts $out [format "%s\t%d\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $region [llength $region_spares($region)] [llength $region_tree($region)] \
         $cells_mw $closed_mw $open_mw [expr {$open_mw - $closed_mw}]]
     set total_cells [expr {$total_cells + $cells_mw}]
 }
