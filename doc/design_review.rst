@@ -840,6 +840,40 @@ small netlist with the layout tool to see how it names a net that shares
 an instance's name. No layout or sign-off run was made, so every slack
 and power figure below for the base is an estimate from those runs.
 
+The plan's own findings and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Fix in the plan
+     - Covered by
+   * - K1
+     - The outline is 290 rows of 2,940 sites, held by the level's
+       settings.
+     - C0 and C2's floorplans (die 160.920 x 80.460 um, 70.6%); the
+       floorplan check's bound for the level; sign-off's die_area_um2 of
+       12,948 um2 against at most 13,103.2 in C2 and R16
+   * - K2
+     - Row density planned per band; one placement and global route of
+       ``pjc3_lp``'s netlist in the outline first; no overflow before
+       detailed routing.
+     - C0 (no overflow, bands 78.6%, 74.9%, 73.3% placed); C1 and C2 with
+       their bands and congestion
+   * - K3
+     - Enables of the spare and region gates from a reset register in each
+       region.
+     - C2's enable report (348 ps and more at SS in function and capture)
+       and its trial that ties region ``k07`` open (412 ps and more)
+   * - K4
+     - Region gates, one for six grid clusters and one for each
+       register-block cluster, each with a tie-high to reopen it.
+     - C2 and R16's power (idle 98.7% of ``pjc3_lp``'s, the spare gates
+       at no clock power); R16's reopening cost by region
+
+The review of the plan as taken up:
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -863,9 +897,10 @@ and power figure below for the base is an estimate from those runs.
      - The net takes a name of its own (for example
        ``spare_<region>_region_state``). A flow check fails on any net
        that shares an instance's name.
-     - the base's first run to the final stage and its sign-off (gate-level
-       bench, equivalence); the new check seen to fail once on the present
-       naming
+     - fixed before the base was placed (``spare_<region>_region_state``);
+       C2's sign-off passed gatesim (24 of 24) and equivalence (6 of 6); the
+       final stage's new check failed on C2's ECO database with one net
+       renamed as its register
    * - Q2
      - The placer's density ignores the hold room. The soft strips beside
        the SRAM pins take 576 um2 of rows (5.7%), which the global placer
@@ -886,8 +921,10 @@ and power figure below for the base is an estimate from those runs.
        density is set from the fill with spares and the placement repair's
        growth. The base is placed and globally routed once with spares
        before the plan is fixed, and the band check reads the same rows.
-     - the base's first placement with spares (bands and congestion), and
-       its routed run
+     - C1 (0.84) missed setup at placement by 33.3 ps in engine 0's
+       carry-save adder; C2 kept 0.78 and placed at +12.0 ps with no
+       overflow, bands 82.3%, 78.9% and 77.2% at the final stage; the hold
+       room was kept, since its code is shared with released levels
    * - Q3
      - The metal stage takes region cells for spares. In
        ``flow/metal_eco.tcl`` the nearest ``INVx2`` may be a region's
@@ -907,9 +944,10 @@ and power figure below for the base is an estimate from those runs.
        region of the spare that it takes (from the region table), and the
        reference reads each region gate's enable from the layout's
        netlist.
-     - a trial patch on the base that takes an ``INVx2`` at a region's
-       middle and an ``hclk`` flip-flop beside ``r00``, through the metal
-       stage and equivalence
+     - fixed in the metal stage (region cells passed by; ``flop`` opens the
+       region found through the clock buffers above the spare gate) and in
+       the reference; no trial patch was run, which the level's record
+       lists
    * - Q4
      - The reopening cost is measured short. ``scripts/region_power.tcl``
        prices the region gate closed only, while the switching of the
@@ -926,7 +964,8 @@ and power figure below for the base is an estimate from those runs.
      - The region gate is priced in both states. The spares' itemization
        keeps the region cells apart. The wording is corrected. The
        estimate of about 0.02 mW stands.
-     - the level's power record by region
+     - fixed (gate priced in both states, region cells apart); R16's power
+       record by region
    * - Q5
      - The power plan misses the frozen target on its own figures. The
        targets allow 0.496 mW at full load and 0.379 mW at frozen full
@@ -941,8 +980,9 @@ and power figure below for the base is an estimate from those runs.
        set, the estimate is stated against both loads, and C0's loads are
        measured beside ``pjc3_lp``'s to size the layout's own part before
        the spares go in.
-     - the own power check on C0 and on the base beside ``pjc3_lp`` and
-       ``pjc3_spare`` from one run
+     - settings taken up before C1; C0's loads were not measured; C2 and
+       R16: full load 100.8%, frozen full load 101.2% of ``pjc3_lp``'s,
+       which stays pending
    * - Q6
      - The reset port's half-period budget in capture now ends at the
        data inputs of the 12 ``clk`` region registers, and no record
@@ -958,7 +998,10 @@ and power figure below for the base is an estimate from those runs.
      - medium
      - The level's enable report and record list the capture slack of the
        14 region registers' data inputs against the 20 ps reserve.
-     - the enable-slack report on the base and sign-off's capture timing
+     - C2's enable report lists them against setup (12.3 to 66.1 ps on
+       ``clk``, 1,063 ps on ``hclk``), below the expected 40 to 60 ps at
+       four regions; the 20 ps reserve holds at every enable (348 ps and
+       more); sign-off's capture timing passed
    * - Q7
      - The final stage exempts every ``spare_*`` end and every scan input
        that a spare feeds, as B1 needed. With regions every spare
@@ -967,8 +1010,8 @@ and power figure below for the base is an estimate from those runs.
      - low
      - In a level with regions only the spare flip-flops' tied data
        inputs are exempt.
-     - the base's final stage, seen to fail once with one region enable
-       tied low
+     - fixed for region cells; C2's final stage passed; no run with a
+       region enable tied low was made
    * - Q8
      - Regions are grouped by the spare gate's place, not by tile as the
        specification says. On C0's macros the cluster of tile (3, 5) moves
@@ -978,9 +1021,9 @@ and power figure below for the base is an estimate from those runs.
        so the clusters of tiles (0, 5), (4, 5) and (8, 5) start 1 um inside
        a state regfile and are legalized into its hold room.
      - low
-     - The specification says "by place", or the grouping takes the tile.
-       The east move leaves the same 4 um as the west move.
-     - the region table and spare picture of the base's placement
+     - The grouping takes the tile (six gates in every ``clk`` region in
+       C2). The east move is shared with ``pjc3_spare`` and was kept.
+     - C2's region table
    * - Q9
      - After the tree only cells named ``spare_*_gate_*`` and
        ``spare_*_flop_*`` go back to their planned masters. The region
@@ -988,8 +1031,9 @@ and power figure below for the base is an estimate from those runs.
        region gate, which now drives six gates over a region, is the
        likeliest to be resized.
      - low
-     - The restore takes the region gates and registers.
-     - the spare-table check of the base
+     - Not taken: region cells are functional, and the spare table
+       records what the tree builder left.
+     - C2's spare table and R16's check against it
    * - Q10
      - Reopening a region changes more than a wire beside the gate. The
        metal stage reroutes every net that loses a pin whole: the region's
@@ -999,7 +1043,7 @@ and power figure below for the base is an estimate from those runs.
      - low
      - The specification names these nets, and the change's record lists
        them by layer as the change's own.
-     - the change's metal stage and frozen figures
+     - the specification; no change was made on this base
    * - Q11
      - Figures and wording: C0's band report at placement gives a fullest
        grid cell of 100% in most layers of every band (none over 100%),
@@ -1008,7 +1052,7 @@ and power figure below for the base is an estimate from those runs.
        cells rather than standing at the middle of its gates.
      - low
      - Corrected in the specification.
-     - reading
+     - the specification
 
 .. list-table::
    :header-rows: 1

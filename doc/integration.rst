@@ -832,3 +832,76 @@ For a chip that already holds the base:
   CTRL's and the core's PRED_OFF capture on their load terms, and the 12
   CDR pin registers, ``hrdata[2]`` and ``request_data[24]`` take new
   logic, so test patterns are generated again from the change's netlist.
+
+The compact derivative ``pjc3_compact`` (release 1.6)
+-----------------------------------------------------
+
+``pjc3_compact`` is a new macro: ``pjc3_lp``'s function with the spare
+cells and ECO reserve of ``pjc3_spare`` in a die of 160.920 x 80.460 um
+(12,947.6 um2), 88.9% of ``pjc3``'s. Its name is ``pjc3_compact`` in every
+view (LEF macro, GDS top cell, Liberty cell, netlist module), and ``make
+views`` writes its nine views into ``build/pjc3_compact/views`` as
+``pjc3_compact.lef``, ``pjc3_compact.gds``, ``pjc3_compact.v``,
+``pjc3_compact.spef``, ``pjc3_compact_SS.lib``, ``pjc3_compact_FF.lib`` and
+the three modes' SDC files. It is not a drop-in: a chip that takes it
+redraws the lane tile to the new outline.
+
+What the chip keeps. The pin names, directions and layers are ``pjc3``'s,
+every pin stays on its edge, and the order of the pins along each edge is
+``pjc3``'s (checked against ``pjc3``'s final layout), so the lane tile's
+nets keep their order at each edge and only the distances change. The ADC
+pins span 8.940 to 24.780 um of the west edge and the equalizer pins 8.940
+to 23.916 um of the east edge; the CDR pins stand between 80.220 and
+86.940 um on the north edge, and ``clk`` at the middle of the south edge.
+The supply pins are the M8 and M9 straps at ``pjc3``'s 10.8 um pitch, and
+the 16 scan ports are ``pjc3``'s. Function, latency, register map and reset
+behaviour are ``pjc3``'s.
+
+Clock arrival. The tree is shallower in the smaller die. In R16 the mean
+``clk`` arrival at the port registers is 235.4 ps at SS and 135.8 ps at FF,
+9.1 and 5.7 ps before ``pjc3``'s, and the mean register arrival 12.2 and
+8.3 ps before. A chip that balanced its lane clock to ``pjc3`` moves its
+balance by that much; the Liberty views carry the new arrival.
+
+Scan. The spare flip-flops and the 14 region reset registers are in the
+chains, so test patterns are generated again from this netlist and chain
+table (``build/pjc3_compact/scan_chains.txt`` gives each chain's end
+registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Parity
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 500
+     - even
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``clk``
+     - 499
+     - odd
+   * - 15
+     - ``hclk``
+     - 152
+     - even
+
+Spares and region gates. The 1,591 spares and the 56 region cells are
+listed in ``runs/pjc3_compact_spares.tsv``, against which every build is
+checked. Each spare flip-flop's clock gate hangs under its region's gate,
+12 regions on ``clk`` of six grid clusters each and one region for each
+register-block cluster on ``hclk``. A region's reset register takes its
+domain's reset and, through an inverter, opens the region gate and the
+region's spare gates in reset; ``scan_en`` opens them in shift. In
+function every region gate is closed, so the spares draw no clock power.
+
+A metal-only change that takes a spare flip-flop gives its spare gate the
+change's enable, and opens the region: the region gate's enable moves
+from the region's enable net to the output of the region's tie-high cell
+(``spare_<region>_region_open``). The other regions stay closed. Reopening
+one region costs the clock pins of its spare gates and its clock net, as
+the level's power record states by region. The change's equivalence
+reference must follow the opened region (``scripts/spare_reference.py``
+does from the layout's netlist).

@@ -1796,8 +1796,9 @@ so none is used. With the netlist's scan-replaced cells, macros and taps
 is expected at about 76% at the final stage. The requirements' starting
 utilization of 63% belongs to the first design's outline. This
 derivative departs from it on purpose, and the floorplan check takes a
-bound per level: at most 72% at the floorplan and 78% at the final stage
-for ``pjc3_compact``.
+bound per level: at most 72% at the floorplan, 76% after placement and 78%
+at the final stage for ``pjc3_compact``, with every band's row density at
+most 85%.
 
 Macros and pins
 ~~~~~~~~~~~~~~~

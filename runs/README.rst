@@ -401,6 +401,39 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,882, 66.7%
      - release_1_5.rst, pjc3_spare.rst, pjc3_predoff.rst
+   * - C0
+     - 5c27a54
+     - ``pjc3_compact``: ``pjc3_lp``'s netlist in the 290-row outline
+       without spares, placed, globally routed and finished
+     - +5.4 (placement +12.6)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,748, 74.1%
+     - pjc3_compact.rst
+   * - C1
+     - b16e7b7
+     - placement with spares and region gates at a density of 0.84,
+       stopped on setup in engine 0's carry-save adder
+     - -33.3 (placement)
+     - -78.9
+     - +12.9 (SS, ideal clocks)
+     -
+     -
+     - 7,678, 73.5%
+     - pjc3_compact.rst
+   * - C2
+     - d9c7cfb
+     - the base at a density of 0.78 to the final stage; sign-off passed
+       every check but the record, which only a recording run writes
+     - +5.6 (sign-off +9.5)
+     - 0
+     - +8.6 (sign-off +5.5)
+     - 0
+     - 0
+     - 7,899, 75.3%
+     - pjc3_compact.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
