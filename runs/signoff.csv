@@ -55,6 +55,20 @@ pjc3_56g,setup_slack_ns,0.008832
 pjc3_56g,synth_cells,48433
 pjc3_56g,timed_endpoints,48373
 pjc3_56g,wire_length_um,264838
+pjc3_compact,bench_words_per_cycle,1
+pjc3_compact,cell_area_um2,7898.77
+pjc3_compact,core_area_um2,12430.9
+pjc3_compact,die_area_um2,12947.6
+pjc3_compact,excepted_endpoints,566
+pjc3_compact,exceptions,10
+pjc3_compact,hold_slack_ns,0.00546
+pjc3_compact,max_delays_ns,0.678
+pjc3_compact,period_ns,0.678
+pjc3_compact,power_mw,45.4637
+pjc3_compact,setup_slack_ns,0.009491
+pjc3_compact,synth_cells,46869
+pjc3_compact,timed_endpoints,49861
+pjc3_compact,wire_length_um,259698
 pjc3_lp,bench_words_per_cycle,1
 pjc3_lp,cell_area_um2,7692.98
 pjc3_lp,core_area_um2,14010.8
