@@ -434,6 +434,20 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,899, 75.3%
      - pjc3_compact.rst
+   * - R16
+     - 76ab53f
+     - release run of releases 1.0 to 1.6 from a clean checkout: releases
+       1.0 to 1.5 equal to R15; SIGNOFF PASS for ``pjc``, ``pjc-freeze``,
+       ``pjc3``, ``pjc3_spare``, ``pjc3_predoff`` and ``pjc3_compact``,
+       SIGNOFF OPEN for the grade and the revision as released; the
+       compact base equal to C2
+     - compact +5.6 (sign-off +9.5)
+     - 0
+     - +8.6 (sign-off +5.5)
+     - 0
+     - 0
+     - 7,899, 75.3%
+     - release_1_6.rst, pjc3_compact.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures

@@ -402,6 +402,24 @@ instance at full load against ``pjc3_lp``:
      - 0.013
      - -0.013
 
+R16 rebuilt C2's final DEF byte for byte, and its power check gave the
+same figures. The cost of reopening each region at full load, from
+``scripts/region_power.tcl`` on R16's build (the region gate, the buffer
+under it and its spare gates, open against closed):
+
+::
+
+    region  spare_gates  tree_cells  region_cells_mw  closed_mw  open_mw  reopening_mw
+    k00     6            1           0.0025           0.0007     0.0347   0.0341
+    k07     6            1           0.0025           0.0006     0.0361   0.0355
+    k11     6            1           0.0025           0.0006     0.0342   0.0335
+    r00     4            1           0.0007           0.0002     0.0069   0.0067
+
+Every ``clk`` region costs 0.034 to 0.035 mW to reopen (0.07% of full
+load), above the plan's 0.03 mW, and each ``hclk`` region 0.007 mW. A
+change that reopens one ``clk`` region stays well within the 1% that the
+targets leave a change.
+
 The spares' and regions' share, from ``scripts/spare_power.py``:
 
 ::
