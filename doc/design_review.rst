@@ -589,7 +589,7 @@ functional or timing fault in the patch, and six findings (R1 to R6).
      - document reading
 
 Release 1.5: the spare-cell base ``pjc3_spare`` and the change ``pjc3_predoff``
-------------------------------------------------------------------------------
+-------------------------------------------------------------------------------
 
 The plan's review of the release gave five findings (T1 to T5), which the
 plan took up before the work began. The spare plan in the specification
