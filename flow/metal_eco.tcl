@@ -148,20 +148,34 @@ proc flop {clock name near data enable {named ""}} {
     }
     set ::alias($name) $chain
 
-    # a spare gate under a region gate needs its region opened, by the region's tie-high
+    # A spare gate under a region gate needs its region opened. The region gate takes the used gate's functional
+    # enable, so that the region's clock runs only when the new register loads or its domain is in reset, and
+    # scan_en still opens it in shift; the region's tie-high is left for a register that needs a free clock.
     set driver [driver_past_buffers [[$gate findITerm CLK] getNet]]
     if {$driver ne "" && [regexp {^spare_(.+)_region_gate$} [$driver getName] -> region]} {
-        set tie [find_inst spare_${region}_region_open]
-        set opened [[$tie findITerm H] getNet]
-        if {$opened eq "NULL"} {
-            set opened [odb::dbNet_create $::block spare_${region}_region_opened]
-            rewire [$tie findITerm H] $opened
-        }
-        if {[[$driver findITerm ENA] getNet] ne $opened} {
-            rewire [$driver findITerm ENA] $opened
-            puts "metal eco: region $region opened for [$spare getName]"
+        set functional [[$gate findITerm ENA] getNet]
+        if {[[$driver findITerm ENA] getNet] ne $functional} {
+            if {[string match spare_*_region_enable [[$driver findITerm ENA] getNet] getName]]} {
+                rewire [$driver findITerm ENA] $functional
+                puts "metal eco: region $region opened on [$functional getName] for [$spare getName]"
+            } else {
+                error "metal eco: region $region is already open on [[$driver findITerm ENA] getNet] getName]"
+            }
         }
     }
+}
+
+# free_region REGION: the region gate's enable on the region's tie-high, for a register that needs a free clock
+proc free_region {region} {
+    set driver [find_inst spare_${region}_region_gate]
+    set tie [find_inst spare_${region}_region_open]
+    set opened [[$tie findITerm H] getNet]
+    if {$opened eq "NULL"} {
+        set opened [odb::dbNet_create $::block spare_${region}_region_opened]
+        rewire [$tie findITerm H] $opened
+    }
+    rewire [$driver findITerm ENA] $opened
+    puts "metal eco: region $region opened by its tie-high"
 }
 
 # input PIN of INSTANCE onto SIGNAL
@@ -175,13 +189,64 @@ proc connect {pin signal} {
     rewire $iterm [signal_net $signal $inst]
 }
 
+# PJC_METAL_KEEP=1 keeps the base wiring of the nets that the change touches and records every pin that they
+# lose, gain or keep, for hold_wires.py to cut back only the wire to a lost pin
+set keep [expr {[info exists ::env(PJC_METAL_KEEP)] && $::env(PJC_METAL_KEEP) eq "1"}]
+if {$keep} {
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set base_pins([$net getName]) $pins
+    }
+}
+
 source $::env(PJC_METAL_PATCH)
 
-# The change's nets lose their wires, and everything else is left exactly as it was.
-foreach name $changed_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# pin shapes in DEF units, one line each: net, state, instance, pin, layer and box
+proc pin_shapes {channel net state iterm} {
+    set inst [$iterm getInst]
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $rect
+            puts $channel [join [list $net $state [$inst getName] [[$iterm getMTerm] getName] \
+                [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+        }
+    }
+}
+
+if {$keep} {
+    # A lost pin now sits on another of the change's nets, so the pins of the changed nets name every pin.
+    set pins [open $build/metal_pins.txt w]
+    foreach name [lsort $changed_nets] {
+        set net [$block findNet $name]
+        set before [expr {[info exists base_pins($name)] ? $base_pins($name) : {}}]
+        set now {}
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend now $pin
+            pin_shapes $pins $name [expr {$pin in $before ? "kept" : "gained"}] $iterm
+        }
+        foreach pin $before {
+            if {$pin ni $now} {
+                set split [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                pin_shapes $pins $name lost [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            }
+        }
+    }
+    close $pins
+} else {
+    # The change's nets lose their wires, and everything else is left exactly as it was.
+    foreach name $changed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 set record [open $build/metal_nets.txt w]

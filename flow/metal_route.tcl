@@ -20,7 +20,19 @@ foreach name [read $changed] {
 }
 close $changed
 
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -verbose -congestion_report_file $build/reports/metal_congestion.rpt
-detailed_route -output_drc $build/reports/metal_route_drc.rpt -verbose 1
+# PJC_METAL_LAYERS (such as M2-M4) holds the new wiring to those layers, for a scratch copy in which the touched
+# nets keep their base wire
+if {[info exists ::env(PJC_METAL_LAYERS)] && $::env(PJC_METAL_LAYERS) ne ""} {
+    set layers $::env(PJC_METAL_LAYERS)
+    lassign [split $layers -] bottom top
+    set_routing_layers -signal $layers
+    set_global_routing_layer_adjustment $layers 0.25
+    global_route -verbose -congestion_report_file $build/reports/metal_congestion.rpt
+    detailed_route -output_drc $build/reports/metal_route_drc.rpt -verbose 1 \
+        -bottom_routing_layer $bottom -top_routing_layer $top
+} else {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -verbose -congestion_report_file $build/reports/metal_congestion.rpt
+    detailed_route -output_drc $build/reports/metal_route_drc.rpt -verbose 1
+}
 write_def $build/metal_routed.def

@@ -1,7 +1,8 @@
-# PRED_OFF on the base's spares. Each line takes the nearest free spare of its kind. Signals are named by a pin
-# of the base's routed netlist that sits on them, which holds whatever buffers the base's layout put on a net.
-# The routed netlist keeps the synthesized names of most gates but not all: the layout's repair rebuilt
-# u_regs.local_rst's inverter, so its net is named by the CTRL load enable's pin that reads it.
+# PRED_OFF on a base's spares, pjc3_spare's or pjc3_compact's, whose synthesized netlists are the same. Each line
+# takes the nearest free spare of its kind. Signals are named by a pin of the base's routed netlist that sits on
+# them, which holds whatever buffers the base's layout put on a net. The routed netlist keeps the synthesized
+# names of most gates but not all: the layout's repair rebuilt u_regs.local_rst's inverter, so its net is named by
+# the CTRL load enable's pin that reads it.
 # Flip-flops give only an inverted output, so a flip-flop's net =NAME carries the inverse of its register.
 
 # CTRL bit 2 on hclk, loaded with ctrl_freeze: enable local_rst | (channel_done & request_config &
@@ -25,12 +26,15 @@ gate NOR2x1 predoff_read_bit {u_regs.hrdata[2]$_DFF_P_} {A =predoff_read_ready_n
 gate OR2x2 predoff_read_data {u_regs.hrdata[2]$_DFF_P_} {A {u_regs.hrdata[2]$_DFF_P_/D} B =predoff_read_bit}
 connect {u_regs.hrdata[2]$_DFF_P_/D} =predoff_read_data
 
-# the core's PRED_OFF on clk, taken at the frame boundary with cfg_freeze: enable that of cfg_freeze's clock
-# gate, data !local_rst & copy_data[24]. A used spare's clock gate leaves its reset branch, which is then routed
-# again, and in capture the reset port's budget leaves the branches by u_cdc 7 ps at the base; the spare comes
-# from a cluster whose branch keeps 40 ps, 32 um away (with the nearest, g29, the branch missed by 6.6 ps).
+# the core's PRED_OFF on clk, beside the configuration transfer and taken at the frame boundary with cfg_freeze:
+# enable that of cfg_freeze's clock gate, data !local_rst & copy_data[24]; only its output crosses to the CDR
+# output bank. On pjc3_spare a used spare's clock gate leaves its reset branch, which is then routed again, and in
+# capture the reset port's budget leaves the branches by u_cdc 7 ps; the spare comes from a cluster whose branch
+# keeps 40 ps, 32 um away (with the nearest, g29, the branch missed by 6.6 ps). A base with region gates takes
+# the spare gates' enables from a register in each region, so there the nearest spare serves.
 gate NOR2x1 predoff_config_data {u_cdc.cfg_freeze$_DFFE_PP_} {A _073437_/Y B {u_cdc.copy_data[24]$_DFFE_PP_/QN}}
-flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} spare_g05_flop_0
+set core_spare [expr {[$block findInst spare_k00_region_gate] eq "NULL" ? "spare_g05_flop_0" : ""}]
+flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} $core_spare
 
 # the CDR pin registers take zero while the core holds PRED_OFF
 for {set bit 0} {$bit < 12} {incr bit} {

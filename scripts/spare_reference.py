@@ -6,8 +6,8 @@ an unmatched register undecided. Each spare flip-flop that the layout's netlist 
 cell goes into the reference under its own name, with its clock gate on its clock port, the gate's enable on the
 reset of that clock's domain and its test enable on scan_en, as the layout wires them, or, where the layout hangs
 the spare clock gates under region gates (--regions), each region's reset register, enable inverter and gate with
-the region's spare clock gates on them. A spare that a change has
-taken is left out: the change's own registers stand for it in the synthesized netlist. Spare gates drive nothing
+the region's spare clock gates on them; a region that a change opened has its gate on the tie-high, or on the
+functional enable that --opened names. A spare that a change has taken is left out: the change's own registers stand for it in the synthesized netlist. Spare gates drive nothing
 and are left out. Written by scripts/spare_reference.py.
 """
 
@@ -35,6 +35,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--regions", help="the layout's table of spare regions, for a level whose spare clock gates "
                                           "hang under region gates")
+    parser.add_argument("--opened", action="append", default=[], metavar="REGION=INSTANCE/PIN",
+                        help="a region whose gate a change moved onto a functional enable, and the pin of the "
+                             "synthesized netlist that sits on that enable")
     arguments = parser.parse_args()
 
     synth = Path(arguments.synth).read_text()
@@ -47,6 +50,15 @@ def main():
                 resets[clock] = pins.get("Y")
     if set(resets) != set(RESETS) or not all(resets.values()):
         raise SystemExit(f"spare_reference: the reset selections are missing from {arguments.synth}")
+
+    opened = {}
+    for item in arguments.opened:
+        region, _, pin = item.partition("=")
+        instance, _, pin_name = pin.rpartition("/")
+        nets = [pins.get(pin_name) for master, name, pins in instances(synth) if name.lstrip("\\") == instance]
+        if not region or len(nets) != 1 or not nets[0]:
+            raise SystemExit(f"spare_reference: --opened {item}: no pin {pin} in {arguments.synth}")
+        opened[region] = nets[0]
 
     layout = instances(Path(arguments.layout).read_text())
     flops = {name: pins for master, name, pins in layout
@@ -76,10 +88,28 @@ def main():
                 if f"spare_{region}_{cell}" not in layout_names:
                     raise SystemExit(f"spare_reference: spare_{region}_{cell} is not in {arguments.layout}")
             copy, enable, region_clock = (f"spare_{region}_reference_{net}" for net in ("copy", "enable", "clock"))
-            # a change that took a spare in the region ties its gate open
+            # A change that takes a spare in the region opens its gate, by its tie-high or on the functional
+            # enable of the gate that it used, which --opened names by a pin of the synthesized netlist. A region
+            # gate whose enable left the region's enable net without either stops the reference.
             gate_enable = layout_pins[f"spare_{region}_region_gate"].get("ENA")
-            opened = gate_enable is not None and gate_enable == layout_pins[f"spare_{region}_region_open"].get("H")
-            region_enable = "1'b1" if opened else enable
+            tied = gate_enable is not None and gate_enable == layout_pins[f"spare_{region}_region_open"].get("H")
+            untaken = [member for member in members.split(",") if layout_pins.get(
+                member.replace("_gate_", "_flop_"), {}).get("D", "").startswith("spare_")]
+            members_enables = {layout_pins[member].get("ENA") for member in untaken
+                               if layout_pins[member].get("ENA") == gate_enable}
+            if region in opened:
+                region_enable = opened.pop(region)
+                if tied or members_enables:
+                    where = "its tie-high" if tied else "the enable of its spare gates"
+                    raise SystemExit(f"spare_reference: region {region} is named as opened on a functional enable, "
+                                     f"but its gate is on {where}")
+            elif tied:
+                region_enable = "1'b1"
+            elif members_enables or gate_enable == f"spare_{region}_region_enable":
+                region_enable = enable
+            else:
+                raise SystemExit(f"spare_reference: region {region}'s gate is on {gate_enable}, which is neither its "
+                                 "spare gates' enable nor its tie-high, and no --opened names it")
             lines += [f"  wire {copy}, {enable}, {region_clock};",
                       f"  SDFHx1_ASAP7_75t_L spare_{region}_region_copy (.CLK({clock}), .D({resets[clock]} ), "
                       f".SE(scan_en), .SI(spare_reference_low), .QN({copy}));",
@@ -90,6 +120,9 @@ def main():
                 region_of[member] = (region_clock, enable)
         if not region_of:
             raise SystemExit(f"spare_reference: {arguments.regions} lists no region")
+        if opened:
+            raise SystemExit(f"spare_reference: --opened names regions that are not in {arguments.regions}: "
+                             f"{', '.join(sorted(opened))}")
     kept = 0
     for name in sorted(flops):
         pins = flops[name]
