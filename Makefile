@@ -42,12 +42,13 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact compact-picture clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact compact-picture pjc3_compact_predoff-source pjc3_compact_predoff-views pjc3_compact_predoff-internal pjc3_compact_predoff-track-room pjc3_compact_predoff-dropin pjc3_compact_predoff-records pjc3_compact_predoff-power-targets pjc3_compact_predoff-change-power release-pjc3_compact_predoff ci-pjc3_compact_predoff clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
-views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views pjc3_spare-views pjc3_predoff-views pjc3_compact-views
+views: pjc-views freeze-views pjc3-views pjc3_56g-views pjc3_lp-views pjc3_spare-views pjc3_predoff-views pjc3_compact-views \
+	pjc3_compact_predoff-views
 
 # a view that is missing or empty stops the target
 define check_views
@@ -124,7 +125,7 @@ early: $(BUILD)/place.def
 # loads. Every step runs even when another fails; each line writes its failed steps, and the target fails if any
 # line had one. The sign-off runs take turns, because each writes its figures into runs/signoff.csv.
 RELEASE_STATUS := build/release_status
-RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff pjc3_compact dropin
+RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff pjc3_compact pjc3_compact_predoff dropin
 RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
@@ -209,7 +210,17 @@ release-pjc3_compact: release-pjc3_compact-layout release-pjc3
 	$(call release_level,pjc3_compact)
 	$(call release_step,pjc3_compact,$(MAKE) pjc3_compact-layout-checks)
 
-release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare release-pjc3_predoff release-pjc3_compact
+# the compact base's metal revision on the base's final database, as pjc3_predoff on its base
+release-pjc3_compact_predoff: release-pjc3_compact-layout
+	$(call release_step,pjc3_compact_predoff,$(MAKE) pjc3_compact_predoff-views)
+	$(call release_step,pjc3_compact_predoff,$(RELEASE_SIGNOFF) signoff/pjc3_compact_predoff.toml $(SIGNOFF_ARGS))
+	$(call release_step,pjc3_compact_predoff,$(MAKE) pjc3_compact_predoff-checks)
+	$(call release_step,pjc3_compact_predoff,$(MAKE) pjc3_compact_predoff-records)
+	$(call release_step,pjc3_compact_predoff,$(MAKE) pjc3_compact_predoff-internal)
+	touch $(RELEASE_STATUS)/pjc3_compact_predoff.done
+
+release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare release-pjc3_predoff release-pjc3_compact \
+		release-pjc3_compact_predoff
 	$(call release_step,dropin,$(MAKE) pjc3_56g-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-dropin)
 	$(call release_step,dropin,$(MAKE) pjc3_lp-power-targets)
@@ -220,6 +231,9 @@ release-dropin: release-pjc3 release-pjc3_56g release-pjc3_lp release-pjc3_spare
 	$(call release_step,dropin,$(MAKE) pjc3_predoff-power-targets)
 	$(call release_step,dropin,$(MAKE) pjc3_compact-power-targets)
 	$(call release_step,dropin,$(MAKE) pjc3_compact-spare-power)
+	$(call release_step,dropin,$(MAKE) pjc3_compact_predoff-dropin)
+	$(call release_step,dropin,$(MAKE) pjc3_compact_predoff-power-targets)
+	$(call release_step,dropin,$(MAKE) pjc3_compact_predoff-change-power)
 	touch $(RELEASE_STATUS)/dropin.done
 
 # the equivalence reference of a level with spares: the synthesized netlist with the spare flip-flops that the
@@ -706,6 +720,129 @@ pjc3_compact-spare-power: $(PJC3_COMPACT)/checks/power/workload.rpt
 	cat $(PJC3_COMPACT)/checks/power/workload.regions.tsv
 
 
+# release 1.7: the compact base's first metal revision pjc3_compact_predoff
+# PRED_OFF made on the compact base's routed database in metal only, as release 1.5 made it on pjc3_spare: the
+# sources are the base's with the PRED_OFF patch after the power patch, under the base's macro name; synthesis
+# gives the reference netlist, and the metal stage maps the difference onto the base's spares and opens the two
+# regions whose spare flip-flops it takes. Its wiring stays on M1 to M4, the touched nets keep their base wiring
+# and gain only new pieces.
+PJC3_COMPACT_PREDOFF := build/pjc3_compact_predoff
+PJC3_COMPACT_PREDOFF_SOURCE := $(PJC3_COMPACT_PREDOFF)/src
+PJC3_COMPACT_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact_predoff TOP=pjc3_compact \
+	BUILD=$(PJC3_COMPACT_PREDOFF) SOURCE=$(PJC3_COMPACT_PREDOFF_SOURCE) BASE=$(PJC3_COMPACT) \
+	CHECKS=$(PJC3_COMPACT_PREDOFF)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" \
+	CHECK_CHAINS=$(PJC3_COMPACT)/scan_chains.txt CHECK_FLOORPLAN=$(PJC3_COMPACT)/floorplan.def \
+	CHECK_PLACED=$(PJC3_COMPACT)/place.def EQUIV_BUILD=$(PJC3_COMPACT_PREDOFF)/equiv \
+	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv $(PJC3_COMPACT_PREDOFF_OPENED)" \
+	CHECK_UTILIZATION_ARGS="--held-max 72"
+
+# The two regions that the change opens, each with a pin of the reference netlist on the functional enable that its
+# gate takes in the layout: k02 (spare_g18) on the core configuration's load enable, which also clocks
+# cfg_pred_off, and r00 on CTRL's load enable, the select of ctrl_pred_off's data
+PJC3_COMPACT_PREDOFF_OPENED := --opened k02=_077719_/Y --opened r00=_077686_/Y
+
+$(PJC3_COMPACT_PREDOFF)/source.stamp: FORCE
+	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \
+		scripts/eco_source.py $(shell find $(FREEZE_COPIED) -type f | sort),$(PJC3_ENGINES) $(PJC3_BENCH_RUNS))
+
+$(PJC3_COMPACT_PREDOFF_SOURCE)/design.json: $(PJC3_COMPACT_PREDOFF)/source.stamp
+	$(call derive_level,$(PJC3_COMPACT_PREDOFF_SOURCE),pjc3_compact,,$(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH))
+
+pjc3_compact_predoff-source: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
+
+# any target of the revision, such as pjc3_compact_predoff-synth or pjc3_compact_predoff-checks
+pjc3_compact_predoff-%: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json FORCE
+	$(PJC3_COMPACT_PREDOFF_MAKE) $*
+
+pjc3_compact_predoff-views: pjc3_compact_predoff-level-views pjc3_compact_predoff-spare-reference
+
+# the free M3 tracks along the crossing net's column, on the base's final layout: between the RAMs of interpolator
+# pairs 4 and 5, by band as the floorplan draws them, and over the span from the core's PRED_OFF spare to the CDR
+# output bank
+pjc3_compact_predoff-track-room:
+	python3 scripts/track_room.py $(PJC3_COMPACT)/final.def --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+		--layer M3 --x-from 87.8 --x-to 91.1 --band strip:1.080:8.910 --band south:8.910:40.230 \
+		--band north:40.230:79.380 --span 20.5:44.0
+
+pjc3_compact_predoff-internal: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
+	$(MAKE) internal_mutants INTERNAL=$(PJC3_COMPACT_PREDOFF)/internal INTERNAL_SOURCE=$(PJC3_COMPACT_PREDOFF_SOURCE) \
+		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv tb/predoff/pjc_predoff_checks.sv" \
+		INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS) $(PJC3_PREDOFF_MUTANTS)"
+
+# The revision's own checks on its routed layout against the base's: clock arrival at the port registers, the LEF
+# abstract, outline, pins and pin order per edge, wiring and vias by layer with the masks that change (M5 to M9
+# and V4 to V8 held), the spares left by cluster, and the capture slack of every spare and region gate's enable
+PJC3_COMPACT_PREDOFF_HELD := M5,M6,M7,M8,M9,V4,V5,V6,V7,V8
+PJC3_COMPACT_PREDOFF_ARRIVAL_PS := 1.0
+pjc3_compact_predoff-dropin: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
+	status=0
+	python3 scripts/check_arrival.py --report $(PJC3_COMPACT_PREDOFF)/reports/clock_tree.rpt \
+		--reference $(PJC3_COMPACT)/reports/clock_tree.rpt --tolerance-ps $(PJC3_COMPACT_PREDOFF_ARRIVAL_PS) || status=1
+	python3 scripts/compare_lef.py $(PJC3_COMPACT)/views/pjc3_compact.lef \
+		$(PJC3_COMPACT_PREDOFF)/views/pjc3_compact.lef || status=1
+	python3 scripts/check_floorplan.py --changed $(PJC3_COMPACT_PREDOFF)/final.def --drop-in $(PJC3_COMPACT)/final.def \
+		|| status=1
+	python3 scripts/hold_wires.py compare $(PJC3_COMPACT)/final.def $(PJC3_COMPACT_PREDOFF)/final.def \
+		--nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt --pins $(PJC3_COMPACT_PREDOFF)/metal_pins.txt \
+		--held $(PJC3_COMPACT_PREDOFF_HELD) || status=1
+	python3 scripts/spare_table.py $(PJC3_COMPACT_PREDOFF)/final.def --unused || status=1
+	PJC_LEVEL=pjc3_compact_predoff PJC_BUILD=$(PJC3_COMPACT_PREDOFF) PJC_ENABLE_DB=$(PJC3_COMPACT_PREDOFF)/final.odb \
+		PJC_ENABLE_SPEF=$(PJC3_COMPACT_PREDOFF)/final.spef PJC_ENABLE_OUT=$(PJC3_COMPACT_PREDOFF)/reports/enable_slack.rpt \
+		$(LAYOUT_SESSION) scripts/enable_slack.tcl > $(PJC3_COMPACT_PREDOFF)/reports/enable_slack.log 2>&1 || status=1
+	cat $(PJC3_COMPACT_PREDOFF)/reports/enable_slack.rpt || status=1
+	exit $$status
+
+# the records of the change's final layout: its clock trees and worst paths by class (no tree or placement of its
+# own)
+pjc3_compact_predoff-records: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
+	$(PJC3_COMPACT_PREDOFF_MAKE) $(PJC3_COMPACT_PREDOFF)/reports/clock_tree.rpt \
+		$(PJC3_COMPACT_PREDOFF)/reports/path_classes_final.rpt
+	cat $(PJC3_COMPACT_PREDOFF)/reports/path_classes_final.rpt
+
+# power at TT with PRED_OFF at 0 beside the base's from the same run: full load, frozen full load, one of three and
+# idle each at most 1% above the base's
+pjc3_compact_predoff-power-targets:
+	python3 scripts/check_power_revision.py --targets metal --revision $(PJC3_COMPACT_PREDOFF)/checks/power \
+		--reference $(PJC3_COMPACT)/checks/power
+
+# the change's power against the base's at full load and idle, item by item: spares taken with their new nets,
+# the opened regions, the drivers of touched nets and the rest, with the cost of tying each opened region open
+PJC3_COMPACT_PREDOFF_ITEMIZED := workload idle
+define instance_power
+PJC_LEVEL=$(1) PJC_TOP=pjc3_compact PJC_POWER_DEF=$(2)/final.def PJC_POWER_PARASITICS=$(2)/final.spef \
+	PJC_POWER_ACTIVITY=$(2)/checks/power/$(3).pins.saif PJC_POWER_INSTANCES=$(4) \
+	openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(4:.tsv=.log) 2>&1
+endef
+pjc3_compact_predoff-change-power: $(foreach load,$(PJC3_COMPACT_PREDOFF_ITEMIZED),$(PJC3_COMPACT_PREDOFF)/checks/power/$(load).rpt)
+	folder=$(PJC3_COMPACT_PREDOFF)/checks/power
+	for load in $(PJC3_COMPACT_PREDOFF_ITEMIZED); do
+	  test -s $(PJC3_COMPACT)/checks/power/$$load.pins.saif || { echo "no base activity for $$load"; exit 1; }
+	  $(call instance_power,pjc3_compact,$(PJC3_COMPACT),$$load,$$folder/base_$$load.instances.tsv)
+	  $(call instance_power,pjc3_compact_predoff,$(PJC3_COMPACT_PREDOFF),$$load,$$folder/$$load.instances.tsv)
+	  PJC_LEVEL=pjc3_compact_predoff PJC_TOP=pjc3_compact PJC_POWER_DEF=$(PJC3_COMPACT_PREDOFF)/final.def \
+		PJC_POWER_PARASITICS=$(PJC3_COMPACT_PREDOFF)/final.spef PJC_POWER_ACTIVITY=$$folder/$$load.pins.saif \
+		PJC_REGION_POWER=$$folder/$$load.regions.tsv \
+		openroad -no_init -no_splash -exit scripts/region_power.tcl > $$folder/$$load.regions.log 2>&1
+	  python3 scripts/change_power.py --load $$load --base $$folder/base_$$load.instances.tsv \
+		--change $$folder/$$load.instances.tsv --base-def $(PJC3_COMPACT)/final.def \
+		--change-def $(PJC3_COMPACT_PREDOFF)/final.def --nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt \
+		--regions $(PJC3_COMPACT)/spare_regions.tsv --region-power $$folder/$$load.regions.tsv
+	done
+
+# the metal-only change on the base's final database: the reference netlist's difference as a patch of spare
+# cells (flow/predoff_metal.tcl), the touched nets cut at the pins that change, the new pieces routed on
+# M1 to M4 with every other wire held, and the final stage on the result, which finds the base's fill in place
+PJC3_COMPACT_PREDOFF_METAL := flow/metal_eco.tcl flow/metal_route.tcl flow/metal_db.tcl flow/predoff_metal.tcl \
+	scripts/hold_wires.py
+ifeq ($(LEVEL),pjc3_compact_predoff)
+$(BASE)/final.odb: FORCE
+	$(PJC3_COMPACT_MAKE) final
+endif
+
+$(PJC3_COMPACT_PREDOFF)/metal.stamp: $(PJC3_COMPACT)/final.odb $(PJC3_COMPACT_PREDOFF)/synth.v FORCE
+	@$(call content_stamp,$(filter-out FORCE,$^) $(PJC3_COMPACT_PREDOFF_METAL) $(SHARED_FLOW) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+
 
 # continuous integration
 # The releases of pjc, the derivative pjc3, its speed grade pjc3_56g, its power revision pjc3_lp, the spare-cell base
@@ -723,15 +860,17 @@ pjc3_compact-spare-power: $(PJC3_COMPACT)/checks/power/workload.rpt
 # the internal-signal checks of its copy and the synthesis of its reference netlist. Last, the grade's, the
 # revision's and the base's floorplans are held to pjc3's outline and pins, once all four are placed. The compact
 # derivative gets its bench, its layout through the routed repair with the early checks, and its floorplan check;
-# its tree and routing are in that run, and its final stage, views, trials and power are left to make signoff.
+# its tree and routing are in that run, and its final stage, views, trials and power are left to make signoff. Its
+# metal revision gets its bench with the PRED_OFF run and the synthesis of its reference netlist.
 CI := build/ci
 CI_THREADS ?= 4
 ci:
 	python3 model/test_model.py
 	python3 model/make_cases.py --out tests/cases --check
-	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source pjc3_compact-source
+	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source pjc3_compact-source \
+		pjc3_compact_predoff-source
 	$(MAKE) --no-print-directory -j 7 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff \
-		ci-pjc3_compact ci-dropin THREADS=$(CI_THREADS)
+		ci-pjc3_compact ci-pjc3_compact_predoff ci-dropin THREADS=$(CI_THREADS)
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
@@ -785,6 +924,13 @@ ci-pjc3_compact: $(PJC3_COMPACT_SOURCE)/design.json ci-pjc3
 	signoff run signoff/pjc3_compact.toml --early $(PJC3_COMPACT)/place.def --out $(CI)/pjc3_compact_early
 	$(MAKE) pjc3_compact-floorplan-check PIN_ORDER_REFERENCE=$(PJC3)/place.def
 
+# the compact base's metal revision, whose RTL is pjc3_predoff's under the base's name: its bench with the PRED_OFF
+# run and the synthesis of its reference netlist; the metal stage needs the base's final layout and is left to
+# make signoff
+ci-pjc3_compact_predoff: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
+	signoff run signoff/pjc3_compact_predoff.toml --only lock,design,bench --out $(CI)/pjc3_compact_predoff_function
+	$(PJC3_COMPACT_PREDOFF_MAKE) synth
+
 ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
 		--drop-in $(PJC3)/place.def --utilization-max $(PJC3_56G_UTILIZATION_MAX)
@@ -794,7 +940,8 @@ ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 		--drop-in $(PJC3)/place.def
 
 clean:
-	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) $(PJC3_SPARE) $(PJC3_PREDOFF) $(PJC3_COMPACT) build/synth_*
+	rm -rf $(BUILD) $(FREEZE) $(PJC3) $(PJC3_56G) $(PJC3_LP) $(PJC3_SPARE) $(PJC3_PREDOFF) $(PJC3_COMPACT) $(PJC3_COMPACT_PREDOFF) \
+		build/synth_*
 
 include tools/flow.mk
 include tools/equiv.mk

@@ -10,7 +10,8 @@
 # pjc3_predoff is a metal-only change on its routed database and keeps its settings. pjc3_compact is the power
 # base in a smaller outline of its own, held at 290 rows of 2,940 sites (see the specification's compact
 # derivative), with pjc3's pins in pjc3's order along each edge from its own pin table, region gates over the
-# spare clock gates, and a placement density set from the row density of its bands.
+# spare clock gates, and a placement density set from the row density of its bands; pjc3_compact_predoff is the
+# first metal revision on its routed database and keeps its settings.
 set level_settings {
     pjc {
         outline {334 3380}
@@ -85,6 +86,7 @@ dict set level_settings pjc3_spare [dict merge [dict get $level_settings pjc3_lp
 dict set level_settings pjc3_predoff [dict get $level_settings pjc3_spare]
 dict set level_settings pjc3_compact [dict merge [dict get $level_settings pjc3_spare] \
     {outline {290 2940} outline_held 1 pins_from pjc3_compact placement_density 0.78 spare_regions 1}]
+dict set level_settings pjc3_compact_predoff [dict get $level_settings pjc3_compact]
 if {![dict exists $level_settings $level]} {
     error "levels: no settings for level $level"
 }

@@ -535,11 +535,26 @@ def main():
     parser.add_argument("--pin-order", metavar="DEF",
                         help="DEF of a level whose pin names, layers and order along each edge this one keeps in an "
                              "outline of its own")
+    parser.add_argument("--changed", metavar="DEF",
+                        help="final DEF of a metal-only change, whose outline, pins and pin order along each edge "
+                             "are checked against --drop-in, the base's final DEF, and nothing else")
     arguments = parser.parse_args()
     if (arguments.final is None) != (arguments.final_utilization_max is None):
         parser.error("--final and --final-utilization-max go together")
+    if arguments.changed and not arguments.drop_in:
+        parser.error("--changed needs --drop-in")
 
     checker = Checker()
+    if arguments.changed:
+        try:
+            library = Library(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
+            changed = Def(arguments.changed)
+            reference = Def(arguments.drop_in)
+            check_drop_in_outline(checker, changed, "changed", reference, library)
+            check_drop_in_pins(checker, changed, reference)
+        except (OSError, KeyError, ValueError) as error:
+            checker.result("inputs", [str(error)], "the check could not run")
+        return checker.verdict()
     try:
         library = Library(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
         floorplan = Def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))

@@ -15,6 +15,7 @@ IDLE_OF_FULL = 15.0
 PARTIAL_OF_FULL = 75.0
 SPARE_OF_REFERENCE = 101.0
 CHANGE_OF_REFERENCE = (99.0, 101.0)
+METAL_OF_REFERENCE = 101.0
 
 
 def cells_mw(path):
@@ -26,10 +27,13 @@ def main():
     parser = argparse.ArgumentParser(description="standard-cell power of a revision against the macro it replaces")
     parser.add_argument("--revision", required=True, help="folder of the revision's power reports (LOAD.rpt)")
     parser.add_argument("--reference", required=True, help="folder of the replaced macro's power reports")
-    parser.add_argument("--targets", choices=("revision", "spare", "change"), default="revision",
-                        help="the power revision's targets (default), the spare-cell base's or a metal-only change's")
-    parser.add_argument("--pending", action="append", default=[], choices=("full", "frozen", "frozen_reference", "idle",
-                                                                           "partial"),
+    parser.add_argument("--targets", choices=("revision", "spare", "change", "metal"), default="revision",
+                        help="the power revision's targets (default), the spare-cell base's, a metal-only change's "
+                             "at full load, or a metal revision's at full load, frozen full load, one of three and "
+                             "idle, each against the same load of its base")
+    parser.add_argument("--pending", action="append", default=[],
+                        choices=("full", "frozen", "frozen_reference", "idle", "partial", "idle_reference",
+                                 "partial_reference"),
                         help="a target that stays open after its attempts: it is still judged and printed, and a miss "
                              "of it alone ends as OPEN")
     parser.add_argument("--beside", metavar="FOLDER",
@@ -89,6 +93,13 @@ def main():
             ("full", f"full load within {CHANGE_OF_REFERENCE[1] - 100.0:.0f}% of the reference's full load",
              100.0 * full / reference_full, CHANGE_OF_REFERENCE),
         ],
+        "metal": [
+            (name, f"{NAMES[load]} at most {METAL_OF_REFERENCE - 100.0:.0f}% above the reference's "
+                   f"({revision[load] - reference[load]:+.4f} mW)",
+             100.0 * revision[load] / reference[load], METAL_OF_REFERENCE)
+            for name, load in (("full", "workload"), ("frozen", "frozen"), ("partial_reference", "partial"),
+                               ("idle_reference", "idle"))
+        ],
     }[arguments.targets] + [
         ("idle", f"idle at most {IDLE_OF_FULL:.0f}% of the revision's full load", 100.0 * revision["idle"] / full,
          IDLE_OF_FULL),
@@ -110,7 +121,7 @@ def main():
         else:
             failures += not met
             verdict = "PASS" if met else "FAIL"
-        print(f"{verdict} {text}: {value:.1f}%")
+        print(f"{verdict} {text}: {value:.{2 if arguments.targets == 'metal' else 1}f}%")
     if failures:
         return 1
     if missed_pending:
