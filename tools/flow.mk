@@ -113,3 +113,26 @@ $(PJC3_PREDOFF)/eco.odb $(PJC3_PREDOFF)/eco.def: $(PJC3_PREDOFF)/metal.stamp
 		--nets $(PJC3_PREDOFF)/metal_nets.txt --out $(PJC3_PREDOFF)/metal_spliced.def
 	PJC_BUILD=$(PJC3_PREDOFF) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PJC3_PREDOFF)/metal_db.log \
 		flow/metal_db.tcl
+
+# release 1.7: the compact base's metal revision, with the touched nets' base wiring kept (PJC_METAL_KEEP) and the
+# new pieces held to M2 to M4 (PJC_METAL_LAYERS) over pins on M1; the result is checked for rule violations
+METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+$(PJC3_COMPACT_PREDOFF)/eco.odb $(PJC3_COMPACT_PREDOFF)/eco.def: $(PJC3_COMPACT_PREDOFF)/metal.stamp
+	mkdir -p $(PJC3_COMPACT_PREDOFF)/reports
+	PJC_BUILD=$(PJC3_COMPACT_PREDOFF) PJC_METAL_KEEP=1 PJC_METAL_BASE=$(PJC3_COMPACT)/final.odb \
+		PJC_METAL_PATCH=flow/predoff_metal.tcl laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(PJC3_COMPACT_PREDOFF)/metal_eco.log flow/metal_eco.tcl
+	python3 scripts/hold_wires.py hold $(PJC3_COMPACT_PREDOFF)/metal_patched.def --nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt \
+		--pins $(PJC3_COMPACT_PREDOFF)/metal_pins.txt --layers M2-M4 --tech-lef $(METAL_TECH_LEF) \
+		--out $(PJC3_COMPACT_PREDOFF)/metal_scratch.def | tee $(PJC3_COMPACT_PREDOFF)/reports/metal_hold.txt
+	PJC_BUILD=$(PJC3_COMPACT_PREDOFF) PJC_METAL_LAYERS=M2-M4 laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(PJC3_COMPACT_PREDOFF)/metal_route.log flow/metal_route.tcl
+	python3 scripts/hold_wires.py splice $(PJC3_COMPACT_PREDOFF)/metal_patched.def \
+		--routed $(PJC3_COMPACT_PREDOFF)/metal_routed.def --nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt \
+		--pins $(PJC3_COMPACT_PREDOFF)/metal_pins.txt --layers M2-M4 --tech-lef $(METAL_TECH_LEF) \
+		--out $(PJC3_COMPACT_PREDOFF)/metal_spliced.def
+	PJC_BUILD=$(PJC3_COMPACT_PREDOFF) PJC_METAL_KEEP=1 laypnr -exit -no_init -no_splash -threads $(THREADS) \
+		-log $(PJC3_COMPACT_PREDOFF)/metal_db.log flow/metal_db.tcl
+	python3 scripts/hold_wires.py compare $(PJC3_COMPACT)/final.def $(PJC3_COMPACT_PREDOFF)/eco.def \
+		--nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt --pins $(PJC3_COMPACT_PREDOFF)/metal_pins.txt \
+		--held M5,M6,M7,M8,M9,V4,V5,V6,V7,V8 | tee $(PJC3_COMPACT_PREDOFF)/reports/metal_layers.txt
