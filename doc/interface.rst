@@ -645,3 +645,40 @@ flip-flops hold 0 from the first reset on. The region reset registers
 capture the reset of their clock's domain, and in capture they take it
 from the reset port through the reset bypass, as the design's own local
 reset registers do.
+
+Prediction off on the compact base, ``pjc3_compact_predoff``
+------------------------------------------------------------
+
+``pjc3_compact_predoff`` is ``pjc3_compact`` with PRED_OFF added in metal
+only, as ``pjc3_predoff`` added it to ``pjc3_spare``. Its module and view
+names are ``pjc3_compact``, and it is a drop-in for ``pjc3_compact``: the
+outline, pins and pin coordinates, pin order, layers, supply straps and
+the 16 scan ports are the base's. At its ports it is ``pjc3_predoff``
+cycle for cycle: CTRL bit 2 is PRED_OFF, and the register map, the cases
+and the firmware sequence of the section on ``pjc3_predoff`` hold as
+written there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pjc3_compact``
+     - ``pjc3_compact_predoff``
+   * - CTRL bit 2
+     - reads 0, writes ignored
+     - PRED_OFF (RW, reset 0)
+   * - masks
+     - all
+     - M1 to M4 and V1 to V3 change; every other layer is the base's
+   * - test patterns
+     - the base's
+     - regenerated (capture changes, below)
+
+In capture the change differs from the base: the two spare flip-flops that
+now hold CTRL's and the core's PRED_OFF capture on their load terms, the
+12 CDR pin registers, ``hrdata[2]`` and ``request_data[24]`` take new
+logic, and the spare region gates ``k02`` (``clk``) and ``r00`` (``hclk``)
+open only when those load terms are high, where the base opens them only
+in reset. Shift does not change: the chains are the base's in length,
+order and parity. Test patterns are generated again from the revision's
+netlist and chain table.

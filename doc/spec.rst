@@ -2084,3 +2084,202 @@ Every limit of ``pjc3`` and SIGNOFF PASS at 678 ps, with the die at most
 chain table. The mean ``clk`` arrival at the port registers is recorded
 beside ``pjc3``'s for the chip's balancing, and the order of the pins along
 each edge is checked against ``pjc3``'s.
+
+Prediction off on the compact base ``pjc3_compact_predoff`` (release 1.7)
+-------------------------------------------------------------------------
+
+``pjc3_compact_predoff`` is the first metal revision of ``pjc3_compact``:
+PRED_OFF, as ``pjc3_predoff`` added it to ``pjc3_spare``, made in metal
+only on the compact base's routed database as release 1.6 built it. Its
+module, netlist and view names are ``pjc3_compact``, and it is a drop-in
+for ``pjc3_compact``: outline, pins, pin order, layers, the M8 and M9 grid
+and the 16 scan ports are the base's. Its sources are the base's with the
+PRED_OFF patch applied after the freeze and power patches, as for
+``pjc3_predoff``, under the base's top module name, and at its ports it is
+``pjc3_predoff`` cycle for cycle. Configuration, timing at the pin, resets
+and the register table are those of the section on ``pjc3_predoff``; the
+level's bench copy carries the same PRED_OFF run. The base's synthesized
+netlist is ``pjc3_spare``'s under another name, so the patch of spare
+cells is release 1.5's (``flow/predoff_metal.tcl``), every pin that it
+names being found in the compact base's routed netlist on the same net.
+
+It is also the first change on a base with region gates. It opens the two
+regions whose spare flip-flops it takes and leaves the other twelve
+closed, and it holds its wiring to M1 to M4 with vias V1 to V3, so that
+the revision changes 7 masks where ``pjc3_predoff`` changed 13.
+
+Spares that the change takes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line takes the nearest free spare of its kind to the register that it
+serves. From the base's spare table and R16's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Spare
+     - Distance
+     - Region
+   * - ``cfg_pred_off``, the core's PRED_OFF, beside the core side of the
+       configuration transfer
+     - ``spare_g18_flop_0`` and its gate ``spare_g18_gate_0``
+     - 7.7 um from ``cfg_freeze``
+     - ``k02`` (``clk``)
+   * - ``ctrl_pred_off``, CTRL bit 2, in a register-block cluster
+     - ``spare_r00_flop_3`` and its gate ``spare_r00_gate_3``
+     - 2.4 um from ``ctrl_freeze``
+     - ``r00`` (``hclk``)
+   * - 12 ``AND2x2`` ahead of the ``cdr_pred_phase`` pin registers
+     - the ``cdr_out00`` and ``cdr_out01`` port clusters
+     - 1.1 um and more
+     - none
+   * - data gates of the two registers, the request data select and the
+       read-back (11 two-input gates)
+     - the nearest grid or register-block clusters
+     - a few um
+     - none
+
+The core's register stands beside ``cfg_freeze`` and ``copy_data[24]``, so
+its data gate and its load stay local in the south band, and only its
+output crosses the die to the twelve gates of the CDR output bank, which
+stand north of the centre line. ``pjc3_predoff`` had to go 31 um further
+for a spare whose reset branch kept its capture slack; on this base the
+spare gates take their enables from a register in each region, so the
+nearest spare serves.
+
+Room for the crossing net
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M1 carries the row rails and M2 and M4 run east-west, so within M1 to M4
+the crossing net runs north-south only on M3. Its column is bounded by the
+RAMs of interpolator pairs 4 (x 73.1 to 87.7 um, y 34.2 to 40.2 um) and 5
+(x from 91.2 um, y 22.2 to 28.2 um), whose obstructions cover M1 to M4, so
+the net climbs between them, from the spare at y 20.5 um to the bank at y
+41 to 44 um, and turns west on M2 or M4. M3 counted on R16's final
+database (``make pjc3_compact_predoff-track-room``, ``scripts/track_room.py``)
+in the column from x 87.8 to 91.1 um, 92 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Rows (um)
+     - M3 length used
+     - Tracks free over the whole band
+   * - strip
+     - 1.08 to 8.91
+     - 27.5%
+     - 2
+   * - south
+     - 8.91 to 40.23
+     - 24.1%
+     - 0
+   * - north
+     - 40.23 to 79.38
+     - 26.5%
+     - 0
+
+Over the net's own span, from y 20.5 to 44.0 um, no track is free
+throughout, but two pieces cross it: the track at x 89.433 um is free from
+20.50 to 41.48 um, and the one at x 91.053 um from there to 44.00 um, with
+one jog on M2 or M4 between them. Over the wider column from x 73 to 91 um,
+with the RAM's box counted as blocked, M3 use is 37.7% in the south band
+and 31.1% in the north band. The room is there, so the 7-mask target
+stands; if the router still cannot finish a net below M5, the record shows
+where and why, and M5 with V4 is added alone.
+
+Opening a region
+~~~~~~~~~~~~~~~~
+
+Each used spare's clock gate takes its register's functional enable: the
+core configuration's load enable (the enable of ``cfg_freeze``'s clock
+gate, high in the core's local reset and when a configuration is applied
+at a frame boundary) for ``spare_g18_gate_0``, and CTRL's load enable
+(local reset, or a configuration acknowledged without error) for
+``spare_r00_gate_3``. The region gate above it, ``spare_k02_region_gate``
+or ``spare_r00_region_gate``, moves from its region's enable net to that
+same net. The region's clock then runs only in the cycles in which the new
+register loads or its domain is in reset; in reset the region's other
+spare flip-flops, whose gates stay on the region's enable, clear as
+before, and ``scan_en`` still opens the region gate in shift. The other
+twelve region gates stay on their regions' enables.
+
+The region's tie-high (``spare_k02_region_open``, ``spare_r00_region_open``)
+is left unconnected for a later change whose register needs a free-running
+clock. Tying a region open costs, by R16's power record, 0.0350 mW for
+``k02`` and 0.0067 mW for ``r00`` at every load, against an expected cost
+of the region's clock pin and the few cycles in which the load enable is
+high for the opened enable. The idle target, 1% of the base's idle
+(R16: 1.870 mW, so 0.019 mW), would not hold the two tie-highs.
+
+Touched nets
+~~~~~~~~~~~~
+
+The nets that the change makes are routed whole. Existing nets that it
+touches keep their base wiring and are opened only at the pins that
+change: the twelve sum nets, which give up their pin register's D input
+and take the ``AND2x2``'s input; the D nets of ``request_data[24]`` and
+``hrdata[2]``, which give up the register's D input and feed the new
+select; the load enables of the two new registers, which gain the used
+gates' and the region gates' enables; the region enable nets of ``k02``
+and ``r00``, which give up those two pins; the nets that the new gates tap
+(register outputs, the local reset's inverse, the decode terms); and the
+spare clusters' tie nets that give up a pin. Each touched net loses only
+the wire that led to a pin that it gave up, back to where the rest of the
+net branches off, and never below a via to M5; only the pieces to the pins
+that it gains are routed, on M2 to M4 from pins on M1. No base wire on M5
+or above is removed. Every other net is held as it is, clock nets
+included.
+
+Sign-off's frozen comparison against the base's final DEF keeps the base's
+cells in their places (fill too), ports, pins, pin order and outline, and
+holds M5 to M9 and V4 to V8, with cells added, removed, moved and resized
+at zero and nets rerouted at most the change's own nets as goals.
+
+Timing
+~~~~~~
+
+The twelve ``AND2x2`` stand inside the 45 ps reserve that the base keeps
+on the paths into its port registers; the base's reserve trial left
+157.8 ps on the CDR output bank. Every limit of ``pjc3_compact`` holds at
+678 ps in every mode at SS and FF. Every spare gate's and region gate's
+enable keeps at least 20 ps of setup at SS in capture on the change's
+layout, the two moved region enables included: they now take a functional
+net where they took a region register's output.
+
+Capture and test
+~~~~~~~~~~~~~~~~
+
+In capture the two spare flip-flops that hold the PRED_OFF registers
+capture on their load terms, the 12 CDR pin registers, ``hrdata[2]`` and
+``request_data[24]`` take new logic, and regions ``k02`` and ``r00`` clock
+their spare flip-flops only when the load term is high (reset asserted
+through the bypass, or a load). Shift is unchanged: the chains keep the
+base's length, order and parity, with the two taken spares in their
+places. Patterns are regenerated from the revision's netlist.
+
+Power
+~~~~~
+
+With PRED_OFF at 0 the twelve ``AND2x2`` pass the sum and switch with it,
+which ``pjc3_predoff`` measured at 0.006 mW of full load; at idle the sum
+is still. The opened regions clock only on loads. Expected: each load
+within 0.1% of the base's, against targets of at most 1% above the base's
+at full load, frozen full load, one of three and idle, from the same run
+at TT (own check), with the change's gates, new wires and opened regions
+itemized and the tie-high's cost stated beside each opened enable's.
+
+Checks
+~~~~~~
+
+Equivalence is against the patched RTL's synthesized netlist with the
+base's spare flip-flops that the change leaves and the region cells as
+laid out, the two opened region gates on the reference's own nets for the
+two load enables. The project's checks on the change's routed layout:
+wiring and vias by layer against the base, with the masks that change;
+chains against the base's chain table with the taken spares; four-state
+reset of RTL and netlist; clock arrival at the port registers against the
+base's; the capture slack of every spare and region gate's enable; spares
+left by cluster; pin order per edge; power at five loads beside the
+base's.
