@@ -1109,3 +1109,180 @@ The review of the plan as taken up:
        the tree, the final stage's exemption and the power plan and
        settings.
      - Q5, Q7, Q8, Q9
+
+Release 1.7: the compact base's metal revision ``pjc3_compact_predoff``
+-----------------------------------------------------------------------
+
+The plan's review of the release gave three findings (N1 to N3), which the
+plan took up before the work began. The plan as taken up (the
+specification's and the interface's sections on the revision) and the
+metal stage's code were then read by a reviewer who had no part in them:
+the PRED_OFF patch of spare cells, the metal stage with its kept-wiring
+mode, the router and database steps, the wiring comparison, the
+equivalence reference with its opened regions, the enable slack and power
+scripts, the level's sign-off configuration and the base's region cells.
+This came before the metal stage first ran on the compact base. The
+reviewer read R16's build of the base (final DEF and netlist, parasitics,
+region table, chain table, power reports and activity), the revision's
+reference synthesis, release 1.5's change as built in R16, and a test run
+of the kept-wiring mode on release 1.5's base; timed the moved enables by
+the placement estimate on R16's database with the pins reconnected in
+memory; ran the kept-wiring cut on R16's DEF for the touched nets; and
+ran the layout tool's wiring check on the test run's result. The metal
+stage did not run on the base, so the slack and power figures below for
+the revision are estimates.
+
+The plan's own findings and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Fix in the plan
+     - Covered by
+   * - N1
+     - The core's PRED_OFF register takes a spare beside the
+       configuration transfer (``spare_g18_flop_0``, 7.7 um from
+       ``cfg_freeze``), so only its output crosses the die; the free M3
+       tracks along that column were counted on R16's base in every band
+       before the 7-mask target was taken.
+     - ``make pjc3_compact_predoff-track-room`` on R16's base (24.1 to
+       27.5% of M3 used in the column, the span crossed in two pieces);
+       the revision's wiring by layer and sign-off's frozen comparison
+   * - N2
+     - Touched nets keep their base wiring and are cut back only from the
+       pins that they lose; only new pieces are routed, on M2 to M4; the
+       frozen comparison holds M5 to M9 and V4 to V8.
+     - sign-off's frozen check and nets rerouted goal, and the wiring by
+       layer with held layers and dead ends, on the revision
+   * - N3
+     - Each opened region gate takes an enable of the change, not its
+       tie-high; the moved enables join the 20 ps capture check.
+     - the enable slack of the revision's layout; power at five loads
+       beside the base's, item by item, with the tie-high's cost
+
+Cases worked by the reviewer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 70 24
+
+   * - Case
+     - Outcome
+     - Findings
+   * - a
+     - A CTRL write with PRED_OFF alone: ``request_data[24]`` takes
+       ``hwdata[2]``, the core copies it, and at the frame boundary that
+       applies it the load enable opens ``spare_g18_gate_0`` (and, as
+       planned, ``spare_k02_region_gate``), the register loads 1 and the
+       twelve ``AND2x2`` give zero after the next edge, as the
+       specification's pin timing asks; CTRL loads on the acknowledge.
+       Right in logic; the ``k02`` enable is late.
+     - V1
+   * - b
+     - A core reset alone with PRED_OFF set: the load enable is high in
+       ``u_cdc``'s local reset, the register's data is 0, so it clears;
+       the region's other five spare flip-flops clear while their region
+       register and the load enable overlap, not traced to the cycle.
+     - V6
+   * - c
+     - A fabric reset alone with PRED_OFF set: CTRL's load enable is high
+       in ``u_regs``'s local reset, bit 2 clears, nothing is sent, and the
+       core keeps its PRED_OFF with the pin at zero, as the interface's
+       case table says. Right.
+     - none
+   * - d
+     - Scan with ``k02`` and ``r00`` opened: ``scan_en`` opens both levels
+       of gate, the chains keep the taken flip-flops on their chain nets;
+       in capture the taken flip-flops load on their load terms and the
+       others need the load term and their region register. The
+       reference models exactly that, and its two named pins sit on the
+       right nets of the reference synthesis; none of this had run.
+     - V2
+   * - e
+     - Touched nets with base wiring on M5 and above (``_021606_``,
+       ``net181``, ``_003462_`` on M5, the load enable ``_043336_`` on M6,
+       ``spare_k02_region_enable`` on M7, 10 of the 12 sum nets on M5):
+       every cut stops at the V4 stack, as planned, and leaves a dead end
+       on 10 sum nets and on the region enable net, whose unloaded 11.4 um
+       M7 branch stays over ``spare_g18``.
+     - V3
+   * - f
+     - Idle with both regions opened on their enables: the load enables
+       are 0 through R16's idle and full-load activity, so the estimate
+       is under 0.005 mW against the 0.019 mW that 1% of idle allows; the
+       tie-highs would cost 0.042 mW.
+     - V5
+
+Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The ``k02`` region gate on the core's load enable ``_043336_``
+       misses the 20 ps capture reserve. The net is driven by an
+       ``AO21x1`` and keeps 83.2 ps at ``clockgate$_23`` on the base
+       (R16, SS, measured); the region gate stands about 40 um away and
+       its clock arrives at 139 ps where the launching registers' arrive
+       at 261 ps. By the placement estimate the region gate's enable
+       falls from 384.4 to -19.8 ps (about +1 ps once the estimate's
+       pessimism is taken off), ``spare_g18_gate_0``'s to 31.9 ps, and
+       the base's own gate ``clockgate$_23`` from 62.3 to 17.1 ps.
+     - high
+     - The ``k02`` region gate takes an early superset of the load
+       enable, the core's local reset or a request in service, from a
+       spare ``NAND2x1`` of two registers' inverted outputs; only the
+       used spare gate stays on the load enable. The reference holds the
+       same gate on the same registers.
+     - the revision's enable slack; equivalence
+   * - V2
+     - The region move, ``free_region``, the reference's ``--opened`` and
+       the enable check on a moved enable had never run (release 1.5's
+       base has no regions), and none was seen to fail.
+     - medium
+     - Run on the compact base; the reference seen to fail on a pin that
+       is not in the reference synthesis and on a region named as opened
+       whose gate is still on its region's enable.
+     - the revision's runs; equivalence; the reference's failures
+       recorded in the run record
+   * - V3
+     - The stage's rule check passes a result with dead ends: the test
+       run's result had 0 rule violations and 8 dead ends by the layout
+       tool's wiring check, which sign-off can fail.
+     - medium
+     - The wiring comparison lists every dead end on the change's nets
+       and fails on any that does not hang from the held layers; the held
+       ones stand in the record.
+     - the revision's wiring by layer
+   * - V4
+     - The compact base's section on region gates still said that a
+       change opens a region by its tie-high and that the metal stage
+       does not yet do so.
+     - low
+     - Reworded as the base's plan, with a pointer to the revision.
+     - this review's commit
+   * - V5
+     - No window of the power workload applies a configuration or serves
+       a request, so the power check sees the opened regions closed.
+     - low
+     - Stated in the specification and the power record; the region's
+       open cost is given by the tie-high figure.
+     - the revision's power record
+   * - V6
+     - The plan did not show that the opened regions' other spare
+       flip-flops still clear in a short reset.
+     - low
+     - Traced: each region register and its domain's local reset register
+       take the same reset selection (``net1451`` on ``clk``,
+       ``_009766_`` on ``hclk``) at the same edge, so the region gate and
+       their gates are open together in every cycle of a reset.
+     - the specification's section; the reset simulations of RTL and
+       netlist

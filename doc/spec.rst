@@ -2002,24 +2002,24 @@ enables get a full cycle from a register a few micrometres away, far
 above the 20 ps capture reserve that the plan asks for at SS. The level's
 record lists the capture slack of every such enable, and a trial moves
 one spare gate's enable off its region's net on the routed database and
-reports what is left to the others.
+reports what is left to the others. These are the base's enables; an
+enable that a change moves onto one of its own nets is judged again on
+the change's layout.
 
 Opening a region in metal only. A change that takes a spare flip-flop
-gives its spare gate the change's enable, and must open the region gate:
-it moves the region gate's enable from the region's enable net to the
-output of the region's ``TIEHIx1``. The region's enable net, the taken
-cluster's tie-low net and the new tie net are routed again, in the lower
-metal layers of the region. The other regions stay closed, and in the
-opened region the other spare gates stay closed by their enables, so only
-their clock pins and the region's clock net switch again. The cost of
-reopening one region is about six ``ICGx1`` clock pins (about 2.2 uW each,
-R15's share per spare clock pin in ``pjc3_spare``) and the switching of
-some 60 to 80 um of clock wire, about 0.03 mW or 0.06% of full load. The
-level's power record states it for each region from the routed layout.
-The metal stage of release 1.5 passes region cells by when it looks for
-spares, but it does not yet tie a region gate open when it takes a spare
-flip-flop, and the equivalence reference keeps every region gate on its
-region's enable: a change on this base adds both.
+gives its spare gate the change's enable, and must open the region gate.
+As planned for this base, it moved the region gate's enable from the
+region's enable net to the output of the region's ``TIEHIx1``; the region
+then runs free. The other regions stay closed, and in the opened region
+the other spare gates stay closed by their enables, so only their clock
+pins and the region's clock net switch again. The cost of reopening one
+region is about six ``ICGx1`` clock pins (about 2.2 uW each, R15's share
+per spare clock pin in ``pjc3_spare``) and the switching of some 60 to
+80 um of clock wire, about 0.03 mW or 0.06% of full load. The level's
+power record states it for each region from the routed layout. The first
+change on this base opens its regions on enables instead, and keeps the
+tie-high for a register that needs a free clock (see the section on
+``pjc3_compact_predoff``).
 
 Sign-off sees an ordinary clock gate whose enable is a register, so every
 spare flip-flop has a clock in every mode (in ``pjc3_spare``'s first run a
@@ -2135,7 +2135,8 @@ serves. From the base's spare table and R16's placement:
      - 1.1 um and more
      - none
    * - data gates of the two registers, the request data select and the
-       read-back (11 two-input gates)
+       read-back (11 two-input gates), and the ``NAND2x1`` of the
+       ``k02`` region gate's enable
      - the nearest grid or register-block clusters
      - a few um
      - none
@@ -2197,13 +2198,31 @@ core configuration's load enable (the enable of ``cfg_freeze``'s clock
 gate, high in the core's local reset and when a configuration is applied
 at a frame boundary) for ``spare_g18_gate_0``, and CTRL's load enable
 (local reset, or a configuration acknowledged without error) for
-``spare_r00_gate_3``. The region gate above it, ``spare_k02_region_gate``
-or ``spare_r00_region_gate``, moves from its region's enable net to that
-same net. The region's clock then runs only in the cycles in which the new
-register loads or its domain is in reset; in reset the region's other
-spare flip-flops, whose gates stay on the region's enable, clear as
-before, and ``scan_en`` still opens the region gate in shift. The other
-twelve region gates stay on their regions' enables.
+``spare_r00_gate_3``. The region gate above it moves from its region's
+enable net to an enable that is high whenever that one is:
+
+- ``spare_r00_region_gate`` takes CTRL's load enable itself, which has
+  several hundred picoseconds of room on ``hclk``.
+- ``spare_k02_region_gate`` takes a superset of the core's load enable:
+  the core's local reset or a request in service (``u_cdc.state[1]``, set
+  in APPLY and SERVE), from a spare ``NAND2x1`` of the two registers'
+  inverted outputs beside them. The load enable itself ends a path from
+  the frame slot counter through the slot decode, and the region gate
+  hangs about 120 ps earlier in the ``clk`` tree than the registers that
+  launch it, so on the region gate it would leave about nothing of the
+  20 ps reserve (design review, V1). The superset comes from two
+  registers and one gate. It is high for the few cycles of each register
+  or configuration access that the crossing serves, and in reset.
+
+The region's clock then runs only in those cycles; the used spare's own
+gate still loads the new register on its exact load enable. In reset the
+region's other spare flip-flops, whose gates stay on the region's enable,
+clear as before: the region's reset register and the domain's local reset
+register (``u_cdc.local_rst``, ``u_regs.local_rst``) take the same reset
+selection at the same edge, so the region gate and their gates are open
+together for every cycle of a reset, however short. ``scan_en`` still
+opens the region gate in shift. The other twelve region gates stay on
+their regions' enables.
 
 The region's tie-high (``spare_k02_region_open``, ``spare_r00_region_open``)
 is left unconnected for a later change whose register needs a free-running
@@ -2240,6 +2259,9 @@ at zero and nets rerouted at most the change's own nets as goals.
 Timing
 ~~~~~~
 
+The used spare gate ``spare_g18_gate_0`` adds a load to the core's load
+enable, whose path from the slot counter keeps 83 ps at ``clockgate$_23``
+on the base (R16, SS); the base's own three gates on it lose some of that.
 The twelve ``AND2x2`` stand inside the 45 ps reserve that the base keeps
 on the paths into its port registers; the base's reserve trial left
 157.8 ps on the CDR output bank. Every limit of ``pjc3_compact`` holds at
@@ -2264,7 +2286,11 @@ Power
 
 With PRED_OFF at 0 the twelve ``AND2x2`` pass the sum and switch with it,
 which ``pjc3_predoff`` measured at 0.006 mW of full load; at idle the sum
-is still. The opened regions clock only on loads. Expected: each load
+is still. The opened regions clock only on loads, requests in service and
+resets. No window of the power workload applies a configuration or serves
+a request (the load enables are 0 throughout R16's activity), so the power
+check sees the opened regions closed and their enables still; what a
+region costs while open is the tie-high figure below. Expected: each load
 within 0.1% of the base's, against targets of at most 1% above the base's
 at full load, frozen full load, one of three and idle, from the same run
 at TT (own check), with the change's gates, new wires and opened regions
