@@ -736,10 +736,11 @@ PJC3_COMPACT_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact_pred
 	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv $(PJC3_COMPACT_PREDOFF_OPENED)" \
 	CHECK_UTILIZATION_ARGS="--held-max 72"
 
-# The two regions that the change opens, each with a pin of the reference netlist on the functional enable that its
-# gate takes in the layout: k02 (spare_g18) on the core configuration's load enable, which also clocks
-# cfg_pred_off, and r00 on CTRL's load enable, the select of ctrl_pred_off's data
-PJC3_COMPACT_PREDOFF_OPENED := --opened k02=_077719_/Y --opened r00=_077686_/Y
+# The two regions that the change opens, with the enable that each region gate takes in the layout, in the reference
+# netlist's terms: k02 (spare_g18) on a spare NAND2 of the inverted outputs of u_cdc's local reset and state[1],
+# an early superset of the core configuration's load enable, and r00 on CTRL's load enable, the select of
+# ctrl_pred_off's data
+PJC3_COMPACT_PREDOFF_OPENED := --opened k02=NAND2x1:u_cdc.local_rst/QN,u_cdc.state\[1\]/QN --opened r00=_077686_/Y
 
 $(PJC3_COMPACT_PREDOFF)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \

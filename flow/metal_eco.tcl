@@ -131,10 +131,10 @@ proc gate {kind name near inputs} {
     }
 }
 
-# flop CLOCK NAME near INSTANCE DATA ENABLE ?SPARE?: a spare flip-flop on CLOCK, the nearest or the one named,
-# with its own clock gate's functional enable. Its inverted output keeps its scan chain net, which the patch
-# names =NAME.
-proc flop {clock name near data enable {named ""}} {
+# flop CLOCK NAME near INSTANCE DATA ENABLE ?SPARE? ?REGION_ENABLE?: a spare flip-flop on CLOCK, the nearest or
+# the one named, with its own clock gate's functional enable. Its inverted output keeps its scan chain net, which
+# the patch names =NAME. A region gate above it takes REGION_ENABLE where given, else the same enable.
+proc flop {clock name near data enable {named ""} {region_enable ""}} {
     set anchor [find_inst $near]
     set pattern [expr {$clock eq "hclk" ? "spare_r*" : "spare_g*"}]
     set spare [nearest_spare SDFHx1 $anchor 0 [expr {$named eq "" ? $pattern : $named}]]
@@ -149,11 +149,12 @@ proc flop {clock name near data enable {named ""}} {
     set ::alias($name) $chain
 
     # A spare gate under a region gate needs its region opened. The region gate takes the used gate's functional
-    # enable, so that the region's clock runs only when the new register loads or its domain is in reset, and
-    # scan_en still opens it in shift; the region's tie-high is left for a register that needs a free clock.
+    # enable, or an early superset of it that the patch names, so that the region's clock runs only when the new
+    # register loads or its domain is in reset, and scan_en still opens it in shift; the region's tie-high is left
+    # for a register that needs a free clock.
     set driver [driver_past_buffers [[$gate findITerm CLK] getNet]]
     if {$driver ne "" && [regexp {^spare_(.+)_region_gate$} [$driver getName] -> region]} {
-        set functional [[$gate findITerm ENA] getNet]
+        set functional [expr {$region_enable eq "" ? [[$gate findITerm ENA] getNet] : [signal_net $region_enable $anchor]}]
         if {[[$driver findITerm ENA] getNet] ne $functional} {
             if {[string match spare_*_region_enable [[$driver findITerm ENA] getNet] getName]]} {
                 rewire [$driver findITerm ENA] $functional

@@ -31,10 +31,19 @@ connect {u_regs.hrdata[2]$_DFF_P_/D} =predoff_read_data
 # output bank. On pjc3_spare a used spare's clock gate leaves its reset branch, which is then routed again, and in
 # capture the reset port's budget leaves the branches by u_cdc 7 ps; the spare comes from a cluster whose branch
 # keeps 40 ps, 32 um away (with the nearest, g29, the branch missed by 6.6 ps). A base with region gates takes
-# the spare gates' enables from a register in each region, so there the nearest spare serves.
+# the spare gates' enables from a register in each region, so there the nearest spare serves. Its region gate
+# hangs early in the tree, where the load enable itself, which ends a path from the frame slot counter, leaves
+# about nothing of the 20 ps reserve; the gate takes instead an early superset from two registers, the core's
+# local reset or a request in service (state[1], in APPLY and SERVE), by a spare NAND2 of their inverted outputs.
 gate NOR2x1 predoff_config_data {u_cdc.cfg_freeze$_DFFE_PP_} {A _073437_/Y B {u_cdc.copy_data[24]$_DFFE_PP_/QN}}
-set core_spare [expr {[$block findInst spare_k00_region_gate] eq "NULL" ? "spare_g05_flop_0" : ""}]
-flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} $core_spare
+if {[$block findInst spare_k00_region_gate] eq "NULL"} {
+    flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} spare_g05_flop_0
+} else {
+    gate NAND2x1 predoff_config_region {u_cdc.local_rst$_DFF_P_} \
+        {A {u_cdc.local_rst$_DFF_P_/QN} B {u_cdc.state[1]$_DFFE_PP_/QN}}
+    flop clk predoff_config_n {u_cdc.cfg_freeze$_DFFE_PP_} =predoff_config_data {clockgate$_23/ENA} "" \
+        =predoff_config_region
+}
 
 # the CDR pin registers take zero while the core holds PRED_OFF
 for {set bit 0} {$bit < 12} {incr bit} {

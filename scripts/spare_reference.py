@@ -51,14 +51,37 @@ def main():
     if set(resets) != set(RESETS) or not all(resets.values()):
         raise SystemExit(f"spare_reference: the reset selections are missing from {arguments.synth}")
 
-    opened = {}
-    for item in arguments.opened:
-        region, _, pin = item.partition("=")
+    # An opened region's enable is a pin of the synthesized netlist, or a two-input cell of the layout's spares on
+    # two such pins (CELL:PIN,PIN), which the reference then holds too. A register may be named without the suffix
+    # that synthesis gives its cell name.
+    synth_cells = instances(synth)
+
+    def synth_net(item, pin):
         instance, _, pin_name = pin.rpartition("/")
-        nets = [pins.get(pin_name) for master, name, pins in instances(synth) if name.lstrip("\\") == instance]
-        if not region or len(nets) != 1 or not nets[0]:
-            raise SystemExit(f"spare_reference: --opened {item}: no pin {pin} in {arguments.synth}")
-        opened[region] = nets[0]
+        nets = [pins.get(pin_name) for master, name, pins in synth_cells
+                if name.lstrip("\\") == instance or name.lstrip("\\").startswith(instance + "$")]
+        if len(nets) != 1 or not nets[0]:
+            raise SystemExit(f"spare_reference: --opened {item}: no single pin {pin} in {arguments.synth}")
+        return nets[0]
+
+    opened = {}
+    opened_cells = []
+    for item in arguments.opened:
+        region, _, enable_pin = item.partition("=")
+        if not region:
+            raise SystemExit(f"spare_reference: --opened {item}: no region")
+        if ":" in enable_pin:
+            cell, _, inputs = enable_pin.partition(":")
+            inputs = inputs.split(",")
+            if len(inputs) != 2:
+                raise SystemExit(f"spare_reference: --opened {item}: a cell takes two pins")
+            a, b = (synth_net(item, pin) for pin in inputs)
+            opened[region] = f"spare_{region}_reference_opened"
+            opened_cells += [f"  wire {opened[region]};",
+                             f"  {cell}_ASAP7_75t_L spare_{region}_reference_open (.A({a} ), .B({b} ), "
+                             f".Y({opened[region]}));"]
+        else:
+            opened[region] = synth_net(item, enable_pin)
 
     layout = instances(Path(arguments.layout).read_text())
     flops = {name: pins for master, name, pins in layout
@@ -69,7 +92,7 @@ def main():
 
     lines = ["  // spare flip-flops and their clock gates, as the layout adds them (scripts/spare_reference.py)",
              "  wire spare_reference_low;",
-             "  TIELOx1_ASAP7_75t_L spare_reference_tie (.L(spare_reference_low));"]
+             "  TIELOx1_ASAP7_75t_L spare_reference_tie (.L(spare_reference_low));"] + opened_cells
 
     # region gates: a register of the domain's reset, its inverse as the enable of the region gate and of the
     # region's spare clock gates, and the region gate's output as their clock
