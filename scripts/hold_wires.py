@@ -6,7 +6,9 @@ special wiring, which the router keeps as it is. 'hold' writes that copy; 'splic
 entries from the copy once routed and puts them into the patched DEF, leaving every other line of it as it was.
 'compare' checks a changed layout against its base: the same components, special nets and wiring of every other
 net, and it lists the layers that the changed nets take in each, the wire segments and vias added and removed on
-every layer over all nets, and the masks that change.
+every layer over all nets, and the masks that change. With --pins it also checks that every pin of a changed net
+is reached, and lists the changed nets' dead ends, which pass only where the stub climbs to a --held layer before
+a fork or a pin.
 
 With --pins (the pin file that metal_eco.tcl writes under PJC_METAL_KEEP=1) a net that the change touches keeps
 its base wiring. 'hold' cuts back the wire that served a pin the net lost, up to a branch or a kept pin, and
@@ -14,7 +16,9 @@ removes nothing above --layers, where a dangling stub is left instead. Cut piece
 left below its minimum area are put back. The kept wire is held as special wiring with the kept pins. The gained
 pins form a scratch net of their own with an IO pin that takes the place of the kept wire piece nearest to them,
 which is left out of the held wiring so that the two don't short in the router's view. 'splice' joins the new
-piece to the kept wire, less what the router drew over the tap. Nets that the change makes are routed whole.
+piece to the kept wire, less what the router drew over the tap. Kept wire that then leads nowhere from the new
+piece's fork, on the layers that the change may alter, is cut back to that fork, unless the metal left there would
+fall below its minimum area or the wire below its minimum length. Nets that the change makes are routed whole.
 """
 
 import argparse
@@ -311,6 +315,25 @@ def overlap(first, second):
     return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
 
 
+def touching_groups(shapes):
+    """The shapes, (number, box) each, in groups of shapes that touch one another, in order of first member."""
+    groups = list(range(len(shapes)))
+
+    def root(index):
+        while groups[index] != index:
+            groups[index] = groups[groups[index]]
+            index = groups[index]
+        return index
+    for first in range(len(shapes)):
+        for second in range(first + 1, len(shapes)):
+            if overlap(shapes[first][1], shapes[second][1]):
+                groups[root(first)] = root(second)
+    members = {}
+    for index, (number, box) in enumerate(shapes):
+        members.setdefault(root(index), []).append((number, box))
+    return list(members.values())
+
+
 def wire_box(start, end, half=0):
     return (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
             max(start[0], end[0]) + half, max(start[1], end[1]) + half)
@@ -436,21 +459,7 @@ class Wiring:
             for layer, area in min_area.items():
                 shapes = [(number, box) for number in range(len(self.pieces)) if self.alive[number]
                           for box in self.metal(number, layer, pads, widths)]
-                groups = list(range(len(shapes)))
-
-                def root(index):
-                    while groups[index] != index:
-                        groups[index] = groups[groups[index]]
-                        index = groups[index]
-                    return index
-                for first in range(len(shapes)):
-                    for second in range(first + 1, len(shapes)):
-                        if overlap(shapes[first][1], shapes[second][1]):
-                            groups[root(first)] = root(second)
-                members = {}
-                for index, (number, box) in enumerate(shapes):
-                    members.setdefault(root(index), []).append((number, box))
-                for group in members.values():
+                for group in touching_groups(shapes):
                     numbers = {number for number, _ in group}
                     nearby = {other for number in numbers for others in self.neighbours[number] for other in others
                               if other in dead and any(overlap(box, mine) for box in
@@ -706,9 +715,119 @@ def trimmed(statements, kept, vias):
     return result
 
 
+def min_lengths(tech_lef, units):
+    """The longer side of each layer's MINSIZE in DEF units, the shortest wire that the layer takes."""
+    lengths = {}
+    layer = None
+    for line in Path(tech_lef).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "VIA":
+            layer = None
+        elif layer and len(words) >= 3 and words[0] == "MINSIZE":
+            lengths[layer] = round(max(float(words[1]), float(words[2])) * units)
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+    return lengths
+
+
+def remainder_check(wiring, gone, widths, pads, min_area, min_length):
+    """Why removing the pieces GONE would leave metal short of its minimum area or a wire short of its minimum
+    length, or None."""
+    layers = set()
+    for number in gone:
+        piece = wiring.pieces[number]
+        layers |= {piece["layer"]} if piece["kind"] != "via" else {layer for layer, _ in piece["ends"]}
+    edge = {other for number in gone for others in wiring.neighbours[number] for other in others
+            if wiring.alive[other]}
+    for layer in sorted(layers & set(min_area)):
+        shapes = [(number, box) for number in range(len(wiring.pieces)) if wiring.alive[number]
+                  for box in wiring.metal(number, layer, pads, widths)]
+        for group in touching_groups(shapes):
+            if {number for number, _ in group} & edge and union_area([box for _, box in group]) < min_area[layer]:
+                return f"{layer} left at the fork would be below its minimum area"
+
+    for index, number in {wiring.pieces[number]["source"] for number in gone
+                          if wiring.pieces[number]["kind"] == "wire"}:
+        parts = [other for other, piece in enumerate(wiring.pieces) if piece["source"] == (index, number)]
+        layer = wiring.pieces[parts[0]]["layer"]
+        run = 0
+        for other in parts + [None]:
+            if other is not None and wiring.alive[other]:
+                (_, start), (_, end) = wiring.pieces[other]["ends"]
+                run += abs(end[0] - start[0]) + abs(end[1] - start[1])
+                continue
+            if run and run + widths[layer] < min_length.get(layer, 0):
+                return f"the {layer} wire shortened to the fork would be below its minimum length"
+            run = 0
+    return None
+
+
+def trim_remainders(statements, kept_count, vias, pads, widths, net_pins, held, min_area, min_length):
+    """Cut kept wiring that hangs from the new piece's fork and leads nowhere back to that fork. The first
+    KEPT_COUNT statements are the kept wire. Returns the statements, [(layer, length)] removed and
+    [(layer, point, length, reason)] left."""
+    removed = []
+    left = {}
+    while True:
+        wiring = Wiring(statements, vias)
+        target = None
+        for number, end, layer, walked, layers, reaches, stop in loose_ends(wiring, pads, widths, net_pins, held):
+            if reaches and stop != "pin":
+                continue
+            key = (layer, wiring.pieces[number]["ends"][end][1])
+            if key in left:
+                continue
+            length = stub_length(wiring, walked)
+            if any(wiring.pieces[other]["source"][0] >= kept_count for other in walked):
+                left[key] = (length, "the stub lies on the new piece")
+            elif stop == "pin":
+                left[key] = (length, "the stub ends at a pin")
+            elif stop is None:
+                left[key] = (length, "the stub has no fork")
+            else:
+                target = (key, walked, length)
+                break
+        if target is None:
+            break
+
+        key, walked, length = target
+        gone = set(walked)
+        for number in walked:
+            wiring.alive[number] = False
+        # patches of the kept wire that only filled out the remainder go with it
+        for number, piece in enumerate(wiring.pieces):
+            if (piece["kind"] == "rect" and piece["source"][0] < kept_count and piece["layer"] not in held
+                    and any(other in gone for others in wiring.neighbours[number] for other in others)
+                    and not any(wiring.alive[other] and wiring.pieces[other]["kind"] != "rect"
+                                for others in wiring.neighbours[number] for other in others)):
+                wiring.alive[number] = False
+                gone.add(number)
+        reason = remainder_check(wiring, gone, widths, pads, min_area, min_length)
+        if reason:
+            left[key] = (length, reason)
+            continue
+        result = wiring.kept_statements()
+        kept_count = len(result) - (len(statements) - kept_count)
+        statements = result
+        removed.append((key[0], length))
+    return statements, removed, [(layer, point, length, reason) for (layer, point), (length, reason) in left.items()]
+
+
 def splice_keep(arguments, text, routed):
     plan = keep_plan(text, arguments)
     vias = via_layers(arguments.tech_lef, text)
+    order = layer_order(arguments.tech_lef)
+    metals, cuts = layer_range(arguments.layers, order)
+    held = set(order) - metals - cuts
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    default_widths = {layer: round(width * units) for layer, width in layer_widths(arguments.tech_lef).items()}
+    rule_widths = rules(text, units)
+    min_area, pads = lef_rules(arguments.tech_lef, units)
+    pads.update(def_via_pads(text))
+    min_length = min_lengths(arguments.tech_lef, units)
+    pins = pin_shapes(arguments.pins)
     scratch = {step.get("piece", name): name for name, step in plan.items() if step["whole"] or step["gained"]}
     new = {scratch[net_name(entry)]: entry for entry in entries(sections(routed, "NETS").group(2))
            if net_name(entry) in scratch}
@@ -731,6 +850,22 @@ def splice_keep(arguments, text, routed):
         statements = list(step["kept"])
         if step["gained"]:
             statements += trimmed(routing(new[name])[1], step["kept"], vias)
+
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", step["head"])
+        widths = {**default_widths, **(rule_widths.get(rule.group(1), {}) if rule else {})}
+        net_pins = [shape for state in ("kept", "gained") for shapes in pins[name].get(state, {}).values()
+                    for shape in shapes]
+        statements, removed, left = trim_remainders(statements, len(step["kept"]), vias, pads, widths, net_pins,
+                                                    held, min_area, min_length)
+        if removed:
+            lengths = {}
+            for layer, length in removed:
+                lengths[layer] = lengths.get(layer, 0) + length
+            print(f"hold_wires: {name} trimmed back to its fork: "
+                  + ", ".join(f"{length / units:.3f} um of {layer}" for layer, length in sorted(lengths.items())))
+        for layer, point, length, reason in left:
+            where = f"{layer} ({point[0] / units:.3f}, {point[1] / units:.3f})" if len(point) == 2 else layer
+            print(f"hold_wires: {name} keeps a dead end at {where}, {length / units:.3f} um of wire, since {reason}")
         result.append(step["head"] + "\n      + ROUTED " + "\n      NEW ".join(statements) + " ;\n")
     text = with_section(text, "NETS", result)
     Path(arguments.out).write_text(text)
@@ -838,6 +973,7 @@ def compare(arguments):
     faults += mask_changes(arguments, base, base_nets, final_nets)
     if arguments.pins:
         faults += opens(arguments, final, final_nets, changed)
+        faults += dead_ends(arguments, base, final, base_nets, final_nets, changed)
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     if outside:
@@ -930,6 +1066,183 @@ def opens(arguments, final, final_nets, changed):
     return faults
 
 
+def def_via_pads(text):
+    """Each DEF via's metal by layer, from its rectangles or its via rule's cut array and enclosures."""
+    pads = {}
+    match = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.M | re.S)
+    if not match:
+        return pads
+    for entry in entries(match.group(1)):
+        name = net_name(entry)
+        pads[name] = {}
+        for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+            pads[name].setdefault(layer, []).append((int(x1), int(y1), int(x2), int(y2)))
+        if "+ VIARULE" not in entry:
+            continue
+        if re.search(r"\+ (ORIGIN|OFFSET|PATTERN)\b", entry):
+            raise SystemExit(f"hold_wires: via {name} has an origin, offset or pattern, which is not handled")
+        values = {}
+        for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2), ("LAYERS", 3)):
+            found = re.search(rf"\+ {key}" + r" (\S+)" * count, entry)
+            if not found:
+                raise SystemExit(f"hold_wires: via {name} has no {key}")
+            values[key] = found.groups()
+        cut_x, cut_y = (int(value) for value in values["CUTSIZE"])
+        space_x, space_y = (int(value) for value in values["CUTSPACING"])
+        rows, columns = (int(value) for value in values["ROWCOL"])
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in values["ENCLOSURE"])
+        half_x = (columns * cut_x + (columns - 1) * space_x) // 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) // 2
+        bottom, _, top = values["LAYERS"]
+        pads[name][bottom] = [(-half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y)]
+        pads[name][top] = [(-half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y)]
+    return pads
+
+
+def end_metal(wiring, number, end, pads, widths):
+    """The metal at one end of a piece: a wire end's square, a via's pad on that layer, or the whole patch."""
+    piece = wiring.pieces[number]
+    layer, where = piece["ends"][end]
+    if piece["kind"] == "rect":
+        return layer, [wiring.shapes[piece["source"][0]][piece["source"][1]][3]]
+    if piece["kind"] == "wire":
+        half = widths[layer] // 2
+        return layer, [(where[0] - half, where[1] - half, where[0] + half, where[1] + half)]
+    name = wiring.shapes[piece["source"][0]][piece["source"][1]][1]
+    boxes = pads.get(name, {}).get(layer)
+    if not boxes:
+        raise SystemExit(f"hold_wires: via {name} has no pad on {layer}")
+    return layer, [(where[0] + box[0], where[1] + box[1], where[0] + box[2], where[1] + box[3]) for box in boxes]
+
+
+def stub(wiring, number, end, pins, held):
+    """Walk from a dead end along the wiring while it neither forks nor meets a pin. Returns the pieces walked, the
+    layers that they are on, whether one is on a held layer, and where the walk stopped: 'pin', a fork as
+    (layer, point), or None at a second dead end."""
+    walked = [number]
+    layers = []
+    reaches = False
+    while True:
+        piece = wiring.pieces[number]
+        for layer in [piece["layer"]] + [layer for layer, _ in piece["ends"]]:
+            if layer not in layers:
+                layers.append(layer)
+            reaches = reaches or layer in held
+        if any(wiring.touches(piece, pin) for pin in pins):
+            return walked, layers, reaches, "pin"
+        far = [index for index in range(len(piece["ends"])) if index != end]
+        onward = {other for index in far for other in wiring.neighbours[number][index]
+                  if wiring.pieces[other]["kind"] != "rect" and other not in walked}
+        if not onward:
+            return walked, layers, reaches, None
+        following = onward.pop()
+        entry = [index for index, others in enumerate(wiring.neighbours[following]) if number in others]
+        if onward or len(entry) != 1:
+            return walked, layers, reaches, piece["ends"][far[0]]
+        number, end = following, entry[0]
+        walked.append(number)
+
+
+def loose_ends(wiring, pads, widths, net_pins, held):
+    """Each end of a net's wiring that meets no other shape of it and no pin, with the stub that hangs from it:
+    (piece, end, layer, walked, layers, reaches, stop) as stub() gives them."""
+    metal = {}
+    for number, piece in enumerate(wiring.pieces):
+        if piece["kind"] == "rect":
+            continue
+        for layer in {layer for layer, _ in piece["ends"]}:
+            metal.setdefault(layer, []).extend((number, box) for box in wiring.metal(number, layer, pads, widths))
+
+    found = []
+    for number, piece in enumerate(wiring.pieces):
+        for end, others in enumerate(wiring.neighbours[number]):
+            if any(wiring.pieces[other]["kind"] != "rect" for other in others):
+                continue
+
+            # metal of a shape that the piece meets at its other end does not join this one, as with a short
+            # wire inside a via's pad
+            layer, boxes = end_metal(wiring, number, end, pads, widths)
+            behind = {number}.union(*(others for index, others in enumerate(wiring.neighbours[number])
+                                      if index != end))
+            if any(overlap(box, other) for box in boxes for other_number, other in metal.get(layer, [])
+                   if other_number not in behind):
+                continue
+            if any(pin_layer == layer and overlap(box, pin) for box in boxes for pin_layer, pin in net_pins):
+                continue
+
+            found.append((number, end, layer, *stub(wiring, number, end, net_pins, held)))
+    return found
+
+
+def stub_length(wiring, walked):
+    return sum(abs(first[0] - second[0]) + abs(first[1] - second[1])
+               for (_, first), (_, second) in (wiring.pieces[other]["ends"] for other in walked
+                                               if wiring.pieces[other]["kind"] == "wire"))
+
+
+def dead_ends(arguments, base, final, base_nets, final_nets, changed):
+    """Ends of the changed nets' wiring that meet no other shape of the net and no pin of it. One whose stub
+    reaches a held layer before a fork or a pin was left by the cut and is accepted, every other is a fault. Patches
+    join nothing, since they only fill out metal."""
+    vias = via_layers(arguments.tech_lef, final)
+    base_vias = via_layers(arguments.tech_lef, base)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", final, re.M).group(1))
+    default_widths = {layer: round(width * units) for layer, width in layer_widths(arguments.tech_lef).items()}
+    rule_widths = rules(final, units)
+    _, pads = lef_rules(arguments.tech_lef, units)
+    pads.update(def_via_pads(final))
+    pins = pin_shapes(arguments.pins)
+    held = {layer for layer in (arguments.held or "").split(",") if layer}
+
+    def microns(layer, point):
+        return f"{layer} ({point[0] / units:.3f}, {point[1] / units:.3f})"
+
+    found = []
+    for name in sorted(changed):
+        head, statements = routing(final_nets.get(name, ""))
+        if not statements:
+            continue
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        widths = {**default_widths, **(rule_widths.get(rule.group(1), {}) if rule else {})}
+        net_pins = [shape for state in ("kept", "gained") for shapes in pins.get(name, {}).get(state, {}).values()
+                    for shape in shapes]
+        # a net that shares no shape with its base was routed whole
+        whole = not set(net_shapes(base_nets.get(name, ""), base_vias)) & set(net_shapes(final_nets[name], vias))
+        wiring = Wiring(statements, vias)
+        for number, end, layer, walked, layers, reaches, stop in loose_ends(wiring, pads, widths, net_pins, held):
+            piece = wiring.pieces[number]
+            length = stub_length(wiring, walked)
+            if piece["kind"] == "rect":
+                box = wiring.shapes[piece["source"][0]][piece["source"][1]][3]
+                point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            else:
+                point = piece["ends"][end][1]
+            kind = "held" if reaches and stop != "pin" and not whole else "fault"
+            if whole:
+                why = "net routed whole"
+            elif kind == "held":
+                why = f"stub reaches {' '.join(sorted(held & set(layers)))}"
+            else:
+                why = f"stub stays on {' '.join(layers)}"
+            if stop == "pin":
+                ending = "a pin"
+            elif stop:
+                ending = f"a fork at {microns(*stop)}"
+            else:
+                ending = "a second dead end"
+            count = f"{len(walked)} piece" + ("s" if len(walked) > 1 else "")
+            found.append((kind, f"{name} {microns(layer, point)}",
+                          f"{why}, {count} and {length / units:.3f} um of wire up to {ending}"))
+
+    for kind, where, why in found:
+        print(f"compare: dead end {where} {kind}: {why}")
+    faults = [f"dead end {where}: {why}" for kind, where, why in found if kind == "fault"]
+    print(f"compare: dead ends of {len(changed)} changed nets: {len(found) - len(faults)} held, {len(faults)} fault")
+    if not faults:
+        print(f"PASS dead ends: {len(found)}, each on a stub that reaches a held layer")
+    return faults
+
+
 def keep_options(command):
     command.add_argument("--pins", help="pin file of metal_eco.tcl: touched nets keep their base wiring")
     command.add_argument("--layers", default="M2-M4", help="routing layers of the change, M1 and the vias up to "
@@ -959,7 +1272,8 @@ def main():
     command.add_argument("--tech-lef", default=str(Path(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms",
                                                        "asap7", "lef", "asap7_tech_1x_201209.lef")))
     command.add_argument("--held", help="layers that must not change, such as M5,M6,M7,M8,M9,V4,V5,V6,V7,V8")
-    command.add_argument("--pins", help="pin file of metal_eco.tcl: every changed net's pins must be connected")
+    command.add_argument("--pins", help="pin file of metal_eco.tcl: every changed net's pins must be connected, "
+                         "and its dead ends must climb to a held layer")
     arguments = parser.parse_args()
     if arguments.command == "splice" and arguments.pins and not arguments.tech_lef:
         parser.error("splice --pins needs --tech-lef")
