@@ -541,6 +541,9 @@ compact-predoff-picture:
 	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_COMPACT_PREDOFF)/final.def runs/pjc3_compact_predoff_final.png \
 		--lef-folder $(FLOW_HOME)/platforms/asap7/lef --taken --new-wires $(PJC3_COMPACT)/final.def \
 		--nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt
+	$(PYTHON_EXE) scripts/spare_picture.py $(PJC3_COMPACT_PREDOFF)/final.def runs/pjc3_compact_predoff_change.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef --taken --new-wires $(PJC3_COMPACT)/final.def \
+		--nets $(PJC3_COMPACT_PREDOFF)/metal_nets.txt --window 66 0 110 50
 
 # the spares' part of the base's full load
 pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt

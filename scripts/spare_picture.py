@@ -47,6 +47,9 @@ def wire_segments(text, nets):
             layer, last = tokens.pop(0), None
             while tokens:
                 token = tokens.pop(0)
+                if token == "RECT":
+                    del tokens[:6]
+                    continue
                 if token != "(":
                     continue
                 values = []
@@ -70,6 +73,8 @@ def main():
     parser.add_argument("--new-wires", metavar="BASE_DEF", help="the base's final DEF, against which the change's new "
                                                                 "wire segments are drawn")
     parser.add_argument("--nets", help="the change's nets, one a line, for --new-wires")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this box of the die, in um")
     arguments = parser.parse_args()
     if bool(arguments.new_wires) != bool(arguments.nets):
         parser.error("--new-wires and --nets go together")
@@ -139,8 +144,13 @@ def main():
         properties.width = 4 if name == "region" else 2 if name in ("spare", "taken") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
+    if arguments.window:
+        x0, y0, x1, y1 = arguments.window
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+        height = round(arguments.width * (y1 - y0) / (x1 - x0))
+    else:
+        view.zoom_fit()
+        height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.out, arguments.width, height)
     print(f"spare_picture: {counts['cell']} cells, {counts['macro']} macros, {counts['spare']} spares, "
           f"{counts['taken']} taken, {counts['region']} region cells, {counts['wire']} new wire segments, "
