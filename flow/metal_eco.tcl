@@ -156,11 +156,11 @@ proc flop {clock name near data enable {named ""} {region_enable ""}} {
     if {$driver ne "" && [regexp {^spare_(.+)_region_gate$} [$driver getName] -> region]} {
         set functional [expr {$region_enable eq "" ? [[$gate findITerm ENA] getNet] : [signal_net $region_enable $anchor]}]
         if {[[$driver findITerm ENA] getNet] ne $functional} {
-            if {[string match spare_*_region_enable [[$driver findITerm ENA] getNet] getName]]} {
+            if {[string match spare_*_region_enable [[[$driver findITerm ENA] getNet] getName]]} {
                 rewire [$driver findITerm ENA] $functional
                 puts "metal eco: region $region opened on [$functional getName] for [$spare getName]"
             } else {
-                error "metal eco: region $region is already open on [[$driver findITerm ENA] getNet] getName]"
+                error "metal eco: region $region is already open on [[[$driver findITerm ENA] getNet] getName]"
             }
         }
     }
