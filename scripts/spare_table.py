@@ -5,7 +5,8 @@ spare whose master, threshold or place differs, or that one side lacks. --unused
 spares that a change has not taken: a gate whose output drives nothing, and a flip-flop, with its clock gate,
 whose data input is still on its cluster's tie cell. The cells of a spare region (its reset register, enable
 inverter, region gate and tie-high) are listed in the table under their region but are not spares; --unused
-names the region gates whose enable a change has moved onto the region's tie-high.
+names the region gates whose enable a change has moved off the region's enable net, onto its tie-high or a net of
+the change.
 """
 
 import argparse
@@ -185,9 +186,16 @@ def main():
     print(f"total    {total:>6} {left:>6}  ({total - left} taken)")
     gates = [row["cell"] for row in rows if row["cell"].endswith("_region_gate")]
     if gates:
-        opened = [gate for gate in gates if pins.get((gate, "ENA")) is not None
-                  and pins.get((gate, "ENA")) == pins.get((gate.replace("_region_gate", "_region_open"), "H"))]
-        print(f"region gates {len(gates)}, opened by a change: {' '.join(opened) if opened else 'none'}")
+        # a region gate is opened when its enable has left the region's enable net: onto its tie-high, or onto a
+        # net of the change
+        opened = []
+        for gate in gates:
+            enable = pins.get((gate, "ENA"))
+            region_enable = gate.replace("_region_gate", "_region_enable")
+            if enable is None or enable != region_enable:
+                tie = pins.get((gate.replace("_region_gate", "_region_open"), "H"))
+                opened.append(f"{gate} ({'tie-high' if enable is not None and enable == tie else f'on {enable}'})")
+        print(f"region gates {len(gates)}, opened by a change: {', '.join(opened) if opened else 'none'}")
     return 0
 
 
