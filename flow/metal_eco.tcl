@@ -116,7 +116,10 @@ proc rewire {iterm net} {
         $iterm disconnect
         $old setDoNotTouch $old_held
     }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_held
     mark $net
     $inst setDoNotTouch $held
 }
