@@ -42,7 +42,7 @@ VIEW_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach corner,$(VIEW_
 	$(foreach mode,func shift capture,$(TOP)_$(mode).sdc)
 
 .PHONY: synth counts spare-reference $(LAYOUT_STAGES) gds views pjc-views level-views pjc3-source pjc3-views pjc3-internal pjc3_56g-source pjc3_56g-views pjc3_56g-internal pjc3_lp-source pjc3_lp-views pjc3_spare-source pjc3_spare-views pjc3_predoff-source pjc3_predoff-views freeze freeze-eco freeze-views freeze-checks freeze-records freeze-internal pictures early \
-	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact compact-picture pjc3_compact_predoff-source pjc3_compact_predoff-views pjc3_compact_predoff-internal pjc3_compact_predoff-track-room pjc3_compact_predoff-dropin pjc3_compact_predoff-records pjc3_compact_predoff-power-targets pjc3_compact_predoff-change-power release-pjc3_compact_predoff ci-pjc3_compact_predoff compact-predoff-picture clean FORCE
+	signoff $(addprefix release-,$(RELEASE_LINES)) release-pjc3-layout release-pjc3_56g-layout release-pjc3_lp-layout release-pjc3_spare-layout release-pjc3_compact-layout records paths pjc3_56g-dropin pjc3_lp-dropin pjc3_lp-power-targets pjc3_lp-internal ci ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff pjc3_spare-internal pjc3_spare-dropin pjc3_spare-spares pjc3_spare-table spare-pictures pjc3_spare-spare-power pjc3_spare-power-targets pjc3_predoff-internal pjc3_predoff-records pjc3_predoff-dropin pjc3_predoff-power-targets pjc3_compact-source pjc3_compact-pins pjc3_compact-views pjc3_compact-internal pjc3_compact-floorplan-check pjc3_compact-layout-checks pjc3_compact-spares pjc3_compact-table pjc3_compact-power-targets pjc3_compact-spare-power ci-pjc3_compact compact-picture pjc3_compact_predoff-source pjc3_compact_predoff-views pjc3_compact_predoff-internal pjc3_compact_predoff-track-room pjc3_compact_predoff-dropin pjc3_compact_predoff-records pjc3_compact_predoff-power-targets pjc3_compact_predoff-change-power release-pjc3_compact_predoff ci-pjc3_compact_predoff compact-predoff-picture pjc3_compact_predoff-lib-compare clean FORCE
 
 synth: $(BUILD)/synth.v
 counts: $(BUILD)/counts.txt
@@ -801,6 +801,13 @@ pjc3_compact_predoff-dropin: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
 		$(LAYOUT_SESSION) scripts/enable_slack.tcl > $(PJC3_COMPACT_PREDOFF)/reports/enable_slack.log 2>&1 || status=1
 	cat $(PJC3_COMPACT_PREDOFF)/reports/enable_slack.rpt || status=1
 	exit $$status
+
+# the revision's timing views against the base's, table by table, at SS and FF
+pjc3_compact_predoff-lib-compare:
+	for corner in $(VIEW_CORNERS); do
+	  python3 scripts/compare_lib.py $(PJC3_COMPACT)/views/pjc3_compact_$$corner.lib \
+		$(PJC3_COMPACT_PREDOFF)/views/pjc3_compact_$$corner.lib --top 8
+	done
 
 # the records of the change's final layout: its clock trees and worst paths by class (no tree or placement of its
 # own)
