@@ -899,9 +899,64 @@ function every region gate is closed, so the spares draw no clock power.
 
 A metal-only change that takes a spare flip-flop gives its spare gate the
 change's enable, and opens the region: the region gate's enable moves
-from the region's enable net to the output of the region's tie-high cell
-(``spare_<region>_region_open``). The other regions stay closed. Reopening
-one region costs the clock pins of its spare gates and its clock net, as
-the level's power record states by region. The change's equivalence
-reference must follow the opened region (``scripts/spare_reference.py``
-does from the layout's netlist).
+from the region's enable net either to an enable of the change, so that
+the region clocks only when the new register loads or in reset (as the
+first revision, ``pjc3_compact_predoff``, does), or to the output of the
+region's tie-high cell (``spare_<region>_region_open``) for a register
+that needs a free clock. The other regions stay closed. Reopening one
+region by its tie-high costs the clock pins of its spare gates and its
+clock net, as the level's power record states by region. The change's
+equivalence reference follows the opened region
+(``scripts/spare_reference.py`` from the layout's netlist, with the
+enable named in the reference's terms).
+
+The metal revision ``pjc3_compact_predoff`` (release 1.7)
+--------------------------------------------------------
+
+``pjc3_compact_predoff`` is ``pjc3_compact`` with CTRL bit 2, PRED_OFF,
+made in metal only, as ``pjc3_predoff`` was on ``pjc3_spare``. It is a
+drop-in for ``pjc3_compact``: every cell, the fill, the outline, the pins
+and their order, the supply straps and the scan ports are the base's. Its
+views stand in ``build/pjc3_compact_predoff/views`` under the macro's file
+names (``pjc3_compact.lef`` and so on), and the Liberty library and the GDS
+library are named ``pjc3_compact_predoff``, with a comment line in the
+LEF, netlist and SDC files naming the revision. The interface
+description gives PRED_OFF, its edges at the CDR pin and the firmware
+sequence, which writes TONE_EN and then CTRL, PRED_OFF included, after a
+fabric reset alone.
+
+For a chip that already holds the base:
+
+- Masks. The change's wiring is on M2 to M4 with vias V1 to V3 and their
+  pads, so seven masks change: M1 (the pads of new V1 vias), V1, M2, V2,
+  M3, V3 and M4. M5 to M9, V4 to V8, the base layers and the fill are the
+  base's, which sign-off's frozen comparison holds; the revision's record
+  lists the shapes added and removed by layer. ``pjc3_predoff`` changed
+  13 masks (M1 to M7, V1 to V6).
+- Views. The LEF abstract is the base's pin for pin and shape for shape
+  (``scripts/compare_lef.py``), with the supply pins listed first and a
+  comment line added. The SDC files differ from the base's in their
+  comment line alone. The GDS, the netlist, the SPEF and the Liberty
+  timing change. In the Liberty views the register port's timing moves
+  most: ``hwdata[2]`` and ``hwdata[24]`` now reach the request data
+  select, so their setup to ``hclk`` grows (``hwdata[2]`` by about 69 ps
+  at SS), and the ``hclk`` minimum period that the model states grows by
+  about 60 ps at SS, far inside the 2.5 ns period. The core ports, whose
+  bits come from registers at the pins, move by a few picoseconds
+  (``make pjc3_compact_predoff-lib-compare`` lists the largest
+  differences).
+- Clocks. The clock trees are untouched; the mean ``clk`` arrival at the
+  port registers is the base's within 0.1 ps at SS and FF, so the chip's
+  balancing stands.
+- Test. The chains are the base's in length, parity and order, and shift
+  does not change. In capture the two spare flip-flops that now hold
+  CTRL's and the core's PRED_OFF load on their load terms, the 12 CDR pin
+  registers, ``hrdata[2]`` and ``request_data[24]`` take new logic, and
+  the spare regions ``k02`` (``clk``) and ``r00`` (``hclk``) open when
+  their new enables are high: ``k02`` on the core's local reset or a
+  request in service, ``r00`` on CTRL's load enable. Test patterns are
+  generated again from the revision's netlist and the base's chain table.
+- Spares. The change took 28 of the base's 1,591 spares; the rest are
+  counted by cluster in the revision's record. Both regions' tie-highs
+  are still free for a later change that needs a free-running clock, at
+  the cost the base's power record gives for each region.

@@ -448,6 +448,62 @@ macros over the core. All runs used eight threads.
      - 0
      - 7,899, 75.3%
      - release_1_6.rst, pjc3_compact.rst
+   * - T1
+     - 57e1f3f (working tree)
+     - the metal stage's routing with the touched nets' wiring given to
+       the router, on a copy of R16's ``pjc3_spare`` with release 1.5's
+       patch; dropped, the router tore up the kept wiring
+     -
+     -
+     -
+     -
+     -
+     - the base's
+     - pjc3_compact_predoff.rst
+   * - T2
+     - 57e1f3f (working tree)
+     - the kept-wiring mode on the same copy: 466 um of new wire, M5 and
+       above unchanged, 8 dead ends by the layout tool's wiring check
+     -
+     -
+     -
+     - 0
+     - 0
+     - the base's
+     - pjc3_compact_predoff.rst
+   * - D1
+     - 1395cc6
+     - ``pjc3_compact_predoff``'s metal stage on the compact base, stopped
+       in the region move on a bracket
+     -
+     -
+     -
+     -
+     -
+     - the base's
+     - pjc3_compact_predoff.rst
+   * - D2
+     - 1395cc6 with the fix of 61f017b
+     - the metal stage, stopped by the wiring comparison on one dead end
+       past a tap
+     -
+     -
+     -
+     - 0
+     - 0
+     - the base's
+     - pjc3_compact_predoff.rst
+   * - D3
+     - 2bbac39 with the fix of 61f017b
+     - the metal stage with the trim to the final stage; sign-off passed
+       every check but the record, which only a recording run writes
+     - +5.7 (sign-off +9.5)
+     - 0
+     - sign-off +5.5
+     - 0
+     - 0
+     - the base's (0 cells added, removed, moved or resized)
+     - pjc3_compact_predoff.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -482,6 +538,15 @@ and the change equal to M4 (release_1_5.rst). ``pjc3_spare_final.png``
 shows R15's base with its spares in red, and ``pjc3_predoff_final.png``
 the change with the spares that it took in yellow, both drawn by
 ``scripts/spare_picture.py`` (``make spare-pictures``).
+
+The runs T1 and T2 try the metal stage's kept-wiring mode on a copy of
+R16's ``pjc3_spare`` with release 1.5's patch, and D1 to D3 make the
+metal revision ``pjc3_compact_predoff`` on the compact base's final
+database as R16 built it (pjc3_compact_predoff.rst); their figures are the
+revision's. ``pjc3_compact_predoff_final.png`` and
+``pjc3_compact_predoff_change.png`` show the revision with the spares that
+it took in yellow and its new wire segments in magenta, over the whole die
+and over the change (``make compact-predoff-picture``).
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the
