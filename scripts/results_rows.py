@@ -54,8 +54,12 @@ def main():
         full = loads["workload"]
         partial = (f"{100 * loads['partial'] / full:.1f}%" if engines == 3 else
                    f"{100 * loads['partial'] / full:.1f}% (one of four) to {100 * loads['half'] / full:.1f}% (two of four)")
+        hold = {corner: min(value for key, value in figures.items()
+                            if key.startswith("hold_slack_") and key.endswith(f"_{corner}_ns"))
+                for corner in ("SS", "FF")}
         print(f"{level} | {report['verdict']} {passed} | {1e3 * figures['setup_slack_ns']:+.1f} | "
-              f"{1e3 * figures['hold_slack_ns']:+.1f} | {figures['die_area_um2']:.1f} | {figures['placed_cells']} | "
+              f"{1e3 * hold['SS']:+.1f}, {1e3 * hold['FF']:+.1f} | {figures['die_area_um2']:.1f} | "
+              f"{figures['placed_cells']} | "
               f"{full:.2f} | {100 * loads['idle'] / full:.1f}% | {partial} | {float(rails['VDD']):.2f}% | "
               f"{float(rails['VSS']):.2f}% | {figures['power_mw']:.3f}")
     return 0
