@@ -302,8 +302,12 @@ def check_pins(checker, layout):
 
 
 def check_layers(checker, flow):
+    # The metal stages route only a change's own nets on a finished base, within layers that the change's
+    # comparison with its base holds (hold_wires.py compare --held); the layout's layers are the flow's others'.
     calls = []
     for path in sorted(glob.glob(os.path.join(flow, "*.tcl"))):
+        if os.path.basename(path).startswith("metal_"):
+            continue
         with open(path) as source:
             for line in source:
                 if line.strip().startswith("set_routing_layers"):
