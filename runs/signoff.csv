@@ -69,6 +69,20 @@ pjc3_compact,setup_slack_ns,0.009491
 pjc3_compact,synth_cells,46869
 pjc3_compact,timed_endpoints,49861
 pjc3_compact,wire_length_um,259698
+pjc3_compact_predoff,bench_words_per_cycle,1
+pjc3_compact_predoff,cell_area_um2,7898.77
+pjc3_compact_predoff,core_area_um2,12430.9
+pjc3_compact_predoff,die_area_um2,12947.6
+pjc3_compact_predoff,excepted_endpoints,578
+pjc3_compact_predoff,exceptions,10
+pjc3_compact_predoff,hold_slack_ns,0.005513
+pjc3_compact_predoff,max_delays_ns,0.678
+pjc3_compact_predoff,period_ns,0.678
+pjc3_compact_predoff,power_mw,45.4699
+pjc3_compact_predoff,setup_slack_ns,0.009491
+pjc3_compact_predoff,synth_cells,47216
+pjc3_compact_predoff,timed_endpoints,49867
+pjc3_compact_predoff,wire_length_um,260040
 pjc3_lp,bench_words_per_cycle,1
 pjc3_lp,cell_area_um2,7692.98
 pjc3_lp,core_area_um2,14010.8
