@@ -1149,18 +1149,21 @@ The plan's own findings and the runs that cover them:
        before the 7-mask target was taken.
      - ``make pjc3_compact_predoff-track-room`` on R16's base (24.1 to
        27.5% of M3 used in the column, the span crossed in two pieces);
-       the revision's wiring by layer and sign-off's frozen comparison
+       D3 and R17: the crossing net on M3 and M4, seven masks, sign-off's
+       frozen comparison passed
    * - N2
      - Touched nets keep their base wiring and are cut back only from the
        pins that they lose; only new pieces are routed, on M2 to M4; the
        frozen comparison holds M5 to M9 and V4 to V8.
-     - sign-off's frozen check and nets rerouted goal, and the wiring by
-       layer with held layers and dead ends, on the revision
+     - D3 and R17: sign-off's frozen check and goals passed (66 nets);
+       42 touched nets kept their wiring, M5 and above unchanged, one held
+       dead end
    * - N3
      - Each opened region gate takes an enable of the change, not its
        tie-high; the moved enables join the 20 ps capture check.
-     - the enable slack of the revision's layout; power at five loads
-       beside the base's, item by item, with the tie-high's cost
+     - D3 and R17: every enable 20 ps and more (moved ones 77.5 to
+       440.3 ps); idle +0.0006 mW against the base's, regions 0.0006 and
+       0.0002 mW on their enables against 0.0355 and 0.0069 mW tied open
 
 Cases worked by the reviewer:
 
@@ -1242,7 +1245,8 @@ Findings:
        spare ``NAND2x1`` of two registers' inverted outputs; only the
        used spare gate stays on the load enable. The reference holds the
        same gate on the same registers.
-     - the revision's enable slack; equivalence
+     - D2 to D3 and R17: ``spare_k02_region_gate`` 343.6 ps,
+       ``spare_g18_gate_0`` 77.5 ps; equivalence passed
    * - V2
      - The region move, ``free_region``, the reference's ``--opened`` and
        the enable check on a moved enable had never run (release 1.5's
@@ -1251,8 +1255,9 @@ Findings:
      - Run on the compact base; the reference seen to fail on a pin that
        is not in the reference synthesis and on a region named as opened
        whose gate is still on its region's enable.
-     - the revision's runs; equivalence; the reference's failures
-       recorded in the run record
+     - D3 and R17 (regions opened, equivalence passed); the reference's
+       two failures and the stage's probes (a second enable in an opened
+       region stops it, ``free_region``) in the run record
    * - V3
      - The stage's rule check passes a result with dead ends: the test
        run's result had 0 rule violations and 8 dead ends by the layout
@@ -1261,21 +1266,22 @@ Findings:
      - The wiring comparison lists every dead end on the change's nets
        and fails on any that does not hang from the held layers; the held
        ones stand in the record.
-     - the revision's wiring by layer
+     - D2 (stopped on a remainder past a tap), D3 and R17 (trimmed; one
+       held dead end); a stub added to a new net seen to fail
    * - V4
      - The compact base's section on region gates still said that a
        change opens a region by its tie-high and that the metal stage
        does not yet do so.
      - low
      - Reworded as the base's plan, with a pointer to the revision.
-     - this review's commit
+     - the review's commit (731ac4b)
    * - V5
      - No window of the power workload applies a configuration or serves
        a request, so the power check sees the opened regions closed.
      - low
      - Stated in the specification and the power record; the region's
        open cost is given by the tie-high figure.
-     - the revision's power record
+     - the specification's power section and the run record
    * - V6
      - The plan did not show that the opened regions' other spare
        flip-flops still clear in a short reset.
@@ -1285,4 +1291,4 @@ Findings:
        ``_009766_`` on ``hclk``) at the same edge, so the region gate and
        their gates are open together in every cycle of a reset.
      - the specification's section; the reset simulations of RTL and
-       netlist
+       netlist on D3 and R17

@@ -937,7 +937,7 @@ For a chip that already holds the base:
   (``scripts/compare_lef.py``), with the supply pins listed first and a
   comment line added. The SDC files differ from the base's in their
   comment line alone. The GDS, the netlist, the SPEF and the Liberty
-  timing change. In the Liberty views the register port's timing moves
+  timing change. In R17's Liberty views the register port's timing moves
   most: ``hwdata[2]`` and ``hwdata[24]`` now reach the request data
   select, so their setup to ``hclk`` grows (``hwdata[2]`` by about 69 ps
   at SS), and the ``hclk`` minimum period that the model states grows by
@@ -945,8 +945,8 @@ For a chip that already holds the base:
   bits come from registers at the pins, move by a few picoseconds
   (``make pjc3_compact_predoff-lib-compare`` lists the largest
   differences).
-- Clocks. The clock trees are untouched; the mean ``clk`` arrival at the
-  port registers is the base's within 0.1 ps at SS and FF, so the chip's
+- Clocks. The clock trees are untouched; in R17 the mean ``clk`` arrival
+  at the port registers is the base's within 0.1 ps at SS and FF, so the chip's
   balancing stands.
 - Test. The chains are the base's in length, parity and order, and shift
   does not change. In capture the two spare flip-flops that now hold
@@ -956,7 +956,7 @@ For a chip that already holds the base:
   their new enables are high: ``k02`` on the core's local reset or a
   request in service, ``r00`` on CTRL's load enable. Test patterns are
   generated again from the revision's netlist and the base's chain table.
-- Spares. The change took 28 of the base's 1,591 spares; the rest are
+- Spares. The change took 28 of the base's 1,591 spares (R17); the rest are
   counted by cluster in the revision's record. Both regions' tie-highs
   are still free for a later change that needs a free-running clock, at
   the cost the base's power record gives for each region.

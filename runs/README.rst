@@ -504,6 +504,20 @@ macros over the core. All runs used eight threads.
      - 0
      - the base's (0 cells added, removed, moved or resized)
      - pjc3_compact_predoff.rst
+   * - R17
+     - c449433
+     - release run of releases 1.0 to 1.7 from a clean checkout: releases
+       1.0 to 1.6 equal to R16; SIGNOFF PASS for ``pjc``, ``pjc-freeze``,
+       ``pjc3``, ``pjc3_spare``, ``pjc3_predoff`` (step run again),
+       ``pjc3_compact`` and ``pjc3_compact_predoff``, SIGNOFF OPEN for the
+       grade and the revision as released; the metal revision equal to D3
+     - metal revision sign-off +9.5
+     - 0
+     - sign-off +5.5
+     - 0
+     - 0
+     - the base's
+     - release_1_7.rst, pjc3_compact_predoff.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -543,7 +557,8 @@ The runs T1 and T2 try the metal stage's kept-wiring mode on a copy of
 R16's ``pjc3_spare`` with release 1.5's patch, and D1 to D3 make the
 metal revision ``pjc3_compact_predoff`` on the compact base's final
 database as R16 built it (pjc3_compact_predoff.rst); their figures are the
-revision's. ``pjc3_compact_predoff_final.png`` and
+revision's. The release run R17 rebuilt the eight earlier levels equal to
+R16 and the revision equal to D3 (release_1_7.rst). ``pjc3_compact_predoff_final.png`` and
 ``pjc3_compact_predoff_change.png`` show the revision with the spares that
 it took in yellow and its new wire segments in magenta, over the whole die
 and over the change (``make compact-predoff-picture``).

@@ -110,8 +110,10 @@ Runs
        only ``record`` failed, which only a recording run writes; every own
        check passed (below)
    * - R17
-     - the release run
-     - see the release record
+     - the release run (release_1_7.rst)
+     - final DEF equal to D3's; SIGNOFF PASS, 29 passed, and
+       ``--release`` PASS, 30 passed; every own check and power figure
+       below as in D3
 
 Spares, nets and layers
 -----------------------

@@ -59,7 +59,7 @@ rail (at most 2.5%); `power_mw` is sign-off's estimate.
 
 Only a verdict of SIGNOFF PASS is signed off. The release bars
 (`signoff run --release`) passed on R17's build for
-`pjc3_compact_predoff` (RELEASE_BAR), on R16's build for `pjc3_compact`,
+`pjc3_compact_predoff` (30 passed, record 16 of 16), on R16's build for `pjc3_compact`,
 on R15's build for `pjc3_spare` and `pjc3_predoff`, and on R14's build for
 `pjc`, `pjc-freeze` and `pjc3`. On R14's build they failed for `pjc3_56g`
 and `pjc3_lp` on their open rows, since they allow nothing open.
