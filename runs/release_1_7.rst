@@ -86,7 +86,9 @@ in and passed.
 pjc3_compact_predoff: 30 passed``, record 16 of 16. The bars of the earlier
 levels were not run again, since their builds equal R16's.
 
-CI_TEXT
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed on e9c98c6 in
+25 minutes, after R17; the commits after it change only records and
+documents.
 
 Targets and results
 -------------------
