@@ -878,7 +878,8 @@ $(PJC3_COMPACT_PREDOFF)/metal.stamp: $(PJC3_COMPACT)/final.odb $(PJC3_COMPACT_PR
 # revision's and the base's floorplans are held to pjc3's outline and pins, once all four are placed. The compact
 # derivative gets its bench, its layout through the routed repair with the early checks, and its floorplan check;
 # its tree and routing are in that run, and its final stage, views, trials and power are left to make signoff. Its
-# metal revision gets its bench with the PRED_OFF run and the synthesis of its reference netlist.
+# metal revision gets its bench with the PRED_OFF run and mutants, its internal-signal checks, and the synthesis of
+# its reference netlist with the early check on it.
 CI := build/ci
 CI_THREADS ?= 4
 ci:
@@ -942,11 +943,16 @@ ci-pjc3_compact: $(PJC3_COMPACT_SOURCE)/design.json ci-pjc3
 	$(MAKE) pjc3_compact-floorplan-check PIN_ORDER_REFERENCE=$(PJC3)/place.def
 
 # the compact base's metal revision, whose RTL is pjc3_predoff's under the base's name: its bench with the PRED_OFF
-# run and the synthesis of its reference netlist; the metal stage needs the base's final layout and is left to
-# make signoff
+# run and sign-off's mutants, the internal-signal checks with their mutants, and the synthesis of its reference
+# netlist with the early check of the constraints on it; the metal stage needs the base's final layout and is left
+# to make signoff
 ci-pjc3_compact_predoff: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
-	signoff run signoff/pjc3_compact_predoff.toml --only lock,design,bench --out $(CI)/pjc3_compact_predoff_function
+	signoff run signoff/pjc3_compact_predoff.toml --only lock,design,bench,mutants \
+		--out $(CI)/pjc3_compact_predoff_function
+	$(MAKE) pjc3_compact_predoff-internal
 	$(PJC3_COMPACT_PREDOFF_MAKE) synth
+	signoff run signoff/pjc3_compact_predoff.toml --early $(PJC3_COMPACT_PREDOFF)/synth.v \
+		--out $(CI)/pjc3_compact_predoff_early
 
 ci-dropin: ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare
 	python3 scripts/check_floorplan.py --build $(PJC3_56G) --package $(PJC3_56G_SOURCE)/rtl/pjc_pkg.sv \
