@@ -518,6 +518,20 @@ macros over the core. All runs used eight threads.
      - 0
      - the base's
      - release_1_7.rst, pjc3_compact_predoff.rst
+   * - R18
+     - dff5cd3
+     - release run of releases 1.0 to 1.7 from a clean checkout on a new
+       machine, no step failed: every sign-off figure equal to R17's
+       (``runs/signoff.csv`` unchanged by its ``--record`` runs), the same
+       verdicts; final DEF checksums recorded; ``--release`` PASS for
+       ``pjc3_compact_predoff``
+     - metal revision sign-off +9.5
+     - 0
+     - sign-off +5.5
+     - 0
+     - 0
+     - the base's
+     - release_1_7.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -558,7 +572,8 @@ R16's ``pjc3_spare`` with release 1.5's patch, and D1 to D3 make the
 metal revision ``pjc3_compact_predoff`` on the compact base's final
 database as R16 built it (pjc3_compact_predoff.rst); their figures are the
 revision's. The release run R17 rebuilt the eight earlier levels equal to
-R16 and the revision equal to D3 (release_1_7.rst). ``pjc3_compact_predoff_final.png`` and
+R16 and the revision equal to D3, and R18 repeated every sign-off figure
+of R17 from the release commit (release_1_7.rst). ``pjc3_compact_predoff_final.png`` and
 ``pjc3_compact_predoff_change.png`` show the revision with the spares that
 it took in yellow and its new wire segments in magenta, over the whole die
 and over the change (``make compact-predoff-picture``).

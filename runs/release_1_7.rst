@@ -29,8 +29,8 @@ checks seen to fail, and the power.
    x 66 to 110 um, y 0 to 50 um, run D3, whose final DEF R17 rebuilt byte
    for byte.
 
-R17: the release run
---------------------
+R17: the first release run
+--------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit c449433
 with an empty build folder, eight layout threads a line, alone on the
@@ -87,8 +87,60 @@ pjc3_compact_predoff: 30 passed``, record 16 of 16. The bars of the earlier
 levels were not run again, since their builds equal R16's.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed on e9c98c6 in
-25 minutes, after R17; the commits after it change only records and
-documents.
+25 minutes, after R17.
+
+R18: the release run of the release commit
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit dff5cd3
+(code equal to 70bdc24) with an empty build folder, on a new machine with
+an empty HOME, alone on it, eight layout threads a line. The run started at
+14:10 and ended at 15:45 UTC (95 minutes). Every line finished and no step
+failed, so R18 stands without the steps that R17 ran again. Its
+``--record`` runs rewrote ``runs/signoff.csv`` with every row equal to the
+committed ones from R16 and R17, figure for figure. R17's build went with
+its machine, so its final DEFs could not be compared with R18's byte for
+byte; R18's checksums stand below for the next release to compare with.
+
+Sign-off verdicts::
+
+    SIGNOFF PASS pjc3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN pjc3_56g (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN pjc3_lp (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc3_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc3_predoff: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc3_compact_predoff: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc3_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pjc-freeze: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``pjc3_56g``'s frozen tool row was tried again in R18 with signoff 1.6d and
+stops as before (``Module `pjc3_56g' not found``).
+
+``signoff run signoff/pjc3_compact_predoff.toml --release`` on R18's build,
+alone, gave ``SIGNOFF PASS pjc3_compact_predoff: 30 passed``, record 16 of
+16 (9 minutes).
+
+The own checks' figures of every level (power at five loads, the change's
+power item by item, enables, arrival) are R17's to the last digit shown.
+
+SHA-256 of R18's final DEFs (first 16 hex digits)::
+
+    pjc                    f731669473d5b0ac
+    freeze ECO             27cc36c2410b76a0
+    pjc3                   07b9efa10c54f4e4
+    pjc3_56g               8c17d8fdb1e28e37
+    pjc3_lp                dca4f8bf08471cba
+    pjc3_spare             35d4fb0bcd7c9b91
+    pjc3_predoff           ba81e1872d629bc3
+    pjc3_compact           467329482e159cef
+    pjc3_compact_predoff   406a6d46aa830a52
+
+CI (``.ci/run`` in a fresh clone, with an empty HOME and no other
+environment than the PATH) passed on dff5cd3 in 24 minutes after R18, and
+on 6f3f49f, which adds the revision's mutants, internal-signal checks and
+early check to CI, in 26 minutes; the commits after 6f3f49f change only
+records and documents.
 
 Targets and results
 -------------------
@@ -97,7 +149,7 @@ Targets and results
    :header-rows: 1
 
    * - Target
-     - ``pjc3_compact_predoff`` in R17
+     - ``pjc3_compact_predoff`` in R18 (equal to R17)
    * - SIGNOFF PASS at 678 ps
      - PASS, 29 passed
    * - setup at SS, hold at SS and FF
@@ -190,5 +242,9 @@ build the revision in ``build/pjc3_compact_predoff`` on the base's final
 database; ``make pjc3_compact_predoff-checks``, ``-records``, ``-dropin``,
 ``-power-targets``, ``-change-power``, ``-lib-compare`` and ``-track-room``
 run its own checks and records; ``make compact-predoff-picture`` draws its
-pictures. CI carries its bench and reference synthesis and leaves the metal
-stage to ``make signoff``.
+pictures. CI carries its bench with the PRED_OFF run and sign-off's
+mutants, its internal-signal checks with their mutants, and the synthesis
+of its reference netlist with sign-off's early check on it, and leaves the
+metal stage to ``make signoff``. The CI runs on e9c98c6 and dff5cd3 carried
+only the bench and the synthesis; the mutants, internal-signal checks and
+early check joined CI after R18.

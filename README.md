@@ -20,24 +20,22 @@ is the tape-out base with spare cells, and `pjc3_predoff` the first change
 made on that base in metal only. `pjc3_compact` is the next tape-out base:
 `pjc3_lp`'s function with spare cells, region gates over the spare clock
 gates and the ECO reserve, in a die of 160.920 x 80.460 um (88.9% of
-`pjc3`'s), a new macro under its own name with `pjc3`'s pins in `pjc3`'s
-order along each edge, and `pjc3_compact_predoff` its first metal
+`pjc3`'s), a new macro with `pjc3`'s pins in their order along each edge, and `pjc3_compact_predoff` its first metal
 revision, which adds PRED_OFF in seven masks. The specification, the interface description, the design review
 and the integration notes are in `doc/`.
 
-![Routed layout of pjc3_compact_predoff, run R17](runs/pjc3_compact_predoff_final.png)
+![Routed layout of pjc3_compact_predoff, run D3](runs/pjc3_compact_predoff_final.png)
 
 *Routed layout of `pjc3_compact_predoff` with the base's spare cells in red, region cells in green, the spares that the change took in yellow and its new wire segments in magenta (run D3, equal to R17); `runs/pjc3_compact_predoff_change.png` shows the change up close.*
 
 ## Results
 
-The verdicts below come from the release run R17, which ran `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit c449433 with an empty
-build folder, alone on the machine. Its final DEFs of the eight earlier
-levels equal R16's byte for byte, with the same sign-off figures, first
-recorded by the run in the last column (with SLVT and full load); idle,
-partial load and drop are R17's. Steps run again on R17's build are in
-`runs/release_1_7.rst`.
+The verdicts below come from the release run R18: `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit dff5cd3 with an empty
+build folder, alone on the machine, no step failed. Its sign-off figures
+equal those first recorded by the run in the last column (with SLVT and
+full load); idle, partial load and drop are R17's and R18's
+(`runs/release_1_7.rst`).
 
 Setup is sign-off's worst slack at SS (0.63 V, 100 C, 5% OCV), hold at SS
 and FF. Full load is the own check's standard-cell power at TT; idle (at
@@ -45,7 +43,7 @@ most 15%) and one engine of three (at most 75%) are shares of it, bounded
 by one and two of four at four engines. Drop is sign-off's static drop per
 rail (at most 2.5%); `power_mw` is sign-off's estimate.
 
-| Level | Release | Sign-off in R17 | Clock | Setup at SS | Hold at SS, FF | Die (um2), limit | Cells after routing | SLVT | Full load | Idle, one of three | Drop VDD, VSS | `power_mw` | Run |
+| Level | Release | Sign-off in R18 | Clock | Setup at SS | Hold at SS, FF | Die (um2), limit | Cells after routing | SLVT | Full load | Idle, one of three | Drop VDD, VSS | `power_mw` | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | `pjc` | 1.0 | PASS, 28 passed | 678 ps | +18.3 ps | +26.3, +9.5 ps | 17,053.35 of 17,053.4 | 59,264 | 10.9% | 60.5 mW | 3.4%; 51.9% (one of four) to 69.1% (two of four) | 1.41%, 1.41% | 52.7 mW | R10 |
 | `pjc-freeze` | 1.1 | PASS, 29 passed | 678 ps | +17.7 ps | +26.3, +9.6 ps | `pjc`'s outline | 59,759 | 10.8% | 60.8 mW | 3.4%; 51.8% to 69.0% | 1.41%, 1.41% | 52.739 mW | R11 |
@@ -58,8 +56,8 @@ rail (at most 2.5%); `power_mw` is sign-off's estimate.
 | `pjc3_compact_predoff` | 1.7 | PASS, 29 passed | 678 ps | +9.5 ps | +27.4, +5.5 ps | the base's | the base's (0 cells added, removed, moved or resized; 66 nets, 7 masks) | the base's | 50.02 mW, 100.01% of the base's (limit 101%) | 3.7%, 63.1% | 1.33%, 1.33% | 45.470 mW | R17 |
 
 Only a verdict of SIGNOFF PASS is signed off. The release bars
-(`signoff run --release`) passed on R17's build for
-`pjc3_compact_predoff` (30 passed, record 16 of 16), on R16's build for `pjc3_compact`,
+(`signoff run --release`) passed on R18's build for
+`pjc3_compact_predoff` (30 passed, record 16 of 16), on R16's for `pjc3_compact`,
 on R15's build for `pjc3_spare` and `pjc3_predoff`, and on R14's build for
 `pjc`, `pjc-freeze` and `pjc3`. On R14's build they failed for `pjc3_56g`
 and `pjc3_lp` on their open rows, since they allow nothing open.
@@ -72,23 +70,23 @@ and `pjc3_lp` on their open rows, since they allow nothing open.
 | `pjc3_compact` | Frozen full load is 101.2% of `pjc3_lp`'s against at most 1% above (row `pjc3_compact-power-targets` in `signoff/pending`); the clock tree above the region gates and the hold repair take the rise. Region cells are not restored to their planned cells after the tree. Mutants 30, 97 and 107 survive sign-off's check, as on `pjc3_lp`. |
 | `pjc3_spare`, `pjc3_predoff` | The base's full load is 101.4% and its frozen full load 102.0% of `pjc3_lp`'s, against at most 1% above each (row `pjc3_spare-power-targets` in `signoff/pending`). A clock gate over the spares' branches would take part of it back but needs a new base. The router's own timer reads less setup than sign-off on the change. The change's core PRED_OFF sits on a spare 31 um from its register. The bench's access after a core reset is accepted in the second cycle (C5), and the clear case runs without ADC words (C7). |
 | `pjc3_lp` | Full load is 97.1% of `pjc3`'s against 90% (row `pjc3_lp-power-targets`). Sign-off's power goal is open (45.421 mW against 45.278 mW, row `pjc3_lp:goals:power_mw` in `signoff/pending`). The checker of held slots sees held write data by value only. Mutants 30, 97 and 107 survive sign-off's check. |
-| `pjc3_56g` | Sign-off's frozen comparison with `pjc3` cannot run, because it cannot compare levels whose top modules differ (tool row `pjc3_56g:frozen` in `signoff/pending`, tried again with signoff 1.6d in R17 with the same stop), and `make pjc3_56g-dropin` stands in. The threshold-voltage recovery stops at its cap of 400 steps. Mutants 30, 96 and 104 survive sign-off's check. |
+| `pjc3_56g` | Sign-off's frozen comparison with `pjc3` cannot run, because it cannot compare levels whose top modules differ (tool row `pjc3_56g:frozen` in `signoff/pending`, tried again with signoff 1.6d in R18 with the same stop), and `make pjc3_56g-dropin` stands in. The threshold-voltage recovery stops at its cap of 400 steps. Mutants 30, 96 and 104 survive sign-off's check. |
 | `pjc3` | Mutant 30 (equivalent by an exhaustive check, sign-off's proof out of time) and 96 and 104 (killed by the internal-signal checks) survive sign-off's check. The two macros' RTL sources share package and submodule names, so a chip-level RTL simulation cannot hold both. |
 | `pjc-freeze` | Sign-off's mutants check lists 96 and 103, which the project's internal-signal checks kill. The freeze case hides which slot takes a write to a frozen tone and which frame takes the FREEZE clear. |
 | `pjc` | Control mutants 96 and 103 survive sign-off's check, invisible at the ports and killed by the internal-signal checks. The partial load of one engine of three is bounded, not measured. The requirements' 85,000 cells is an estimate. The SRAM power and every figure that rests on the SRAMs' typical-only views are estimates. |
 
 Each level also keeps what stays open for the levels before it, except that
-`pjc3` and the later levels measure the partial load of one engine of three.
+`pjc3` and later levels measure the load of one engine of three.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs: the model tests, then eight lines side by side (releases 1.0 and 1.1, one line for each `pjc3` level, and the drop-in floorplan checks against `pjc3`'s placement); `pjc3_compact` is carried through the routed repair with its floorplan check, and `pjc3_compact_predoff` gets its bench and reference synthesis; the spare base's tree, routing and final stage, both changes' metal stages and `pjc3_compact`'s final stage, views, trials and power are left to `make signoff` |
+| `make ci` | the test command, which `.ci/run` runs: the model tests, then nine lines, seven at a time (releases 1.0 and 1.1, one for each `pjc3` level, and the drop-in floorplan checks against `pjc3`'s placement); `pjc3_compact` runs through the routed repair, and `pjc3_compact_predoff` gets its bench, mutants, internal-signal checks and the early check on its reference netlist; later layout stages, metal stages, views and power are left to `make signoff` |
 | `make signoff` | the release run: every level from its sources to its sign-off, own checks, records and internal-signal checks, then the drop-in checks and power targets of the `pjc3` levels |
 | `make final gds views` | release 1.0's layout to GDS, and the hand-off views of every level (GDS, LEF, netlist, SS and FF Liberty, SPEF, the SDC of each mode) in its `views` folder; fails if a view is missing or empty |
 | `make freeze` | release 1.1's ECO on 1.0's final database, in `build/freeze` |
-| `make LEVEL-source`, `make LEVEL-gds`, `make LEVEL-TARGET` | for `pjc3`, `pjc3_56g`, `pjc3_lp`, `pjc3_spare`, `pjc3_predoff`, `pjc3_compact` and `pjc3_compact_predoff`: the derived sources, the layout to GDS, or any other target of the Makefile, in `build/LEVEL` |
+| `make LEVEL-source`, `make LEVEL-gds`, `make LEVEL-TARGET` | for each `pjc3` level: the derived sources, the layout to GDS, or any other target of the Makefile, in `build/LEVEL` |
 | `make LEVEL-dropin`, `make LEVEL-power-targets` | the drop-in checks against `pjc3`, and the power targets, of the levels that have them |
 | `make pjc3_spare-spares`, `make pjc3_spare-spare-power`, `make pjc3_predoff-eco` | the base's final DEF against its spare table, with the reserve trial; the spares' part of its full load; the change's metal stage on the base's final database |
 | `make pjc3_compact-spares`, `make pjc3_compact-layout-checks`, `make pjc3_compact-spare-power`, `make compact-picture` | the compact base against its spare table with the reserve trial and the enables of its spare and region gates; utilization bounds, pin order against `pjc3`, row density by band and clock arrival beside `pjc3`'s; the spares' and regions' power and the cost of reopening each region; its picture |
