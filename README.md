@@ -20,9 +20,10 @@ is the tape-out base with spare cells, and `pjc3_predoff` the first change
 made on that base in metal only. `pjc3_compact` is the next tape-out base:
 `pjc3_lp`'s function with spare cells, region gates over the spare clock
 gates and the ECO reserve, in a die of 160.920 x 80.460 um (88.9% of
-`pjc3`'s), a new macro with `pjc3`'s pins in their order along each edge, and `pjc3_compact_predoff` its first metal
-revision, which adds PRED_OFF in seven masks. The specification, the interface description, the design review
-and the integration notes are in `doc/`.
+`pjc3`'s), a new macro with `pjc3`'s pins in their order along each
+edge, and `pjc3_compact_predoff` its first metal revision, which adds
+PRED_OFF in seven masks. The specification, the interface description, the
+design review and the integration notes are in `doc/`.
 
 ![Routed layout of pjc3_compact_predoff, run D3](runs/pjc3_compact_predoff_final.png)
 
@@ -32,7 +33,7 @@ and the integration notes are in `doc/`.
 
 The verdicts below come from the release run R18: `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit dff5cd3 with an empty
-build folder, alone on the machine, no step failed. Its sign-off figures
+build folder, alone on the machine; no step failed. Its sign-off figures
 equal those first recorded by the run in the last column (with SLVT and
 full load); idle, partial load and drop are R17's and R18's
 (`runs/release_1_7.rst`).
@@ -55,7 +56,7 @@ rail (at most 2.5%); `power_mw` is sign-off's estimate.
 | `pjc3_compact` | 1.6 | PASS, 28 passed | 678 ps | +9.5 ps | +27.4, +5.5 ps | 12,947.6 of 13,103.2 | 52,006 | 0.7% | 50.01 mW, 100.8% of `pjc3_lp`'s (limit 101%); frozen 101.2% | 3.7%, 63.1% | 1.33%, 1.33% | 45.464 mW | R16 |
 | `pjc3_compact_predoff` | 1.7 | PASS, 29 passed | 678 ps | +9.5 ps | +27.4, +5.5 ps | the base's | the base's (0 cells added, removed, moved or resized; 66 nets, 7 masks) | the base's | 50.02 mW, 100.01% of the base's (limit 101%) | 3.7%, 63.1% | 1.33%, 1.33% | 45.470 mW | R17 |
 
-Only a verdict of SIGNOFF PASS is signed off. The release bars
+Only SIGNOFF PASS is signed off. The release bars
 (`signoff run --release`) passed on R18's build for
 `pjc3_compact_predoff` (30 passed, record 16 of 16), on R16's for `pjc3_compact`,
 on R15's build for `pjc3_spare` and `pjc3_predoff`, and on R14's build for
