@@ -969,4 +969,4 @@ clean:
 include tools/flow.mk
 include tools/equiv.mk
 include checks.mk
-include tools/poppy.mk
+include tools/simulation.mk
