@@ -139,8 +139,10 @@ SHA-256 of R18's final DEFs (first 16 hex digits)::
 CI (``.ci/run`` in a fresh clone, with an empty HOME and no other
 environment than the PATH) passed on dff5cd3 in 24 minutes after R18, and
 on 6f3f49f, which adds the revision's mutants, internal-signal checks and
-early check to CI, in 26 minutes; the commits after 6f3f49f change only
-records and documents.
+early check to CI, in 26 minutes, and on fa2aeb0, which names the
+simulator's make include by its role (``tools/simulation.mk``) with no rule
+changed, in 26 minutes. R18 ran before those two commits; the commits after
+fa2aeb0 change only records and documents.
 
 Targets and results
 -------------------
