@@ -145,6 +145,7 @@ signoff:
 	exit $$status
 
 release-pjc:
+	$(call release_step,pjc,python3 model/test_loop.py)
 	$(call release_step,pjc,$(MAKE) $(BUILD)/final.gds pjc-views)
 	$(call release_step,pjc,$(RELEASE_SIGNOFF) signoff/pjc.toml $(SIGNOFF_ARGS))
 	$(call release_step,pjc,$(MAKE) checks)
@@ -282,6 +283,7 @@ $(FREEZE_SOURCE)/design.json: $(FREEZE)/source.stamp
 	cp -r $(FREEZE_COPIED) $(FREEZE_SOURCE)/
 	patch -d $(FREEZE_SOURCE) -p1 --batch --forward --no-backup-if-mismatch < $(FREEZE_PATCH)
 	python3 $(FREEZE_SOURCE)/model/test_model.py
+	python3 $(FREEZE_SOURCE)/model/test_loop.py
 	python3 $(FREEZE_SOURCE)/model/make_cases.py --out $(FREEZE_SOURCE)/tests/cases
 	python3 scripts/eco_source.py $(FREEZE_SOURCE)
 
@@ -884,6 +886,7 @@ CI := build/ci
 CI_THREADS ?= 4
 ci:
 	python3 model/test_model.py
+	python3 model/test_loop.py
 	python3 model/make_cases.py --out tests/cases --check
 	$(MAKE) pjc3-source pjc3_56g-source pjc3_lp-source pjc3_spare-source pjc3_predoff-source pjc3_compact-source \
 		pjc3_compact_predoff-source

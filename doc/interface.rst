@@ -175,12 +175,14 @@ gets an ERROR response and has no effect.
      - TONE_FREQ[k]
      - RW
      -
-     - bits 17:0 a of tone k, read sign-extended to 32 bits
+     - bits 17:0 a of tone k, read sign-extended to 32 bits; a write clears
+       a's fraction bits
    * - 0x104 + 8k
      - TONE_GAIN[k]
      - RW
      -
-     - bits 17:0 g of tone k, read sign-extended to 32 bits
+     - bits 17:0 g of tone k, read sign-extended to 32 bits; a write clears
+       g's fraction bits
    * - 0x400 + 0x100 b + 4 r
      - BANK[b][r]
      - RW
@@ -218,7 +220,10 @@ the AHB, when the fabric sees the flag fall.
 
 TONE_FREQ and TONE_GAIN of a tone k at or above ``TONES`` get an ERROR
 response. The tone's regfile contents have no reset and survive both resets.
-A read returns the value that the tone's next slot reads. A write is refused
+Below each of a and g the core keeps five fraction bits, which the tone's
+loops update and no register reads; a write of TONE_FREQ or TONE_GAIN
+clears its field's fraction. A read returns the value that the tone's next
+slot reads. A write is refused
 with ERROR while the tone is enabled in the core and the core is not frozen.
 A write to an enabled tone of a frozen core takes effect in the tone's next
 slot, and the tone keeps the written value while FREEZE stays set. In

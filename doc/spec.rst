@@ -275,28 +275,44 @@ in two ``pjc_rf_32x46`` regfiles (``fakeregfile_32x46``) at address c:
    * - Regfile
      - Bits 17:0
      - Bits 35:18
-     - Bits 45:36
+     - Bits 40:36
+     - Bits 45:41
    * - coefficient
      - a (frequency coefficient)
      - g (gain)
-     - zero
+     - fa (fraction of a)
+     - fg (fraction of g)
 
-The update of tone k in frame j uses e = D[j]:
+Each loop coefficient carries five fraction bits below it (F = 5): the loops
+update A = 32 a + fa and G = 32 g + fg, while the 18-bit a and g alone are
+used in the products and read over the AHB. The update of tone k in frame j
+uses e = D[j]:
 
 .. math::
 
    p &= (a \cdot s1) >>> 16 \\
    s &= sat_{22}(p - s2 + e) \\
    y &= sat_{16}((g \cdot s) >>> 17) \\
-   a' &= sat_{18}(a + ((e \cdot s1) >>> (20 + KA))) \\
-   g' &= sat_{18}(g + ((e \cdot s) >>> (20 + KG)))
+   A' &= sat_{23}(A + ((e \cdot s1) >>> (15 + KA))) \\
+   G' &= sat_{23}(G + ((e \cdot s) >>> (15 + KG)))
 
-The write-back stores (s, s1) as the new (s1, s2) and (a', g') as the new
-(a, g). y is the tone output. KA and KG are the loop gains of the
-configuration, as shift counts from 0 to 15.
+with a' = A' >>> 5, fa' = A' mod 32, g' = G' >>> 5 and fg' = G' mod 32. The
+loop products are truncated by arithmetic shift, 1/32 LSB of a and g below
+the coefficients. An update term truncated at the coefficient's own LSB would
+be 0 or -1 for every small product, whatever its sign, once the tone has
+cancelled the jitter: the loop gains would stop acting and the half-LSB bias
+of each frame would drive a and g away until the cancellation was lost. The
+fraction bits keep that bias at 1/32 LSB, which the loops correct, so a stays
+near 2 cos w of the jitter while the loops run.
+
+The write-back stores (s, s1) as the new (s1, s2) and (a', g', fa', fg') as
+the new (a, g, fa, fg). y is the tone output. KA and KG are the loop gains of
+the configuration, as shift counts from 0 to 15. A tone write over the AHB
+sets its field and clears that field's fraction.
 
 A frozen slot (FREEZE set in the configuration that the slot samples) takes
-e = 0 in the two loop products alone, so a' = a and g' = g exactly, while
+e = 0 in the two loop products alone, so a, g and their fractions are kept
+exactly, while
 s, y and the state write-back use the frame's error as usual. Release 1.0
 has no frozen slot.
 
@@ -360,11 +376,13 @@ The AHB reaches a tone's a and g through the engine. A read is served in the
 tone's next slot: the coefficient regfile is read at R (enabled or not) and
 the value registered at R + 1 is returned. A write to a disabled tone is
 made through the coefficient regfile's write port at R + 7 of the tone's
-next slot, with the write mask covering only the written field. A write to
+next slot, with the write mask covering only the written field and its
+fraction, which it clears. A write to
 an enabled tone is allowed only while the core is frozen. It is served in
 the tone's next slot, whose operand register takes the written field in
-place of the regfile's at R + 1, so that the slot computes with the written
-value and its write-back at R + 7 stores it with the other field as read.
+place of the regfile's at R + 1, with a zero fraction, so that the slot
+computes with the written value and its write-back at R + 7 stores it with
+the other field as read.
 The core refuses a write to an enabled tone while it is not frozen, with an
 error, on its own copy of the enables and of FREEZE. Release 1.0 refuses
 every write to an enabled tone. A write is acknowledged after its
@@ -783,9 +801,10 @@ Two selects carry the change into each engine, and neither lies on the
 coefficient write-back path (the loop products' sums, their saturation and
 the coefficient write data at R + 6), which is among the engine's longest.
 The error operands of the loop products are forced to zero at R + 4, after
-the error's shift by 15 - K, and the written field replaces the regfile's
-read data at R + 1. With a zero error operand the carry-save product is the
-addend alone, so the sum, shift and saturation return a and g unchanged.
+the error's shift by 15 - K, and the written field, with a zero fraction,
+replaces the regfile's read data at R + 1. With a zero error operand the
+carry-save product is the addend alone, so the sum, shift and saturation
+return a and g with their fractions unchanged.
 The core's check of a tone write gains FREEZE as one more term.
 
 Each new flip-flop is a scan flip-flop. It takes the clock leaf of a
@@ -1242,7 +1261,8 @@ Held slots
 ~~~~~~~~~~
 
 A frozen slot forces the error operands of the two loop products to zero,
-so its write-back returns a and g exactly as they were read. The power
+so its write-back returns a, g and their fractions exactly as they were
+read. The power
 patch stops the registers that only carry them back:
 
 - ``slot_freeze`` travels with the slot from R to R+6, so that contexts still
@@ -1252,14 +1272,15 @@ patch stops the registers that only carry them back:
   write is never held: it computes with the written field and writes the
   whole word back, as in ``pjc3``.
 - In a held slot the a pipeline after R+1 (``a[2]`` to ``a[4]``, which only
-  feeds the a loop product), the loop products' operands at R+4 (the error
+  feeds the a loop product) and the fraction pipelines of a and g after R+1
+  (``a_frac[2]`` to ``a_frac[4]`` and ``g_frac[2]`` to ``g_frac[4]``, which
+  only feed the loop products' addends), the loop products' operands at R+4 (the error
   operands ``error_a`` and ``error_g`` and the copies ``s1_loop`` and
   ``s_loop``), the loop products' registers at R+5
   (``a_sum``, ``a_carry``, ``g_sum``, ``g_carry``) and the coefficient write
   data and mask at R+6 take no new value, and the coefficient write enable
-  at R+7 stays low. The coefficient word then keeps its stored value, which
-  is the value that ``pjc3`` writes back; its 10 unused upper bits are never
-  read.
+  at R+7 stays low. The coefficient word, fractions included, then keeps
+  its stored value, which is the value that ``pjc3`` writes back.
 - The loop products read copies of ``s1`` and ``s`` at R+4, loaded from the
   same inputs as ``s1[4]`` and ``s[4]`` in slots that are not held. A zero
   error operand alone does not quiet the multipliers, because their
@@ -1268,8 +1289,9 @@ patch stops the registers that only carry them back:
   which feed the state write-back and g x s, are not held.
 - The isolation uses register enables only, which synthesis turns into
   clock gates. No gate or select is added on data from R+4 to R+6; the
-  copies add one load on each R+3 to R+4 net. ``a[1]``, the g pipeline, the
-  tone output and the state write-back run as before.
+  copies add one load on each R+3 to R+4 net. ``a[1]``, the fractions at
+  R+1, the g pipeline, the tone output and the state write-back run as
+  before.
 
 Latency, the register map and every port's cycle behaviour are unchanged,
 and the locked bench runs on the patched copy. The internal-signal checks

@@ -6,6 +6,8 @@ and about 19 gates, 12 of them ahead of the CDR pin registers. The bench keeps t
 into the PRED_OFF test, whose two cases the model writes. Applied with patch -p1 after the freeze and power patches
 to the copy that make derives for the level.
 
+diff --git a/design.json b/design.json
+index fc741ef..b4b937b 100644
 --- a/design.json
 +++ b/design.json
 @@ -41,7 +41,7 @@
@@ -17,9 +19,11 @@ to the copy that make derives for the level.
        "+test=freeze",
        "+test=run_edge"
      ]
+diff --git a/model/README.rst b/model/README.rst
+index a36f4cb..0580487 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -12,8 +12,8 @@
+@@ -12,8 +12,8 @@ one. It runs on plain Python 3.11.
  ``adc_data``, ``cdr_pd_error``), the configuration in force before the first
  edge, the configurations applied at later frame boundaries, the tone writes,
  the a and g seeds of every tone and the contents of the nine banks. A
@@ -30,7 +34,7 @@ to the copy that make derives for the level.
  and is taken by the tone's first slot read after that edge. ``simulate()``
  returns ``cdr_pred_phase`` after every edge and every word shown with
  ``eq_valid`` high, with the edge at which it is captured, the edge at which
-@@ -86,7 +86,8 @@
+@@ -86,7 +86,8 @@ used in one place.
       - P(t) from the summer registers and enables held after edge t - 2
     * - ``PHASE_PIN``
       - 1
@@ -40,7 +44,7 @@ to the copy that make derives for the level.
     * - ``WORD_PHASE``
       - 4
       - a word captured at T uses the ramp from P(T - 5) to P(T - 4)
-@@ -128,6 +129,10 @@
+@@ -128,6 +129,10 @@ changed.
     * - a and g read back
       - Recorded for every slot, enabled or not, as the regfile holds them at
         R, before a write that the slot takes.
@@ -51,7 +55,7 @@ to the copy that make derives for the level.
     * - summer mask
       - Applied at the input of the first tree stage with the enables held
         before the edge that registers it. A tone disabled at edge B leaves
-@@ -177,5 +182,9 @@
+@@ -177,7 +182,11 @@ that it lands in and then kept, that a write to a running tone is refused,
  that a tone enabled together with FREEZE starts from zero state with its
  stored a and g, and that a core frozen from its first configuration keeps
  every seed while s and y follow the resonator recurrence on the stage
@@ -62,9 +66,13 @@ to the copy that make derives for the level.
 +do not change, and that CTRL bit 2 is read into the configuration. It also
 +checks that the sizes in
  ``pjc_pkg`` agree with the model's.
+ 
+ ``python3 model/test_loop.py`` runs the closed-loop checks (about 40 s).
+diff --git a/model/make_cases.py b/model/make_cases.py
+index a6e0bdd..79cf91e 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -23,7 +23,7 @@
+@@ -23,7 +23,7 @@ FULL_SCALE = (-64, 63)
  
  CTRL = 0x000
  TONE_EN = 0x004
@@ -73,7 +81,7 @@ to the copy that make derives for the level.
  FREEZE = 1 << 1
  
  
-@@ -65,8 +65,8 @@
+@@ -65,8 +65,8 @@ class Case:
      landings: list = field(default_factory=list)
  
  
@@ -84,7 +92,7 @@ to the copy that make derives for the level.
  
  
  def tone_address(tone, gain):
-@@ -408,7 +408,59 @@
+@@ -408,7 +408,59 @@ def frozen(engines):
      return case
  
  
@@ -145,9 +153,11 @@ to the copy that make derives for the level.
  
  
  # files
+diff --git a/model/pjc_model.py b/model/pjc_model.py
+index f4478cd..cd0cec4 100644
 --- a/model/pjc_model.py
 +++ b/model/pjc_model.py
-@@ -47,7 +47,7 @@
+@@ -48,7 +48,7 @@ DECIMATED = 4        # D[j] registered at E + 4, E = 8j + 7
  READ = 2             # context c of frame j read at R = E + 2 + c
  WRITE_BACK = 7       # write-back and summer tone register at R + 7
  SUM = 2              # P(t) from the tone registers and enables held after t - 2
@@ -156,7 +166,7 @@ to the copy that make derives for the level.
  WORD_PHASE = 4       # word captured at T uses the ramp from P(T - 5) to P(T - 4)
  EQ_OUT = 5           # word captured at T shown on eq_data after T + 5
  
-@@ -84,10 +84,12 @@
+@@ -85,10 +85,12 @@ class Config:
      ka: int = 0
      kg: int = 0
      freeze: int = 0
@@ -170,7 +180,7 @@ to the copy that make derives for the level.
  
      def enabled(self, tone):
          return (self.tone_enable >> tone) & 1
-@@ -323,7 +325,7 @@
+@@ -339,7 +341,7 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES, writes
      def predicted_at(edge):
          return predicted[edge] if edge >= 0 else 0
  
@@ -179,9 +189,11 @@ to the copy that make derives for the level.
  
      # interpolator
      kept = [0] * KEPT
+diff --git a/model/test_model.py b/model/test_model.py
+index 4d4aec6..6850d9e 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -21,8 +21,8 @@
+@@ -21,8 +21,8 @@ def flat_banks(row=0):
      return [[row] * model.ROWS for _ in range(model.PAIRS)]
  
  
@@ -192,7 +204,7 @@ to the copy that make derives for the level.
  
  
  # front end
-@@ -280,6 +280,33 @@
+@@ -285,6 +285,33 @@ def test_first_slot_clears_state():
      assert not any(result.phase[600:]), "state not cleared in the first enabled slot"
  
  
@@ -226,9 +238,11 @@ to the copy that make derives for the level.
  # interpolator
  
  def test_interpolator_word_by_hand():
+diff --git a/rtl/pjc.sv b/rtl/pjc.sv
+index 9e93a7c..cf44b3e 100644
 --- a/rtl/pjc.sv
 +++ b/rtl/pjc.sv
-@@ -37,8 +37,8 @@
+@@ -37,8 +37,8 @@ module pjc
    output logic [15:0] scan_out
  );
  
@@ -239,7 +253,7 @@ to the copy that make derives for the level.
  
    logic core_rst_n_async;
    logic core_rst_n_sync;
-@@ -49,6 +49,7 @@
+@@ -49,6 +49,7 @@ module pjc
  
    logic cfg_run;
    logic cfg_freeze;
@@ -247,7 +261,7 @@ to the copy that make derives for the level.
    logic [TONES-1:0] cfg_tone_enable;
    logic [SHIFT_W-1:0] cfg_ka;
    logic [SHIFT_W-1:0] cfg_kg;
-@@ -180,6 +181,7 @@
+@@ -180,6 +181,7 @@ module pjc
      .core_rst(core_rst),
      .scan_en(scan_en),
      .tone_enable(cfg_tone_enable),
@@ -255,7 +269,7 @@ to the copy that make derives for the level.
      .result_valid(result_valid),
      .result_enable(result_enable),
      .result_context(result_context),
-@@ -255,6 +257,7 @@
+@@ -255,6 +257,7 @@ module pjc
      .response_data(response_data),
      .cfg_run(cfg_run),
      .cfg_freeze(cfg_freeze),
@@ -263,9 +277,11 @@ to the copy that make derives for the level.
      .cfg_tone_enable(cfg_tone_enable),
      .cfg_ka(cfg_ka),
      .cfg_kg(cfg_kg),
+diff --git a/rtl/pjc_cdc.sv b/rtl/pjc_cdc.sv
+index 7389afa..a24326b 100644
 --- a/rtl/pjc_cdc.sv
 +++ b/rtl/pjc_cdc.sv
-@@ -23,6 +23,7 @@
+@@ -23,6 +23,7 @@ module pjc_cdc
    // configuration
    output logic cfg_run,
    output logic cfg_freeze,
@@ -273,7 +289,7 @@ to the copy that make derives for the level.
    output logic [TONES-1:0] cfg_tone_enable,
    output logic [SHIFT_W-1:0] cfg_ka,
    output logic [SHIFT_W-1:0] cfg_kg,
-@@ -197,12 +198,14 @@
+@@ -197,12 +198,14 @@ module pjc_cdc
      if (local_rst) begin
        cfg_run <= 1'b0;
        cfg_freeze <= 1'b0;
@@ -288,9 +304,11 @@ to the copy that make derives for the level.
        cfg_ka <= copy_address[4:1];
        cfg_kg <= copy_address[8:5];
        cfg_tone_enable <= copy_data[TONES-1:0];
+diff --git a/rtl/pjc_regs.sv b/rtl/pjc_regs.sv
+index e33b43b..c3dc4d3 100644
 --- a/rtl/pjc_regs.sv
 +++ b/rtl/pjc_regs.sv
-@@ -46,6 +46,7 @@
+@@ -46,6 +46,7 @@ module pjc_regs
  
    logic ctrl_run;
    logic ctrl_freeze;
@@ -298,7 +316,7 @@ to the copy that make derives for the level.
    logic [SHIFT_W-1:0] ctrl_ka;
    logic [SHIFT_W-1:0] ctrl_kg;
    logic [TONES-1:0] tone_enable;
-@@ -98,6 +99,7 @@
+@@ -98,6 +99,7 @@ module pjc_regs
        6'd0: begin
          local_data[0] = ctrl_run;
          local_data[1] = ctrl_freeze;
@@ -306,7 +324,7 @@ to the copy that make derives for the level.
          local_data[11:8] = ctrl_ka;
          local_data[15:12] = ctrl_kg;
        end
-@@ -162,10 +164,12 @@
+@@ -162,10 +164,12 @@ module pjc_regs
        end else begin
          request_address <= phase_address;
        end
@@ -322,7 +340,7 @@ to the copy that make derives for the level.
        end
      end
    end
-@@ -189,6 +193,7 @@
+@@ -189,6 +193,7 @@ module pjc_regs
      if (local_rst) begin
        ctrl_run <= 1'b0;
        ctrl_freeze <= 1'b0;
@@ -330,7 +348,7 @@ to the copy that make derives for the level.
        ctrl_ka <= '0;
        ctrl_kg <= '0;
        tone_enable <= '0;
-@@ -197,6 +202,7 @@
+@@ -197,6 +202,7 @@ module pjc_regs
        if (channel_done && request_config && !response_error) begin
          ctrl_run <= request_address[0];
          ctrl_freeze <= request_address[9];
@@ -338,9 +356,11 @@ to the copy that make derives for the level.
          ctrl_ka <= request_address[4:1];
          ctrl_kg <= request_address[8:5];
        end
+diff --git a/rtl/pjc_summer.sv b/rtl/pjc_summer.sv
+index 1e89e2d..09d56e4 100644
 --- a/rtl/pjc_summer.sv
 +++ b/rtl/pjc_summer.sv
-@@ -5,6 +5,7 @@
+@@ -5,6 +5,7 @@ module pjc_summer
    input  logic                                   core_rst,
    input  logic                                   scan_en,
    input  logic [TONES-1:0]                       tone_enable,
@@ -348,7 +368,7 @@ to the copy that make derives for the level.
    input  logic [ENGINES-1:0]                     result_valid,
    input  logic [ENGINES-1:0]                     result_enable,
    input  logic [ENGINES-1:0][2:0]                result_context,
-@@ -131,7 +132,7 @@
+@@ -131,7 +132,7 @@ module pjc_summer
        base <= '0;
        phase_index <= '0;
      end else begin
@@ -357,9 +377,11 @@ to the copy that make derives for the level.
        phase_last <= phase;
        delta <= DELTA_W'(phase) - DELTA_W'(phase_last);
        base <= phase_last;
+diff --git a/tb/pjc_tb.sv b/tb/pjc_tb.sv
+index c9128ad..c571853 100644
 --- a/tb/pjc_tb.sv
 +++ b/tb/pjc_tb.sv
-@@ -33,8 +33,9 @@
+@@ -33,8 +33,9 @@ module pjc_tb;
    localparam logic [11:0] CTRL_ADDR = 12'h000;
    localparam logic [11:0] TONE_EN_ADDR = 12'h004;
    localparam logic [11:0] STATUS_ADDR = 12'h008;
@@ -370,7 +392,7 @@ to the copy that make derives for the level.
    localparam logic [31:0] CORE_READY = 32'h1;
    localparam logic [31:0] CONFIG_BUSY = 32'h2;
    localparam logic [31:0] STATUS_ENGINES = 32'(ENGINES) << 16;
-@@ -266,6 +267,8 @@
+@@ -266,6 +267,8 @@ module pjc_tb;
    drive_t drive_mode = DRIVE_IDLE;
    bit expect_quiet = 1'b0;
    string quiet_reason = "";
@@ -379,7 +401,7 @@ to the copy that make derives for the level.
    bit case_armed = 1'b0;
    bit case_done = 1'b0;
    int case_start = 0;
-@@ -354,6 +357,9 @@
+@@ -354,6 +357,9 @@ module pjc_tb;
      if (expect_quiet && core_edge > FUNCTIONAL_EDGE && (eq_valid || cdr_pred_phase != '0))
        fail($sformatf("%s: eq_valid %b, cdr_pred_phase 0x%03h at functional edge %0d, expected 0 and 0", quiet_reason,
                       eq_valid, cdr_pred_phase, core_index()));
@@ -389,7 +411,7 @@ to the copy that make derives for the level.
  
      if (case_armed && !case_done) record_case(core_index());
      drive_inputs(core_index() + 1);
-@@ -1371,6 +1377,124 @@
+@@ -1371,6 +1377,124 @@ module pjc_tb;
      expect_release(case_ctrl);
    endtask
  
@@ -514,7 +536,7 @@ to the copy that make derives for the level.
    // register runs
    logic [31:0] random_rows [0:BANK_WORDS-1];
    logic [31:0] random_tones [0:2*TONES-1];
-@@ -1719,6 +1843,10 @@
+@@ -1719,6 +1843,10 @@ module pjc_tb;
        "regmap": test_regmap();
        "workload", "partial", "half", "partial_half", "idle", "idle_latency", "gaps", "saturation", "tones", "run_edge",
          "core_reset", "fabric_reset", "freeze", "frozen": test_case();
@@ -525,9 +547,11 @@ to the copy that make derives for the level.
        default: fail($sformatf("unknown test %s", test));
      endcase
  
+diff --git a/tests/cases/README.rst b/tests/cases/README.rst
+index b62e98e..b5af8b4 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -167,6 +167,26 @@
+@@ -167,6 +167,26 @@ The counts are those of the generator run that wrote these files
         testbench reads every tone's seeds back after the case. It is the
         power check's frozen load and is not one of the design
         description's bench runs.
@@ -554,7 +578,7 @@ to the copy that make derives for the level.
  
  ``latency.txt`` holds the edge counts measured by the model from the edge
  that takes line 167:
-@@ -193,7 +213,10 @@
+@@ -193,7 +213,10 @@ needs zero kept samples.
  
  The testbench's ``idle_latency`` run plays ``idle`` and then ``latency``, its
  ``freeze`` run plays ``freeze_edge`` and then ``freeze``, and its
@@ -566,7 +590,7 @@ to the copy that make derives for the level.
  level runs ``partial_half`` in place of ``partial``, so that its bench keeps
  twelve runs. Between two
  cases of one run the error is held at zero for 64 cycles before every tone
-@@ -253,3 +276,23 @@
+@@ -253,3 +276,23 @@ the error is not live there, if fewer than all tones but one adapt in lines
  frozen one. The expected read data are the model's a and g as read in the
  slots of each window, so the reads while frozen include the written values
  of tone 29.

@@ -31,6 +31,7 @@ INDEX_W = 6
 ERROR_W = 14
 STATE_W = 22
 LOOP_W = 18
+FRAC_W = 5           # fraction bits carried below a and g in the coefficient regfile
 TONE_W = 16
 PHASE_W = 12
 RAMP_W = 10
@@ -170,22 +171,40 @@ class FrontEnd:
 
 # engines
 
-def tone_update(a, g, s1, s2, error, ka, kg):
+def tone_update(a, g, s1, s2, error, ka, kg, a_frac=0, g_frac=0):
+    """a and g carry FRAC_W fraction bits (a_frac, g_frac) that only the loop updates use"""
     p = (a * s1) >> 16
     s = sat(p - s2 + error, STATE_W)
     y = sat((g * s) >> 17, TONE_W)
-    a_next = sat(a + ((error * s1) >> (20 + ka)), LOOP_W)
-    g_next = sat(g + ((error * s) >> (20 + kg)), LOOP_W)
-    return s, y, a_next, g_next
+    a_wide = sat((a << FRAC_W) + a_frac + ((error * s1) >> (20 - FRAC_W + ka)), LOOP_W + FRAC_W)
+    g_wide = sat((g << FRAC_W) + g_frac + ((error * s) >> (20 - FRAC_W + kg)), LOOP_W + FRAC_W)
+    fraction = (1 << FRAC_W) - 1
+    return s, y, a_wide >> FRAC_W, g_wide >> FRAC_W, a_wide & fraction, g_wide & fraction
 
 
 @dataclass
 class Tone:
     a: int
     g: int
+    a_frac: int = 0
+    g_frac: int = 0
     s1: int = 0
     s2: int = 0
     was_enabled: int = 0
+
+
+def run_slot(entry, tone, slot, error):
+    """one slot of a tone under the configuration that it samples; the new state and output, or None if disabled"""
+    result = None
+    if slot.enabled(tone):
+        if not entry.was_enabled:
+            entry.s1 = entry.s2 = 0
+        s, output, entry.a, entry.g, entry.a_frac, entry.g_frac = tone_update(
+            entry.a, entry.g, entry.s1, entry.s2, error, slot.ka, slot.kg, entry.a_frac, entry.g_frac)
+        entry.s1, entry.s2 = s, entry.s1
+        result = (s, output)
+    entry.was_enabled = slot.enabled(tone)
+    return result
 
 
 # summer and interpolator
@@ -253,14 +272,10 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES):
                 tone = engine * CONTEXTS + context
                 entry = state[tone]
                 output = 0
-                if slot.enabled(tone):
-                    if not entry.was_enabled:
-                        entry.s1 = entry.s2 = 0
-                    s, output, entry.a, entry.g = tone_update(
-                        entry.a, entry.g, entry.s1, entry.s2, error, slot.ka, slot.kg)
-                    entry.s1, entry.s2 = s, entry.s1
+                result = run_slot(entry, tone, slot, error)
+                if result is not None:
+                    s, output = result
                     slots.append((read, tone, s, output, entry.a, entry.g))
-                entry.was_enabled = slot.enabled(tone)
                 writes[tone][read + WRITE_BACK] = output
         frame += 1
 
@@ -307,3 +322,44 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES):
         words.append(Word(captured, captured + EQ_OUT, pack(output, OUT_W), index))
 
     return Result(phase, words, predicted, decimated, slots)
+
+
+# closed loop
+
+def closed_loop(error_at, config, tones, edges, engines=ENGINES):
+    """The core edge by edge under one configuration, for a CDR that closes the loop through cdr_pred_phase.
+
+    error_at(edge, phase) gives cdr_pd_error at an edge from cdr_pred_phase after every earlier edge (phase[e] is
+    the value after edge e). The schedule is simulate()'s: the front end at every edge, each slot's update at its
+    write-back R + 7, the summer's P(t) from the registers held after t - 2 and the phase port one edge later. The
+    sample path plays no part. Returns the phase after every edge, the errors driven and the tones' final state."""
+    tone_count = CONTEXTS * engines
+    state = [Tone(*tones[tone], was_enabled=config.enabled(tone)) for tone in range(tone_count)]
+    registers = [0] * tone_count
+    front_end = FrontEnd()
+    gate = config.tone_enable != 0
+    decimated = []
+    totals = []
+    phase = []
+    errors = []
+    for edge in range(edges):
+        error = error_at(edge, phase)
+        errors.append(error)
+        front_end.step(edge, signed(error, ERROR_W), gate)
+        decimated.append(front_end.decimated)
+
+        # the slot whose write-back is at this edge, read at R = E + READ + context of frame j, E = 8j + 7
+        read = edge - WRITE_BACK
+        if read >= READ - 1:
+            frame, context = divmod(read - (FRAME - 1) - READ, FRAME)
+            source = FRAME * frame + FRAME - 1 + DECIMATED
+            slot_error = decimated[source] if source >= 0 else 0
+            for engine in range(engines):
+                tone = engine * CONTEXTS + context
+                result = run_slot(state[tone], tone, config, slot_error)
+                registers[tone] = 0 if result is None else result[1]
+        totals.append(sum(registers[tone] for tone in range(tone_count) if config.enabled(tone)))
+
+        source = edge - PHASE_PIN - SUM
+        phase.append(sat(totals[source], PHASE_W) if source >= 0 else 0)
+    return phase, errors, state

@@ -110,13 +110,17 @@ def test_gate_opens_after_enable():
 # engines
 
 def test_tone_update_by_hand():
-    # p = 300000000 >> 16 = 4577, s = 4577 + 2000 - 700, y = 293850000 >> 17
-    assert model.tone_update(100000, 50000, 3000, -2000, -700, 3, 5) == (5877, 2241, 99999, 49999)
-    # p = 21000000000 >> 16 = 320434, y = -2263020000 >> 17, a and g move by 357 and 22
-    assert model.tone_update(70000, -30000, 300000, 250000, 5000, 2, 4) == (75434, -17266, 70357, -29978)
-    # s, y, a and g all saturate
+    # p = 300000000 >> 16 = 4577, s = 4577 + 2000 - 700, y = 293850000 >> 17; the loop terms
+    # -2100000 >> 18 = -9 and -4113900 >> 20 = -4 are in 1/32 of an LSB of a and g
+    assert model.tone_update(100000, 50000, 3000, -2000, -700, 3, 5) == (5877, 2241, 99999, 49999, 23, 28)
+    # p = 21000000000 >> 16 = 320434, y = -2263020000 >> 17, a and g move by 11444 and 719 in 1/32
+    assert model.tone_update(70000, -30000, 300000, 250000, 5000, 2, 4) == (75434, -17266, 70357, -29978, 20, 15)
+    # the fraction bits carry into a and g
+    assert model.tone_update(70000, -30000, 300000, 250000, 5000, 2, 4, 12, 17) == (
+        75434, -17266, 70358, -29977, 0, 0)
+    # s, y, a and g all saturate, with the fraction at its end of the range
     assert model.tone_update(-131072, 131071, -2000000, -1000000, 8191, 0, 0) == (
-        2097151, 32767, -131072, 131071)
+        2097151, 32767, -131072, 131071, 0, 31)
 
 
 def step_response_edge(tone, engines=2, step=32 * 8 + 7):
@@ -240,8 +244,10 @@ def test_package_sizes():
     assert 1 <= model.ENGINES <= 4
 
 
-def main():
-    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+def main(namespace=None):
+    """runs the test_ functions of a module's namespace, this one's by default"""
+    namespace = globals() if namespace is None else namespace
+    tests = [(name, item) for name, item in namespace.items() if name.startswith("test_") and callable(item)]
     failed = 0
     for name, test in tests:
         try:

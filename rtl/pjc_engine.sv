@@ -30,7 +30,8 @@ module pjc_engine
   localparam int DRAIN = 16;
 
   // carry-save products: a 22-bit multiplier in radix-4 digits times a
-  // 29-bit multiplicand, plus an addend at bit 35
+  // 29-bit multiplicand, plus an addend at bit 30 (a coefficient with its
+  // fraction bits, whose integer part starts at bit 35)
   localparam int DIGITS = 11;
   localparam int PARTIALS = DIGITS + 1;
   localparam int MULTIPLIER_W = 2 * DIGITS;
@@ -39,6 +40,7 @@ module pjc_engine
   localparam int MULTIPLICAND_W = ERROR_W + SHIFT_MAX;
   localparam int ADDEND_AT = 20 + SHIFT_MAX;
   localparam int PRODUCT_W = ADDEND_AT + LOOP_W + 1;
+  localparam int WIDE_W = LOOP_W + FRAC_W;
   localparam int SHORT_W = STATE_W + LOOP_W + PAD;
   localparam int P_W = SHORT_W - 16 - PAD;
   localparam int Y_W = SHORT_W - 17 - PAD;
@@ -76,7 +78,7 @@ module pjc_engine
   function automatic logic [2*PRODUCT_W-1:0] multiply(
     input logic signed [MULTIPLICAND_W-1:0] multiplicand,
     input logic [MULTIPLIER_W-1:0] multiplier,
-    input logic signed [LOOP_W-1:0] addend
+    input logic signed [WIDE_W-1:0] addend
   );
     logic [MULTIPLIER_W:0] window;
     partial_t [PARTIALS-1:0] rows;
@@ -86,7 +88,7 @@ module pjc_engine
     partial_t [2:0] level4;
     partial_t extra;
     window = {multiplier, 1'b0};
-    extra = partial_t'(addend) << ADDEND_AT;
+    extra = partial_t'(addend) << (ADDEND_AT - FRAC_W);
     for (int k = 0; k < DIGITS; k++) begin
       rows[k] = booth_row(multiplicand, window[2*k +: 3]) << (2 * k);
       extra[2*k] = window[2*k+2];
@@ -160,6 +162,8 @@ module pjc_engine
   logic signed [STATE_W-1:0] s2 [1:3];
   logic signed [LOOP_W-1:0] a [1:4];
   logic signed [LOOP_W-1:0] g [1:4];
+  logic [FRAC_W-1:0] a_frac [1:4];
+  logic [FRAC_W-1:0] g_frac [1:4];
   logic [SHORT_W-1:0] p_sum;
   logic [SHORT_W-1:0] p_carry;
   logic signed [P_W-1:0] p;
@@ -178,10 +182,10 @@ module pjc_engine
   logic [2*PRODUCT_W-1:0] g_product;
   logic signed [P_W-1:0] p_next;
   logic signed [Y_W-1:0] y_next;
-  logic signed [LOOP_W:0] a_wide;
-  logic signed [LOOP_W:0] g_wide;
-  logic signed [LOOP_W-1:0] a_next;
-  logic signed [LOOP_W-1:0] g_next;
+  logic signed [WIDE_W:0] a_wide;
+  logic signed [WIDE_W:0] g_wide;
+  logic signed [WIDE_W-1:0] a_next;
+  logic signed [WIDE_W-1:0] g_next;
 
   // local reset and clock gate
   always_ff @(posedge clk) begin
@@ -292,6 +296,8 @@ module pjc_engine
       s2[1] <= slot_clear ? '0 : state_read_data[2*STATE_W-1:STATE_W];
       a[1] <= coef_read_data[LOOP_W-1:0];
       g[1] <= coef_read_data[2*LOOP_W-1:LOOP_W];
+      a_frac[1] <= coef_read_data[2*LOOP_W +: FRAC_W];
+      g_frac[1] <= coef_read_data[2*LOOP_W+FRAC_W +: FRAC_W];
     end
     if (slot_read) begin
       access_rdata <= slot_gain[0] ? coef_read_data[2*LOOP_W-1:LOOP_W] : coef_read_data[LOOP_W-1:0];
@@ -312,6 +318,8 @@ module pjc_engine
       if (slot_enable[n-1]) begin
         a[n] <= a[n-1];
         g[n] <= g[n-1];
+        a_frac[n] <= a_frac[n-1];
+        g_frac[n] <= g_frac[n-1];
       end
     end
   end
@@ -348,10 +356,10 @@ module pjc_engine
 
   // tone output and loop products, R+5 and R+6
   // The error was shifted left by 15 - K at R+4, which leaves a fixed shift
-  // by 35 here and keeps the barrel shifter out of the product stages.
+  // by 35 - FRAC_W here and keeps the barrel shifter out of the product stages.
   assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0);
-  assign a_product = multiply(error_a, s1[4], a[4]);
-  assign g_product = multiply(error_g, s[4], g[4]);
+  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]});
+  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]});
 
   always_ff @(posedge gated_clk) begin
     if (slot_enable[4]) begin
@@ -365,20 +373,25 @@ module pjc_engine
   end
 
   assign y_next = Y_W'((y_sum + y_carry) >> (17 + PAD));
-  assign a_wide = (LOOP_W+1)'((a_sum + a_carry) >> ADDEND_AT);
-  assign g_wide = (LOOP_W+1)'((g_sum + g_carry) >> ADDEND_AT);
-  assign a_next = LOOP_W'(saturate(32'(a_wide), LOOP_W));
-  assign g_next = LOOP_W'(saturate(32'(g_wide), LOOP_W));
+  // The loop updates keep FRAC_W fraction bits below a and g: the shift by
+  // 35 - FRAC_W truncates the loop products there, and the integer parts
+  // alone are used and read.
+  assign a_wide = (WIDE_W+1)'((a_sum + a_carry) >> (ADDEND_AT - FRAC_W));
+  assign g_wide = (WIDE_W+1)'((g_sum + g_carry) >> (ADDEND_AT - FRAC_W));
+  assign a_next = WIDE_W'(saturate(32'(a_wide), WIDE_W));
+  assign g_next = WIDE_W'(saturate(32'(g_wide), WIDE_W));
 
   always_ff @(posedge gated_clk) begin
     if (slot_enable[5]) begin
       result_value <= TONE_W'(saturate(32'(y_next), TONE_W));
       state_write_data <= {2'b00, s1[5], s[5]};
-      coef_write_data <= {10'd0, g_next, a_next};
+      coef_write_data <= {g_next[FRAC_W-1:0], a_next[FRAC_W-1:0], g_next[WIDE_W-1:FRAC_W], a_next[WIDE_W-1:FRAC_W]};
       coef_write_mask <= {WORD_W{1'b1}};
     end else if (slot_write[5]) begin
-      coef_write_data <= {10'd0, access_hold, access_hold};
-      coef_write_mask <= slot_gain[5] ? {10'd0, {LOOP_W{1'b1}}, {LOOP_W{1'b0}}} : {{(WORD_W-LOOP_W){1'b0}}, {LOOP_W{1'b1}}};
+      // a written field takes a zero fraction
+      coef_write_data <= {{(2*FRAC_W){1'b0}}, access_hold, access_hold};
+      coef_write_mask <= slot_gain[5] ? {{FRAC_W{1'b1}}, {FRAC_W{1'b0}}, {LOOP_W{1'b1}}, {LOOP_W{1'b0}}}
+                                      : {{FRAC_W{1'b0}}, {FRAC_W{1'b1}}, {LOOP_W{1'b0}}, {LOOP_W{1'b1}}};
     end
     write_context <= slot_context[5];
     result_context <= slot_context[5];

@@ -1,8 +1,11 @@
 // frozen slots in the power revision
 // The checker keeps its own copy of each slot's tone, FREEZE and tone write from R to R+6, taken at the edges that
-// pass the engine's clock gate, and from it the coefficient write at R+7 and the registers that a held slot leaves.
+// pass the engine's clock gate, and from it the coefficient write at R+7 and the registers that a held slot leaves
+// (the a pipeline with the fraction pipelines of a and g after R+1, the loop products' operands and registers, and
+// the coefficient write data).
 module pjc_hold_check #(
   parameter int LOOP_W = 18,
+  parameter int FRAC_W = 5,
   parameter int OPERANDS_W = 102,
   parameter int PRODUCTS_W = 216,
   parameter int WRITE_W = 92,
@@ -16,6 +19,8 @@ module pjc_hold_check #(
   input logic write_taken,
   input logic coef_write_enable,
   input logic signed [LOOP_W-1:0] carried [2:4],
+  input logic [FRAC_W-1:0] carried_a_frac [2:4],
+  input logic [FRAC_W-1:0] carried_g_frac [2:4],
   input logic [OPERANDS_W-1:0] operands,
   input logic [PRODUCTS_W-1:0] products,
   input logic [WRITE_W-1:0] write_data,
@@ -61,8 +66,8 @@ module pjc_hold_check #(
   // registers that a held slot leaves as they are
   for (genvar n = 2; n < 5; n++) begin : g_carried
     a_carried_held: assert property (@(posedge clk) reset_seen && !local_rst && edge_passes && held[n-1]
-                                     |=> $stable(carried[n]))
-      else $error("%m: a[%0d] took a new value in a held slot", n);
+                                     |=> $stable(carried[n]) && $stable(carried_a_frac[n]) && $stable(carried_g_frac[n]))
+      else $error("%m: a[%0d] or a fraction at %0d took a new value in a held slot", n, n);
   end
 
   a_operands_held: assert property (@(posedge clk) reset_seen && !local_rst && edge_passes && held[3]
@@ -81,8 +86,10 @@ module pjc_hold_check #(
   for (genvar n = 3; n < 5; n++) begin : g_carried_written
     a_carried_written: assert property (@(posedge clk) reset_seen && !local_rst && edge_passes
                                         && tone_stage[n-1] && write_stage[n-1]
-                                        |=> carried[n] === $past(carried[n-1]))
-      else $error("%m: a[%0d] did not take a[%0d] in a slot with a tone write", n, n - 1);
+                                        |=> carried[n] === $past(carried[n-1])
+                                            && carried_a_frac[n] === $past(carried_a_frac[n-1])
+                                            && carried_g_frac[n] === $past(carried_g_frac[n-1]))
+      else $error("%m: a[%0d] or a fraction at %0d did not move on in a slot with a tone write", n, n);
   end
 
   a_word_written: assert property (@(posedge clk) reset_seen && !local_rst && edge_passes
@@ -109,6 +116,7 @@ endmodule
 
 bind pjc_engine pjc_hold_check #(
   .LOOP_W(LOOP_W),
+  .FRAC_W(FRAC_W),
   .OPERANDS_W(2 * STATE_W + 2 * MULTIPLICAND_W),
   .PRODUCTS_W(4 * PRODUCT_W),
   .WRITE_W(2 * WORD_W),
@@ -122,6 +130,8 @@ bind pjc_engine pjc_hold_check #(
   .write_taken(take && access_write),
   .coef_write_enable(coef_write_enable),
   .carried(a[2:4]),
+  .carried_a_frac(a_frac[2:4]),
+  .carried_g_frac(g_frac[2:4]),
   .operands({s1_loop, s_loop, error_a, error_g}),
   .products({a_sum, a_carry, g_sum, g_carry}),
   .write_data({coef_write_data, coef_write_mask}),
