@@ -194,8 +194,8 @@ falls.
   core, and the fabric sends no request for 32 ``hclk`` cycles after its
   first functional edge.
 
-In ``scan_mode`` both synchronizers are bypassed and the ports drive the
-local reset registers directly.
+In ``scan_mode`` both synchronizers are bypassed, as the specification
+states under Clocks, resets and modes.
 
 Test
 ----

@@ -165,7 +165,8 @@ gets an ERROR response and has no effect.
      - STATUS
      - RO
      - ENGINES in 19:16
-     - bit 0 CORE_READY; bit 1 CONFIG_BUSY; bits 19:16 ENGINES
+     - bit 0 CORE_READY; bit 1 CONFIG_BUSY; bits 19:16 ENGINES; writes
+       ignored, OKAY
    * - 0x00C to 0x0FC
      - reserved
      - RO
@@ -209,7 +210,10 @@ out by the core and are held the same way until the core answers.
 CORE_READY is 1 when the fabric sees the core out of reset and has sent it
 the configuration after that reset, or after its own reset, by a write to
 CTRL. After a fabric reset alone it reads 0 until CTRL is written, because
-the fabric no longer knows what the core holds. CONFIG_BUSY is 1 while the
+the fabric no longer knows what the core holds. After both resets it reads
+1 once the fabric has resent the configuration if the fabric left reset
+before it saw the core's flag fall, and otherwise 0 until CTRL is written.
+CONFIG_BUSY is 1 while the
 fabric resends the configuration after a core reset. ENGINES is the number of
 engines built. A CTRL write that ends with ERROR leaves CTRL unchanged.
 
@@ -280,7 +284,8 @@ Requests that meet on one resource
    * - access in the first cycle after the fabric's reset ends
      - accepted; an access that needs the core waits until the fabric's
        32-cycle guard has passed, then proceeds; fabric registers read their
-       reset values
+       reset values; while the fabric sees the core's reset flag it ends
+       with ERROR at once, within the guard too
    * - fabric reset while a core access is in flight
      - the fabric abandons the transfer; the core carries the access out or
        drops it on the address and data it has taken, and never on changed
@@ -310,8 +315,9 @@ Requests that meet on one resource
        TONE_EN and writes TONE_EN and then CTRL with the same enables, which
        restarts no tone
    * - tone disable in mid-run
-     - takes effect at a frame boundary; the tone's output leaves the sum at
-       once and its state, a and g are held
+     - takes effect at a frame boundary; the tone's output leaves the sum's
+       inputs at once, so a configuration applied at edge B reaches
+       ``cdr_pred_phase`` after edge B + 3, and its state, a and g are held
 
 The three-engine macro ``pjc3``
 -------------------------------

@@ -67,7 +67,9 @@ synchronous reset from that local register. ASAP7 has no scan flip-flop with
 an asynchronous reset, and the local registers keep any reset net from
 spanning the die in one cycle. Datapath registers whose contents are
 qualified by a valid bit have no reset. In ``scan_mode`` both chains are
-bypassed and the port drives the local reset registers directly.
+bypassed and the port drives the local reset registers' data inputs, so
+the domain's registers take their reset values from the second edge after
+the port falls and leave them at the second edge after it rises.
 
 Counting the rising edges of a clock after its reset port rises (edge 1 is
 the first), the local reset registers release at edge 5, so edge 6 is the
@@ -105,7 +107,8 @@ latest, and the
 core ignores ``adc_valid``, ``adc_data`` and ``cdr_pd_error`` until its first
 functional edge. The core's configuration returns to its reset value (``RUN``
 0, no tone enabled). The coefficient banks and the tone regfiles keep their
-contents. The core raises a reset flag towards the fabric while it is in
+contents. A write-back due at the fourth edge after ``rst_n`` falls still
+lands, and later ones are dropped. The core raises a reset flag towards the fabric while it is in
 reset and holds it for 16 cycles after its first functional edge, so that the
 fabric sees even a one-cycle reset. While the fabric sees the flag, every AHB
 access that needs the core, including one already waiting, ends with an ERROR
@@ -226,12 +229,14 @@ u[n] = v_i[n] + v_i[n-1], and produces one output for every two inputs:
      - (s << 1) - (s >>> 4) - (s >>> 6)
 
 The coefficient c_i = 2 cos(theta_i) places the stage's rotated zeros at
-z = -exp(+-j theta_i). The rotation follows the reference's optimum
-zero-rotation rule for N = 3 (Section II, Table I) with the tones' band taken
-as 1/64 of the input rate. The copy of the reference held by the project has
-lost the figures of Table I, so the rotations above are derived from the rule
-and are listed as an open point in the design review table. The three stage
-gains are 0.999, 0.996 and 0.980 after the shift by 3, and every stage output
+z = -exp(+-j theta_i). The rotation takes the reference's zero rotation for
+N = 3 (Section II, Table I) with the tones' band taken as 1/64 of the input
+rate. The copy of the reference held by the project has lost the figures of
+Table I, and the values above are not one rule's: with the band edge at 1/64
+of the input rate, they place the rotated zeros at 0.64, 0.71 and 0.71 of the
+band edge from each folding band's centre. They are listed as an open point
+in the design review table. The three stage gains, (2 + c_i)/4, are 0.999,
+0.995 and 0.980 after the shift by 3, and every stage output
 fits 14 bits with no saturation (the extreme is -8184 for a full-scale
 negative input).
 
@@ -354,9 +359,9 @@ pins in every testbench run, and are left out of synthesis.
 Enables and seeding
 ~~~~~~~~~~~~~~~~~~~
 
-A slot samples its tone's enable and FREEZE from the configuration in the
-cycle before R and carries both through the pipeline, so all eight slots of a
-frame see one value of each. A disabled slot reads nothing, writes
+A slot samples its tone's enable, FREEZE, KA and KG from the configuration
+in the cycle before R and carries them through the pipeline, so all eight
+slots of a frame see one value of each. A disabled slot reads nothing, writes
 nothing and delivers a zero output to the summer. The first enabled slot of a
 tone after a disabled one takes s1 = s2 = 0 in place of the regfile's state,
 so the state is cleared in the tone's first slot after it is enabled; a and g
@@ -395,7 +400,9 @@ The summer keeps one 16-bit register for each tone. At R + 7 of each slot
 that its engine delivers, the register takes the tone output of an enabled
 slot and zero for a disabled one. The registers are cleared by reset. Every
 cycle the summer adds all registers, each masked by the core's copy of its
-tone's enable, in a two-stage tree, and saturates the sum to 12 bits.
+tone's enable, in a two-stage tree, and saturates the sum to 12 bits. The
+mask acts on the tree's inputs, so a configuration applied at edge B
+reaches ``cdr_pred_phase`` after edge B + 3.
 
 Let P(t) be that saturated sum held after edge t. ``cdr_pred_phase`` is
 registered at the north pins and shows P(t) after edge t + 1. A tone's new
