@@ -40,6 +40,8 @@ def run_tone(cycles_per_frame, a, g, ka, kg, edges=10 * WINDOW):
 def tracking_misses(cycles_per_frame, a, g, ka, kg, rms_limit, a_limit):
     """the checks of one run that fail, as text"""
     windows, a_offset = run_tone(cycles_per_frame, a, g, ka, kg)
+    print(f"  {cycles_per_frame} cycles per frame, KA {ka}, KG {kg}, FRAC_W {model.FRAC_W}: residual rms by window "
+          f"{' '.join(f'{rms:.1f}' for rms in windows)}; a ends {a_offset:+d} LSB from 2 cos w")
     misses = [f"window {n}: residual {rms:.1f} rms over {rms_limit}"
               for n, rms in enumerate(windows) if n and rms > rms_limit]
     if abs(a_offset) > a_limit:
