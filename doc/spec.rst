@@ -656,7 +656,10 @@ on their west or east edge, facing their logic), on the manufacturing grid,
 with halos. No row segment between two macros, or between a macro and the
 core edge, is shorter than 14 um unless it is blocked for placement, because
 such rows get no taps. West and east pins are on M4, north and south pins on
-M5.
+M5. The pin placer's result follows the netlist, so the layout places every
+signal pin from a table of release 1.0's layout (the floorplan's pins and the
+scan pins that the chain stitching placed), and the macro keeps its pins
+through a change of its logic.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and a full M8 and M9
 mesh that carries the block's power pins. SRAM supply pins are joined by a
@@ -974,8 +977,14 @@ are not scan-replaced and are counted as logic.
 Floorplan for three engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bands, edges and layers are those of ``pjc``, and the macros and pins
-are placed by the same queries. The engines take three columns of the
+The bands, edges and layers are those of ``pjc``, and the macros are placed
+by the same queries. The pins were placed by ``pjc``'s placer rules in
+release 1.2, and the layout places them from a table of that release's
+layout since, as for ``pjc``. The placement may take SLVT cells, and after
+the routed repair the threshold-voltage recovery turns them back to LVT
+where their paths keep 5 ps, as for ``pjc3_56g``: with the engines' loop
+updates carrying fraction bits and the held pins, the clock tree left the
+loop products 36 ps short at its repair without them. The engines take three columns of the
 north band, a third of the core wide (56.2 um), each with its state regfile
 at the west side and its coefficient regfile at the east side against the
 north edge. The banks run west to east at a pitch of 19.231 um in two

@@ -2,7 +2,11 @@
 # needs of its own stands here, under its name. pjc is release 1.0's macro, pjc3 the three-engine derivative,
 # pjc3_56g its speed grade at 640 ps and pjc3_lp its power revision. The outline (rows and sites of the core) was
 # derived from the first netlist of pjc and of pjc3 and is fixed since; the grade and the revision hold pjc3's as
-# drop-ins, whatever their own netlists derive. vt_recovery_passes 0 sets no cap on the passes of the
+# drop-ins, whatever their own netlists derive. pjc and pjc3 take their signal pins from the tables of their first
+# releases' layouts (pins_from), since the pin placer's result follows the netlist, so that each macro keeps its
+# pins through a change of its logic. pjc3 places with SLVT and recovers threshold voltages after the routed repair
+# (placement_slvt 1, vt_recovery 5), as its speed grade does: without them its tree left the engines' loop products
+# 36 ps short at the tree's repair, launched behind deep clock-gate branches. vt_recovery_passes 0 sets no cap on the passes of the
 # threshold-voltage recovery, vt_recovery_rvt 1 takes LVT logic on to RVT after it, and clock_root_buffers stand
 # ahead of the root of the clk tree. pjc3_spare is the power revision laid out with spare cells (spares 1) and a
 # setup reserve in ps on the paths into the port, configuration and register-block registers (eco_reserve); its
@@ -16,7 +20,7 @@ set level_settings {
     pjc {
         outline {334 3380}
         outline_held 0
-        pins_from {}
+        pins_from pjc
         utilization 0.63
         margin 1.08
         cdr_half 6.5
@@ -33,13 +37,13 @@ set level_settings {
     pjc3 {
         outline {308 3120}
         outline_held 0
-        pins_from {}
+        pins_from pjc3
         utilization 0.63
         margin 1.08
         cdr_half 6.5
         placement_density 0.7
-        placement_slvt 0
-        vt_recovery 0
+        placement_slvt 1
+        vt_recovery 5
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}

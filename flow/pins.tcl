@@ -1,5 +1,6 @@
 # A drop-in level takes every signal pin of the level that it replaces, shape for shape, from that level's pin
-# table, so that a chip swaps one macro for the other without new top-level routing.
+# table, so that a chip swaps one macro for the other without new top-level routing; pjc and pjc3 take their own
+# first releases' tables the same way. The placement below made those tables.
 set held_pins [level_setting pins_from]
 if {$held_pins ne ""} {
     set table [open $root/flow/pins_$held_pins.txt]
