@@ -127,6 +127,8 @@ early: $(BUILD)/place.def
 RELEASE_STATUS := build/release_status
 RELEASE_LINES := pjc pjc3 pjc3_56g pjc3_lp pjc3_spare pjc3_predoff pjc3_compact pjc3_compact_predoff dropin
 RELEASE_SIGNOFF = flock $(RELEASE_STATUS)/signoff.lock signoff run
+# Lines at a time: a layout step of pjc holds up to 7 GB, so four lines stay within a 47 GB machine's memory.
+RELEASE_JOBS ?= 4
 
 # a step of line $(1): the command $(2), whose failure is written down and stops nothing
 define release_step
@@ -136,7 +138,7 @@ endef
 signoff:
 	rm -rf $(RELEASE_STATUS)
 	mkdir -p $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory -k -j 8 $(addprefix release-,$(RELEASE_LINES)) || true
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(addprefix release-,$(RELEASE_LINES)) || true
 	status=0
 	for line in $(RELEASE_LINES); do
 	  if [ ! -f $(RELEASE_STATUS)/$$line.done ]; then echo "release line $$line did not finish"; status=1; fi
@@ -748,10 +750,10 @@ PJC3_COMPACT_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact_pred
 	CHECK_UTILIZATION_ARGS="--held-max 72"
 
 # The two regions that the change opens, with the enable that each region gate takes in the layout, in the reference
-# netlist's terms: k02 (spare_g18) on a spare NAND2 of the inverted outputs of u_cdc's local reset and state[1],
+# netlist's terms: k06 (spare_g30) on a spare NAND2 of the inverted outputs of u_cdc's local reset and state[1],
 # an early superset of the core configuration's load enable, and r00 on CTRL's load enable, the select of
 # ctrl_pred_off's data
-PJC3_COMPACT_PREDOFF_OPENED := --opened k02=NAND2x1:u_cdc.local_rst/QN,u_cdc.state\[1\]/QN --opened r00=_077686_/Y
+PJC3_COMPACT_PREDOFF_OPENED := --opened k06=NAND2x1:u_cdc.local_rst/QN,u_cdc.state\[1\]/QN --opened r00=_082904_/Y
 
 $(PJC3_COMPACT_PREDOFF)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \

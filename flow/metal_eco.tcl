@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changed_nets {}
 set taken_spares {}
+set skipped_spares {}
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -83,7 +84,7 @@ proc nearest_spare {kind near {shared 0} {pattern spare_*}} {
         if {[string match *_region_* $name]} {
             continue
         }
-        if {!$shared && $name in $::taken_spares} {
+        if {(!$shared && $name in $::taken_spares) || $name in $::skipped_spares} {
             continue
         }
         lassign [centre_of $inst] sx sy
@@ -125,6 +126,12 @@ proc rewire {iterm net} {
 }
 
 # gate KIND NET near INSTANCE {PIN SIGNAL ...}: a spare gate whose output drives the new net NET
+# skip_spare SPARE: a spare that no line of the patch takes, such as one whose pins the base's wiring shuts in
+proc skip_spare {name} {
+    find_inst $name
+    lappend ::skipped_spares $name
+}
+
 proc gate {kind name near inputs} {
     set spare [nearest_spare $kind [find_inst $near]]
     set net [odb::dbNet_create $::block $name]

@@ -18,7 +18,8 @@ pins form a scratch net of their own with an IO pin that takes the place of the 
 which is left out of the held wiring so that the two don't short in the router's view. 'splice' joins the new
 piece to the kept wire, less what the router drew over the tap. Kept wire that then leads nowhere from the new
 piece's fork, on the layers that the change may alter, is cut back to that fork, unless the metal left there would
-fall below its minimum area or the wire below its minimum length. Nets that the change makes are routed whole.
+fall below its minimum area or the wire below its minimum length. Nets that the change makes are routed whole, and
+so is a touched net left with one pin and no pin gained, which then keeps no wire below --layers' top.
 """
 
 import argparse
@@ -570,14 +571,17 @@ def keep_plan(text, arguments):
             plan[name] = {"whole": True}
             continue
         wiring = Wiring(statements, vias)
+        upper = sorted({piece["layer"] for piece in wiring.pieces if piece["layer"] not in metals | cuts})
+        if len(net_pins.get("kept", {})) <= 1 and not net_pins.get("gained") and not upper:
+            # a net left with one pin needs no wire: routed whole, it loses the stub and the via pads on its pin
+            plan[name] = {"whole": True}
+            continue
         lost = [shape for shapes in net_pins.get("lost", {}).values() for shape in shapes]
         kept_pins = [shape for shapes in net_pins.get("kept", {}).values() for shape in shapes]
         removed = wiring.cut(lost, kept_pins, metals, cuts)
         removed -= wiring.restore_small(lost, {layer: area for layer, area in min_area.items()
                                                if layer in routing_metals}, pads, default_widths)
         kept = wiring.kept_statements()
-        upper = sorted({piece["layer"] for number, piece in enumerate(wiring.pieces)
-                        if piece["layer"] not in metals | cuts})
         if not kept:
             plan[name] = {"whole": True}
             continue

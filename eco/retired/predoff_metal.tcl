@@ -1,3 +1,7 @@
+# Retired: release 1.7's PRED_OFF metal patch, for pjc3_spare and pjc3_compact as synthesized from the sources of
+# commit ed2f0b1, whose generated gate names it takes. At that commit it is flow/predoff_metal.tcl and runs in
+# make pjc3_predoff-eco and make pjc3_compact_predoff-eco; no build or CI step reads it here. The bases laid out from
+# later sources take flow/predoff_metal.tcl, the same patch with their own names.
 # PRED_OFF on a base's spares, pjc3_spare's or pjc3_compact's, whose synthesized netlists are the same. Each line
 # takes the nearest free spare of its kind. Signals are named by a pin of the base's routed netlist that sits on
 # them, which holds whatever buffers the base's layout put on a net. The routed netlist keeps the synthesized
