@@ -159,19 +159,25 @@ mend_route
 write_db $build/eco_routed.odb
 
 # repair on extracted wires
-# Start cells are held, so that repair buffers the new logic and its loads on the layout's nets rather than
-# resizing or moving a cell of release 1.0. The setup margin leaves room for the sign-off extraction.
+# Start cells are held and locked, so that repair buffers the new logic and its loads on the layout's nets rather
+# than resizing a cell of release 1.0 or moving one to legalize a buffer beside it. The setup margin leaves room for
+# the sign-off extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_figures $build/reports/freeze_before.rpt
 write_timing $build/reports/freeze_before_timing.rpt
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
     }
 }
 repair_routed -setup_margin 10 -hold_margin 5
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    }
 }
 
 write_db $build/eco.odb

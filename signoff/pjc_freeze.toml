@@ -94,17 +94,17 @@ from = ["rst_n", "hresetn"]
 modes = ["capture", "shift"]
 reason = "in test modes scan_mode bypasses both synchronizers and the tester drives the reset ports as timed inputs of the local reset registers"
 
-# targets of the ECO, fixed from the patch's own count before the run: 1,149 cells (1,131 of the changed cones and
-# 18 scan flip-flops) and 782 gates of release 1.0 left without loads. Repair may add a third to the cells, start
+# targets of the ECO, fixed from the patch's own count: 1,198 cells (1,180 of the changed cones and 18 scan
+# flip-flops) and 783 gates of release 1.0 left without loads. Repair may add a third to the cells, start
 # cells are locked in placement and held in repair, and the nets whose pins change (about 3,000) may grow by a
 # third for the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 1600
 
 [[goal]]
 figure = "cells_removed"
-max = 782
+max = 783
 
 [[goal]]
 figure = "cells_moved"
@@ -124,786 +124,787 @@ except = [
     "u_cdc.cfg_freeze*",
     "g_engine[*].u_engine.slot_freeze[*]*",
     # removed gates
-    "_067480_",
-    "_067481_",
-    "_067482_",
-    "_067483_",
-    "_067484_",
-    "_067485_",
-    "_067486_",
-    "_067487_",
-    "_067488_",
-    "_067489_",
-    "_067490_",
-    "_067491_",
-    "_067493_",
-    "_067494_",
-    "_067495_",
-    "_067496_",
-    "_067497_",
-    "_067498_",
-    "_067499_",
-    "_067500_",
-    "_067525_",
-    "_068040_",
-    "_068041_",
-    "_068042_",
-    "_068043_",
-    "_068044_",
-    "_068045_",
-    "_068046_",
-    "_068047_",
-    "_068048_",
-    "_068049_",
-    "_068050_",
-    "_068051_",
-    "_068052_",
-    "_068053_",
-    "_068054_",
-    "_068055_",
-    "_068056_",
-    "_068057_",
-    "_068058_",
-    "_068059_",
-    "_068060_",
-    "_068061_",
-    "_068062_",
-    "_068063_",
-    "_068064_",
-    "_068065_",
-    "_068066_",
-    "_068067_",
-    "_068068_",
-    "_068069_",
-    "_068070_",
-    "_068071_",
-    "_068072_",
-    "_068073_",
-    "_068074_",
-    "_068075_",
-    "_068076_",
-    "_068077_",
-    "_068078_",
-    "_068079_",
-    "_068080_",
-    "_068081_",
-    "_068082_",
-    "_068083_",
-    "_068084_",
-    "_068085_",
-    "_068086_",
-    "_068087_",
-    "_068088_",
-    "_068089_",
-    "_068090_",
-    "_068091_",
-    "_068092_",
-    "_068093_",
-    "_068094_",
-    "_068095_",
-    "_068096_",
-    "_068097_",
-    "_068098_",
-    "_068099_",
-    "_068100_",
-    "_068101_",
-    "_068102_",
-    "_068103_",
-    "_068104_",
-    "_068105_",
-    "_068106_",
-    "_068107_",
-    "_068108_",
-    "_068109_",
-    "_068110_",
-    "_068111_",
-    "_068112_",
-    "_068113_",
-    "_068114_",
-    "_068115_",
-    "_068116_",
-    "_068117_",
-    "_068118_",
-    "_068119_",
-    "_068120_",
-    "_068121_",
-    "_068122_",
-    "_068123_",
-    "_068124_",
-    "_068125_",
-    "_068126_",
-    "_068127_",
-    "_068128_",
-    "_068129_",
-    "_068130_",
-    "_068131_",
-    "_068132_",
-    "_068133_",
-    "_068134_",
-    "_068135_",
-    "_068136_",
-    "_068137_",
-    "_068138_",
-    "_068139_",
-    "_068140_",
-    "_068141_",
-    "_068142_",
-    "_068143_",
-    "_068144_",
-    "_068145_",
-    "_068146_",
-    "_068147_",
-    "_068148_",
-    "_068149_",
-    "_068150_",
-    "_068151_",
-    "_068264_",
-    "_068265_",
-    "_068266_",
-    "_068267_",
-    "_068268_",
-    "_068959_",
-    "_068960_",
-    "_068961_",
-    "_068968_",
-    "_069513_",
-    "_069514_",
-    "_069515_",
-    "_069516_",
-    "_069517_",
-    "_069518_",
-    "_069519_",
+    "_063839_",
+    "_063840_",
+    "_063841_",
+    "_064972_",
+    "_064973_",
+    "_064974_",
+    "_064975_",
+    "_064976_",
+    "_064977_",
+    "_064978_",
+    "_064979_",
+    "_064980_",
+    "_066533_",
+    "_066534_",
+    "_067355_",
+    "_067356_",
+    "_067357_",
+    "_067358_",
+    "_067359_",
+    "_067360_",
+    "_067361_",
+    "_067362_",
+    "_067363_",
+    "_067364_",
+    "_067365_",
+    "_067366_",
+    "_067367_",
+    "_067368_",
+    "_067369_",
+    "_067590_",
+    "_067591_",
+    "_067592_",
+    "_067593_",
+    "_067594_",
+    "_067595_",
+    "_067596_",
+    "_067597_",
+    "_067598_",
+    "_067599_",
+    "_067600_",
+    "_067601_",
+    "_067602_",
+    "_067603_",
+    "_067604_",
+    "_067605_",
+    "_067606_",
+    "_067607_",
+    "_067608_",
+    "_067609_",
+    "_067610_",
+    "_067611_",
+    "_067612_",
+    "_067613_",
+    "_067614_",
+    "_067615_",
+    "_067616_",
+    "_067617_",
+    "_068378_",
+    "_068379_",
+    "_068380_",
+    "_068381_",
+    "_068442_",
+    "_068460_",
+    "_068852_",
+    "_068853_",
+    "_068864_",
+    "_068865_",
+    "_069202_",
+    "_069203_",
+    "_069344_",
     "_069520_",
     "_069521_",
     "_069522_",
     "_069523_",
     "_069524_",
-    "_069525_",
-    "_069527_",
     "_069528_",
-    "_069529_",
-    "_069530_",
-    "_069532_",
-    "_069533_",
-    "_069773_",
-    "_070237_",
-    "_070238_",
-    "_070239_",
-    "_070240_",
-    "_070241_",
-    "_070242_",
-    "_070243_",
-    "_070244_",
-    "_070245_",
-    "_070246_",
-    "_070247_",
-    "_070248_",
-    "_070249_",
-    "_070250_",
-    "_070333_",
-    "_070334_",
-    "_070335_",
-    "_070336_",
-    "_070337_",
-    "_070338_",
-    "_070339_",
-    "_070340_",
-    "_070341_",
-    "_070342_",
-    "_070412_",
-    "_070425_",
-    "_070426_",
-    "_070427_",
-    "_070428_",
-    "_070429_",
-    "_070430_",
-    "_070432_",
-    "_070433_",
-    "_070434_",
-    "_070435_",
-    "_070436_",
-    "_070437_",
-    "_070438_",
-    "_070439_",
-    "_070440_",
-    "_070441_",
-    "_070442_",
-    "_070443_",
-    "_070444_",
-    "_070445_",
-    "_070446_",
-    "_070447_",
-    "_070448_",
-    "_070449_",
-    "_070450_",
-    "_070451_",
-    "_070452_",
-    "_070453_",
-    "_070454_",
-    "_070455_",
-    "_070456_",
-    "_070457_",
-    "_070458_",
-    "_070459_",
-    "_070460_",
-    "_070461_",
-    "_070462_",
-    "_070463_",
-    "_070464_",
-    "_070465_",
-    "_070466_",
-    "_070467_",
-    "_070468_",
-    "_070469_",
-    "_070470_",
-    "_070471_",
-    "_070472_",
-    "_070473_",
-    "_070474_",
-    "_070475_",
-    "_070476_",
-    "_070477_",
-    "_070478_",
-    "_070479_",
-    "_070480_",
-    "_070481_",
-    "_070482_",
-    "_070483_",
-    "_070484_",
-    "_070485_",
-    "_070486_",
-    "_070493_",
-    "_070494_",
-    "_070495_",
-    "_070496_",
-    "_070497_",
-    "_070498_",
-    "_070499_",
-    "_070500_",
-    "_070501_",
-    "_070502_",
-    "_070503_",
-    "_070504_",
-    "_070505_",
-    "_070506_",
-    "_070515_",
-    "_071601_",
-    "_072290_",
-    "_072291_",
-    "_072295_",
-    "_072296_",
-    "_072297_",
-    "_072298_",
-    "_072299_",
-    "_072300_",
-    "_072301_",
-    "_072847_",
-    "_073078_",
-    "_073079_",
-    "_073080_",
-    "_073081_",
-    "_073082_",
-    "_073083_",
-    "_073084_",
-    "_073085_",
-    "_073086_",
-    "_073087_",
-    "_073088_",
-    "_073089_",
-    "_073091_",
-    "_073092_",
-    "_073093_",
-    "_073094_",
-    "_073095_",
-    "_073096_",
-    "_073097_",
+    "_069786_",
+    "_070119_",
+    "_071206_",
+    "_071207_",
+    "_071208_",
+    "_071209_",
+    "_071210_",
+    "_071211_",
+    "_071212_",
+    "_071213_",
+    "_072961_",
+    "_072962_",
+    "_072963_",
+    "_072964_",
+    "_072965_",
+    "_073926_",
+    "_073927_",
+    "_073928_",
     "_073929_",
-    "_073930_",
-    "_073931_",
-    "_073932_",
-    "_073933_",
-    "_073934_",
-    "_073935_",
-    "_073936_",
-    "_073937_",
-    "_073938_",
-    "_073939_",
-    "_073940_",
-    "_073941_",
-    "_073942_",
-    "_073943_",
-    "_073944_",
-    "_073945_",
-    "_073946_",
-    "_073947_",
-    "_073948_",
-    "_073949_",
-    "_073950_",
-    "_073951_",
-    "_073952_",
-    "_073953_",
-    "_073954_",
-    "_073955_",
-    "_073956_",
-    "_073957_",
-    "_073958_",
-    "_073959_",
-    "_073960_",
-    "_073961_",
-    "_073962_",
-    "_073963_",
-    "_073964_",
-    "_073965_",
-    "_073966_",
-    "_073967_",
-    "_074184_",
-    "_074185_",
-    "_074186_",
-    "_074187_",
-    "_074188_",
-    "_074189_",
-    "_074190_",
-    "_074191_",
-    "_074192_",
-    "_074193_",
-    "_074194_",
-    "_074195_",
-    "_074196_",
-    "_074197_",
-    "_074198_",
-    "_074199_",
-    "_074200_",
-    "_074201_",
-    "_074202_",
-    "_074203_",
-    "_074204_",
-    "_074205_",
-    "_074206_",
-    "_074207_",
-    "_074208_",
-    "_074209_",
-    "_074210_",
-    "_074211_",
-    "_074212_",
-    "_074213_",
-    "_074214_",
-    "_074215_",
-    "_074216_",
-    "_074217_",
-    "_074218_",
-    "_074219_",
-    "_074220_",
-    "_074221_",
-    "_074222_",
-    "_074223_",
-    "_074224_",
-    "_074225_",
-    "_074226_",
-    "_074227_",
-    "_074228_",
-    "_074229_",
-    "_074230_",
-    "_074231_",
-    "_074232_",
-    "_074233_",
-    "_074234_",
-    "_074235_",
-    "_074236_",
-    "_074237_",
-    "_074238_",
-    "_074239_",
-    "_074240_",
-    "_074241_",
-    "_074242_",
-    "_074243_",
-    "_074244_",
-    "_074245_",
-    "_074246_",
-    "_074247_",
-    "_074248_",
-    "_074249_",
-    "_074250_",
-    "_074251_",
-    "_074252_",
-    "_074253_",
-    "_074254_",
-    "_074255_",
-    "_074256_",
-    "_074257_",
-    "_074258_",
-    "_074259_",
-    "_074260_",
-    "_074261_",
-    "_074262_",
-    "_074263_",
-    "_074264_",
-    "_074265_",
-    "_074266_",
-    "_074612_",
-    "_075118_",
-    "_075119_",
-    "_075120_",
-    "_075121_",
-    "_075122_",
-    "_075123_",
-    "_075124_",
-    "_075125_",
-    "_075126_",
-    "_075127_",
-    "_075128_",
-    "_075129_",
-    "_075130_",
-    "_076755_",
-    "_076756_",
-    "_076757_",
-    "_076758_",
-    "_076759_",
-    "_076760_",
-    "_076761_",
-    "_076762_",
-    "_080218_",
-    "_080460_",
-    "_080461_",
-    "_080539_",
-    "_080571_",
-    "_080572_",
-    "_080573_",
-    "_080574_",
-    "_080575_",
-    "_080576_",
-    "_080577_",
-    "_080578_",
-    "_080579_",
-    "_080580_",
-    "_080581_",
-    "_080582_",
-    "_080583_",
-    "_080584_",
-    "_080585_",
-    "_080586_",
-    "_080587_",
-    "_080588_",
-    "_080649_",
-    "_080650_",
-    "_080654_",
-    "_080655_",
-    "_080656_",
+    "_074139_",
+    "_074140_",
+    "_074141_",
+    "_074142_",
+    "_074143_",
+    "_074144_",
+    "_074145_",
+    "_074146_",
+    "_074147_",
+    "_074148_",
+    "_074149_",
+    "_074549_",
+    "_074550_",
+    "_074551_",
+    "_074552_",
+    "_074553_",
+    "_074554_",
+    "_074555_",
+    "_074556_",
+    "_074557_",
+    "_074558_",
+    "_074559_",
+    "_074560_",
+    "_074982_",
+    "_074983_",
+    "_074984_",
+    "_074985_",
+    "_074986_",
+    "_074987_",
+    "_074988_",
+    "_074989_",
+    "_074990_",
+    "_076628_",
+    "_076629_",
+    "_076630_",
+    "_076631_",
+    "_080999_",
+    "_081000_",
+    "_081001_",
+    "_081002_",
+    "_081003_",
+    "_081004_",
+    "_081005_",
+    "_081006_",
+    "_081007_",
+    "_081008_",
+    "_081009_",
+    "_081010_",
+    "_081011_",
+    "_081012_",
+    "_081013_",
+    "_081014_",
+    "_081015_",
+    "_081016_",
+    "_081017_",
+    "_081018_",
     "_081019_",
     "_081020_",
     "_081021_",
     "_081022_",
-    "_081222_",
-    "_081259_",
-    "_081260_",
-    "_081274_",
-    "_081370_",
-    "_081513_",
-    "_081514_",
-    "_081515_",
-    "_081516_",
-    "_081517_",
-    "_081518_",
-    "_082035_",
-    "_082036_",
-    "_082037_",
-    "_082038_",
-    "_082114_",
-    "_085184_",
-    "_085185_",
-    "_085186_",
-    "_085187_",
-    "_085188_",
-    "_085189_",
-    "_085190_",
-    "_085191_",
-    "_085192_",
-    "_085193_",
-    "_085194_",
-    "_085195_",
-    "_085196_",
-    "_085197_",
-    "_086282_",
-    "_086283_",
-    "_086285_",
-    "_086286_",
-    "_086287_",
-    "_086317_",
-    "_086318_",
-    "_086319_",
-    "_086320_",
-    "_086321_",
-    "_086322_",
-    "_086323_",
-    "_086324_",
-    "_086325_",
-    "_086326_",
-    "_086327_",
-    "_086328_",
-    "_086329_",
-    "_086330_",
-    "_086331_",
-    "_086332_",
-    "_086333_",
-    "_086334_",
-    "_086335_",
-    "_086336_",
-    "_086337_",
-    "_086338_",
-    "_086339_",
-    "_086340_",
-    "_086341_",
-    "_086342_",
-    "_086343_",
-    "_086344_",
-    "_086345_",
-    "_086346_",
-    "_087646_",
-    "_087657_",
-    "_087658_",
-    "_087659_",
-    "_087660_",
-    "_087661_",
-    "_087662_",
-    "_087761_",
-    "_087762_",
-    "_087763_",
-    "_087764_",
-    "_087765_",
-    "_087766_",
-    "_087767_",
-    "_087768_",
-    "_087769_",
-    "_087770_",
-    "_087771_",
-    "_087772_",
-    "_087773_",
-    "_087774_",
-    "_087775_",
-    "_087776_",
-    "_087777_",
-    "_087778_",
-    "_089130_",
-    "_089131_",
-    "_089132_",
-    "_089133_",
-    "_089134_",
-    "_089135_",
-    "_089136_",
-    "_089137_",
-    "_089138_",
-    "_089139_",
-    "_089140_",
-    "_089141_",
-    "_089142_",
-    "_089143_",
-    "_089144_",
-    "_089145_",
-    "_089146_",
-    "_089147_",
-    "_089148_",
-    "_089149_",
-    "_089150_",
-    "_089151_",
-    "_089152_",
-    "_089153_",
-    "_089154_",
-    "_089155_",
-    "_089156_",
-    "_089157_",
-    "_089158_",
-    "_089159_",
-    "_089160_",
-    "_089161_",
-    "_089162_",
-    "_089163_",
-    "_089164_",
-    "_089165_",
-    "_089166_",
-    "_089167_",
-    "_089168_",
-    "_089169_",
-    "_089170_",
-    "_089171_",
-    "_089172_",
-    "_089173_",
-    "_089174_",
-    "_089175_",
-    "_089176_",
-    "_089177_",
-    "_089178_",
-    "_089179_",
-    "_089180_",
-    "_089181_",
-    "_089182_",
-    "_089183_",
-    "_089184_",
-    "_089185_",
-    "_089186_",
-    "_089187_",
-    "_089188_",
-    "_089189_",
-    "_089190_",
-    "_089191_",
-    "_089192_",
-    "_089193_",
-    "_089194_",
-    "_089195_",
-    "_089196_",
-    "_089197_",
-    "_089198_",
-    "_089199_",
-    "_089200_",
-    "_089201_",
-    "_089202_",
-    "_089203_",
-    "_089204_",
-    "_089205_",
-    "_089206_",
-    "_089207_",
-    "_089208_",
-    "_089209_",
-    "_089210_",
-    "_089211_",
-    "_089212_",
-    "_089213_",
-    "_089214_",
-    "_089215_",
-    "_089216_",
-    "_089217_",
-    "_089218_",
-    "_089219_",
-    "_089220_",
-    "_089221_",
-    "_089222_",
-    "_089223_",
-    "_089224_",
-    "_089225_",
-    "_089226_",
-    "_089227_",
-    "_089228_",
-    "_089229_",
-    "_089230_",
-    "_089231_",
-    "_089232_",
-    "_089233_",
-    "_089234_",
-    "_089235_",
-    "_089236_",
-    "_089237_",
-    "_089238_",
-    "_089239_",
-    "_089240_",
-    "_089250_",
-    "_089251_",
-    "_089252_",
-    "_089253_",
-    "_089256_",
-    "_089257_",
-    "_089258_",
-    "_089259_",
-    "_089260_",
-    "_089261_",
-    "_089262_",
-    "_089263_",
-    "_089264_",
-    "_089265_",
-    "_089266_",
-    "_089267_",
-    "_089268_",
-    "_089269_",
-    "_089270_",
-    "_089271_",
-    "_089272_",
-    "_089273_",
-    "_089274_",
-    "_089275_",
-    "_089276_",
-    "_089277_",
-    "_089278_",
-    "_089279_",
-    "_089280_",
-    "_089281_",
-    "_089282_",
-    "_089283_",
-    "_089562_",
-    "_090228_",
-    "_090229_",
-    "_092192_",
-    "_092194_",
-    "_092195_",
-    "_092197_",
-    "_092268_",
-    "_092269_",
-    "_092270_",
-    "_092271_",
-    "_095629_",
-    "_095630_",
-    "_095631_",
-    "_095632_",
-    "_095633_",
-    "_096702_",
-    "_096703_",
-    "_096704_",
-    "_096705_",
-    "_096706_",
-    "_096707_",
-    "_097496_",
-    "_097497_",
-    "_097498_",
-    "_097499_",
-    "_098198_",
-    "_099147_",
-    "_099148_",
-    "_099336_",
-    "_099347_",
-    "_099348_",
-    "_099349_",
-    "_100888_",
-    "_100889_",
-    "_100890_",
-    "_100891_",
-    "_100892_",
-    "_100893_",
-    "_100894_",
-    "_100895_",
-    "_100904_",
-    "_101099_",
-    "_102207_",
-    "_102209_",
-    "_102210_",
-    "_105721_",
-    "_106649_",
-    "_106650_",
-    "_106651_",
-    "_106652_",
-    "_106653_",
-    "rebuffer2034",
-    "rebuffer2568",
-    "rebuffer2571",
-    "rebuffer3235",
-    "rebuffer529",
-    "rebuffer530",
-    "rebuffer612",
-    "rebuffer613",
-    "rebuffer614",
-    "rebuffer615",
-    "rebuffer616",
-    "rebuffer617",
-    "rebuffer618",
-    "rebuffer619",
-    "rebuffer620",
-    "rebuffer621",
-    "rebuffer622",
-    "rebuffer623",
-    "rebuffer624",
-    "rebuffer625",
-    "rebuffer626",
-    "rebuffer627",
-    "rebuffer635",
-    "rebuffer639",
-    "rebuffer641",
-    "rebuffer644",
-    "remap4263",
-    "remap4264",
-    "remap4265",
+    "_081023_",
+    "_081024_",
+    "_081025_",
+    "_081026_",
+    "_081027_",
+    "_081028_",
+    "_081029_",
+    "_081030_",
+    "_081031_",
+    "_081032_",
+    "_081033_",
+    "_081034_",
+    "_081035_",
+    "_081036_",
+    "_081037_",
+    "_081038_",
+    "_081039_",
+    "_081040_",
+    "_081041_",
+    "_081042_",
+    "_081043_",
+    "_081044_",
+    "_081045_",
+    "_081046_",
+    "_081047_",
+    "_081048_",
+    "_081049_",
+    "_081050_",
+    "_081051_",
+    "_081052_",
+    "_081053_",
+    "_081054_",
+    "_081055_",
+    "_081056_",
+    "_081057_",
+    "_081058_",
+    "_081059_",
+    "_081060_",
+    "_081061_",
+    "_081062_",
+    "_081063_",
+    "_081064_",
+    "_081065_",
+    "_081066_",
+    "_081067_",
+    "_081068_",
+    "_081069_",
+    "_081070_",
+    "_081071_",
+    "_081072_",
+    "_081073_",
+    "_081074_",
+    "_081075_",
+    "_081076_",
+    "_081077_",
+    "_081078_",
+    "_081079_",
+    "_081080_",
+    "_081081_",
+    "_081082_",
+    "_081083_",
+    "_081084_",
+    "_081085_",
+    "_081086_",
+    "_081087_",
+    "_081088_",
+    "_081089_",
+    "_081090_",
+    "_081091_",
+    "_081092_",
+    "_081093_",
+    "_081094_",
+    "_081095_",
+    "_081096_",
+    "_081097_",
+    "_081098_",
+    "_081099_",
+    "_081100_",
+    "_081101_",
+    "_081102_",
+    "_081103_",
+    "_081104_",
+    "_081105_",
+    "_081106_",
+    "_081107_",
+    "_081999_",
+    "_082528_",
+    "_082529_",
+    "_082549_",
+    "_082550_",
+    "_082552_",
+    "_082553_",
+    "_082554_",
+    "_082555_",
+    "_083010_",
+    "_083015_",
+    "_083016_",
+    "_083017_",
+    "_083019_",
+    "_083020_",
+    "_083053_",
+    "_083059_",
+    "_083060_",
+    "_083061_",
+    "_083104_",
+    "_083245_",
+    "_083251_",
+    "_083252_",
+    "_083377_",
+    "_083378_",
+    "_083379_",
+    "_083380_",
+    "_083381_",
+    "_083382_",
+    "_083383_",
+    "_084550_",
+    "_084551_",
+    "_084552_",
+    "_084553_",
+    "_084554_",
+    "_084555_",
+    "_084556_",
+    "_084557_",
+    "_084558_",
+    "_084559_",
+    "_084560_",
+    "_084561_",
+    "_084562_",
+    "_084563_",
+    "_084564_",
+    "_084565_",
+    "_084566_",
+    "_084567_",
+    "_084568_",
+    "_084569_",
+    "_084570_",
+    "_084571_",
+    "_084572_",
+    "_084573_",
+    "_084574_",
+    "_084575_",
+    "_084576_",
+    "_084577_",
+    "_084578_",
+    "_084579_",
+    "_084580_",
+    "_084581_",
+    "_084582_",
+    "_084583_",
+    "_084584_",
+    "_084585_",
+    "_084586_",
+    "_084587_",
+    "_084588_",
+    "_084589_",
+    "_084590_",
+    "_084591_",
+    "_084592_",
+    "_084593_",
+    "_084594_",
+    "_084595_",
+    "_084596_",
+    "_084597_",
+    "_084598_",
+    "_084599_",
+    "_084600_",
+    "_084601_",
+    "_084602_",
+    "_084603_",
+    "_084604_",
+    "_084605_",
+    "_084606_",
+    "_084607_",
+    "_084608_",
+    "_084609_",
+    "_084610_",
+    "_084611_",
+    "_084612_",
+    "_084613_",
+    "_084614_",
+    "_084615_",
+    "_084616_",
+    "_084617_",
+    "_084618_",
+    "_084619_",
+    "_084620_",
+    "_084621_",
+    "_084622_",
+    "_084623_",
+    "_084624_",
+    "_084625_",
+    "_084626_",
+    "_084627_",
+    "_084631_",
+    "_084632_",
+    "_084633_",
+    "_084634_",
+    "_084635_",
+    "_084636_",
+    "_084637_",
+    "_084638_",
+    "_084639_",
+    "_084640_",
+    "_084641_",
+    "_084642_",
+    "_085247_",
+    "_085248_",
+    "_085249_",
+    "_085250_",
+    "_085251_",
+    "_085252_",
+    "_085253_",
+    "_085254_",
+    "_085255_",
+    "_085256_",
+    "_085257_",
+    "_085258_",
+    "_085259_",
+    "_085260_",
+    "_085261_",
+    "_085262_",
+    "_085263_",
+    "_085264_",
+    "_085265_",
+    "_085266_",
+    "_085267_",
+    "_085268_",
+    "_085269_",
+    "_085270_",
+    "_085271_",
+    "_085272_",
+    "_085273_",
+    "_085274_",
+    "_085275_",
+    "_085276_",
+    "_085277_",
+    "_085278_",
+    "_085279_",
+    "_085280_",
+    "_085281_",
+    "_085282_",
+    "_085283_",
+    "_085284_",
+    "_085288_",
+    "_085289_",
+    "_085290_",
+    "_085291_",
+    "_085292_",
+    "_085293_",
+    "_085294_",
+    "_085295_",
+    "_085296_",
+    "_085297_",
+    "_085298_",
+    "_085299_",
+    "_085300_",
+    "_085301_",
+    "_085302_",
+    "_085303_",
+    "_085304_",
+    "_085305_",
+    "_085306_",
+    "_085307_",
+    "_085308_",
+    "_085309_",
+    "_085310_",
+    "_085311_",
+    "_089574_",
+    "_089575_",
+    "_089576_",
+    "_089577_",
+    "_089609_",
+    "_089610_",
+    "_089611_",
+    "_089612_",
+    "_089619_",
+    "_089626_",
+    "_089627_",
+    "_089641_",
+    "_089642_",
+    "_089643_",
+    "_089669_",
+    "_089674_",
+    "_089675_",
+    "_089676_",
+    "_089677_",
+    "_089678_",
+    "_089679_",
+    "_089680_",
+    "_089681_",
+    "_089682_",
+    "_089683_",
+    "_089684_",
+    "_089685_",
+    "_089686_",
+    "_089687_",
+    "_089688_",
+    "_089689_",
+    "_089690_",
+    "_089691_",
+    "_089692_",
+    "_089693_",
+    "_089694_",
+    "_089695_",
+    "_089696_",
+    "_089697_",
+    "_089698_",
+    "_089699_",
+    "_089700_",
+    "_089701_",
+    "_089702_",
+    "_089703_",
+    "_089704_",
+    "_089705_",
+    "_089706_",
+    "_089707_",
+    "_089708_",
+    "_089709_",
+    "_089710_",
+    "_089711_",
+    "_089712_",
+    "_089713_",
+    "_089714_",
+    "_089715_",
+    "_089716_",
+    "_089717_",
+    "_089718_",
+    "_089719_",
+    "_089720_",
+    "_089721_",
+    "_089722_",
+    "_089723_",
+    "_089724_",
+    "_089725_",
+    "_089726_",
+    "_089727_",
+    "_089728_",
+    "_089729_",
+    "_089730_",
+    "_089731_",
+    "_089732_",
+    "_089733_",
+    "_089734_",
+    "_089735_",
+    "_089736_",
+    "_089737_",
+    "_089738_",
+    "_089739_",
+    "_089740_",
+    "_089741_",
+    "_089742_",
+    "_089743_",
+    "_089744_",
+    "_089745_",
+    "_089746_",
+    "_089747_",
+    "_089748_",
+    "_089749_",
+    "_089750_",
+    "_089751_",
+    "_089752_",
+    "_089753_",
+    "_089754_",
+    "_091456_",
+    "_091457_",
+    "_091458_",
+    "_091459_",
+    "_091460_",
+    "_091461_",
+    "_091462_",
+    "_091463_",
+    "_091464_",
+    "_091465_",
+    "_091466_",
+    "_091467_",
+    "_091468_",
+    "_091469_",
+    "_091470_",
+    "_091471_",
+    "_091472_",
+    "_091473_",
+    "_091474_",
+    "_091475_",
+    "_091476_",
+    "_091477_",
+    "_091478_",
+    "_091479_",
+    "_091480_",
+    "_091481_",
+    "_091482_",
+    "_091483_",
+    "_091484_",
+    "_091485_",
+    "_091486_",
+    "_091487_",
+    "_091488_",
+    "_091489_",
+    "_091490_",
+    "_091491_",
+    "_091492_",
+    "_091493_",
+    "_091494_",
+    "_091495_",
+    "_091496_",
+    "_091497_",
+    "_091498_",
+    "_091499_",
+    "_091986_",
+    "_091987_",
+    "_091988_",
+    "_091989_",
+    "_091990_",
+    "_091991_",
+    "_091992_",
+    "_091993_",
+    "_091994_",
+    "_091995_",
+    "_091996_",
+    "_091997_",
+    "_091998_",
+    "_091999_",
+    "_092000_",
+    "_092001_",
+    "_092002_",
+    "_092003_",
+    "_092004_",
+    "_092005_",
+    "_092006_",
+    "_092007_",
+    "_092008_",
+    "_092009_",
+    "_092010_",
+    "_092011_",
+    "_092012_",
+    "_092013_",
+    "_092014_",
+    "_092015_",
+    "_092016_",
+    "_092017_",
+    "_092018_",
+    "_092019_",
+    "_092020_",
+    "_092021_",
+    "_092022_",
+    "_092023_",
+    "_092024_",
+    "_092025_",
+    "_092026_",
+    "_092027_",
+    "_092028_",
+    "_092029_",
+    "_092030_",
+    "_092031_",
+    "_092032_",
+    "_092033_",
+    "_092034_",
+    "_092035_",
+    "_092036_",
+    "_092037_",
+    "_092038_",
+    "_092039_",
+    "_092040_",
+    "_092041_",
+    "_092042_",
+    "_092043_",
+    "_092044_",
+    "_092045_",
+    "_095247_",
+    "_095248_",
+    "_095249_",
+    "_095250_",
+    "_095251_",
+    "_095252_",
+    "_095253_",
+    "_095254_",
+    "_095255_",
+    "_095256_",
+    "_095257_",
+    "_095258_",
+    "_095259_",
+    "_095260_",
+    "_099553_",
+    "_099556_",
+    "_099557_",
+    "_099558_",
+    "_099559_",
+    "_099560_",
+    "_099561_",
+    "_099562_",
+    "_099563_",
+    "_099564_",
+    "_099565_",
+    "_099566_",
+    "_099567_",
+    "_099568_",
+    "_099569_",
+    "_099570_",
+    "_099571_",
+    "_099572_",
+    "_099573_",
+    "_100933_",
+    "_101555_",
+    "_101556_",
+    "_101557_",
+    "_101558_",
+    "_101559_",
+    "_101560_",
+    "_101561_",
+    "_101562_",
+    "_101563_",
+    "_101564_",
+    "_101565_",
+    "_101566_",
+    "_101567_",
+    "_101568_",
+    "_101569_",
+    "_101570_",
+    "_101571_",
+    "_101572_",
+    "_101573_",
+    "_101574_",
+    "_101575_",
+    "_101576_",
+    "_101577_",
+    "_101578_",
+    "_101580_",
+    "_101581_",
+    "_102060_",
+    "_102061_",
+    "_102062_",
+    "_102063_",
+    "_102064_",
+    "_102065_",
+    "_102066_",
+    "_102067_",
+    "_102068_",
+    "_102069_",
+    "_102070_",
+    "_102071_",
+    "_102072_",
+    "_102073_",
+    "_102074_",
+    "_102075_",
+    "_102076_",
+    "_102077_",
+    "_102082_",
+    "_102083_",
+    "_102084_",
+    "_102085_",
+    "_102086_",
+    "_102087_",
+    "_102088_",
+    "_102089_",
+    "_102090_",
+    "_102091_",
+    "_102092_",
+    "_102093_",
+    "_102094_",
+    "_102095_",
+    "_102885_",
+    "_102886_",
+    "_102887_",
+    "_102888_",
+    "_102889_",
+    "_102890_",
+    "_102891_",
+    "_102892_",
+    "_102893_",
+    "_102894_",
+    "_102895_",
+    "_102896_",
+    "_102897_",
+    "_102898_",
+    "_102899_",
+    "_102900_",
+    "_102901_",
+    "_102902_",
+    "_102903_",
+    "_102904_",
+    "_102905_",
+    "_102906_",
+    "_104914_",
+    "_105507_",
+    "_105508_",
+    "_105509_",
+    "_105510_",
+    "_105511_",
+    "_105512_",
+    "_105513_",
+    "_105514_",
+    "_105515_",
+    "_105516_",
+    "_105517_",
+    "_105518_",
+    "_105519_",
+    "_105520_",
+    "_105521_",
+    "_105522_",
+    "_105523_",
+    "_105714_",
+    "_105740_",
+    "_107810_",
+    "_107811_",
+    "_107812_",
+    "_108660_",
+    "rebuffer1922",
+    "rebuffer2553",
+    "rebuffer2555",
+    "rebuffer2556",
+    "rebuffer2558",
+    "rebuffer573",
+    "rebuffer574",
+    "rebuffer575",
+    "rebuffer576",
+    "rebuffer577",
+    "rebuffer578",
+    "rebuffer579",
+    "rebuffer580",
+    "rebuffer581",
+    "rebuffer582",
+    "rebuffer583",
+    "rebuffer584",
+    "rebuffer585",
+    "rebuffer586",
+    "rebuffer587",
+    "rebuffer588",
+    "rebuffer589",
+    "rebuffer590",
 ]
