@@ -808,7 +808,7 @@ The metal-only change ``pjc3_predoff`` (release 1.5)
 
 ``pjc3_predoff`` is the base with CTRL bit 2, PRED_OFF, made in metal
 only: no cell is added, removed, moved or resized, the fill is untouched,
-and only the change's 65 nets are routed again. The interface description
+and only the change's 64 nets are routed again. The interface description
 gives PRED_OFF, its edges at the CDR pin and the firmware sequence, which
 writes TONE_EN and then CTRL, PRED_OFF included, after a fabric reset
 alone. Its views stand in ``build/pjc3_predoff/views`` under the macro's
@@ -952,8 +952,8 @@ For a chip that already holds the base:
   does not change. In capture the two spare flip-flops that now hold
   CTRL's and the core's PRED_OFF load on their load terms, the 12 CDR pin
   registers, ``hrdata[2]`` and ``request_data[24]`` take new logic, and
-  the spare regions ``k02`` (``clk``) and ``r00`` (``hclk``) open when
-  their new enables are high: ``k02`` on the core's local reset or a
+  the spare regions ``k06`` (``clk``) and ``r00`` (``hclk``) open when
+  their new enables are high: ``k06`` on the core's local reset or a
   request in service, ``r00`` on CTRL's load enable. Test patterns are
   generated again from the revision's netlist and the base's chain table.
 - Spares. The change took 28 of the base's 1,591 spares (R17); the rest are

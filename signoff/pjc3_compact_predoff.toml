@@ -58,7 +58,7 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "a metal-only change on the base's wafers with its wiring on M1 to M4: every cell, fill included, stays in its place, the ports, pins, pin order and outline are the base's, and the masks from V4 up are the base's, so that a chip swaps the macro without touching its floorplan or top-level routing and the revision changes seven masks"
 
-# metal only: no cell added, removed, moved or resized, and no net rerouted but the change's own 66, which the
+# metal only: no cell added, removed, moved or resized, and no net rerouted but the change's own 68, which the
 # metal stage lists in build/pjc3_compact_predoff/metal_nets.txt (the nets that it made, those whose pins it
 # changed, the spare clusters' tie nets that gave up a pin and the two regions' enable nets)
 [[goal]]
@@ -79,7 +79,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 66
+max = 68
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -57,7 +57,7 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "a metal-only change on the base's wafers: every cell, fill included, stays in its place, and the ports, pins, pin order, outline and the M8 and M9 masks are the base's, so that a chip swaps the macro without touching its floorplan or top-level routing"
 
-# metal only: no cell added, removed, moved or resized, and no net rerouted but the change's own 65, which the
+# metal only: no cell added, removed, moved or resized, and no net rerouted but the change's own 64, which the
 # metal stage lists in build/pjc3_predoff/metal_nets.txt (the nets that it made, those whose pins it changed and
 # the spare clusters' tie nets that gave up a pin)
 [[goal]]
@@ -78,7 +78,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 64
 
 [[inserted]]
 hold = { scan_en = 0 }
