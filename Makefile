@@ -557,9 +557,9 @@ pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
 		openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(PJC3_SPARE)/checks/power/workload.instances.log 2>&1
 	python3 scripts/spare_power.py --instances $(PJC3_SPARE)/checks/power/workload.instances.tsv --def $(PJC3_SPARE)/final.def
 
-# the base's power beside the power revision's from the same run; the full-load and frozen full-load targets
-# stay open (see signoff/pending) and are judged and printed as pending
-PJC3_SPARE_PENDING_TARGETS := full frozen
+# the base's power beside the power revision's from the same run, with the full-load and frozen full-load targets;
+# a target listed here is judged and printed as pending (see signoff/pending)
+PJC3_SPARE_PENDING_TARGETS :=
 pjc3_spare-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_SPARE)/checks/power \
 		--reference $(PJC3_LP)/checks/power $(addprefix --pending ,$(PJC3_SPARE_PENDING_TARGETS))
@@ -713,8 +713,8 @@ pjc3_compact-table:
 	python3 scripts/spare_table.py $(PJC3_COMPACT)/final.def --write $(PJC3_COMPACT_TABLE)
 
 # power beside the power revision's and the spare-cell base's from the same run, with the spares' and regions'
-# share and the cost of reopening each region; the frozen full-load target stays open (see signoff/pending)
-PJC3_COMPACT_PENDING_TARGETS := frozen
+# share and the cost of reopening each region; a target listed here is judged as pending (see signoff/pending)
+PJC3_COMPACT_PENDING_TARGETS :=
 pjc3_compact-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_COMPACT)/checks/power \
 		--reference $(PJC3_LP)/checks/power --beside $(PJC3_SPARE)/checks/power \
