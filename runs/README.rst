@@ -532,6 +532,37 @@ macros over the core. All runs used eight threads.
      - 0
      - the base's
      - release_1_7.rst
+   * - R19
+     - dac754c
+     - release run of every level from the sources with the loops' fraction
+       bits, eight lines: ran out of memory at ``pjc``'s tree; ``pjc3``'s
+       pins moved with the new netlist, so its drop-ins failed the frozen
+       comparison; the metal patch stopped on a generated name; SIGNOFF
+       PASS ``pjc3`` (moved pins), OPEN ``pjc3_56g``; ``pjc3_predoff``
+       PASS on its build with the remapped patch
+     - ``pjc3`` sign-off +16 at the tree's repair (estimate)
+     - 0
+     -
+     - 0
+     -
+     -
+     - release_1_8.rst
+   * - R20
+     - 1f68edd
+     - release run of releases 1.0 to 1.8 from a clean checkout, four lines:
+       every level laid out again; SIGNOFF PASS for ``pjc``,
+       ``pjc-freeze``, ``pjc3``, ``pjc3_spare``, ``pjc3_predoff``,
+       ``pjc3_compact`` and ``pjc3_compact_predoff``, SIGNOFF OPEN for the
+       grade and the revision as released; one failed step, ``pjc3_lp``'s
+       drop-in arrival at FF (+11.2 ps against 10); the ``pjc3``
+       derivatives' final DEFs equal R19's
+     - metal revision sign-off +9.1 (every level in release_1_8.rst)
+     - 0
+     - sign-off +9.3
+     - 0
+     - 0
+     - the base's
+     - release_1_8.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures
@@ -576,7 +607,12 @@ R16 and the revision equal to D3, and R18 repeated every sign-off figure
 of R17 from the release commit (release_1_7.rst). ``pjc3_compact_predoff_final.png`` and
 ``pjc3_compact_predoff_change.png`` show the revision with the spares that
 it took in yellow and its new wire segments in magenta, over the whole die
-and over the change (``make compact-predoff-picture``).
+and over the change (``make compact-predoff-picture``); the two were drawn
+again from R20's layout.
+
+R19 and R20 lay out every level from the sources whose tone loops carry
+fraction bits (release_1_8.rst); R19 showed the faults that its record
+lists and was stopped, and R20 is the release run.
 
 The engine count was set from the first synthesis of each count
 (engine_counts.rst). ``pjc_place.png`` and ``pjc_final.png`` show the
