@@ -8,6 +8,19 @@ comes from its release run R10 (a clean checkout of commit cbe9591:
 run is named. Release 1.1, which adds the adaptation freeze as an ECO on
 1.0's layout, changes only what its own section at the end lists.
 
+Release 1.8 lays out every level again from sources whose tone loops carry
+fraction bits (the specification's resonator engines). For every level it
+keeps the macro name, ports, pins and pin order, outline, supply pins,
+port budgets, modes, register map, responses and latencies. It changes
+the netlist and every view built from it: the scan chains' lengths and
+parities (each engine adds 40 flip-flops; the power revision's and the
+bases' chains grow the same way), the clock arrival that the Liberty views
+carry, the timing and power figures. The sections below give each level's
+figures from the run that they name, before release 1.8; the release run
+R20's chain tables, arrival, power and drop for every level are in
+``runs/release_1_8.rst``, and each level's ``scan_chains.txt`` in its build
+folder holds its chains' lengths, parities and ends.
+
 Views
 -----
 

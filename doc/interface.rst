@@ -688,7 +688,7 @@ written there.
 In capture the change differs from the base: the two spare flip-flops that
 now hold CTRL's and the core's PRED_OFF capture on their load terms, the
 12 CDR pin registers, ``hrdata[2]`` and ``request_data[24]`` take new
-logic, and the spare region gates ``k02`` (``clk``) and ``r00`` (``hclk``)
+logic, and the spare region gates ``k06`` (``clk``) and ``r00`` (``hclk``)
 open only when those load terms are high, where the base opens them only
 in reset. Shift does not change: the chains are the base's in length,
 order and parity. Test patterns are generated again from the revision's

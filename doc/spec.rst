@@ -1776,8 +1776,9 @@ change's own as goals.
 A spare flip-flop's clock gate hangs on its domain's reset, and in capture
 the reset comes from its port at half the period. A used spare's gate
 leaves its reset branch, which is routed again, so the core's PRED_OFF
-takes a spare (``spare_g05_flop_0``, 31 um from ``cfg_freeze``) whose
-branch keeps 40 ps in capture, where the nearest spare's keeps 7 ps.
+takes a spare (``spare_g05_flop_0``, 30 um from ``cfg_freeze``), chosen on
+release 1.5's base, where its branch kept 40 ps in capture and the nearest
+spare's 7 ps.
 
 Compact derivative ``pjc3_compact`` (release 1.6)
 -------------------------------------------------
@@ -2150,7 +2151,8 @@ Spares that the change takes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each line takes the nearest free spare of its kind to the register that it
-serves. From the base's spare table and R16's placement:
+serves. From the base's spare table and the metal stage's record on the
+base laid out from the current sources:
 
 .. list-table::
    :header-rows: 1
@@ -2161,20 +2163,23 @@ serves. From the base's spare table and R16's placement:
      - Region
    * - ``cfg_pred_off``, the core's PRED_OFF, beside the core side of the
        configuration transfer
-     - ``spare_g18_flop_0`` and its gate ``spare_g18_gate_0``
-     - 7.7 um from ``cfg_freeze``
-     - ``k02`` (``clk``)
+     - ``spare_g30_flop_0`` and its gate ``spare_g30_gate_0``
+     - 6.3 um from ``cfg_freeze``
+     - ``k06`` (``clk``)
    * - ``ctrl_pred_off``, CTRL bit 2, in a register-block cluster
      - ``spare_r00_flop_3`` and its gate ``spare_r00_gate_3``
-     - 2.4 um from ``ctrl_freeze``
+     - 4.1 um from ``ctrl_freeze``
      - ``r00`` (``hclk``)
    * - 12 ``AND2x2`` ahead of the ``cdr_pred_phase`` pin registers
-     - the ``cdr_out00`` and ``cdr_out01`` port clusters
-     - 1.1 um and more
+     - the ``cdr_out00`` and ``cdr_out01`` port clusters, and for bits 1, 9
+       and 10 the grid clusters ``g42``, ``g29`` and ``g30``, which stand
+       nearer; ``spare_cdr_out01_AND2x2_4`` is skipped, since the base's
+       wiring leaves its input A no access point
+     - 2.2 to 12.2 um
      - none
    * - data gates of the two registers, the request data select and the
        read-back (11 two-input gates), and the ``NAND2x1`` of the
-       ``k02`` region gate's enable
+       ``k06`` region gate's enable
      - the nearest grid or register-block clusters
      - a few um
      - none
@@ -2182,8 +2187,8 @@ serves. From the base's spare table and R16's placement:
 The core's register stands beside ``cfg_freeze`` and ``copy_data[24]``, so
 its data gate and its load stay local in the south band, and only its
 output crosses the die to the twelve gates of the CDR output bank, which
-stand north of the centre line. ``pjc3_predoff`` had to go 31 um further
-for a spare whose reset branch kept its capture slack; on this base the
+stand north of the centre line. ``pjc3_predoff`` goes 30 um from
+``cfg_freeze`` for a spare whose reset branch keeps its capture slack; on this base the
 spare gates take their enables from a register in each region, so the
 nearest spare serves.
 
@@ -2234,14 +2239,14 @@ Opening a region
 Each used spare's clock gate takes its register's functional enable: the
 core configuration's load enable (the enable of ``cfg_freeze``'s clock
 gate, high in the core's local reset and when a configuration is applied
-at a frame boundary) for ``spare_g18_gate_0``, and CTRL's load enable
+at a frame boundary) for ``spare_g30_gate_0``, and CTRL's load enable
 (local reset, or a configuration acknowledged without error) for
 ``spare_r00_gate_3``. The region gate above it moves from its region's
 enable net to an enable that is high whenever that one is:
 
 - ``spare_r00_region_gate`` takes CTRL's load enable itself, which has
   several hundred picoseconds of room on ``hclk``.
-- ``spare_k02_region_gate`` takes a superset of the core's load enable:
+- ``spare_k06_region_gate`` takes a superset of the core's load enable:
   the core's local reset or a request in service (``u_cdc.state[1]``, set
   in APPLY and SERVE), from a spare ``NAND2x1`` of the two registers'
   inverted outputs beside them. The load enable itself ends a path from
@@ -2262,13 +2267,13 @@ together for every cycle of a reset, however short. ``scan_en`` still
 opens the region gate in shift. The other twelve region gates stay on
 their regions' enables.
 
-The region's tie-high (``spare_k02_region_open``, ``spare_r00_region_open``)
+The region's tie-high (``spare_k06_region_open``, ``spare_r00_region_open``)
 is left unconnected for a later change whose register needs a free-running
-clock. Tying a region open costs, by R16's power record, 0.0350 mW for
-``k02`` and 0.0067 mW for ``r00`` at every load, against an expected cost
+clock. Tying a region open costs, by R20's power record of the change, 0.0349 mW for
+``k06`` and 0.0069 mW for ``r00`` at every load, against an expected cost
 of the region's clock pin and the few cycles in which the load enable is
 high for the opened enable. The idle target, 1% of the base's idle
-(R16: 1.870 mW, so 0.019 mW), would not hold the two tie-highs.
+(R20: 2.010 mW, so 0.020 mW), would not hold the two tie-highs.
 
 Touched nets
 ~~~~~~~~~~~~
@@ -2279,7 +2284,7 @@ change: the twelve sum nets, which give up their pin register's D input
 and take the ``AND2x2``'s input; the D nets of ``request_data[24]`` and
 ``hrdata[2]``, which give up the register's D input and feed the new
 select; the load enables of the two new registers, which gain the used
-gates' and the region gates' enables; the region enable nets of ``k02``
+gates' and the region gates' enables; the region enable nets of ``k06``
 and ``r00``, which give up those two pins; the nets that the new gates tap
 (register outputs, the local reset's inverse, the decode terms); and the
 spare clusters' tie nets that give up a pin. Each touched net loses only
@@ -2297,12 +2302,12 @@ at zero and nets rerouted at most the change's own nets as goals.
 Timing
 ~~~~~~
 
-The used spare gate ``spare_g18_gate_0`` adds a load to the core's load
-enable, whose path from the slot counter keeps 83 ps at ``clockgate$_23``
-on the base (R16, SS); the base's own three gates on it lose some of that.
-The twelve ``AND2x2`` stand inside the 45 ps reserve that the base keeps
-on the paths into its port registers; the base's reserve trial left
-157.8 ps on the CDR output bank. Every limit of ``pjc3_compact`` holds at
+The used spare gate ``spare_g30_gate_0`` adds a load to the core's load
+enable, whose path from the slot counter keeps 84.9 ps at that gate on the
+change (R20, SS, capture); the base's own three gates on it lose some of
+theirs. The twelve ``AND2x2`` stand inside the 45 ps reserve that the base
+keeps on the paths into its port registers; the base's reserve trial left
+127.3 ps on the CDR output bank (R20). Every limit of ``pjc3_compact`` holds at
 678 ps in every mode at SS and FF. Every spare gate's and region gate's
 enable keeps at least 20 ps of setup at SS in capture on the change's
 layout, the two moved region enables included: they now take a functional
@@ -2313,7 +2318,7 @@ Capture and test
 
 In capture the two spare flip-flops that hold the PRED_OFF registers
 capture on their load terms, the 12 CDR pin registers, ``hrdata[2]`` and
-``request_data[24]`` take new logic, and regions ``k02`` and ``r00`` clock
+``request_data[24]`` take new logic, and regions ``k06`` and ``r00`` clock
 their spare flip-flops only when the load term is high (reset asserted
 through the bypass, or a load). Shift is unchanged: the chains keep the
 base's length, order and parity, with the two taken spares in their
@@ -2326,7 +2331,7 @@ With PRED_OFF at 0 the twelve ``AND2x2`` pass the sum and switch with it,
 which ``pjc3_predoff`` measured at 0.006 mW of full load; at idle the sum
 is still. The opened regions clock only on loads, requests in service and
 resets. No window of the power workload applies a configuration or serves
-a request (the load enables are 0 throughout R16's activity), so the power
+a request (the load enables are 0 throughout the power runs' activity), so the power
 check sees the opened regions closed and their enables still; what a
 region costs while open is the tie-high figure below. Expected: each load
 within 0.1% of the base's, against targets of at most 1% above the base's

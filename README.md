@@ -22,21 +22,24 @@ made on that base in metal only. `pjc3_compact` is the next tape-out base:
 gates and the ECO reserve, in a die of 160.920 x 80.460 um (88.9% of
 `pjc3`'s), a new macro with `pjc3`'s pins in their order along each
 edge, and `pjc3_compact_predoff` its first metal revision, which adds
-PRED_OFF in seven masks. The specification, the interface description, the
-design review and the integration notes are in `doc/`.
+PRED_OFF in seven masks. From release 1.8 every level's tone loops carry
+five fraction bits below their coefficients, so that they keep tracking
+while FREEZE is clear, and every level is laid out again for it with its
+pins kept. The specification, the interface description, the design review
+and the integration notes are in `doc/`.
 
-![Routed layout of pjc3_compact_predoff, run D3](runs/pjc3_compact_predoff_final.png)
+![Routed layout of pjc3_compact_predoff, run R20](runs/pjc3_compact_predoff_final.png)
 
-*Routed layout of `pjc3_compact_predoff` with the base's spare cells in red, region cells in green, the spares that the change took in yellow and its new wire segments in magenta (run D3, equal to R17); `runs/pjc3_compact_predoff_change.png` shows the change up close.*
+*Routed layout of `pjc3_compact_predoff` with the base's spare cells in red, region cells in green, the spares that the change took in yellow and its new wire segments in magenta (release run R20); `runs/pjc3_compact_predoff_change.png` shows the change up close.*
 
 ## Results
 
-The verdicts below come from the release run R18: `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit dff5cd3 with an empty
-build folder, alone on the machine; no step failed. Its sign-off figures
-equal those first recorded by the run in the last column (with SLVT and
-full load); idle, partial load and drop are R17's and R18's
-(`runs/release_1_7.rst`).
+The verdicts and figures below come from the release run R20: `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 1f68edd with an
+empty build folder, alone on the machine, every level laid out from the
+sources whose tone loops carry fraction bits. One step failed, `pjc3_lp`'s
+drop-in check (below); later commits change records, documents and the
+pending list (`runs/release_1_8.rst`).
 
 Setup is sign-off's worst slack at SS (0.63 V, 100 C, 5% OCV), hold at SS
 and FF. Full load is the own check's standard-cell power at TT; idle (at
@@ -44,37 +47,34 @@ most 15%) and one engine of three (at most 75%) are shares of it, bounded
 by one and two of four at four engines. Drop is sign-off's static drop per
 rail (at most 2.5%); `power_mw` is sign-off's estimate.
 
-| Level | Release | Sign-off in R18 | Clock | Setup at SS | Hold at SS, FF | Die (um2), limit | Cells after routing | SLVT | Full load | Idle, one of three | Drop VDD, VSS | `power_mw` | Run |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `pjc` | 1.0 | PASS, 28 passed | 678 ps | +18.3 ps | +26.3, +9.5 ps | 17,053.35 of 17,053.4 | 59,264 | 10.9% | 60.5 mW | 3.4%; 51.9% (one of four) to 69.1% (two of four) | 1.41%, 1.41% | 52.7 mW | R10 |
-| `pjc-freeze` | 1.1 | PASS, 29 passed | 678 ps | +17.7 ps | +26.3, +9.6 ps | `pjc`'s outline | 59,759 | 10.8% | 60.8 mW | 3.4%; 51.8% to 69.0% | 1.41%, 1.41% | 52.739 mW | R11 |
-| `pjc3` | 1.2 | PASS, 28 passed | 678 ps | +24.1 ps | +27.4, +8.6 ps | 14,559.0 of 15,000 | 50,849 | 11.3% | 51.1 mW | 3.9%, 63.1% | 1.18%, 1.30% | 45.757 mW | R12 |
-| `pjc3_56g` | 1.3 | OPEN, 28 passed (frozen tool row) | 640 ps | +8.8 ps | +27.6, +6.5 ps | 14,559.0 of 14,559.1 | 51,583 | 13.2% | 54.5 mW at 640 ps | 3.7%, 63.1% | 1.22%, 1.35% | 47.277 mW | R13 |
-| `pjc3_lp` | 1.4 | OPEN, 28 passed (power goal) | 678 ps | +10.2 ps | +28.5, +9.0 ps | 14,559.0 of 14,559.1 | 50,234 | 0.56% | 49.6 mW, 97.1% of `pjc3`'s (limit 90%) | 3.8%, 63.1% | 1.18%, 1.30% | 45.421 mW (goal 45.278) | R14 |
-| `pjc3_spare` | 1.5 | PASS, 29 passed | 678 ps | +2.4 ps (capture; +9.8 in function) | +27.0, +7.7 ps | 14,559.0 of 14,559.1 | 51,875 | 0.53% | 50.33 mW, 101.4% of `pjc3_lp`'s (limit 101%) | 4.9%, 63.5% | 1.18%, 1.30% | 46.024 mW | R15 |
-| `pjc3_predoff` | 1.5 | PASS, 29 passed | 678 ps | +2.2 ps (capture; +9.8 in function) | +27.0, +7.7 ps | the base's | the base's (0 cells added, removed, moved or resized) | the base's | 50.34 mW, 100.0% of the base's | 4.9%, 63.5% | 1.18%, 1.30% | 46.025 mW | R15 |
-| `pjc3_compact` | 1.6 | PASS, 28 passed | 678 ps | +9.5 ps | +27.4, +5.5 ps | 12,947.6 of 13,103.2 | 52,006 | 0.7% | 50.01 mW, 100.8% of `pjc3_lp`'s (limit 101%); frozen 101.2% | 3.7%, 63.1% | 1.33%, 1.33% | 45.464 mW | R16 |
-| `pjc3_compact_predoff` | 1.7 | PASS, 29 passed | 678 ps | +9.5 ps | +27.4, +5.5 ps | the base's | the base's (0 cells added, removed, moved or resized; 66 nets, 7 masks) | the base's | 50.02 mW, 100.01% of the base's (limit 101%) | 3.7%, 63.1% | 1.33%, 1.33% | 45.470 mW | R17 |
+| Level | Release | Sign-off in R20 | Clock | Setup at SS | Hold at SS, FF | Die (um2), limit | Cells after routing | SLVT | Full load | Idle, one of three | Drop VDD, VSS | `power_mw` |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| `pjc` | 1.0 | PASS, 28 passed | 678 ps | +16.3 ps | +27.7, +9.1 ps | 17,053.4 of 17,053.4 | 59,905 | 11.5% | 62.6 mW | 3.3%; 51.0% (one of four) to 68.5% (two of four) | 1.41%, 1.41% | 53.033 mW |
+| `pjc-freeze` | 1.1 | PASS, 29 passed | 678 ps | +14.0 ps | +30.6, +9.7 ps | `pjc`'s outline | 60,455 | 11.4% | 62.9 mW | 3.3%; 51.0% to 68.4% | 1.41%, 1.41% | 53.078 mW |
+| `pjc3` | 1.2 | PASS, 28 passed | 678 ps | +12.0 ps | +27.8, +9.0 ps | 14,559.0 of 15,000 | 51,028 | 6.8% | 51.1 mW | 3.6%, 63.1% | 1.18%, 1.30% | 45.628 mW |
+| `pjc3_56g` | 1.3 | OPEN, 28 passed (frozen tool row) | 640 ps | +1.8 ps | +27.4, +9.9 ps | 14,559.0 of 14,559.1 | 51,875 | 10.0% | 54.8 mW at 640 ps | 3.5%, 62.7% | 1.22%, 1.35% | 47.241 mW |
+| `pjc3_lp` | 1.4 | OPEN, 28 passed (power goal) | 678 ps | +5.6 ps | +22.1, +8.7 ps | 14,559.0 of 14,559.1 | 51,211 | 1.5% | 52.2 mW, 102.1% of `pjc3`'s (limit 90%) | 3.6%, 62.2% | 1.18%, 1.30% | 45.824 mW (goal 45.278) |
+| `pjc3_spare` | 1.5 | PASS, 29 passed | 678 ps | +10.4 ps | +28.3, +8.8 ps | 14,559.0 of 14,559.1 | 53,316 | 1.6% | 52.5 mW, 100.6% of `pjc3_lp`'s (limit 101%); frozen 100.4% | 4.6%, 62.7% | 1.18%, 1.30% | 46.325 mW |
+| `pjc3_predoff` | 1.5 | PASS, 29 passed | 678 ps | +9.6 ps | +29.5, +8.8 ps | the base's | the base's (0 cells added, removed, moved or resized; 64 nets) | the base's | 52.5 mW, 100.0% of the base's | 4.6%, 62.7% | 1.18%, 1.30% | 46.328 mW |
+| `pjc3_compact` | 1.6 | PASS, 28 passed | 678 ps | +9.6 ps | +21.8, +9.3 ps | 12,947.6 of 13,103.2 | 53,003 | 0.6% | 51.9 mW, 99.4% of `pjc3_lp`'s (limit 101%); frozen 99.3% | 3.9%, 62.6% | 1.33%, 1.34% | 45.893 mW |
+| `pjc3_compact_predoff` | 1.7 | PASS, 29 passed | 678 ps | +9.1 ps | +20.5, +9.3 ps | the base's | the base's (0 cells added, removed, moved or resized; 68 nets, 7 masks) | the base's | 51.9 mW, 100.01% of the base's (limit 101%) | 3.9%, 62.6% | 1.33%, 1.34% | 45.900 mW |
 
-Only SIGNOFF PASS is signed off. The release bars
-(`signoff run --release`) passed on R18's build for
-`pjc3_compact_predoff` (30 passed, record 16 of 16), on R16's for `pjc3_compact`,
-on R15's build for `pjc3_spare` and `pjc3_predoff`, and on R14's build for
-`pjc`, `pjc-freeze` and `pjc3`. On R14's build they failed for `pjc3_56g`
-and `pjc3_lp` on their open rows, since they allow nothing open.
+Only SIGNOFF PASS is signed off. The release bars (`signoff run
+--release`) were last run on the layouts before release 1.8 (R18 and
+earlier, `runs/release_1_7.rst`) and not on R20's.
 
 ## What stays open
 
 | Level | Open, with the reason in its release record |
 |---|---|
-| `pjc3_compact_predoff` | No power window applies a configuration, so the opened regions are measured closed. A held, unloaded 14.1 um M7 branch of `spare_k02_region_enable` stays. The `k02` region gate takes an early superset of its load enable. The reference names `r00`'s enable by a generated gate name. Mutants 97 and 107 survive sign-off's check. |
-| `pjc3_compact` | Frozen full load is 101.2% of `pjc3_lp`'s against at most 1% above (row `pjc3_compact-power-targets` in `signoff/pending`); the clock tree above the region gates and the hold repair take the rise. Region cells are not restored to their planned cells after the tree. Mutants 30, 97 and 107 survive sign-off's check, as on `pjc3_lp`. |
-| `pjc3_spare`, `pjc3_predoff` | The base's full load is 101.4% and its frozen full load 102.0% of `pjc3_lp`'s, against at most 1% above each (row `pjc3_spare-power-targets` in `signoff/pending`). A clock gate over the spares' branches would take part of it back but needs a new base. The router's own timer reads less setup than sign-off on the change. The change's core PRED_OFF sits on a spare 31 um from its register. The bench's access after a core reset is accepted in the second cycle (C5), and the clear case runs without ADC words (C7). |
-| `pjc3_lp` | Full load is 97.1% of `pjc3`'s against 90% (row `pjc3_lp-power-targets`). Sign-off's power goal is open (45.421 mW against 45.278 mW, row `pjc3_lp:goals:power_mw` in `signoff/pending`). The checker of held slots sees held write data by value only. Mutants 30, 97 and 107 survive sign-off's check. |
-| `pjc3_56g` | Sign-off's frozen comparison with `pjc3` cannot run, because it cannot compare levels whose top modules differ (tool row `pjc3_56g:frozen` in `signoff/pending`, tried again with signoff 1.6d in R18 with the same stop), and `make pjc3_56g-dropin` stands in. The threshold-voltage recovery stops at its cap of 400 steps. Mutants 30, 96 and 104 survive sign-off's check. |
-| `pjc3` | Mutant 30 (equivalent by an exhaustive check, sign-off's proof out of time) and 96 and 104 (killed by the internal-signal checks) survive sign-off's check. The two macros' RTL sources share package and submodule names, so a chip-level RTL simulation cannot hold both. |
+| `pjc3_compact_predoff` | No power window applies a configuration, so the opened regions are measured closed. Two held, unloaded stubs that reach M5 stay (`spare_k06_region_enable` 13.7 um, `_025629_` 11.7 um). The `k06` region gate takes an early superset of its load enable. The reference names `r00`'s enable by a generated gate name. Mutants 97 and 107 survive sign-off's check. |
+| `pjc3_compact` | Region cells are not restored to their planned cells after the tree. Mutants 31, 97 and 107 survive sign-off's check, as on `pjc3_lp`. |
+| `pjc3_spare`, `pjc3_predoff` | The router's own timer reads less setup than sign-off on the change. The change's core PRED_OFF sits on a spare 30 um from its register, chosen on release 1.5's base. The bench's access after a core reset is accepted in the second cycle (C5), and the clear case runs without ADC words (C7). |
+| `pjc3_lp` | Full load is 102.1% of `pjc3`'s against 90% (row `pjc3_lp-power-targets`). Sign-off's power goal is open (45.824 mW against 45.278 mW, row `pjc3_lp:goals:power_mw` in `signoff/pending`). `make pjc3_lp-dropin` fails: its mean `clk` register arrival at FF is 11.2 ps after `pjc3`'s (at most 10 ps), since `pjc3`'s new tree arrives 12.4 ps earlier at the port registers at SS than release 1.7's. The checker of held slots sees held write data by value only. Mutants 31 (equivalent by reasoning, not proven), 97 and 107 survive sign-off's check. |
+| `pjc3_56g` | Sign-off's frozen comparison with `pjc3` cannot run, because it cannot compare levels whose top modules differ (tool row `pjc3_56g:frozen` in `signoff/pending`, same stop in R20), and `make pjc3_56g-dropin` stands in. The threshold-voltage recovery stops at its cap of 400 steps. Mutants 96 and 104 survive sign-off's check. |
+| `pjc3` | Mutants 96 and 104 (killed by the internal-signal checks) survive sign-off's check. It places with SLVT and recovers it after routing, as the grade does. The two macros' RTL sources share package and submodule names, so a chip-level RTL simulation cannot hold both. |
 | `pjc-freeze` | Sign-off's mutants check lists 96 and 103, which the project's internal-signal checks kill. The freeze case hides which slot takes a write to a frozen tone and which frame takes the FREEZE clear. |
-| `pjc` | Control mutants 96 and 103 survive sign-off's check, invisible at the ports and killed by the internal-signal checks. The partial load of one engine of three is bounded, not measured. The requirements' 85,000 cells is an estimate. The SRAM power and every figure that rests on the SRAMs' typical-only views are estimates. |
+| `pjc` | Control mutants 96 and 103 survive sign-off's check, invisible at the ports and killed by the internal-signal checks. The partial load of one engine of three is bounded, not measured. The requirements' 85,000 cells is an estimate. The SRAM power and every figure that rests on the SRAMs' typical-only views are estimates. The integration notes' per-level figures (arrival, power, chain tables) are from the levels' earlier release runs; R20's are in its record. |
 
 Each level also keeps what stays open for the levels before it, except that
 `pjc3` and later levels measure the load of one engine of three.
@@ -109,7 +109,9 @@ scripts and hooks.
 ## Release history
 
 `runs/README.rst` lists every run with its commit, stage and figures. The
-release records `runs/release_1_0.rst` to `runs/release_1_7.rst` give each
+release records `runs/release_1_0.rst` to `runs/release_1_8.rst` give each
 release's run, targets and results, what it closed, what stays open and
 its make targets, and the records of the levels' development runs stand
-beside them.
+beside them. `eco/retired/` keeps release 1.7's PRED_OFF metal patch for
+the bases synthesized from the sources of commit ed2f0b1, where it runs
+as `flow/predoff_metal.tcl`; no build or CI step reads it.
