@@ -153,6 +153,10 @@ left ``signoff/pending`` after R20, and ``make pjc3_spare-power-targets``
 and ``make pjc3_compact-power-targets``, run again on R20's build with
 nothing pending, passed.
 
+``signoff run signoff/pjc3_compact_predoff.toml --release`` on R20's
+build, alone after it (its own output folder), gave ``SIGNOFF PASS
+pjc3_compact_predoff: 30 passed``, record 16 of 16 (9 minutes).
+
 SHA-256 of R20's final DEFs (first 16 hex digits)::
 
     pjc                    930ac9875c33be1b
@@ -260,7 +264,8 @@ Open, with reasons
 - Mutant 31 on the power revision's sources (above).
 - The integration notes give each level's arrival, power and chain
   figures from its earlier release run; R20's are in this record.
-- The release bars (``signoff run --release``) were not run on R20's build.
+- The release bars (``signoff run --release``) of the levels other than
+  ``pjc3_compact_predoff`` were not run on R20's build.
 - Still open from earlier releases: ``pjc3_lp``'s full-load target (102.1%
   of ``pjc3``'s in R20) and power goal (45.824 mW against 45.278 mW);
   ``pjc3_56g``'s frozen tool row; the compact revision's opened regions

@@ -60,8 +60,9 @@ rail (at most 2.5%); `power_mw` is sign-off's estimate.
 | `pjc3_compact_predoff` | 1.7 | PASS, 29 passed | 678 ps | +9.1 ps | +20.5, +9.3 ps | the base's | the base's (0 cells added, removed, moved or resized; 68 nets, 7 masks) | the base's | 51.9 mW, 100.01% of the base's (limit 101%) | 3.9%, 62.6% | 1.33%, 1.34% | 45.900 mW |
 
 Only SIGNOFF PASS is signed off. The release bars (`signoff run
---release`) were last run on the layouts before release 1.8 (R18 and
-earlier, `runs/release_1_7.rst`) and not on R20's.
+--release`) passed on R20's build for `pjc3_compact_predoff` (30 passed,
+record 16 of 16); the other levels' bars were run on their layouts before
+release 1.8 (`runs/release_1_7.rst` and earlier), not on R20's.
 
 ## What stays open
 
