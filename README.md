@@ -38,8 +38,8 @@ The verdicts and figures below come from the release run R20: `make
 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 1f68edd with an
 empty build folder, alone on the machine, every level laid out from the
 sources whose tone loops carry fraction bits. One step failed, `pjc3_lp`'s
-drop-in check (below); later commits change records, documents and the
-pending list (`runs/release_1_8.rst`).
+drop-in check (below); later commits change records, documents, the
+pending list and its make variables (`runs/release_1_8.rst`).
 
 Setup is sign-off's worst slack at SS (0.63 V, 100 C, 5% OCV), hold at SS
 and FF. Full load is the own check's standard-cell power at TT; idle (at
