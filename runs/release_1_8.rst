@@ -158,8 +158,8 @@ build, alone after it (its own output folder), gave ``SIGNOFF PASS
 pjc3_compact_predoff: 30 passed``, record 16 of 16 (9 minutes).
 
 CI (``.ci/run`` in a fresh clone, with an empty HOME and no other
-environment than the PATH) passed on 1f68edd, R20's commit, in 33 minutes,
-and on 6a2b518, after the records and documents, in 30 minutes.
+environment than the PATH) passed on 1f68edd, R20's commit, in 28 minutes,
+and on 6a2b518, after the records and documents, in 27 minutes.
 
 SHA-256 of R20's final DEFs (first 16 hex digits)::
 
