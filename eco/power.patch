@@ -1,12 +1,13 @@
 Release 1.4: the power revision pjc3_lp. A frozen slot that carries no tone write keeps its coefficients, so its
-coefficient write-back and the registers that only carry the coefficients to it take no new value: the a pipeline
-and the pipelines of a's and g's fraction bits after R+1, the loop products' operands at R+4 (the error operands and copies of s1 and s, which keep the
-multipliers still), the loop products at R+5 and the coefficient write data at R+6. FREEZE travels with the slot to
-R+6. Applied with patch -p1 after the freeze patch to the copy that make derives for the level.
+coefficient write-back and the registers that only carry the coefficients to it take no new value: the a pipeline and
+the pipelines of a's and g's fraction bits after R+1, the loop products' operands at R+4 (the error operands and
+copies of s1 and s, which keep the multipliers still, and the dither word, which reaches them as zero), the loop
+products at R+5 and the coefficient write data at R+6. FREEZE travels with the slot to R+6. Applied with patch -p1
+after the freeze patch to the copy that make derives for the level.
 
 --- a/rtl/pjc_engine.sv
 +++ b/rtl/pjc_engine.sv
-@@ -135,8 +135,9 @@ module pjc_engine
+@@ -141,8 +141,9 @@ module pjc_engine
    logic [CONTEXTS-1:0] seen;
    logic [5:0] slot_valid;
    logic [5:0] slot_enable;
@@ -17,7 +18,14 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
    logic slot_clear;
    logic [2:0] slot_context [7];
    logic [SHIFT_W-1:0] slot_ka [4];
-@@ -171,6 +172,8 @@ module pjc_engine
+@@ -173,12 +174,15 @@ module pjc_engine
+   logic [FRAC_W-1:0] a_frac [1:4];
+   logic [FRAC_W-1:0] g_frac [1:4];
+   logic [DITHER_W-1:0] dither;
++  logic [DITHER_W-1:0] loop_dither;
+   logic dither_step;
+   logic [SHORT_W-1:0] p_sum;
+   logic [SHORT_W-1:0] p_carry;
    logic signed [P_W-1:0] p;
    logic signed [ERROR_W-1:0] error_in;
    logic signed [STATE_W-1:0] s [4:5];
@@ -26,7 +34,7 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
    logic signed [MULTIPLICAND_W-1:0] error_a;
    logic signed [MULTIPLICAND_W-1:0] error_g;
    logic [SHORT_W-1:0] y_sum;
-@@ -287,12 +290,16 @@ module pjc_engine
+@@ -295,12 +299,16 @@ module pjc_engine
        slot_kg[n] <= slot_kg[n-1];
      end
      slot_gain[5:1] <= slot_gain[4:0];
@@ -44,7 +52,7 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
    // regfile outputs, R+1
    always_ff @(posedge gated_clk) begin
      if (slot_enable[0]) begin
-@@ -321,12 +328,14 @@ module pjc_engine
+@@ -329,12 +337,14 @@ module pjc_engine
        end
      end
      for (int n = 2; n < 5; n++) begin
@@ -61,7 +69,7 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
      end
    end
  
-@@ -352,6 +361,13 @@ module pjc_engine
+@@ -360,6 +370,13 @@ module pjc_engine
    always_ff @(posedge gated_clk) begin
      if (slot_enable[3]) begin
        s[4] <= STATE_W'(saturate(32'(p) - 32'(s2[3]) + 32'(error_in), STATE_W));
@@ -75,14 +83,15 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
        // a frozen slot's loop products are zero, so a' = a and g' = g exactly
        error_a <= slot_freeze[3] ? '0 : MULTIPLICAND_W'(error_in) <<< (SHIFT_W'(SHIFT_MAX) - slot_ka[3]);
        error_g <= slot_freeze[3] ? '0 : MULTIPLICAND_W'(error_in) <<< (SHIFT_W'(SHIFT_MAX) - slot_kg[3]);
-@@ -365,13 +381,15 @@ module pjc_engine
+@@ -391,13 +408,16 @@ module pjc_engine
    // The error was shifted left by 15 - K at R+4, which leaves a fixed shift
    // by 35 - FRAC_W here and keeps the barrel shifter out of the product stages.
-   assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0);
--  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]});
--  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]});
-+  assign a_product = multiply(error_a, s1_loop, {a[4], a_frac[4]});
-+  assign g_product = multiply(error_g, s_loop, {g[4], g_frac[4]});
+   assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0, '0);
+-  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]}, dither);
+-  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]}, dither);
++  assign loop_dither = slot_hold[4] ? '0 : dither;
++  assign a_product = multiply(error_a, s1_loop, {a[4], a_frac[4]}, loop_dither);
++  assign g_product = multiply(error_g, s_loop, {g[4], g_frac[4]}, loop_dither);
  
    always_ff @(posedge gated_clk) begin
      if (slot_enable[4]) begin
@@ -93,7 +102,7 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
        a_sum <= a_product[PRODUCT_W-1:0];
        a_carry <= a_product[2*PRODUCT_W-1:PRODUCT_W];
        g_sum <= g_product[PRODUCT_W-1:0];
-@@ -392,6 +410,8 @@ module pjc_engine
+@@ -418,6 +438,8 @@ module pjc_engine
      if (slot_enable[5]) begin
        result_value <= TONE_W'(saturate(32'(y_next), TONE_W));
        state_write_data <= {2'b00, s1[5], s[5]};
@@ -102,7 +111,7 @@ R+6. Applied with patch -p1 after the freeze patch to the copy that make derives
        coef_write_data <= {g_next[FRAC_W-1:0], a_next[FRAC_W-1:0], g_next[WIDE_W-1:FRAC_W], a_next[WIDE_W-1:FRAC_W]};
        coef_write_mask <= {WORD_W{1'b1}};
      end else if (slot_write[5]) begin
-@@ -413,7 +433,7 @@ module pjc_engine
+@@ -439,7 +461,7 @@ module pjc_engine
        result_enable <= 1'b0;
      end else begin
        state_write_enable <= slot_enable[5];

@@ -32,6 +32,10 @@ ERROR_W = 14
 STATE_W = 22
 LOOP_W = 18
 FRAC_W = 5           # fraction bits carried below a and g in the coefficient regfile
+DITHER_W = 16        # dither word added below the fraction before the loop products are truncated
+DITHER_SEED = 0xACE1
+DITHER_TAPS = 0xB400 # x^16 + x^14 + x^13 + x^11 + 1, shifted right
+DITHER_IDLE = 9      # edges with no tone of the engine enabled before the dither register takes its seed
 TONE_W = 16
 PHASE_W = 12
 RAMP_W = 10
@@ -171,15 +175,44 @@ class FrontEnd:
 
 # engines
 
-def tone_update(a, g, s1, s2, error, ka, kg, a_frac=0, g_frac=0):
-    """a and g carry FRAC_W fraction bits (a_frac, g_frac) that only the loop updates use"""
+def tone_update(a, g, s1, s2, error, ka, kg, a_frac=0, g_frac=0, dither=0):
+    """a and g carry FRAC_W fraction bits (a_frac, g_frac) that only the loop updates use. Each loop product is
+    truncated at 2^-FRAC_W of an LSB after the engine's dither word has been added below that bit."""
     p = (a * s1) >> 16
     s = sat(p - s2 + error, STATE_W)
     y = sat((g * s) >> 17, TONE_W)
-    a_wide = sat((a << FRAC_W) + a_frac + ((error * s1) >> (20 - FRAC_W + ka)), LOOP_W + FRAC_W)
-    g_wide = sat((g << FRAC_W) + g_frac + ((error * s) >> (20 - FRAC_W + kg)), LOOP_W + FRAC_W)
+    below = 20 - FRAC_W
+    offset = (dither >> (16 - DITHER_W)) << (below + 15 - DITHER_W) if DITHER_W else 0
+    a_wide = sat((a << FRAC_W) + a_frac + ((((error * s1) << (15 - ka)) + offset) >> (below + 15)), LOOP_W + FRAC_W)
+    g_wide = sat((g << FRAC_W) + g_frac + ((((error * s) << (15 - kg)) + offset) >> (below + 15)), LOOP_W + FRAC_W)
     fraction = (1 << FRAC_W) - 1
     return s, y, a_wide >> FRAC_W, g_wide >> FRAC_W, a_wide & fraction, g_wide & fraction
+
+
+def dither_next(word):
+    return (word >> 1) ^ (DITHER_TAPS if word & 1 else 0)
+
+
+class Dither:
+    """An engine's dither register. It steps after every enabled slot whose error is not zero, and takes its seed
+    at the core reset and once no tone of the engine has been enabled at DITHER_IDLE reads in a row."""
+
+    def __init__(self):
+        self.word = DITHER_SEED
+        self.idle = 0
+
+    def read(self, engine_enabled):
+        self.idle = 0 if engine_enabled else self.idle + 1
+        if self.idle >= DITHER_IDLE:
+            self.word = DITHER_SEED
+
+    def step(self, error):
+        if error:
+            self.word = dither_next(self.word)
+
+
+def engine_enabled(config, engine):
+    return ((config.tone_enable >> (engine * CONTEXTS)) & ((1 << CONTEXTS) - 1)) != 0
 
 
 @dataclass
@@ -193,14 +226,14 @@ class Tone:
     was_enabled: int = 0
 
 
-def run_slot(entry, tone, slot, error):
+def run_slot(entry, tone, slot, error, dither=0):
     """one slot of a tone under the configuration that it samples; the new state and output, or None if disabled"""
     result = None
     if slot.enabled(tone):
         if not entry.was_enabled:
             entry.s1 = entry.s2 = 0
         s, output, entry.a, entry.g, entry.a_frac, entry.g_frac = tone_update(
-            entry.a, entry.g, entry.s1, entry.s2, error, slot.ka, slot.kg, entry.a_frac, entry.g_frac)
+            entry.a, entry.g, entry.s1, entry.s2, error, slot.ka, slot.kg, entry.a_frac, entry.g_frac, dither)
         entry.s1, entry.s2 = s, entry.s1
         result = (s, output)
     entry.was_enabled = slot.enabled(tone)
@@ -254,6 +287,7 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES):
 
     # engines, frame by frame
     state = [Tone(*tones[tone], was_enabled=initial.enabled(tone)) for tone in range(tone_count)]
+    dither = [Dither() for _ in range(engines)]
     writes = [{} for _ in range(tone_count)]
     slots = []
     frame = -1
@@ -271,9 +305,11 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES):
             for engine in range(engines):
                 tone = engine * CONTEXTS + context
                 entry = state[tone]
+                dither[engine].read(engine_enabled(slot, engine))
                 output = 0
-                result = run_slot(entry, tone, slot, error)
+                result = run_slot(entry, tone, slot, error, dither[engine].word)
                 if result is not None:
+                    dither[engine].step(error)
                     s, output = result
                     slots.append((read, tone, s, output, entry.a, entry.g))
                 writes[tone][read + WRITE_BACK] = output
@@ -326,7 +362,7 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES):
 
 # closed loop
 
-def closed_loop(error_at, config, tones, edges, engines=ENGINES):
+def closed_loop(error_at, config, tones, edges, engines=ENGINES, trace=None):
     """The core edge by edge under one configuration, for a CDR that closes the loop through cdr_pred_phase.
 
     error_at(edge, phase) gives cdr_pd_error at an edge from cdr_pred_phase after every earlier edge (phase[e] is
@@ -335,6 +371,8 @@ def closed_loop(error_at, config, tones, edges, engines=ENGINES):
     sample path plays no part. Returns the phase after every edge, the errors driven and the tones' final state."""
     tone_count = CONTEXTS * engines
     state = [Tone(*tones[tone], was_enabled=config.enabled(tone)) for tone in range(tone_count)]
+    dither = [Dither() for _ in range(engines)]
+    enabled = [engine_enabled(config, engine) for engine in range(engines)]
     registers = [0] * tone_count
     front_end = FrontEnd()
     gate = config.tone_enable != 0
@@ -356,8 +394,13 @@ def closed_loop(error_at, config, tones, edges, engines=ENGINES):
             slot_error = decimated[source] if source >= 0 else 0
             for engine in range(engines):
                 tone = engine * CONTEXTS + context
-                result = run_slot(state[tone], tone, config, slot_error)
+                dither[engine].read(enabled[engine])
+                result = run_slot(state[tone], tone, config, slot_error, dither[engine].word)
                 registers[tone] = 0 if result is None else result[1]
+                if result is not None:
+                    dither[engine].step(slot_error)
+                    if trace is not None:
+                        trace.append((edge, tone, state[tone].a, state[tone].g))
         totals.append(sum(registers[tone] for tone in range(tone_count) if config.enabled(tone)))
 
         source = edge - PHASE_PIN - SUM

@@ -118,9 +118,18 @@ def test_tone_update_by_hand():
     # the fraction bits carry into a and g
     assert model.tone_update(70000, -30000, 300000, 250000, 5000, 2, 4, 12, 17) == (
         75434, -17266, 70358, -29977, 0, 0)
+    # the dither word 0xffff adds 1073725440 before the shift by 30, so the terms become -8 and -3
+    assert model.tone_update(100000, 50000, 3000, -2000, -700, 3, 5, dither=0xFFFF) == (5877, 2241, 99999, 49999, 24, 29)
     # s, y, a and g all saturate, with the fraction at its end of the range
     assert model.tone_update(-131072, 131071, -2000000, -1000000, 8191, 0, 0) == (
         2097151, 32767, -131072, 131071, 0, 31)
+
+
+def test_dither_period():
+    word, steps = model.dither_next(model.DITHER_SEED), 1
+    while word != model.DITHER_SEED:
+        word, steps = model.dither_next(word), steps + 1
+    assert steps == 2 ** 16 - 1, steps
 
 
 def step_response_edge(tone, engines=2, step=32 * 8 + 7):

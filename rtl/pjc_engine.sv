@@ -31,7 +31,8 @@ module pjc_engine
 
   // carry-save products: a 22-bit multiplier in radix-4 digits times a
   // 29-bit multiplicand, plus an addend at bit 30 (a coefficient with its
-  // fraction bits, whose integer part starts at bit 35)
+  // fraction bits, whose integer part starts at bit 35) and a dither word
+  // just below it
   localparam int DIGITS = 11;
   localparam int PARTIALS = DIGITS + 1;
   localparam int MULTIPLIER_W = 2 * DIGITS;
@@ -41,6 +42,9 @@ module pjc_engine
   localparam int ADDEND_AT = 20 + SHIFT_MAX;
   localparam int PRODUCT_W = ADDEND_AT + LOOP_W + 1;
   localparam int WIDE_W = LOOP_W + FRAC_W;
+  localparam int DITHER_AT = ADDEND_AT - FRAC_W - DITHER_W;
+  localparam logic [DITHER_W-1:0] DITHER_SEED = 16'hACE1;
+  localparam logic [DITHER_W-1:0] DITHER_TAPS = 16'hB400;
   localparam int SHORT_W = STATE_W + LOOP_W + PAD;
   localparam int P_W = SHORT_W - 16 - PAD;
   localparam int Y_W = SHORT_W - 17 - PAD;
@@ -74,15 +78,16 @@ module pjc_engine
     return partial_t'(magnitude);
   endfunction
 
-  // carry and sum add up to the exact product plus addend
+  // carry and sum add up to the exact product plus addend and dither
   function automatic logic [2*PRODUCT_W-1:0] multiply(
     input logic signed [MULTIPLICAND_W-1:0] multiplicand,
     input logic [MULTIPLIER_W-1:0] multiplier,
-    input logic signed [WIDE_W-1:0] addend
+    input logic signed [WIDE_W-1:0] addend,
+    input logic [DITHER_W-1:0] dither
   );
     logic [MULTIPLIER_W:0] window;
-    partial_t [PARTIALS-1:0] rows;
-    partial_t [7:0] level1;
+    partial_t [PARTIALS:0] rows;
+    partial_t [8:0] level1;
     partial_t [5:0] level2;
     partial_t [3:0] level3;
     partial_t [2:0] level4;
@@ -94,14 +99,15 @@ module pjc_engine
       extra[2*k] = window[2*k+2];
     end
     rows[DIGITS] = extra;
+    rows[PARTIALS] = partial_t'(dither) << DITHER_AT;
 
     for (int i = 0; i < 4; i++) begin
       {level1[2*i+1], level1[2*i]} = add3(rows[3*i], rows[3*i+1], rows[3*i+2]);
     end
-    for (int i = 0; i < 2; i++) begin
+    level1[8] = rows[PARTIALS];
+    for (int i = 0; i < 3; i++) begin
       {level2[2*i+1], level2[2*i]} = add3(level1[3*i], level1[3*i+1], level1[3*i+2]);
     end
-    level2[5:4] = level1[7:6];
     for (int i = 0; i < 2; i++) begin
       {level3[2*i+1], level3[2*i]} = add3(level2[3*i], level2[3*i+1], level2[3*i+2]);
     end
@@ -164,6 +170,8 @@ module pjc_engine
   logic signed [LOOP_W-1:0] g [1:4];
   logic [FRAC_W-1:0] a_frac [1:4];
   logic [FRAC_W-1:0] g_frac [1:4];
+  logic [DITHER_W-1:0] dither;
+  logic dither_step;
   logic [SHORT_W-1:0] p_sum;
   logic [SHORT_W-1:0] p_carry;
   logic signed [P_W-1:0] p;
@@ -325,7 +333,7 @@ module pjc_engine
   end
 
   // a x s1, R+2 and R+3
-  assign p_product = multiply(MULTIPLICAND_W'(s1[1]), {a[1], {PAD{1'b0}}}, '0);
+  assign p_product = multiply(MULTIPLICAND_W'(s1[1]), {a[1], {PAD{1'b0}}}, '0, '0);
   assign p_next = P_W'((p_sum + p_carry) >> (16 + PAD));
 
   always_ff @(posedge gated_clk) begin
@@ -354,12 +362,30 @@ module pjc_engine
     end
   end
 
+  // The dither word makes the truncation below the fraction bits unbiased on
+  // average, so the loops do not drift. It steps after every enabled slot
+  // with a non-zero error and takes its seed once the pipeline has drained
+  // with no tone enabled, so the sequence restarts with the tones.
+  always_ff @(posedge gated_clk) begin
+    if (slot_enable[3]) begin
+      dither_step <= error_in != '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (local_rst || !launch) begin
+      dither <= DITHER_SEED;
+    end else if (slot_enable[4] && dither_step) begin
+      dither <= (dither >> 1) ^ (dither[0] ? DITHER_TAPS : '0);
+    end
+  end
+
   // tone output and loop products, R+5 and R+6
   // The error was shifted left by 15 - K at R+4, which leaves a fixed shift
   // by 35 - FRAC_W here and keeps the barrel shifter out of the product stages.
-  assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0);
-  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]});
-  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]});
+  assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0, '0);
+  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]}, dither);
+  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]}, dither);
 
   always_ff @(posedge gated_clk) begin
     if (slot_enable[4]) begin
@@ -374,8 +400,8 @@ module pjc_engine
 
   assign y_next = Y_W'((y_sum + y_carry) >> (17 + PAD));
   // The loop updates keep FRAC_W fraction bits below a and g: the shift by
-  // 35 - FRAC_W truncates the loop products there, and the integer parts
-  // alone are used and read.
+  // 35 - FRAC_W truncates the loop products and dither there, and the integer
+  // parts alone are used and read.
   assign a_wide = (WIDE_W+1)'((a_sum + a_carry) >> (ADDEND_AT - FRAC_W));
   assign g_wide = (WIDE_W+1)'((g_sum + g_carry) >> (ADDEND_AT - FRAC_W));
   assign a_next = WIDE_W'(saturate(32'(a_wide), WIDE_W));

@@ -20,6 +20,7 @@ package pjc_pkg;
   localparam int STATE_W = 22;
   localparam int LOOP_W = 18;
   localparam int FRAC_W = 5;
+  localparam int DITHER_W = 16;
   localparam int TONE_W = 16;
   localparam int PHASE_W = 12;
   localparam int RAMP_W = 10;
