@@ -226,7 +226,11 @@ TONE_FREQ and TONE_GAIN of a tone k at or above ``TONES`` get an ERROR
 response. The tone's regfile contents have no reset and survive both resets.
 Below each of a and g the core keeps five fraction bits, which the tone's
 loops update and no register reads; a write of TONE_FREQ or TONE_GAIN
-clears its field's fraction. A read returns the value that the tone's next
+clears its field's fraction. The loop updates are truncated after an engine's
+dither word has been added below the fraction (specification, resonator
+engines), so the values that the loops reach depend on every enabled slot of
+the engine since its dither register last took its seed, at the core reset or
+after all its tones were disabled. A read returns the value that the tone's next
 slot reads. A write is refused
 with ERROR while the tone is enabled in the core and the core is not frozen.
 A write to an enabled tone of a frozen core takes effect in the tone's next

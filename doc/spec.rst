@@ -291,24 +291,35 @@ in two ``pjc_rf_32x46`` regfiles (``fakeregfile_32x46``) at address c:
 Each loop coefficient carries five fraction bits below it (F = 5): the loops
 update A = 32 a + fa and G = 32 g + fg, while the 18-bit a and g alone are
 used in the products and read over the AHB. The update of tone k in frame j
-uses e = D[j]:
+uses e = D[j] and the engine's dither word d, a 16-bit value:
 
 .. math::
 
    p &= (a \cdot s1) >>> 16 \\
    s &= sat_{22}(p - s2 + e) \\
    y &= sat_{16}((g \cdot s) >>> 17) \\
-   A' &= sat_{23}(A + ((e \cdot s1) >>> (15 + KA))) \\
-   G' &= sat_{23}(G + ((e \cdot s) >>> (15 + KG)))
+   A' &= sat_{23}(A + ((e \cdot s1 \cdot 2^{15 - KA} + d \cdot 2^{14}) >>> 30)) \\
+   G' &= sat_{23}(G + ((e \cdot s \cdot 2^{15 - KG} + d \cdot 2^{14}) >>> 30))
 
 with a' = A' >>> 5, fa' = A' mod 32, g' = G' >>> 5 and fg' = G' mod 32. The
-loop products are truncated by arithmetic shift, 1/32 LSB of a and g below
-the coefficients. An update term truncated at the coefficient's own LSB would
-be 0 or -1 for every small product, whatever its sign, once the tone has
-cancelled the jitter: the loop gains would stop acting and the half-LSB bias
-of each frame would drive a and g away until the cancellation was lost. The
-fraction bits keep that bias at 1/32 LSB, which the loops correct, so a stays
-near 2 cos w of the jitter while the loops run.
+loop products are truncated by arithmetic shift at 1/32 LSB of a and g, after
+d has been added in the 16 bits below that point. Without d every term would
+carry a mean bias of half its last bit, downwards, whatever the sign of the
+product. The tone output depends only on g times the resonator's amplitude,
+and nothing in the loops pulls g back along that line, so the bias would move
+g without bound, and a would run away once its own products became small
+against the bias. With d spread evenly over its range the expected term
+equals the exact product, small products included, so neither loop
+accumulates a bias and a keeps tracking 2 cos w of the jitter.
+
+d comes from a 16-bit Galois register with the feedback polynomial
+x^16 + x^14 + x^13 + x^11 + 1 (``d' = (d >> 1) xor (0xB400 if d[0] = 1)``),
+one for each engine and shared by its eight contexts. It takes its seed
+0xACE1 at the core reset and once the engine has had no tone enabled at nine
+slot reads in a row, and it steps after every enabled slot whose e is not
+zero. A slot uses the word held before its own step. A slot with e = 0 has
+zero loop products, and d, which stays below the fraction's LSB, leaves A and
+G as they are.
 
 The write-back stores (s, s1) as the new (s1, s2) and (a', g', fa', fg') as
 the new (a, g, fa, fg). y is the tone output. KA and KG are the loop gains of
@@ -317,7 +328,7 @@ sets its field and clears that field's fraction.
 
 A frozen slot (FREEZE set in the configuration that the slot samples) takes
 e = 0 in the two loop products alone, so a, g and their fractions are kept
-exactly, while
+exactly, while d still steps and
 s, y and the state write-back use the frame's error as usual. Release 1.0
 has no frozen slot.
 
@@ -340,9 +351,11 @@ context c in frame j is captured by both regfiles at edge R = E + 2 + c.
      - a x s1, two pipeline stages
    * - R+4
      - new state s, with e = D[j] registered together with the context; the
-       loop products' error operands, zero in a frozen slot
+       loop products' error operands, zero in a frozen slot, and whether e is
+       zero
    * - R+5, R+6
-     - tone output g x s, loop products and coefficient updates
+     - tone output g x s, loop products with the dither word (which steps at
+       R+5 when e is not zero) and coefficient updates
    * - R+7
      - write-back captured by both regfiles, tone output taken by the summer
    * - R+8
@@ -372,7 +385,11 @@ The engine's clock gate is open while any of its tones is enabled, for 16
 cycles after the last one is disabled (so every context passes one disabled
 slot and the summer's copy of its output is cleared), while a tone access
 waits, and during its local reset. Disabled engines also hold their regfiles'
-chip enables low and their multiplier operands still.
+chip enables low and their multiplier operands still. The dither register
+takes its seed in the second half of that drain, from the ninth cycle with no
+tone enabled, when no enabled slot is left in the pipeline. A tone enabled
+again therefore starts from the seed, as the model assumes, unless another
+tone of the engine kept it running.
 
 Tone access
 ~~~~~~~~~~~
@@ -1303,9 +1320,12 @@ patch stops the registers that only carry them back:
   multiplier operand is Booth-recoded from the state, and a negative digit
   gives an all-ones row whatever the multiplicand. ``s1[4]`` and ``s[4]``,
   which feed the state write-back and g x s, are not held.
-- The isolation uses register enables only, which synthesis turns into
-  clock gates. No gate or select is added on data from R+4 to R+6; the
-  copies add one load on each R+3 to R+4 net. ``a[1]``, the fractions at
+- The dither word reaches the loop products of a held slot as zero, through
+  16 AND gates on the dither register's outputs, so that its step does not
+  ripple through the held carry-save trees.
+- Apart from those gates the isolation uses register enables only, which
+  synthesis turns into clock gates. No other gate or select is added on data
+  from R+4 to R+6; the copies add one load on each R+3 to R+4 net. ``a[1]``, the fractions at
   R+1, the g pipeline, the tone output and the state write-back run as
   before.
 

@@ -20,7 +20,7 @@ index fc741ef..b4b937b 100644
        "+test=run_edge"
      ]
 diff --git a/model/README.rst b/model/README.rst
-index a36f4cb..0580487 100644
+index 303d035..ac1fafa 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -12,8 +12,8 @@ one. It runs on plain Python 3.11.
@@ -34,7 +34,7 @@ index a36f4cb..0580487 100644
  and is taken by the tone's first slot read after that edge. ``simulate()``
  returns ``cdr_pred_phase`` after every edge and every word shown with
  ``eq_valid`` high, with the edge at which it is captured, the edge at which
-@@ -86,7 +86,8 @@ used in one place.
+@@ -93,7 +93,8 @@ used in one place.
       - P(t) from the summer registers and enables held after edge t - 2
     * - ``PHASE_PIN``
       - 1
@@ -44,7 +44,7 @@ index a36f4cb..0580487 100644
     * - ``WORD_PHASE``
       - 4
       - a word captured at T uses the ramp from P(T - 5) to P(T - 4)
-@@ -128,6 +129,10 @@ changed.
+@@ -135,6 +136,10 @@ changed.
     * - a and g read back
       - Recorded for every slot, enabled or not, as the regfile holds them at
         R, before a write that the slot takes.
@@ -55,7 +55,7 @@ index a36f4cb..0580487 100644
     * - summer mask
       - Applied at the input of the first tree stage with the enables held
         before the edge that registers it. A tone disabled at edge B leaves
-@@ -177,7 +182,11 @@ that it lands in and then kept, that a write to a running tone is refused,
+@@ -183,7 +188,11 @@ that it lands in and then kept, that a write to a running tone is refused,
  that a tone enabled together with FREEZE starts from zero state with its
  stored a and g, and that a core frozen from its first configuration keeps
  every seed while s and y follow the resonator recurrence on the stage
@@ -67,9 +67,9 @@ index a36f4cb..0580487 100644
 +checks that the sizes in
  ``pjc_pkg`` agree with the model's.
  
- ``python3 model/test_loop.py`` runs the closed-loop checks (about 40 s).
+ ``python3 model/test_loop.py`` runs the closed-loop checks (about two
 diff --git a/model/make_cases.py b/model/make_cases.py
-index a6e0bdd..79cf91e 100644
+index b484ca5..8ad89c3 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -23,7 +23,7 @@ FULL_SCALE = (-64, 63)
@@ -154,10 +154,10 @@ index a6e0bdd..79cf91e 100644
  
  # files
 diff --git a/model/pjc_model.py b/model/pjc_model.py
-index f4478cd..cd0cec4 100644
+index 7e2fb53..03e03b6 100644
 --- a/model/pjc_model.py
 +++ b/model/pjc_model.py
-@@ -48,7 +48,7 @@ DECIMATED = 4        # D[j] registered at E + 4, E = 8j + 7
+@@ -52,7 +52,7 @@ DECIMATED = 4        # D[j] registered at E + 4, E = 8j + 7
  READ = 2             # context c of frame j read at R = E + 2 + c
  WRITE_BACK = 7       # write-back and summer tone register at R + 7
  SUM = 2              # P(t) from the tone registers and enables held after t - 2
@@ -166,7 +166,7 @@ index f4478cd..cd0cec4 100644
  WORD_PHASE = 4       # word captured at T uses the ramp from P(T - 5) to P(T - 4)
  EQ_OUT = 5           # word captured at T shown on eq_data after T + 5
  
-@@ -85,10 +85,12 @@ class Config:
+@@ -89,10 +89,12 @@ class Config:
      ka: int = 0
      kg: int = 0
      freeze: int = 0
@@ -180,7 +180,7 @@ index f4478cd..cd0cec4 100644
  
      def enabled(self, tone):
          return (self.tone_enable >> tone) & 1
-@@ -339,7 +341,7 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES, writes
+@@ -378,7 +380,7 @@ def simulate(lines, initial, tones, banks, changes=None, engines=ENGINES, writes
      def predicted_at(edge):
          return predicted[edge] if edge >= 0 else 0
  
@@ -190,7 +190,7 @@ index f4478cd..cd0cec4 100644
      # interpolator
      kept = [0] * KEPT
 diff --git a/model/test_model.py b/model/test_model.py
-index 4d4aec6..6850d9e 100644
+index e9ba63a..00f8f85 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -21,8 +21,8 @@ def flat_banks(row=0):
@@ -204,7 +204,7 @@ index 4d4aec6..6850d9e 100644
  
  
  # front end
-@@ -285,6 +285,33 @@ def test_first_slot_clears_state():
+@@ -294,6 +294,33 @@ def test_first_slot_clears_state():
      assert not any(result.phase[600:]), "state not cleared in the first enabled slot"
  
  
@@ -378,10 +378,10 @@ index 1e89e2d..09d56e4 100644
        delta <= DELTA_W'(phase) - DELTA_W'(phase_last);
        base <= phase_last;
 diff --git a/tb/pjc_tb.sv b/tb/pjc_tb.sv
-index c9128ad..c571853 100644
+index 8a461ba..da4b999 100644
 --- a/tb/pjc_tb.sv
 +++ b/tb/pjc_tb.sv
-@@ -33,8 +33,9 @@ module pjc_tb;
+@@ -34,8 +34,9 @@ module pjc_tb;
    localparam logic [11:0] CTRL_ADDR = 12'h000;
    localparam logic [11:0] TONE_EN_ADDR = 12'h004;
    localparam logic [11:0] STATUS_ADDR = 12'h008;
@@ -392,7 +392,7 @@ index c9128ad..c571853 100644
    localparam logic [31:0] CORE_READY = 32'h1;
    localparam logic [31:0] CONFIG_BUSY = 32'h2;
    localparam logic [31:0] STATUS_ENGINES = 32'(ENGINES) << 16;
-@@ -266,6 +267,8 @@ module pjc_tb;
+@@ -267,6 +268,8 @@ module pjc_tb;
    drive_t drive_mode = DRIVE_IDLE;
    bit expect_quiet = 1'b0;
    string quiet_reason = "";
@@ -401,7 +401,7 @@ index c9128ad..c571853 100644
    bit case_armed = 1'b0;
    bit case_done = 1'b0;
    int case_start = 0;
-@@ -354,6 +357,9 @@ module pjc_tb;
+@@ -355,6 +358,9 @@ module pjc_tb;
      if (expect_quiet && core_edge > FUNCTIONAL_EDGE && (eq_valid || cdr_pred_phase != '0))
        fail($sformatf("%s: eq_valid %b, cdr_pred_phase 0x%03h at functional edge %0d, expected 0 and 0", quiet_reason,
                       eq_valid, cdr_pred_phase, core_index()));
@@ -411,7 +411,7 @@ index c9128ad..c571853 100644
  
      if (case_armed && !case_done) record_case(core_index());
      drive_inputs(core_index() + 1);
-@@ -1371,6 +1377,124 @@ module pjc_tb;
+@@ -1373,6 +1379,124 @@ module pjc_tb;
      expect_release(case_ctrl);
    endtask
  
@@ -536,7 +536,7 @@ index c9128ad..c571853 100644
    // register runs
    logic [31:0] random_rows [0:BANK_WORDS-1];
    logic [31:0] random_tones [0:2*TONES-1];
-@@ -1719,6 +1843,10 @@ module pjc_tb;
+@@ -1721,6 +1845,10 @@ module pjc_tb;
        "regmap": test_regmap();
        "workload", "partial", "half", "partial_half", "idle", "idle_latency", "gaps", "saturation", "tones", "run_edge",
          "core_reset", "fabric_reset", "freeze", "frozen": test_case();
