@@ -895,13 +895,17 @@ ci:
 	$(MAKE) --no-print-directory -j 7 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff \
 		ci-pjc3_compact ci-pjc3_compact_predoff ci-dropin THREADS=$(CI_THREADS)
 
+# pjc holds the outline of its RTL freeze, which the tone loops' dither logic fills beyond 63% (see the
+# specification's floorplan)
+PJC_UTILIZATION_MAX := 66
+
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
 	$(MAKE) internal_mutants
 	$(MAKE) freeze-internal
 	signoff run signoff/pjc_freeze.toml --only lock,design,bench,mutants,coverage --out $(CI)/freeze_function
 	$(MAKE) eco
-	python3 scripts/check_floorplan.py --build $(BUILD)
+	python3 scripts/check_floorplan.py --build $(BUILD) --utilization-max $(PJC_UTILIZATION_MAX)
 	signoff run signoff/pjc.toml --early $(BUILD)/place.def --out $(CI)/early
 	$(MAKE) equiv
 	$(MAKE) freeze-eco

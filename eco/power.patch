@@ -7,7 +7,7 @@ after the freeze patch to the copy that make derives for the level.
 
 --- a/rtl/pjc_engine.sv
 +++ b/rtl/pjc_engine.sv
-@@ -141,8 +141,9 @@ module pjc_engine
+@@ -180,8 +180,9 @@ module pjc_engine
    logic [CONTEXTS-1:0] seen;
    logic [5:0] slot_valid;
    logic [5:0] slot_enable;
@@ -18,7 +18,7 @@ after the freeze patch to the copy that make derives for the level.
    logic slot_clear;
    logic [2:0] slot_context [7];
    logic [SHIFT_W-1:0] slot_ka [4];
-@@ -173,12 +174,15 @@ module pjc_engine
+@@ -212,12 +213,15 @@ module pjc_engine
    logic [FRAC_W-1:0] a_frac [1:4];
    logic [FRAC_W-1:0] g_frac [1:4];
    logic [DITHER_W-1:0] dither;
@@ -34,7 +34,7 @@ after the freeze patch to the copy that make derives for the level.
    logic signed [MULTIPLICAND_W-1:0] error_a;
    logic signed [MULTIPLICAND_W-1:0] error_g;
    logic [SHORT_W-1:0] y_sum;
-@@ -295,12 +299,16 @@ module pjc_engine
+@@ -334,12 +338,16 @@ module pjc_engine
        slot_kg[n] <= slot_kg[n-1];
      end
      slot_gain[5:1] <= slot_gain[4:0];
@@ -52,7 +52,7 @@ after the freeze patch to the copy that make derives for the level.
    // regfile outputs, R+1
    always_ff @(posedge gated_clk) begin
      if (slot_enable[0]) begin
-@@ -329,12 +337,14 @@ module pjc_engine
+@@ -368,12 +376,14 @@ module pjc_engine
        end
      end
      for (int n = 2; n < 5; n++) begin
@@ -69,7 +69,7 @@ after the freeze patch to the copy that make derives for the level.
      end
    end
  
-@@ -360,6 +370,13 @@ module pjc_engine
+@@ -399,6 +409,13 @@ module pjc_engine
    always_ff @(posedge gated_clk) begin
      if (slot_enable[3]) begin
        s[4] <= STATE_W'(saturate(32'(p) - 32'(s2[3]) + 32'(error_in), STATE_W));
@@ -83,15 +83,15 @@ after the freeze patch to the copy that make derives for the level.
        // a frozen slot's loop products are zero, so a' = a and g' = g exactly
        error_a <= slot_freeze[3] ? '0 : MULTIPLICAND_W'(error_in) <<< (SHIFT_W'(SHIFT_MAX) - slot_ka[3]);
        error_g <= slot_freeze[3] ? '0 : MULTIPLICAND_W'(error_in) <<< (SHIFT_W'(SHIFT_MAX) - slot_kg[3]);
-@@ -391,13 +408,16 @@ module pjc_engine
+@@ -430,13 +447,16 @@ module pjc_engine
    // The error was shifted left by 15 - K at R+4, which leaves a fixed shift
    // by 35 - FRAC_W here and keeps the barrel shifter out of the product stages.
-   assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0, '0);
--  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]}, dither);
--  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]}, dither);
+   assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0);
+-  assign a_product = multiply_dithered(error_a, s1[4], {a[4], a_frac[4]}, dither);
+-  assign g_product = multiply_dithered(error_g, s[4], {g[4], g_frac[4]}, dither);
 +  assign loop_dither = slot_hold[4] ? '0 : dither;
-+  assign a_product = multiply(error_a, s1_loop, {a[4], a_frac[4]}, loop_dither);
-+  assign g_product = multiply(error_g, s_loop, {g[4], g_frac[4]}, loop_dither);
++  assign a_product = multiply_dithered(error_a, s1_loop, {a[4], a_frac[4]}, loop_dither);
++  assign g_product = multiply_dithered(error_g, s_loop, {g[4], g_frac[4]}, loop_dither);
  
    always_ff @(posedge gated_clk) begin
      if (slot_enable[4]) begin
@@ -102,7 +102,7 @@ after the freeze patch to the copy that make derives for the level.
        a_sum <= a_product[PRODUCT_W-1:0];
        a_carry <= a_product[2*PRODUCT_W-1:PRODUCT_W];
        g_sum <= g_product[PRODUCT_W-1:0];
-@@ -418,6 +438,8 @@ module pjc_engine
+@@ -457,6 +477,8 @@ module pjc_engine
      if (slot_enable[5]) begin
        result_value <= TONE_W'(saturate(32'(y_next), TONE_W));
        state_write_data <= {2'b00, s1[5], s[5]};
@@ -111,7 +111,7 @@ after the freeze patch to the copy that make derives for the level.
        coef_write_data <= {g_next[FRAC_W-1:0], a_next[FRAC_W-1:0], g_next[WIDE_W-1:FRAC_W], a_next[WIDE_W-1:FRAC_W]};
        coef_write_mask <= {WORD_W{1'b1}};
      end else if (slot_write[5]) begin
-@@ -439,7 +461,7 @@ module pjc_engine
+@@ -478,7 +500,7 @@ module pjc_engine
        result_enable <= 1'b0;
      end else begin
        state_write_enable <= slot_enable[5];

@@ -2,7 +2,8 @@
 # needs of its own stands here, under its name. pjc is release 1.0's macro, pjc3 the three-engine derivative,
 # pjc3_56g its speed grade at 640 ps and pjc3_lp its power revision. The outline (rows and sites of the core) was
 # derived from the first netlist of pjc and of pjc3 and is fixed since; the grade and the revision hold pjc3's as
-# drop-ins, whatever their own netlists derive. pjc and pjc3 take their signal pins from the tables of their first
+# drop-ins, whatever their own netlists derive, and pjc and pjc3 hold their own, since the tone loops' dither
+# logic came after the freeze. pjc and pjc3 take their signal pins from the tables of their first
 # releases' layouts (pins_from), since the pin placer's result follows the netlist, so that each macro keeps its
 # pins through a change of its logic. pjc3 places with SLVT and recovers threshold voltages after the routed repair
 # (placement_slvt 1, vt_recovery 5), as its speed grade does: without them its tree left the engines' loop products
@@ -19,7 +20,7 @@
 set level_settings {
     pjc {
         outline {334 3380}
-        outline_held 0
+        outline_held 1
         pins_from pjc
         utilization 0.63
         margin 1.08
@@ -36,7 +37,7 @@ set level_settings {
     }
     pjc3 {
         outline {308 3120}
-        outline_held 0
+        outline_held 1
         pins_from pjc3
         utilization 0.63
         margin 1.08

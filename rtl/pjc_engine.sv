@@ -50,6 +50,7 @@ module pjc_engine
   localparam int Y_W = SHORT_W - 17 - PAD;
 
   typedef logic [PRODUCT_W-1:0] partial_t;
+  typedef partial_t [PARTIALS-1:0] rows_t;
 
   function automatic logic [2*PRODUCT_W-1:0] add3(input partial_t x, input partial_t y, input partial_t z);
     partial_t sum;
@@ -78,19 +79,15 @@ module pjc_engine
     return partial_t'(magnitude);
   endfunction
 
-  // carry and sum add up to the exact product plus addend and dither
-  function automatic logic [2*PRODUCT_W-1:0] multiply(
+  // radix-4 rows of the product, and a last row with the addend and the rows'
+  // negation bits
+  function automatic rows_t product_rows(
     input logic signed [MULTIPLICAND_W-1:0] multiplicand,
     input logic [MULTIPLIER_W-1:0] multiplier,
-    input logic signed [WIDE_W-1:0] addend,
-    input logic [DITHER_W-1:0] dither
+    input logic signed [WIDE_W-1:0] addend
   );
     logic [MULTIPLIER_W:0] window;
-    partial_t [PARTIALS:0] rows;
-    partial_t [8:0] level1;
-    partial_t [5:0] level2;
-    partial_t [3:0] level3;
-    partial_t [2:0] level4;
+    rows_t rows;
     partial_t extra;
     window = {multiplier, 1'b0};
     extra = partial_t'(addend) << (ADDEND_AT - FRAC_W);
@@ -99,12 +96,54 @@ module pjc_engine
       extra[2*k] = window[2*k+2];
     end
     rows[DIGITS] = extra;
-    rows[PARTIALS] = partial_t'(dither) << DITHER_AT;
+    return rows;
+  endfunction
 
+  // carry and sum add up to the exact product plus addend
+  function automatic logic [2*PRODUCT_W-1:0] multiply(
+    input logic signed [MULTIPLICAND_W-1:0] multiplicand,
+    input logic [MULTIPLIER_W-1:0] multiplier,
+    input logic signed [WIDE_W-1:0] addend
+  );
+    rows_t rows;
+    partial_t [7:0] level1;
+    partial_t [5:0] level2;
+    partial_t [3:0] level3;
+    partial_t [2:0] level4;
+    rows = product_rows(multiplicand, multiplier, addend);
     for (int i = 0; i < 4; i++) begin
       {level1[2*i+1], level1[2*i]} = add3(rows[3*i], rows[3*i+1], rows[3*i+2]);
     end
-    level1[8] = rows[PARTIALS];
+    for (int i = 0; i < 2; i++) begin
+      {level2[2*i+1], level2[2*i]} = add3(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+    level2[5:4] = level1[7:6];
+    for (int i = 0; i < 2; i++) begin
+      {level3[2*i+1], level3[2*i]} = add3(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+    {level4[1], level4[0]} = add3(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    return add3(level4[0], level4[1], level4[2]);
+  endfunction
+
+  // the same plus the dither word below the addend, as a thirteenth row that
+  // takes the second level's third carry-save adder, at the same depth
+  function automatic logic [2*PRODUCT_W-1:0] multiply_dithered(
+    input logic signed [MULTIPLICAND_W-1:0] multiplicand,
+    input logic [MULTIPLIER_W-1:0] multiplier,
+    input logic signed [WIDE_W-1:0] addend,
+    input logic [DITHER_W-1:0] dither
+  );
+    rows_t rows;
+    partial_t [8:0] level1;
+    partial_t [5:0] level2;
+    partial_t [3:0] level3;
+    partial_t [2:0] level4;
+    rows = product_rows(multiplicand, multiplier, addend);
+    for (int i = 0; i < 4; i++) begin
+      {level1[2*i+1], level1[2*i]} = add3(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    end
+    level1[8] = partial_t'(dither) << DITHER_AT;
     for (int i = 0; i < 3; i++) begin
       {level2[2*i+1], level2[2*i]} = add3(level1[3*i], level1[3*i+1], level1[3*i+2]);
     end
@@ -333,7 +372,7 @@ module pjc_engine
   end
 
   // a x s1, R+2 and R+3
-  assign p_product = multiply(MULTIPLICAND_W'(s1[1]), {a[1], {PAD{1'b0}}}, '0, '0);
+  assign p_product = multiply(MULTIPLICAND_W'(s1[1]), {a[1], {PAD{1'b0}}}, '0);
   assign p_next = P_W'((p_sum + p_carry) >> (16 + PAD));
 
   always_ff @(posedge gated_clk) begin
@@ -383,9 +422,9 @@ module pjc_engine
   // tone output and loop products, R+5 and R+6
   // The error was shifted left by 15 - K at R+4, which leaves a fixed shift
   // by 35 - FRAC_W here and keeps the barrel shifter out of the product stages.
-  assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0, '0);
-  assign a_product = multiply(error_a, s1[4], {a[4], a_frac[4]}, dither);
-  assign g_product = multiply(error_g, s[4], {g[4], g_frac[4]}, dither);
+  assign y_product = multiply(MULTIPLICAND_W'(s[4]), {g[4], {PAD{1'b0}}}, '0);
+  assign a_product = multiply_dithered(error_a, s1[4], {a[4], a_frac[4]}, dither);
+  assign g_product = multiply_dithered(error_g, s[4], {g[4], g_frac[4]}, dither);
 
   always_ff @(posedge gated_clk) begin
     if (slot_enable[4]) begin
