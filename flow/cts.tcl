@@ -62,9 +62,13 @@ foreach inst [$block getInsts] {
 }
 
 # tree
+set tree_slew {}
+if {[level_setting clock_max_slew] > 0} {
+    set tree_slew [list -max_slew [level_setting clock_max_slew]]
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -apply_ndr none
+    -max_skew 30 -apply_ndr none {*}$tree_slew
 
 # A drop-in whose tree comes out earlier than that of the macro it replaces gets buffers ahead of the root, beside
 # it, so that its port registers see the clock when the chip expects them to.

@@ -31,6 +31,7 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        clock_max_slew 0
         spares 0
         spare_regions 0
         eco_reserve 0
@@ -48,6 +49,7 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        clock_max_slew 0
         spares 0
         spare_regions 0
         eco_reserve 0
@@ -65,6 +67,7 @@ set level_settings {
         vt_recovery_passes 400
         vt_recovery_rvt 0
         clock_root_buffers {}
+        clock_max_slew 0
         spares 0
         spare_regions 0
         eco_reserve 0
@@ -81,7 +84,8 @@ set level_settings {
         vt_recovery 5
         vt_recovery_passes 0
         vt_recovery_rvt 1
-        clock_root_buffers {BUFx16f_ASAP7_75t_L}
+        clock_root_buffers {}
+        clock_max_slew 45
         spares 0
         spare_regions 0
         eco_reserve 0
