@@ -753,7 +753,7 @@ PJC3_COMPACT_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact_pred
 # netlist's terms: k06 (spare_g30) on a spare NAND2 of the inverted outputs of u_cdc's local reset and state[1],
 # an early superset of the core configuration's load enable, and r00 on CTRL's load enable, the select of
 # ctrl_pred_off's data
-PJC3_COMPACT_PREDOFF_OPENED := --opened k06=NAND2x1:u_cdc.local_rst/QN,u_cdc.state\[1\]/QN --opened r00=_082904_/Y
+PJC3_COMPACT_PREDOFF_OPENED := --opened k06=NAND2x1:u_cdc.local_rst/QN,u_cdc.state\[1\]/QN --opened r00=_085065_/Y
 
 $(PJC3_COMPACT_PREDOFF)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) $(PJC3_PREDOFF_PATCH) scripts/derive_source.py \

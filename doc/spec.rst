@@ -649,6 +649,14 @@ outline was fixed at RTL freeze with these figures:
 The core is the smallest whole number of rows and sites at 2:1 that holds
 the total, and gives 62.8% utilization at the floorplan.
 
+The outline stays fixed through later changes of the RTL. The tone loops'
+dither logic (two carry-save rows and a 16-bit register in each engine)
+came after the freeze, and with it the netlist derives 340 rows of 3,440
+sites at 63%. The floorplan holds the frozen outline instead, at 65.2%
+utilization (50,034 logic cells and 8,958 flip-flops from synthesis), and
+the floorplan check bounds it at 66%. This departs from the 63% starting
+utilization because the outline may not grow.
+
 .. list-table::
    :header-rows: 1
 
@@ -987,8 +995,10 @@ side east-west, whole rows and sites, and the same 1.08 um margin.
      - 14,559.0
 
 The die is within the 15,000 um2 goal, and the synthesized count is half
-of the 95,000-cell ceiling. The outline is fixed with these figures, and the
-floorplan stops on a netlist that derives another one. The four flip-flops of the reset synchronizers
+of the 95,000-cell ceiling. The outline is fixed with these figures. Since
+the tone loops' dither logic the netlist derives 310 rows of 3,140 sites,
+and the floorplan holds the fixed outline at 63.9% utilization, as for
+``pjc``. The four flip-flops of the reset synchronizers
 are not scan-replaced and are counted as logic.
 
 Floorplan for three engines

@@ -94,8 +94,8 @@ from = ["rst_n", "hresetn"]
 modes = ["capture", "shift"]
 reason = "in test modes scan_mode bypasses both synchronizers and the tester drives the reset ports as timed inputs of the local reset registers"
 
-# targets of the ECO, fixed from the patch's own count: 1,198 cells (1,180 of the changed cones and 18 scan
-# flip-flops) and 783 gates of release 1.0 left without loads. Repair may add a third to the cells, start
+# targets of the ECO, fixed from the patch's own count: 1,193 cells (1,175 of the changed cones and 18 scan
+# flip-flops) and 727 gates of release 1.0 left without loads. Repair may add a third to the cells, start
 # cells are locked in placement and held in repair, and the nets whose pins change (about 3,000) may grow by a
 # third for the neighbours that the router moves.
 [[goal]]
@@ -104,7 +104,7 @@ max = 1600
 
 [[goal]]
 figure = "cells_removed"
-max = 783
+max = 727
 
 [[goal]]
 figure = "cells_moved"
@@ -124,787 +124,731 @@ except = [
     "u_cdc.cfg_freeze*",
     "g_engine[*].u_engine.slot_freeze[*]*",
     # removed gates
-    "_063839_",
-    "_063840_",
-    "_063841_",
-    "_064972_",
-    "_064973_",
-    "_064974_",
-    "_064975_",
-    "_064976_",
-    "_064977_",
-    "_064978_",
-    "_064979_",
-    "_064980_",
-    "_066533_",
-    "_066534_",
-    "_067355_",
+    "_066958_",
+    "_067224_",
+    "_067347_",
     "_067356_",
     "_067357_",
-    "_067358_",
-    "_067359_",
-    "_067360_",
-    "_067361_",
-    "_067362_",
-    "_067363_",
-    "_067364_",
-    "_067365_",
-    "_067366_",
-    "_067367_",
-    "_067368_",
-    "_067369_",
-    "_067590_",
-    "_067591_",
-    "_067592_",
-    "_067593_",
-    "_067594_",
-    "_067595_",
-    "_067596_",
-    "_067597_",
-    "_067598_",
-    "_067599_",
-    "_067600_",
-    "_067601_",
-    "_067602_",
-    "_067603_",
-    "_067604_",
-    "_067605_",
-    "_067606_",
-    "_067607_",
-    "_067608_",
-    "_067609_",
-    "_067610_",
-    "_067611_",
-    "_067612_",
-    "_067613_",
-    "_067614_",
-    "_067615_",
-    "_067616_",
-    "_067617_",
-    "_068378_",
-    "_068379_",
-    "_068380_",
-    "_068381_",
-    "_068442_",
-    "_068460_",
-    "_068852_",
-    "_068853_",
-    "_068864_",
-    "_068865_",
-    "_069202_",
-    "_069203_",
-    "_069344_",
-    "_069520_",
-    "_069521_",
-    "_069522_",
-    "_069523_",
-    "_069524_",
-    "_069528_",
-    "_069786_",
-    "_070119_",
-    "_071206_",
-    "_071207_",
-    "_071208_",
-    "_071209_",
-    "_071210_",
-    "_071211_",
-    "_071212_",
-    "_071213_",
-    "_072961_",
-    "_072962_",
-    "_072963_",
-    "_072964_",
-    "_072965_",
-    "_073926_",
-    "_073927_",
-    "_073928_",
-    "_073929_",
-    "_074139_",
-    "_074140_",
-    "_074141_",
-    "_074142_",
-    "_074143_",
-    "_074144_",
-    "_074145_",
-    "_074146_",
-    "_074147_",
-    "_074148_",
-    "_074149_",
-    "_074549_",
-    "_074550_",
-    "_074551_",
-    "_074552_",
-    "_074553_",
-    "_074554_",
-    "_074555_",
-    "_074556_",
-    "_074557_",
-    "_074558_",
-    "_074559_",
-    "_074560_",
-    "_074982_",
-    "_074983_",
-    "_074984_",
-    "_074985_",
-    "_074986_",
-    "_074987_",
-    "_074988_",
-    "_074989_",
-    "_074990_",
-    "_076628_",
-    "_076629_",
-    "_076630_",
-    "_076631_",
-    "_080999_",
-    "_081000_",
-    "_081001_",
-    "_081002_",
-    "_081003_",
-    "_081004_",
-    "_081005_",
-    "_081006_",
-    "_081007_",
-    "_081008_",
-    "_081009_",
-    "_081010_",
-    "_081011_",
-    "_081012_",
-    "_081013_",
-    "_081014_",
-    "_081015_",
-    "_081016_",
-    "_081017_",
-    "_081018_",
-    "_081019_",
-    "_081020_",
-    "_081021_",
-    "_081022_",
-    "_081023_",
-    "_081024_",
-    "_081025_",
-    "_081026_",
-    "_081027_",
-    "_081028_",
-    "_081029_",
-    "_081030_",
-    "_081031_",
-    "_081032_",
-    "_081033_",
-    "_081034_",
-    "_081035_",
-    "_081036_",
-    "_081037_",
-    "_081038_",
-    "_081039_",
-    "_081040_",
-    "_081041_",
-    "_081042_",
-    "_081043_",
-    "_081044_",
-    "_081045_",
-    "_081046_",
-    "_081047_",
-    "_081048_",
-    "_081049_",
-    "_081050_",
-    "_081051_",
-    "_081052_",
-    "_081053_",
-    "_081054_",
-    "_081055_",
-    "_081056_",
-    "_081057_",
-    "_081058_",
-    "_081059_",
-    "_081060_",
-    "_081061_",
-    "_081062_",
-    "_081063_",
-    "_081064_",
-    "_081065_",
-    "_081066_",
-    "_081067_",
-    "_081068_",
-    "_081069_",
-    "_081070_",
-    "_081071_",
-    "_081072_",
-    "_081073_",
-    "_081074_",
-    "_081075_",
-    "_081076_",
-    "_081077_",
-    "_081078_",
-    "_081079_",
-    "_081080_",
-    "_081081_",
-    "_081082_",
-    "_081083_",
-    "_081084_",
-    "_081085_",
-    "_081086_",
-    "_081087_",
-    "_081088_",
-    "_081089_",
-    "_081090_",
-    "_081091_",
-    "_081092_",
-    "_081093_",
-    "_081094_",
-    "_081095_",
-    "_081096_",
-    "_081097_",
-    "_081098_",
-    "_081099_",
-    "_081100_",
-    "_081101_",
-    "_081102_",
-    "_081103_",
-    "_081104_",
-    "_081105_",
-    "_081106_",
-    "_081107_",
-    "_081999_",
-    "_082528_",
-    "_082529_",
-    "_082549_",
-    "_082550_",
-    "_082552_",
-    "_082553_",
-    "_082554_",
-    "_082555_",
-    "_083010_",
-    "_083015_",
-    "_083016_",
-    "_083017_",
-    "_083019_",
-    "_083020_",
-    "_083053_",
-    "_083059_",
-    "_083060_",
-    "_083061_",
-    "_083104_",
-    "_083245_",
-    "_083251_",
-    "_083252_",
-    "_083377_",
-    "_083378_",
-    "_083379_",
-    "_083380_",
-    "_083381_",
-    "_083382_",
-    "_083383_",
-    "_084550_",
-    "_084551_",
-    "_084552_",
-    "_084553_",
-    "_084554_",
-    "_084555_",
-    "_084556_",
-    "_084557_",
-    "_084558_",
-    "_084559_",
-    "_084560_",
-    "_084561_",
-    "_084562_",
-    "_084563_",
-    "_084564_",
-    "_084565_",
-    "_084566_",
-    "_084567_",
-    "_084568_",
-    "_084569_",
-    "_084570_",
-    "_084571_",
-    "_084572_",
-    "_084573_",
-    "_084574_",
-    "_084575_",
-    "_084576_",
-    "_084577_",
-    "_084578_",
-    "_084579_",
-    "_084580_",
-    "_084581_",
-    "_084582_",
-    "_084583_",
-    "_084584_",
-    "_084585_",
-    "_084586_",
-    "_084587_",
-    "_084588_",
-    "_084589_",
-    "_084590_",
-    "_084591_",
-    "_084592_",
-    "_084593_",
-    "_084594_",
-    "_084595_",
-    "_084596_",
-    "_084597_",
-    "_084598_",
-    "_084599_",
-    "_084600_",
-    "_084601_",
-    "_084602_",
-    "_084603_",
-    "_084604_",
-    "_084605_",
-    "_084606_",
-    "_084607_",
-    "_084608_",
-    "_084609_",
-    "_084610_",
-    "_084611_",
-    "_084612_",
-    "_084613_",
-    "_084614_",
-    "_084615_",
-    "_084616_",
-    "_084617_",
-    "_084618_",
-    "_084619_",
-    "_084620_",
-    "_084621_",
-    "_084622_",
-    "_084623_",
-    "_084624_",
-    "_084625_",
-    "_084626_",
-    "_084627_",
-    "_084631_",
-    "_084632_",
-    "_084633_",
-    "_084634_",
-    "_084635_",
-    "_084636_",
-    "_084637_",
-    "_084638_",
-    "_084639_",
-    "_084640_",
-    "_084641_",
-    "_084642_",
-    "_085247_",
-    "_085248_",
-    "_085249_",
-    "_085250_",
-    "_085251_",
-    "_085252_",
-    "_085253_",
-    "_085254_",
-    "_085255_",
-    "_085256_",
-    "_085257_",
-    "_085258_",
-    "_085259_",
-    "_085260_",
-    "_085261_",
-    "_085262_",
-    "_085263_",
-    "_085264_",
-    "_085265_",
-    "_085266_",
-    "_085267_",
-    "_085268_",
-    "_085269_",
-    "_085270_",
-    "_085271_",
-    "_085272_",
-    "_085273_",
-    "_085274_",
-    "_085275_",
-    "_085276_",
-    "_085277_",
-    "_085278_",
-    "_085279_",
-    "_085280_",
-    "_085281_",
-    "_085282_",
-    "_085283_",
-    "_085284_",
-    "_085288_",
-    "_085289_",
-    "_085290_",
-    "_085291_",
-    "_085292_",
-    "_085293_",
-    "_085294_",
-    "_085295_",
-    "_085296_",
-    "_085297_",
-    "_085298_",
-    "_085299_",
-    "_085300_",
-    "_085301_",
-    "_085302_",
-    "_085303_",
-    "_085304_",
-    "_085305_",
-    "_085306_",
-    "_085307_",
-    "_085308_",
-    "_085309_",
-    "_085310_",
-    "_085311_",
+    "_067526_",
+    "_067527_",
+    "_067528_",
+    "_069117_",
+    "_070188_",
+    "_078589_",
+    "_078590_",
+    "_078591_",
+    "_078592_",
+    "_078593_",
+    "_078594_",
+    "_078595_",
+    "_078596_",
+    "_078597_",
+    "_078598_",
+    "_078599_",
+    "_078600_",
+    "_078601_",
+    "_078602_",
+    "_078603_",
+    "_078604_",
+    "_078605_",
+    "_078606_",
+    "_078607_",
+    "_078608_",
+    "_078830_",
+    "_078831_",
+    "_078832_",
+    "_078833_",
+    "_079436_",
+    "_079437_",
+    "_079438_",
+    "_079439_",
+    "_079440_",
+    "_079441_",
+    "_079442_",
+    "_079443_",
+    "_082009_",
+    "_082010_",
+    "_082011_",
+    "_082012_",
+    "_082013_",
+    "_082014_",
+    "_082015_",
+    "_082016_",
+    "_082017_",
+    "_082018_",
+    "_082019_",
+    "_082020_",
+    "_082021_",
+    "_082022_",
+    "_082023_",
+    "_082024_",
+    "_082025_",
+    "_082026_",
+    "_082027_",
+    "_082028_",
+    "_082029_",
+    "_082030_",
+    "_082031_",
+    "_082032_",
+    "_082033_",
+    "_082034_",
+    "_082035_",
+    "_082036_",
+    "_082037_",
+    "_082038_",
+    "_082039_",
+    "_082042_",
+    "_082043_",
+    "_082044_",
+    "_082046_",
+    "_082047_",
+    "_082056_",
+    "_089241_",
+    "_089242_",
+    "_089243_",
+    "_089244_",
+    "_089245_",
+    "_089246_",
+    "_089247_",
+    "_089248_",
+    "_089249_",
+    "_089250_",
+    "_089251_",
+    "_089252_",
+    "_089253_",
+    "_089254_",
+    "_089255_",
+    "_089256_",
+    "_089257_",
+    "_089258_",
+    "_089259_",
+    "_089260_",
+    "_089261_",
+    "_089262_",
+    "_089263_",
+    "_089264_",
+    "_089265_",
+    "_089266_",
+    "_089267_",
+    "_089268_",
+    "_089269_",
+    "_089270_",
+    "_089271_",
+    "_089272_",
+    "_089273_",
+    "_089274_",
+    "_089275_",
+    "_089276_",
+    "_089277_",
+    "_089278_",
+    "_089279_",
+    "_089280_",
+    "_089281_",
+    "_089282_",
+    "_089283_",
+    "_089284_",
+    "_089285_",
+    "_089286_",
+    "_089287_",
+    "_089288_",
+    "_089289_",
+    "_089290_",
+    "_089291_",
+    "_089292_",
+    "_089293_",
+    "_089294_",
+    "_089295_",
+    "_089296_",
+    "_089297_",
+    "_089298_",
+    "_089299_",
+    "_089300_",
+    "_089301_",
+    "_089302_",
+    "_089303_",
+    "_089304_",
+    "_089305_",
+    "_089306_",
+    "_089307_",
+    "_089308_",
+    "_089309_",
+    "_089310_",
+    "_089311_",
+    "_089312_",
+    "_089313_",
+    "_089314_",
+    "_089315_",
+    "_089316_",
+    "_089324_",
+    "_089325_",
+    "_089326_",
+    "_089327_",
+    "_089328_",
+    "_089329_",
+    "_089330_",
+    "_089331_",
+    "_089332_",
+    "_089333_",
+    "_089334_",
+    "_089335_",
+    "_089336_",
+    "_089337_",
+    "_089338_",
+    "_089339_",
+    "_089340_",
+    "_089341_",
+    "_089342_",
+    "_089343_",
+    "_089344_",
+    "_089345_",
+    "_089346_",
+    "_089347_",
+    "_089348_",
+    "_089349_",
+    "_089350_",
+    "_089351_",
+    "_089352_",
+    "_089353_",
+    "_089354_",
+    "_089355_",
+    "_089356_",
+    "_089357_",
+    "_089358_",
+    "_089359_",
+    "_089360_",
+    "_089361_",
+    "_089362_",
+    "_089363_",
+    "_089364_",
+    "_089365_",
+    "_089366_",
+    "_089367_",
+    "_089368_",
+    "_089369_",
+    "_089370_",
+    "_089371_",
+    "_089372_",
+    "_089373_",
+    "_089374_",
+    "_089375_",
+    "_089376_",
+    "_089377_",
+    "_089378_",
+    "_089379_",
+    "_089380_",
+    "_089381_",
+    "_089382_",
+    "_089383_",
+    "_089384_",
+    "_089385_",
+    "_089386_",
+    "_089387_",
+    "_089388_",
+    "_089389_",
+    "_089390_",
+    "_089391_",
+    "_089392_",
+    "_089393_",
+    "_089394_",
+    "_089395_",
+    "_089396_",
+    "_089397_",
+    "_089398_",
+    "_089399_",
+    "_089400_",
+    "_089401_",
+    "_089402_",
+    "_089403_",
+    "_089404_",
+    "_089405_",
+    "_089406_",
+    "_089407_",
+    "_089408_",
+    "_089409_",
+    "_089410_",
+    "_089411_",
+    "_089412_",
+    "_089413_",
+    "_089414_",
+    "_089415_",
+    "_089416_",
+    "_089417_",
+    "_089418_",
+    "_089419_",
+    "_089420_",
+    "_089421_",
+    "_089422_",
+    "_089423_",
+    "_089424_",
+    "_089425_",
+    "_089426_",
+    "_089427_",
+    "_089428_",
+    "_089429_",
+    "_089430_",
+    "_089431_",
+    "_089432_",
+    "_089433_",
+    "_089434_",
+    "_089435_",
+    "_089436_",
+    "_089437_",
+    "_089438_",
+    "_089439_",
+    "_089440_",
+    "_089441_",
+    "_089442_",
+    "_089443_",
+    "_089444_",
+    "_089445_",
+    "_089446_",
+    "_089447_",
+    "_089448_",
+    "_089449_",
+    "_089450_",
+    "_089451_",
+    "_089452_",
+    "_089453_",
+    "_089454_",
+    "_089455_",
+    "_089456_",
+    "_089457_",
+    "_089458_",
+    "_089459_",
+    "_089460_",
+    "_089461_",
+    "_089462_",
+    "_089463_",
+    "_089464_",
+    "_089465_",
+    "_089466_",
+    "_089467_",
+    "_089468_",
+    "_089469_",
+    "_089470_",
+    "_089471_",
+    "_089472_",
+    "_089473_",
+    "_089474_",
+    "_089475_",
+    "_089478_",
+    "_089479_",
+    "_089480_",
+    "_089481_",
+    "_089482_",
+    "_089483_",
+    "_089484_",
+    "_089485_",
+    "_089486_",
+    "_089487_",
+    "_089488_",
+    "_089489_",
+    "_089490_",
+    "_089491_",
+    "_089492_",
+    "_089493_",
+    "_089494_",
+    "_089495_",
+    "_089496_",
+    "_089497_",
+    "_089498_",
+    "_089499_",
+    "_089500_",
+    "_089501_",
+    "_089502_",
+    "_089503_",
+    "_089504_",
+    "_089505_",
+    "_089506_",
+    "_089507_",
+    "_089508_",
+    "_089509_",
+    "_089510_",
+    "_089511_",
+    "_089512_",
+    "_089513_",
+    "_089514_",
+    "_089515_",
+    "_089516_",
+    "_089517_",
+    "_089518_",
+    "_089519_",
+    "_089520_",
+    "_089521_",
+    "_089522_",
+    "_089523_",
+    "_089524_",
+    "_089525_",
+    "_089526_",
+    "_089527_",
+    "_089528_",
+    "_089529_",
+    "_089530_",
+    "_089531_",
+    "_089532_",
+    "_089533_",
+    "_089534_",
+    "_089535_",
+    "_089536_",
+    "_089537_",
+    "_089538_",
+    "_089539_",
+    "_089540_",
+    "_089541_",
+    "_089542_",
+    "_089543_",
+    "_089544_",
+    "_089545_",
+    "_089546_",
+    "_089547_",
+    "_089548_",
+    "_089549_",
+    "_089550_",
+    "_089551_",
+    "_089552_",
+    "_089553_",
+    "_089554_",
+    "_089555_",
+    "_089556_",
+    "_089557_",
+    "_089558_",
+    "_089559_",
+    "_089560_",
+    "_089561_",
+    "_089562_",
+    "_089563_",
+    "_089564_",
+    "_089565_",
+    "_089566_",
+    "_089567_",
+    "_089568_",
+    "_089569_",
+    "_089570_",
+    "_089571_",
+    "_089572_",
+    "_089573_",
     "_089574_",
     "_089575_",
     "_089576_",
     "_089577_",
-    "_089609_",
-    "_089610_",
-    "_089611_",
-    "_089612_",
-    "_089619_",
-    "_089626_",
-    "_089627_",
-    "_089641_",
-    "_089642_",
-    "_089643_",
-    "_089669_",
-    "_089674_",
-    "_089675_",
-    "_089676_",
-    "_089677_",
-    "_089678_",
-    "_089679_",
-    "_089680_",
-    "_089681_",
-    "_089682_",
-    "_089683_",
-    "_089684_",
-    "_089685_",
-    "_089686_",
-    "_089687_",
-    "_089688_",
-    "_089689_",
-    "_089690_",
-    "_089691_",
-    "_089692_",
-    "_089693_",
-    "_089694_",
-    "_089695_",
-    "_089696_",
-    "_089697_",
-    "_089698_",
-    "_089699_",
-    "_089700_",
-    "_089701_",
-    "_089702_",
-    "_089703_",
-    "_089704_",
-    "_089705_",
-    "_089706_",
-    "_089707_",
-    "_089708_",
-    "_089709_",
-    "_089710_",
-    "_089711_",
-    "_089712_",
-    "_089713_",
-    "_089714_",
-    "_089715_",
-    "_089716_",
-    "_089717_",
-    "_089718_",
-    "_089719_",
-    "_089720_",
-    "_089721_",
-    "_089722_",
-    "_089723_",
-    "_089724_",
-    "_089725_",
-    "_089726_",
-    "_089727_",
-    "_089728_",
-    "_089729_",
-    "_089730_",
-    "_089731_",
-    "_089732_",
-    "_089733_",
-    "_089734_",
-    "_089735_",
-    "_089736_",
-    "_089737_",
-    "_089738_",
-    "_089739_",
-    "_089740_",
-    "_089741_",
-    "_089742_",
-    "_089743_",
-    "_089744_",
-    "_089745_",
-    "_089746_",
-    "_089747_",
-    "_089748_",
-    "_089749_",
-    "_089750_",
-    "_089751_",
-    "_089752_",
-    "_089753_",
-    "_089754_",
-    "_091456_",
-    "_091457_",
-    "_091458_",
-    "_091459_",
-    "_091460_",
-    "_091461_",
-    "_091462_",
-    "_091463_",
-    "_091464_",
-    "_091465_",
-    "_091466_",
-    "_091467_",
-    "_091468_",
-    "_091469_",
-    "_091470_",
-    "_091471_",
-    "_091472_",
-    "_091473_",
-    "_091474_",
-    "_091475_",
-    "_091476_",
-    "_091477_",
-    "_091478_",
-    "_091479_",
-    "_091480_",
-    "_091481_",
-    "_091482_",
-    "_091483_",
-    "_091484_",
-    "_091485_",
-    "_091486_",
-    "_091487_",
-    "_091488_",
-    "_091489_",
-    "_091490_",
-    "_091491_",
-    "_091492_",
-    "_091493_",
-    "_091494_",
-    "_091495_",
-    "_091496_",
-    "_091497_",
-    "_091498_",
-    "_091499_",
-    "_091986_",
-    "_091987_",
-    "_091988_",
-    "_091989_",
-    "_091990_",
-    "_091991_",
-    "_091992_",
-    "_091993_",
-    "_091994_",
-    "_091995_",
-    "_091996_",
-    "_091997_",
-    "_091998_",
-    "_091999_",
-    "_092000_",
-    "_092001_",
-    "_092002_",
-    "_092003_",
-    "_092004_",
-    "_092005_",
-    "_092006_",
-    "_092007_",
-    "_092008_",
-    "_092009_",
-    "_092010_",
-    "_092011_",
-    "_092012_",
-    "_092013_",
-    "_092014_",
-    "_092015_",
-    "_092016_",
-    "_092017_",
-    "_092018_",
-    "_092019_",
-    "_092020_",
-    "_092021_",
-    "_092022_",
-    "_092023_",
-    "_092024_",
-    "_092025_",
-    "_092026_",
-    "_092027_",
-    "_092028_",
-    "_092029_",
-    "_092030_",
-    "_092031_",
-    "_092032_",
-    "_092033_",
-    "_092034_",
-    "_092035_",
-    "_092036_",
-    "_092037_",
-    "_092038_",
-    "_092039_",
-    "_092040_",
-    "_092041_",
-    "_092042_",
-    "_092043_",
-    "_092044_",
-    "_092045_",
-    "_095247_",
-    "_095248_",
-    "_095249_",
-    "_095250_",
-    "_095251_",
-    "_095252_",
-    "_095253_",
-    "_095254_",
-    "_095255_",
-    "_095256_",
-    "_095257_",
-    "_095258_",
-    "_095259_",
-    "_095260_",
-    "_099553_",
-    "_099556_",
-    "_099557_",
-    "_099558_",
-    "_099559_",
-    "_099560_",
-    "_099561_",
-    "_099562_",
-    "_099563_",
-    "_099564_",
-    "_099565_",
-    "_099566_",
-    "_099567_",
-    "_099568_",
-    "_099569_",
-    "_099570_",
-    "_099571_",
-    "_099572_",
-    "_099573_",
-    "_100933_",
-    "_101555_",
-    "_101556_",
-    "_101557_",
-    "_101558_",
-    "_101559_",
-    "_101560_",
-    "_101561_",
-    "_101562_",
-    "_101563_",
-    "_101564_",
-    "_101565_",
-    "_101566_",
-    "_101567_",
-    "_101568_",
-    "_101569_",
-    "_101570_",
-    "_101571_",
-    "_101572_",
-    "_101573_",
-    "_101574_",
-    "_101575_",
-    "_101576_",
-    "_101577_",
-    "_101578_",
-    "_101580_",
-    "_101581_",
-    "_102060_",
-    "_102061_",
-    "_102062_",
-    "_102063_",
-    "_102064_",
-    "_102065_",
-    "_102066_",
-    "_102067_",
-    "_102068_",
-    "_102069_",
-    "_102070_",
-    "_102071_",
-    "_102072_",
-    "_102073_",
-    "_102074_",
-    "_102075_",
-    "_102076_",
-    "_102077_",
-    "_102082_",
-    "_102083_",
-    "_102084_",
-    "_102085_",
-    "_102086_",
-    "_102087_",
-    "_102088_",
-    "_102089_",
-    "_102090_",
-    "_102091_",
-    "_102092_",
-    "_102093_",
-    "_102094_",
-    "_102095_",
-    "_102885_",
-    "_102886_",
-    "_102887_",
-    "_102888_",
-    "_102889_",
-    "_102890_",
-    "_102891_",
-    "_102892_",
-    "_102893_",
-    "_102894_",
-    "_102895_",
-    "_102896_",
-    "_102897_",
-    "_102898_",
-    "_102899_",
-    "_102900_",
-    "_102901_",
-    "_102902_",
-    "_102903_",
-    "_102904_",
-    "_102905_",
-    "_102906_",
-    "_104914_",
-    "_105507_",
-    "_105508_",
-    "_105509_",
-    "_105510_",
-    "_105511_",
-    "_105512_",
-    "_105513_",
-    "_105514_",
-    "_105515_",
-    "_105516_",
-    "_105517_",
-    "_105518_",
-    "_105519_",
-    "_105520_",
-    "_105521_",
-    "_105522_",
-    "_105523_",
-    "_105714_",
-    "_105740_",
-    "_107810_",
-    "_107811_",
-    "_107812_",
-    "_108660_",
-    "rebuffer1922",
-    "rebuffer2553",
-    "rebuffer2555",
-    "rebuffer2556",
-    "rebuffer2558",
-    "rebuffer573",
-    "rebuffer574",
-    "rebuffer575",
-    "rebuffer576",
-    "rebuffer577",
-    "rebuffer578",
-    "rebuffer579",
-    "rebuffer580",
-    "rebuffer581",
-    "rebuffer582",
-    "rebuffer583",
-    "rebuffer584",
-    "rebuffer585",
-    "rebuffer586",
-    "rebuffer587",
-    "rebuffer588",
-    "rebuffer589",
-    "rebuffer590",
+    "_089578_",
+    "_089579_",
+    "_089580_",
+    "_089581_",
+    "_089582_",
+    "_089583_",
+    "_089584_",
+    "_089585_",
+    "_089586_",
+    "_089587_",
+    "_089588_",
+    "_089589_",
+    "_089590_",
+    "_089591_",
+    "_089592_",
+    "_089593_",
+    "_089594_",
+    "_089595_",
+    "_089596_",
+    "_089597_",
+    "_089598_",
+    "_090021_",
+    "_090022_",
+    "_090023_",
+    "_090024_",
+    "_090025_",
+    "_090026_",
+    "_090042_",
+    "_090043_",
+    "_090044_",
+    "_090045_",
+    "_090046_",
+    "_090047_",
+    "_090048_",
+    "_090049_",
+    "_090050_",
+    "_090051_",
+    "_090052_",
+    "_090053_",
+    "_090054_",
+    "_090055_",
+    "_090056_",
+    "_090057_",
+    "_090058_",
+    "_090059_",
+    "_090060_",
+    "_090061_",
+    "_090062_",
+    "_090063_",
+    "_090064_",
+    "_090065_",
+    "_090066_",
+    "_090067_",
+    "_090068_",
+    "_090069_",
+    "_090070_",
+    "_090071_",
+    "_090072_",
+    "_090073_",
+    "_090074_",
+    "_090075_",
+    "_090076_",
+    "_090077_",
+    "_090078_",
+    "_090079_",
+    "_090080_",
+    "_090081_",
+    "_090082_",
+    "_090083_",
+    "_090084_",
+    "_090085_",
+    "_090086_",
+    "_090087_",
+    "_090088_",
+    "_090089_",
+    "_090090_",
+    "_090091_",
+    "_090092_",
+    "_090093_",
+    "_090094_",
+    "_090095_",
+    "_090096_",
+    "_090097_",
+    "_090098_",
+    "_090099_",
+    "_090100_",
+    "_090101_",
+    "_090102_",
+    "_090103_",
+    "_090104_",
+    "_090105_",
+    "_090106_",
+    "_090107_",
+    "_090108_",
+    "_090109_",
+    "_090110_",
+    "_090111_",
+    "_090734_",
+    "_090735_",
+    "_090736_",
+    "_090737_",
+    "_090738_",
+    "_090739_",
+    "_090740_",
+    "_090741_",
+    "_090742_",
+    "_090743_",
+    "_090744_",
+    "_090745_",
+    "_090746_",
+    "_090747_",
+    "_090748_",
+    "_090749_",
+    "_090750_",
+    "_090751_",
+    "_090752_",
+    "_090753_",
+    "_090754_",
+    "_090755_",
+    "_090756_",
+    "_090757_",
+    "_090758_",
+    "_090759_",
+    "_090760_",
+    "_090761_",
+    "_090762_",
+    "_090763_",
+    "_090764_",
+    "_090765_",
+    "_090766_",
+    "_090767_",
+    "_090768_",
+    "_090769_",
+    "_090770_",
+    "_090771_",
+    "_090772_",
+    "_090773_",
+    "_090774_",
+    "_090775_",
+    "_090776_",
+    "_090777_",
+    "_090778_",
+    "_090779_",
+    "_090780_",
+    "_090781_",
+    "_090782_",
+    "_090783_",
+    "_090784_",
+    "_090785_",
+    "_090786_",
+    "_090787_",
+    "_090788_",
+    "_090789_",
+    "_090790_",
+    "_090791_",
+    "_090792_",
+    "_090793_",
+    "_090794_",
+    "_090795_",
+    "_090796_",
+    "_090797_",
+    "_090798_",
+    "_090799_",
+    "_090800_",
+    "_090801_",
+    "_090802_",
+    "_090803_",
+    "_090804_",
+    "_090805_",
+    "_090806_",
+    "_090807_",
+    "_090808_",
+    "_090809_",
+    "_090859_",
+    "_090860_",
+    "_090861_",
+    "_090862_",
+    "_090863_",
+    "_090864_",
+    "_090865_",
+    "_090866_",
+    "_090867_",
+    "_090868_",
+    "_090869_",
+    "_090870_",
+    "_090871_",
+    "_090872_",
+    "_090873_",
+    "_090874_",
+    "_090875_",
+    "_090876_",
+    "_090877_",
+    "_090878_",
+    "_090879_",
+    "_090880_",
+    "_090881_",
+    "_090882_",
+    "_090883_",
+    "_090884_",
+    "_090885_",
+    "_090886_",
+    "_090887_",
+    "_090888_",
+    "_090889_",
+    "_090890_",
+    "_090891_",
+    "_090892_",
+    "_090893_",
+    "_090894_",
+    "_090895_",
+    "_090896_",
+    "_090897_",
+    "_090898_",
+    "_090899_",
+    "_090900_",
+    "_090901_",
+    "_090902_",
+    "_090903_",
+    "_090904_",
+    "_090905_",
+    "_090906_",
+    "_090907_",
+    "_090908_",
+    "_090909_",
+    "_090910_",
+    "_090911_",
+    "_090912_",
+    "_090913_",
+    "_090914_",
+    "_090915_",
+    "_090916_",
+    "_090917_",
+    "_090918_",
+    "_090919_",
+    "_090920_",
+    "_090921_",
+    "_090922_",
+    "_090923_",
+    "_090924_",
+    "_090925_",
+    "_090926_",
+    "_090927_",
+    "_090928_",
+    "_090929_",
+    "_090930_",
+    "_090931_",
+    "_090932_",
+    "_090933_",
+    "_090934_",
+    "_093367_",
+    "_093896_",
+    "_093919_",
+    "_098101_",
+    "_098102_",
+    "_098103_",
+    "_098104_",
+    "_098105_",
+    "_098106_",
+    "_098107_",
+    "_098108_",
+    "_098109_",
+    "_098110_",
+    "_098111_",
+    "_098112_",
+    "_098113_",
+    "_098114_",
+    "_098115_",
+    "_098116_",
+    "_098117_",
+    "_098118_",
+    "_098119_",
+    "_098120_",
+    "_098121_",
+    "_098122_",
+    "_098123_",
+    "_098124_",
+    "_098125_",
+    "_098337_",
+    "_098338_",
+    "_098339_",
+    "_098340_",
+    "_098341_",
+    "_098342_",
+    "_100345_",
+    "_100347_",
+    "_100348_",
+    "_100349_",
+    "_100350_",
+    "_100351_",
+    "_100352_",
+    "_100353_",
+    "_100355_",
+    "_100400_",
+    "_100401_",
+    "rebuffer1855",
+    "rebuffer2201",
+    "rebuffer2472",
+    "rebuffer2473",
+    "rebuffer3524",
+    "rebuffer636",
+    "rebuffer637",
+    "rebuffer638",
+    "rebuffer639",
+    "rebuffer640",
+    "rebuffer641",
+    "rebuffer642",
+    "rebuffer643",
+    "rebuffer644",
+    "rebuffer645",
+    "rebuffer646",
+    "rebuffer647",
+    "rebuffer648",
+    "rebuffer649",
+    "rebuffer650",
+    "rebuffer651",
+    "rebuffer654",
+    "rebuffer655",
+    "rebuffer656",
+    "rebuffer657",
+    "rebuffer658",
 ]
