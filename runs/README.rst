@@ -563,6 +563,20 @@ macros over the core. All runs used eight threads.
      - 0
      - the base's
      - release_1_8.rst
+   * - R21
+     - 704cb1e to eeebdd8
+     - development layouts of release 1.9 (the loops' dither word), every
+       level, in the working build folder: all close but the two metal
+       revisions (``pjc3_predoff`` -10.8 ps setup, ``pjc3_compact_predoff``
+       4 metal rule violations); ``pjc3_lp`` trials R21a (taken) and R21b
+       (release_1_9.rst); no sign-off
+     - ``pjc3_lp`` +5.7 (every level in release_1_9.rst)
+     - 0
+     - +9.7
+     - 0
+     - not read
+     - 66.5% at the final stage
+     - release_1_9.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures

@@ -23,9 +23,11 @@ gates and the ECO reserve, in a die of 160.920 x 80.460 um (88.9% of
 `pjc3`'s), a new macro with `pjc3`'s pins in their order along each
 edge, and `pjc3_compact_predoff` its first metal revision, which adds
 PRED_OFF in seven masks. From release 1.8 every level's tone loops carry
-five fraction bits below their coefficients, so that they keep tracking
-while FREEZE is clear, and every level is laid out again for it with its
-pins kept. The specification, the interface description, the design review
+five fraction bits below their coefficients. Release 1.9 adds each
+engine's 16-bit dither word below those bits before the loop updates are
+truncated, so that the truncation is unbiased and neither loop drifts while
+FREEZE is clear. Release 1.9's sources are laid out only in the development
+run R21 and are not signed off (below). The specification, the interface description, the design review
 and the integration notes are in `doc/`.
 
 ![Routed layout of pjc3_compact_predoff, run R20](runs/pjc3_compact_predoff_final.png)
@@ -64,18 +66,46 @@ Only SIGNOFF PASS is signed off. The release bars (`signoff run
 record 16 of 16); the other levels' bars were run on their layouts before
 release 1.8 (`runs/release_1_7.rst` and earlier), not on R20's.
 
+## Release 1.9 in development
+
+The sources of commit eeebdd8 (and, for `pjc`, `pjc3` and `pjc3_56g`,
+the identical netlists and settings of 704cb1e) were laid out in the
+development run R21 in this checkout's build folder; no release run and no
+sign-off of them was made. Figures are the flow's own final reports (setup
+at SS, hold at SS and FF) and, for `pjc3_lp`, the own power check at TT
+beside `pjc3`'s layout from the same run (`runs/release_1_9.rst`).
+
+| Level | Setup at SS | Hold at SS, FF | Utilization at the floorplan | Result |
+|---|---|---|---|---|
+| `pjc` | +16.5 ps | +16.9, +8.1 ps | 65.2% in the frozen outline | closes |
+| `pjc-freeze` | +9.8 ps | +28.7, +10.3 ps | `pjc`'s | closes; sign-off's frozen check passes (7 of 7) |
+| `pjc3` | +6.7 ps | +25.3, +9.0 ps | 63.9% in the frozen outline | closes; full load 52.95 mW |
+| `pjc3_56g` | +1.4 ps at 640 ps | +26.5, +8.0 ps | `pjc3`'s | closes |
+| `pjc3_lp` | +5.7 ps | +28.2, +9.7 ps | `pjc3`'s | full load 51.80 mW, 97.8% of `pjc3`'s; frozen full load 72.1%; drop-in arrival within 10 ps |
+| `pjc3_spare` | +5.8 ps | +28.8, +9.8 ps | `pjc3`'s | closes; power not measured |
+| `pjc3_compact` | +6.0 ps | +29.5, +9.1 ps | the compact outline | closes; power not measured |
+| `pjc3_predoff` | -10.8 ps | +28.8, +9.8 ps | the base's | misses setup (`u_summer.phase_index`) |
+| `pjc3_compact_predoff` | | | | the metal stage leaves 4 rule violations |
+
 ## What stays open
+
+Release 1.9 as a whole: its release run and every level's sign-off, the
+two metal revisions' closure on the new bases (above), `pjc3_lp`'s full
+load (97.8% against release 1.4's 97.1%, and the 90% target), its
+`power_mw` on the new layout (not measured), and the judgement of
+`pjc3_spare` and `pjc3_compact` against the restored `pjc3_lp`. The rows
+below are release 1.8's, from R20.
 
 | Level | Open, with the reason in its release record |
 |---|---|
 | `pjc3_compact_predoff` | No power window applies a configuration, so the opened regions are measured closed. Two held, unloaded stubs that reach M5 stay (`spare_k06_region_enable` 13.7 um, `_025629_` 11.7 um). The `k06` region gate takes an early superset of its load enable. The reference names `r00`'s enable by a generated gate name. Mutants 97 and 107 survive sign-off's check. |
 | `pjc3_compact` | Region cells are not restored to their planned cells after the tree. Mutants 31, 97 and 107 survive sign-off's check, as on `pjc3_lp`. |
 | `pjc3_spare`, `pjc3_predoff` | The router's own timer reads less setup than sign-off on the change. The change's core PRED_OFF sits on a spare 30 um from its register, chosen on release 1.5's base. The bench's access after a core reset is accepted in the second cycle (C5), and the clear case runs without ADC words (C7). |
-| `pjc3_lp` | Full load is 102.1% of `pjc3`'s against 90% (row `pjc3_lp-power-targets`). Sign-off's power goal is open (45.824 mW against 45.278 mW, row `pjc3_lp:goals:power_mw` in `signoff/pending`). `make pjc3_lp-dropin` fails: its mean `clk` register arrival at FF is 11.2 ps after `pjc3`'s (at most 10 ps), since `pjc3`'s new tree arrives 12.4 ps earlier at the port registers at SS than release 1.7's. The checker of held slots sees held write data by value only. Mutants 31 (equivalent by reasoning, not proven), 97 and 107 survive sign-off's check. |
+| `pjc3_lp` | Full load is 102.1% of `pjc3`'s against 90% in R20 and 97.8% in R21 (row `pjc3_lp-power-targets`). Sign-off's power goal is open (45.824 mW against 45.278 mW, row `pjc3_lp:goals:power_mw` in `signoff/pending`). `make pjc3_lp-dropin` fails: its mean `clk` register arrival at FF is 11.2 ps after `pjc3`'s (at most 10 ps), since `pjc3`'s new tree arrives 12.4 ps earlier at the port registers at SS than release 1.7's. The checker of held slots sees held write data by value only. Mutants 31 (equivalent by reasoning, not proven), 97 and 107 survive sign-off's check. |
 | `pjc3_56g` | Sign-off's frozen comparison with `pjc3` cannot run, because it cannot compare levels whose top modules differ (tool row `pjc3_56g:frozen` in `signoff/pending`, same stop in R20), and `make pjc3_56g-dropin` stands in. The threshold-voltage recovery stops at its cap of 400 steps. Mutants 96 and 104 survive sign-off's check. |
 | `pjc3` | Mutants 96 and 104 (killed by the internal-signal checks) survive sign-off's check. It places with SLVT and recovers it after routing, as the grade does. The two macros' RTL sources share package and submodule names, so a chip-level RTL simulation cannot hold both. |
 | `pjc-freeze` | Sign-off's mutants check lists 96 and 103, which the project's internal-signal checks kill. The freeze case hides which slot takes a write to a frozen tone and which frame takes the FREEZE clear. |
-| `pjc` | Control mutants 96 and 103 survive sign-off's check, invisible at the ports and killed by the internal-signal checks. The partial load of one engine of three is bounded, not measured. The requirements' 85,000 cells is an estimate. The SRAM power and every figure that rests on the SRAMs' typical-only views are estimates. The integration notes' per-level figures (arrival, power, chain tables) are from the levels' earlier release runs; R20's are in its record. |
+| `pjc` | Control mutants 96 and 103 survive sign-off's check, invisible at the ports and killed by the internal-signal checks. The partial load of one engine of three is bounded, not measured. The requirements' 85,000 cells is an estimate. The SRAM power and every figure that rests on the SRAMs' typical-only views are estimates. The integration notes give every level's figures from R20, release 1.8's layouts. |
 
 Each level also keeps what stays open for the levels before it, except that
 `pjc3` and later levels measure the load of one engine of three.
@@ -110,9 +140,11 @@ scripts and hooks.
 ## Release history
 
 `runs/README.rst` lists every run with its commit, stage and figures. The
-release records `runs/release_1_0.rst` to `runs/release_1_8.rst` give each
+release records `runs/release_1_0.rst` to `runs/release_1_9.rst` give each
 release's run, targets and results, what it closed, what stays open and
 its make targets, and the records of the levels' development runs stand
-beside them. `eco/retired/` keeps release 1.7's PRED_OFF metal patch for
-the bases synthesized from the sources of commit ed2f0b1, where it runs
-as `flow/predoff_metal.tcl`; no build or CI step reads it.
+beside them. `eco/retired/` keeps the PRED_OFF metal patches of
+release 1.7 (`predoff_metal.tcl`, for the bases synthesized from the
+sources of commit ed2f0b1) and release 1.8 (`predoff_metal_1_8.tcl`,
+commit 1f68edd); at those commits each is `flow/predoff_metal.tcl`. No
+build or CI step reads them.
