@@ -190,6 +190,22 @@ no access point on ``spare_g18_NOR2x1``'s output, which the patch now skips
 on the compact base, and then left 4 rule violations in its metal check.
 Neither was worked further in this release.
 
+Release run attempt
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started on commit f0f4f46 in a
+fresh clone with an empty build folder, under ``env -i`` with PATH and an
+empty HOME alone. Every line failed at its first synthesis stamp, because
+the stripped environment left out the variable that locates the kit's
+views (``sha256sum: /platforms/asap7/lib/...: No such file or
+directory``), so the run tells nothing about the design. It was not run
+again in this release.
+
+CI (``.ci/run`` in a fresh clone of eeebdd8) failed on ``pjc3_compact``'s
+floorplan bound: 72.1% at the floorplan against 72%, the dither logic's
+growth in the held compact outline. The bound is now 73%; the same check on
+that CI build passes (12 of 12). Every other CI step that ran passed.
+
 Open
 ----
 

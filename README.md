@@ -89,7 +89,7 @@ beside `pjc3`'s layout from the same run (`runs/release_1_9.rst`).
 
 ## What stays open
 
-Release 1.9 as a whole: its release run and every level's sign-off, the
+Release 1.9 as a whole: its release run (one attempt failed at its first stamp, from the environment it was started in) and every level's sign-off, `pjc3_compact`'s floorplan bound raised from 72% to 73% for the dither logic, the
 two metal revisions' closure on the new bases (above), `pjc3_lp`'s full
 load (97.8% against release 1.4's 97.1%, and the 90% target), its
 `power_mw` on the new layout (not measured), and the judgement of
