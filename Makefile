@@ -13,6 +13,10 @@ TOP = $(LEVEL)
 SOURCE :=
 SOURCE_PREFIX := $(if $(SOURCE),$(SOURCE)/)
 BUILD := build/pjc
+# pjc holds the outline of its RTL freeze, which the tone loops' dither logic fills beyond 63% (see the
+# specification's floorplan): its own checks, the freeze ECO's and CI's floorplan check bound it there
+PJC_UTILIZATION_MAX := 66
+CHECK_UTILIZATION_ARGS := $(if $(filter pjc,$(LEVEL)),--held-max $(PJC_UTILIZATION_MAX))
 THREADS ?= 8
 SYNTH_THREADS ?= 4
 export PJC_BUILD := $(BUILD)
@@ -639,7 +643,7 @@ PJC3_COMPACT := build/pjc3_compact
 PJC3_COMPACT_SOURCE := $(PJC3_COMPACT)/src
 PJC3_COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact BUILD=$(PJC3_COMPACT) SOURCE=$(PJC3_COMPACT_SOURCE) \
 	CHECKS=$(PJC3_COMPACT)/checks CHECK_LOADS="$(CHECK_LOADS) frozen" EQUIV_BUILD=$(PJC3_COMPACT)/equiv \
-	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv" CHECK_UTILIZATION_ARGS="--held-max 72"
+	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv" CHECK_UTILIZATION_ARGS="--held-max $(PJC3_COMPACT_UTILIZATION_MAX)"
 
 $(PJC3_COMPACT)/source.stamp: FORCE
 	@$(call content_stamp,$(FREEZE_PATCH) $(PJC3_LP_PATCH) scripts/derive_source.py scripts/eco_source.py \
@@ -664,10 +668,11 @@ pjc3_compact-internal: $(PJC3_COMPACT_SOURCE)/design.json
 	$(MAKE) internal_mutants INTERNAL=$(PJC3_COMPACT)/internal INTERNAL_SOURCE=$(PJC3_COMPACT_SOURCE) \
 		INTERNAL_CHECKERS="$(INTERNAL_CHECKERS) tb/power/pjc_hold_checks.sv" INTERNAL_MUTANTS="$(INTERNAL_MUTANTS) $(PJC3_LP_MUTANTS)"
 
-# The floorplan bound was 72% until the tone loops' dither logic filled the held outline to 72.1%.
 # the floorplan with the level's utilization bounds and pjc3's pin order, placed, and at the final stage; the row
-# density of each band, with the congestion of a global route at placement
-PJC3_COMPACT_UTILIZATION := --utilization-max 73 --placed-utilization-max 76
+# density of each band, with the congestion of a global route at placement. The floorplan bound, which the own
+# checks of the level and its metal revision share, was 72% until the dither logic filled the outline to 72.1%.
+PJC3_COMPACT_UTILIZATION_MAX := 73
+PJC3_COMPACT_UTILIZATION := --utilization-max $(PJC3_COMPACT_UTILIZATION_MAX) --placed-utilization-max 76
 PJC3_COMPACT_FINAL_UTILIZATION_MAX := 78
 PJC3_COMPACT_BAND_MAX := 85
 RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -748,7 +753,7 @@ PJC3_COMPACT_PREDOFF_MAKE = $(MAKE) --no-print-directory LEVEL=pjc3_compact_pred
 	CHECK_CHAINS=$(PJC3_COMPACT)/scan_chains.txt CHECK_FLOORPLAN=$(PJC3_COMPACT)/floorplan.def \
 	CHECK_PLACED=$(PJC3_COMPACT)/place.def EQUIV_BUILD=$(PJC3_COMPACT_PREDOFF)/equiv \
 	SPARE_REFERENCE_ARGS="--regions $(PJC3_COMPACT)/spare_regions.tsv $(PJC3_COMPACT_PREDOFF_OPENED)" \
-	CHECK_UTILIZATION_ARGS="--held-max 72"
+	CHECK_UTILIZATION_ARGS="--held-max $(PJC3_COMPACT_UTILIZATION_MAX)"
 
 # The two regions that the change opens, with the enable that each region gate takes in the layout, in the reference
 # netlist's terms: k06 (spare_g30) on a spare NAND2 of the inverted outputs of u_cdc's local reset and state[1],
@@ -895,10 +900,6 @@ ci:
 		pjc3_compact_predoff-source
 	$(MAKE) --no-print-directory -j 7 ci-releases ci-pjc3 ci-pjc3_56g ci-pjc3_lp ci-pjc3_spare ci-pjc3_predoff \
 		ci-pjc3_compact ci-pjc3_compact_predoff ci-dropin THREADS=$(CI_THREADS)
-
-# pjc holds the outline of its RTL freeze, which the tone loops' dither logic fills beyond 63% (see the
-# specification's floorplan)
-PJC_UTILIZATION_MAX := 66
 
 ci-releases:
 	signoff run signoff/pjc.toml --only lock,design,bench,mutants,coverage --out $(CI)/function
