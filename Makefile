@@ -509,7 +509,10 @@ pjc3_spare-source: $(PJC3_SPARE_SOURCE)/design.json
 pjc3_spare-%: $(PJC3_SPARE_SOURCE)/design.json FORCE
 	$(PJC3_SPARE_MAKE) $*
 
-pjc3_spare-views: pjc3_spare-level-views pjc3_spare-spare-reference
+# the views, then the equivalence reference, in turn: both need the final database, and two sub-makes side by
+# side would each lay it out into the same folder
+pjc3_spare-views: pjc3_spare-level-views
+	$(MAKE) --no-print-directory pjc3_spare-spare-reference
 
 # the internal-signal checks on the base's copy, which are the power revision's
 pjc3_spare-internal: $(PJC3_SPARE_SOURCE)/design.json
@@ -589,7 +592,8 @@ pjc3_predoff-source: $(PJC3_PREDOFF_SOURCE)/design.json
 pjc3_predoff-%: $(PJC3_PREDOFF_SOURCE)/design.json FORCE
 	$(PJC3_PREDOFF_MAKE) $*
 
-pjc3_predoff-views: pjc3_predoff-level-views pjc3_predoff-spare-reference
+pjc3_predoff-views: pjc3_predoff-level-views
+	$(MAKE) --no-print-directory pjc3_predoff-spare-reference
 
 # the internal-signal checks on the change's copy, with the power revision's checkers and mutants and a checker of
 # the PRED_OFF registers in reset with its mutant
@@ -662,7 +666,8 @@ pjc3_compact-%: $(PJC3_COMPACT_SOURCE)/design.json FORCE
 pjc3_compact-pins:
 	python3 scripts/compact_pins.py flow/pins_pjc3.txt --out flow/pins_pjc3_compact.txt
 
-pjc3_compact-views: pjc3_compact-level-views pjc3_compact-spare-reference
+pjc3_compact-views: pjc3_compact-level-views
+	$(MAKE) --no-print-directory pjc3_compact-spare-reference
 
 pjc3_compact-internal: $(PJC3_COMPACT_SOURCE)/design.json
 	$(MAKE) internal_mutants INTERNAL=$(PJC3_COMPACT)/internal INTERNAL_SOURCE=$(PJC3_COMPACT_SOURCE) \
@@ -774,7 +779,8 @@ pjc3_compact_predoff-source: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json
 pjc3_compact_predoff-%: $(PJC3_COMPACT_PREDOFF_SOURCE)/design.json FORCE
 	$(PJC3_COMPACT_PREDOFF_MAKE) $*
 
-pjc3_compact_predoff-views: pjc3_compact_predoff-level-views pjc3_compact_predoff-spare-reference
+pjc3_compact_predoff-views: pjc3_compact_predoff-level-views
+	$(MAKE) --no-print-directory pjc3_compact_predoff-spare-reference
 
 # the free M3 tracks along the crossing net's column, on the base's final layout: between the RAMs of interpolator
 # pairs 4 and 5, by band as the floorplan draws them, and over the span from the core's PRED_OFF spare to the CDR
