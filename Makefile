@@ -678,7 +678,8 @@ pjc3_compact-internal: $(PJC3_COMPACT_SOURCE)/design.json
 # checks of the level and its metal revision share, was 72% until the dither logic filled the outline to 72.1%.
 PJC3_COMPACT_UTILIZATION_MAX := 73
 PJC3_COMPACT_UTILIZATION := --utilization-max $(PJC3_COMPACT_UTILIZATION_MAX) --placed-utilization-max 76
-PJC3_COMPACT_FINAL_UTILIZATION_MAX := 78
+# the final bound was 78% until the dither logic took the routed layout to 78.0% (just above)
+PJC3_COMPACT_FINAL_UTILIZATION_MAX := 79
 PJC3_COMPACT_BAND_MAX := 85
 RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 define compact_bands

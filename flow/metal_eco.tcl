@@ -125,15 +125,16 @@ proc rewire {iterm net} {
     $inst setDoNotTouch $held
 }
 
-# gate KIND NET near INSTANCE {PIN SIGNAL ...}: a spare gate whose output drives the new net NET
+# gate KIND NET near INSTANCE {PIN SIGNAL ...} ?SPARE?: a spare gate, the nearest or the one named, whose output
+# drives the new net NET
 # skip_spare SPARE: a spare that no line of the patch takes, such as one whose pins the base's wiring shuts in
 proc skip_spare {name} {
     find_inst $name
     lappend ::skipped_spares $name
 }
 
-proc gate {kind name near inputs} {
-    set spare [nearest_spare $kind [find_inst $near]]
+proc gate {kind name near inputs {named ""}} {
+    set spare [nearest_spare $kind [find_inst $near] 0 [expr {$named eq "" ? "spare_*" : $named}]]
     set net [odb::dbNet_create $::block $name]
     rewire [$spare findITerm Y] $net
     foreach {pin signal} $inputs {
