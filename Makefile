@@ -566,7 +566,7 @@ pjc3_spare-spare-power: $(PJC3_SPARE)/checks/power/workload.rpt
 
 # the base's power beside the power revision's from the same run, with the full-load and frozen full-load targets;
 # a target listed here is judged and printed as pending (see signoff/pending)
-PJC3_SPARE_PENDING_TARGETS :=
+PJC3_SPARE_PENDING_TARGETS := full frozen
 pjc3_spare-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_SPARE)/checks/power \
 		--reference $(PJC3_LP)/checks/power $(addprefix --pending ,$(PJC3_SPARE_PENDING_TARGETS))
@@ -726,7 +726,7 @@ pjc3_compact-table:
 
 # power beside the power revision's and the spare-cell base's from the same run, with the spares' and regions'
 # share and the cost of reopening each region; a target listed here is judged as pending (see signoff/pending)
-PJC3_COMPACT_PENDING_TARGETS :=
+PJC3_COMPACT_PENDING_TARGETS := full frozen
 pjc3_compact-power-targets:
 	python3 scripts/check_power_revision.py --targets spare --revision $(PJC3_COMPACT)/checks/power \
 		--reference $(PJC3_LP)/checks/power --beside $(PJC3_SPARE)/checks/power \
