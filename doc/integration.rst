@@ -21,10 +21,14 @@ the netlist and every view built from it: the scan chains' lengths and
 parities (each engine adds 40 flip-flops), the clock arrival that the
 Liberty views carry, and the timing and power figures.
 
-Release 1.9 adds an engine's dither word to the tone loops' updates. Its
-sources are laid out only in a development run and are not signed off, so
-the delivered layouts, and every figure in these notes, remain release
-1.8's until a release run of 1.9 passes.
+Release 1.9 adds an engine's dither word to the tone loops' updates. It
+keeps what release 1.8 keeps and changes the same views again (the
+engines' flip-flop counts, the clock arrival, timing and power). Its
+delivered layouts and every measured figure in these notes come from its
+release run R22. In R22 ``pjc3_spare``'s and ``pjc3_predoff``'s ``clk``
+port registers arrive 32.1 ps after ``pjc3``'s at SS and ``pjc3_56g``'s
+mean register arrival 12.4 ps before it, each outside the 10 ps that a
+drop-in keeps; the figures below give each level's own arrival.
 
 Views
 -----

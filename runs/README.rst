@@ -577,6 +577,19 @@ macros over the core. All runs used eight threads.
      - not read
      - 66.5% at the final stage
      - release_1_9.rst
+   * - R22
+     - 1f0146c (reruns on 24e921f and 183a81e)
+     - release run of release 1.9, every level to GDS and sign-off: seven
+       PASS, ``pjc3_56g`` and ``pjc3_lp`` OPEN on pending rows; drop-ins of
+       ``pjc3_56g``, ``pjc3_spare`` and ``pjc3_predoff`` and ``pjc3_compact``'s
+       strip band fail (release_1_9.rst)
+     - ``pjc3_compact_predoff`` +3.5, sign-off (every level in release_1_9.rst)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,240.8, 78.0% (``pjc3_compact_predoff``)
+     - release_1_9.rst
 
 The ECO runs E1 to E3 and R11 start from release 1.0's final database (R10's,
 equal cell for cell to R11's own rebuild of release 1.0), and their figures

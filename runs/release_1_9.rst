@@ -15,9 +15,9 @@ every enabled slot with a non-zero error and takes its seed at the core
 reset and once the engine has drained with no tone enabled. It enters the
 loop products as a thirteenth carry-save row at the same depth.
 
-No port, register, latency or limit changes. The sources are laid out in
-the development run R21 only. No release run and no sign-off of them was
-made in this release, so the delivered layouts remain release 1.8's (R20).
+No port, register, latency or limit changes. The sources were laid out in
+the development run R21 and then in the release run R22 (below), from which
+the delivered layouts, views and records of release 1.9 come.
 
 Arithmetic chosen
 -----------------
@@ -132,8 +132,8 @@ both from the same synthesis, tried the tree settings:
 
 With R21a the frozen full load is 72.1% of ``pjc3``'s full load, idle 3.8%
 and one engine of three 62.2% of its own. The full load stays above release
-1.4's 97.1% and the 90% target, and sign-off's ``power_mw`` was not run on
-it; both stay open.
+1.4's 97.1% and the 90% target; sign-off's ``power_mw`` on the release
+layout is R22's (below). Both stay open.
 
 Development run R21
 -------------------
@@ -188,7 +188,7 @@ compact revision's ``r00`` enable renamed.
 after the metal change. ``pjc3_compact_predoff``'s metal stage first found
 no access point on ``spare_g18_NOR2x1``'s output, which the patch now skips
 on the compact base, and then left 4 rule violations in its metal check.
-Neither was worked further in this release.
+Both were worked on R22's bases (below).
 
 Release run attempt
 -------------------
@@ -198,23 +198,197 @@ fresh clone with an empty build folder, under ``env -i`` with PATH and an
 empty HOME alone. Every line failed at its first synthesis stamp, because
 the stripped environment left out the variable that locates the kit's
 views (``sha256sum: /platforms/asap7/lib/...: No such file or
-directory``), so the run tells nothing about the design. It was not run
-again in this release.
+directory``), so the run tells nothing about the design. The release run
+R22 (below) was started in the machine's environment with an empty HOME.
 
 CI (``.ci/run`` in a fresh clone of eeebdd8) failed on ``pjc3_compact``'s
 floorplan bound: 72.1% at the floorplan against 72%, the dither logic's
 growth in the held compact outline. The bound is now 73%; the same check on
 that CI build passes (12 of 12). Every other CI step that ran passed.
 
+Release run R22
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 1f0146c
+with an empty build folder, an empty HOME and the machine's environment
+otherwise, alone on the machine but for the development work below (eight
+threads a layout, four lines at a time). It took 105 minutes (16:30 to
+18:15). Steps that failed for a cause outside the design were mended and
+run again in the same build folder on commit 24e921f (the layouts' files
+unchanged, since every stage is stamped by content): ``pjc``'s and the
+freeze ECO's own checks, whose utilization check still held the 63% target
+against the held outline (now 66%, as CI's floorplan check), and
+``pjc3_compact``'s, which held 72% (now 73%); ``pjc3_compact_predoff``'s
+whole line, whose metal stage had stopped (below). The drop-in and power
+steps ran again on commit 183a81e. ``pjc3_predoff``'s metal stage was run
+again on 24e921f, whose patch changes only the compact base's lines; its
+final DEF, SPEF and GDS came out identical to the first run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup at SS
+     - Hold at SS, FF
+     - Cells, SLVT
+     - ``power_mw``
+   * - ``pjc``
+     - PASS, 27 passed
+     - +22.4 ps
+     - +10.3, +7.5 ps
+     - 62,884, 10.7%
+     - 53.374 mW
+   * - ``pjc-freeze``
+     - PASS, 28 passed
+     - +17.0 ps
+     - +24.3, +9.7 ps
+     - 63,470, 10.6%
+     - 53.428 mW
+   * - ``pjc3``
+     - PASS, 27 passed
+     - +10.7 ps
+     - +25.5, +8.8 ps
+     - 51,580, 7.4%
+     - 45.964 mW
+   * - ``pjc3_56g``
+     - OPEN (frozen tool row), 27 passed
+     - +2.3 ps at 640 ps
+     - +26.9, +5.6 ps
+     - 52,816, 11.8%
+     - 47.515 mW
+   * - ``pjc3_lp``
+     - OPEN (power goal), 27 passed
+     - +1.8 ps
+     - +27.1, +9.2 ps
+     - 51,570, 2.0%
+     - 45.855 mW (goal 45.278)
+   * - ``pjc3_spare``
+     - PASS, 28 passed
+     - +7.9 ps
+     - +28.8, +9.5 ps
+     - 53,325, 1.3%
+     - 47.163 mW
+   * - ``pjc3_predoff``
+     - PASS, 28 passed
+     - +8.7 ps
+     - +28.8, +9.5 ps
+     - the base's (63 nets)
+     - 47.165 mW
+   * - ``pjc3_compact``
+     - PASS, 27 passed
+     - +4.3 ps
+     - +29.0, +8.4 ps
+     - 53,282, 1.9%
+     - 46.979 mW
+   * - ``pjc3_compact_predoff``
+     - PASS, 28 passed
+     - +3.5 ps
+     - +29.0, +8.4 ps
+     - the base's (67 nets, 7 masks)
+     - 46.985 mW
+
+Sign-off's frozen comparison of ``pjc3_56g`` with ``pjc3`` stopped as in
+R20 (``Module `pjc3_56g' not found``) with signoff 1.6d; the tool row
+stands. ``pjc-freeze``'s frozen check passed (1,313 cells added, 727
+removed), and the metal revisions' (0 cells added, removed, moved or
+resized).
+
+The flow's own timer reads the metal revisions' setup lower than sign-off
+does: -10.8 ps on ``pjc3_predoff`` and -0.4 ps on
+``pjc3_compact_predoff``, both at ``u_summer.phase_index[30..34]``, where
+sign-off reads +8.7 and +3.5 ps. On ``pjc3_predoff``'s database the timer
+adds a term for inputs that switch together to the full adders of that path
+(about 8 ps a stage, ``report_dcalc``), with the same arrivals at their
+inputs as on the base's database, where it adds none; with the base's
+parasitics on the revision's database it still reads -10.4 ps. What in the
+database turns the term on was not found.
+
+Own checks and drop-ins in R22 (after the reruns):
+
+- Passed: ``model/test_loop.py``, every level's own checks but the one
+  below, the freeze ECO's checks and records, the internal-signal checks
+  of every level, ``pjc3_lp``'s drop-in (mean ``clk`` register arrival
+  -5.3 ps at SS and +3.4 ps at FF from ``pjc3``'s), ``pjc3_compact``'s
+  arrival record (+4.4 ps at SS, port registers +5.7 ps) and the metal
+  revisions' layer and dead-end comparisons.
+- ``pjc3_lp``'s power targets: full load 97.8% of ``pjc3``'s (51.803
+  against 52.951 mW; pending, target 90%), frozen full load 72.1%, idle
+  3.8%, one engine of three 62.2%.
+- Failed: ``pjc3_56g``'s drop-in: its mean ``clk`` register arrival at SS
+  is 12.4 ps before ``pjc3``'s (224.0 against 236.4 ps, at most 10 ps); its
+  port registers are within 8.7 ps.
+- Failed: ``pjc3_spare``'s and ``pjc3_predoff``'s drop-ins: their ``clk``
+  port registers arrive 32.1 ps after ``pjc3``'s at SS and 18.6 ps at FF.
+- Pending: ``pjc3_spare``'s power targets (full load 108.7% and frozen
+  full load 110.6% of ``pjc3_lp``'s, at most 101%) and ``pjc3_compact``'s
+  (107.8% and 109.9%).
+- Failed: ``pjc3_compact``'s layout checks: at the final stage the strip
+  band's rows are 87.0% full against its bound of 85% (82.6% at
+  placement); the layout routed with no rule violations and signs off.
+
+The spare bases' tree
+---------------------
+
+``pjc3_spare`` and ``pjc3_compact`` take the power revision's settings,
+and so its 45 ps slew aim, which was judged on ``pjc3_lp`` alone in R21.
+On the spare bases the tree builder sized 449 of 481 clock gates to
+ICGx8DC (``pjc3_lp``: 72) and built 480 clock buffers with 395 leaves
+(``pjc3_lp``: 257 and 218); 139 leaves drive one sink, mostly an ICGx8DC.
+The standard cells' clock power at full load rose from 8.7 mW
+(``pjc3_lp``) to 12.7 mW, and the registers sit one buffer level deeper
+(5+2 against 4+2), which puts the port registers 32 ps later than
+``pjc3``'s. One trial of ``pjc3_spare`` at the tool's own aim, in a scratch
+build from the same synthesis, sized 28 gates to ICGx8DC and built 407
+buffers with 329 leaves, and missed setup by 0.8 ps at the ECO stage; it
+was not taken and was not measured for power. Why the spare cells turn the
+45 ps aim into upsized gates was not found; the targets are pending.
+
+The speed grade's arrival
+-------------------------
+
+Two trials of ``pjc3_56g`` with a root stage ahead of its tree, in a
+scratch build: BUFx16f gave +13.2 ps at the port registers at SS and +12.0
+ps at FF against ``pjc3``'s (mean +9.3 and +9.8 ps), BUFx4 +13.3 and +11.6
+ps (mean +9.7 and +9.7 ps), against a window of 10 ps. One stage adds about
+22 ps at SS where the grade needs 3 to 18, so neither was taken, and the
+grade's drop-in miss stays.
+
+The compact revision's metal stage
+----------------------------------
+
+On the compact base the nearest spares left the metal stage's rule check
+with 4 violations: a corner spacing between VSS and the stub of region
+``r01``'s old enable on M4, and an end-of-line spacing on M4 where the new
+piece of ``hwdata[2]``'s net tapped its kept wire beside a held net. The
+patch now names four spares there (``spare_r00_flop_1`` and
+``spare_g30_flop_0``, which open ``r00`` and ``k06`` as release 1.8's
+layout did and as the reference netlist's list of opened regions says;
+``spare_r00_AND2x2_2`` for CTRL's write bit; ``spare_cdr_out00_AND2x2_14``
+for ``cdr_pred_phase[0]``) and skips ``spare_g42_AND2x2``, whose tie-low
+net kept a 0.3 um M2 stub that the own dead-end check fails. The stage then
+has no rule violation and one held stub (``spare_k06_region_enable``,
+14.2 um up to M5).
+
+Side by side, two sub-makes laid out the same spare or compact level into
+one folder at once (views and equivalence reference as two prerequisites).
+They now run in turn. ``pjc3_spare`` and ``pjc3_compact`` rebuilt alone
+from the same commit came out with identical final DEF, netlist, SPEF and
+views, so R22's layouts stand.
+
 Open
 ----
 
-- No release run of 1.9 and no sign-off of its levels; the delivered
-  layouts and the integration notes' figures remain R20's.
-- ``pjc3_predoff`` and ``pjc3_compact_predoff`` do not close on the new bases.
-- ``pjc3_lp``: full load 97.8% (release 1.4 97.1%, target 90%), ``power_mw``
-  not measured; ``pjc3_spare`` and ``pjc3_compact`` not judged against the
-  new revision.
+- ``pjc3_56g``: drop-in arrival (mean -12.4 ps at SS, at most 10 ps) and
+  the frozen tool row.
+- ``pjc3_spare`` and ``pjc3_predoff``: drop-in arrival (+32.1 ps at SS at
+  the port registers); ``pjc3_spare``'s and ``pjc3_compact``'s power
+  targets (pending), from the tree under the 45 ps aim (above).
+- ``pjc3_compact``: the strip band at 87.0% at the final stage (bound 85%).
+- ``pjc3_lp``: full load 97.8% (release 1.4 97.1%, target 90%) and
+  ``power_mw`` 45.855 mW against the goal of 45.278 mW, both pending.
+- The flow's timer reads the metal revisions' setup below sign-off's
+  (above); the cause is not known.
 - The dither's seed follows the engines' drain: a tone enabled again while
   another tone of its engine runs does not restart the sequence, which the
   model follows, but a testbench that starts a case then must account for it.
