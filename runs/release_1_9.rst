@@ -341,8 +341,22 @@ The standard cells' clock power at full load rose from 8.7 mW
 ``pjc3``'s. One trial of ``pjc3_spare`` at the tool's own aim, in a scratch
 build from the same synthesis, sized 28 gates to ICGx8DC and built 407
 buffers with 329 leaves, and missed setup by 0.8 ps at the ECO stage; it
-was not taken and was not measured for power. Why the spare cells turn the
-45 ps aim into upsized gates was not found; the targets are pending.
+was not taken and was not measured for power. A second trial kept the 45
+ps aim and built the tree without looking at the data paths (the tree
+builder's ``-no_timing``), from R22's placement of ``pjc3_spare`` in a
+scratch build: the builder then saw the spare clock gates' enables, which
+the reset selects drive across the die, 246 ps short before repair, as R22's
+tree had (236 ps), but sized only 36 clock gates to ICGx8DC and built 416
+buffers with 325 leaves (118 driving one sink, 72 of them spare clock
+gates). It closed (+5.8 ps setup, +10.1 ps hold at FF in the flow's final
+report), with a full load of 53.211 mW, 102.7% of ``pjc3_lp``'s (frozen
+103.2%), against R22's 108.7%, but its port registers still arrived 33.9
+ps after ``pjc3``'s at SS, with the registers at 4+2 levels. So the data
+paths that the builder weighs, most likely those spare enables, drive the
+gate upsizing; the lateness has another cause. Taking the setting would
+have changed the settings file that every level's stamps read, and so a
+new layout of every level, which this release did not make; the targets
+stay pending and the drop-ins failed.
 
 The speed grade's arrival
 -------------------------
